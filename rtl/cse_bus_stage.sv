@@ -1,0 +1,15 @@
+// Through-bus register stage
+
+module cse_bus_stage #(
+  parameter int WIDTH = 520
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  always_ff @(posedge clk) begin
+    q <= d;
+  end
+
+endmodule
