@@ -1,0 +1,20 @@
+# Layout picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $::env(PICTURE_DEF)
+
+# Hide the supply mesh so the cells stay visible
+set options {{Nets/Power false} {Nets/Ground false}}
+if {[info exists ::env(PICTURE_ROUTING)] && !$::env(PICTURE_ROUTING)} {
+  lappend options {Nets/Signal false} {Nets/Clock false}
+}
+set arguments {}
+foreach option $options {
+  lappend arguments -display_option $option
+}
+save_image -width 1200 {*}$arguments $::env(PICTURE_PNG)

@@ -1,0 +1,151 @@
+# Placement regions
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage pins
+
+set core [[block] getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set middle_x [expr {($core_x0 + $core_x1) / 2.0}]
+
+# Find the memory field and the middle channel between its rows
+set field_x0 $core_x1
+set field_x1 $core_x0
+set channel_y0 $core_y0
+set channel_y1 $core_y1
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set field_x0 [expr {min($field_x0, [um [$box xMin]])}]
+  set field_x1 [expr {max($field_x1, [um [$box xMax]])}]
+  if {[um [$box yMin]] <= $core_y0 + 0.01} {
+    set channel_y0 [expr {max($channel_y0, [um [$box yMax]])}]
+  } else {
+    set channel_y1 [expr {min($channel_y1, [um [$box yMin]])}]
+  }
+}
+set halo 1.08
+set channel_y0 [expr {$channel_y0 + $halo}]
+set channel_y1 [expr {$channel_y1 - $halo}]
+
+# Follow a net through buffers and inverters to the flops it reaches
+proc reached_flops {net depth} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend flops $inst
+    } elseif {$depth > 0 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend flops {*}[reached_flops [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+proc driving_flop {net depth} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential]} {
+    return [list $inst]
+  }
+  if {$depth > 0 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        return [driving_flop [$input getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return {}
+}
+
+# Find the through-bus stages by their wiring
+# Stage 1 takes bus_in, stage 3 drives bus_out and stage 2 feeds stage 3.
+set stage1 {}
+set stage2 {}
+set stage3 {}
+foreach port [get_ports bus_in*] {
+  set bterm [[block] findBTerm [get_full_name $port]]
+  lappend stage1 {*}[reached_flops [$bterm getNet] 2]
+}
+foreach port [get_ports bus_out*] {
+  set bterm [[block] findBTerm [get_full_name $port]]
+  set flop [driving_flop [$bterm getNet] 2]
+  lappend stage3 {*}$flop
+  foreach input [lindex $flop 0] {
+    set d [$input findITerm D]
+    lappend stage2 {*}[driving_flop [$d getNet] 2]
+  }
+}
+foreach stage {stage1 stage2 stage3} {
+  set $stage [lsort -unique [set $stage]]
+  if {[llength [set $stage]] != 520} {
+    error "through-bus $stage has [llength [set $stage]] flops, expected 520"
+  }
+}
+
+# Make a region and put the instances into it
+proc make_region {name box members} {
+  if {[llength $members] == 0} {
+    error "region $name has no instances: its pattern matches nothing in the netlist"
+  }
+  set region [odb::dbRegion_create [block] $name]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "region %-10s %4d instances in %.1f %.1f %.1f %.1f" $name [llength $members] $x0 $y0 $x1 $y1]
+}
+
+proc instances_matching {pattern} {
+  set members {}
+  foreach inst [[block] getInsts] {
+    if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      lappend members $inst
+    }
+  }
+  return $members
+}
+
+# Through-bus stages
+# Stages 1 and 3 stay within 20 um of their edge and stage 2 stands at
+# mid-width in the middle channel, so no stage path is longer than about
+# half the core width.
+set bus_reach 20.0
+make_region bus_west [list $core_x0 $core_y0 [expr {$core_x0 + $bus_reach}] $core_y1] $stage1
+make_region bus_middle [list [expr {$middle_x - $bus_reach / 2}] $channel_y0 \
+  [expr {$middle_x + $bus_reach / 2}] $channel_y1] $stage2
+make_region bus_east [list [expr {$core_x1 - $bus_reach}] $core_y0 $core_x1 $core_y1] $stage3
+
+# Capture logic in the west strip
+set capture [instances_matching {^(u_ingest|u_broadcast|u_lane_array)\.}]
+make_region capture [list $core_x0 $core_y0 [expr {$field_x0 - $halo}] $core_y1] $capture
+
+# Slow logic in the middle channel
+# The ring node, bridge and registers run on the 8 ns ring clock or hold
+# static configuration, and the path table and dividers have many cycles,
+# so they leave the strips to the logic that has to be fast.
+set third [expr {($field_x1 - $field_x0) / 3.0}]
+set ring [instances_matching {^(u_ring_node|u_regs)\.}]
+make_region ring [list $field_x0 $channel_y0 [expr {$field_x0 + $third}] $channel_y1] $ring
+set slow [instances_matching {^u_extractor\.(u_path_table|.*u_divider)}]
+make_region slow [list [expr {$field_x1 - $third}] $channel_y0 $field_x1 $channel_y1] $slow
+
+save_stage regions
