@@ -1,0 +1,175 @@
+Capture units
+=============
+
+The capture side turns the sample stream into dump words for the sweep
+store. ``cse_ingest`` registers the sample port, runs the PN reference and
+the sweep sequence, and selects the reference chips of the current window
+from a line of past chips. ``cse_broadcast`` pre-adds the two samples of each
+pair and copies the pair, the chips and the window flags to each group of 16
+lanes. ``cse_lane_array`` holds LANES lanes, each with a 28-bit complex
+accumulator and a dump register, and shifts a finished window out four lanes
+a cycle, scaling and saturating the four bins on the way.
+
+Pipeline
+--------
+
+A pair sampled at edge *e* reaches the lanes in the following stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - edge
+     - unit
+     - register
+   * - *e*
+     - ingest
+     - sample port
+   * - *e* + 1
+     - ingest
+     - pair, chips of the window, window flags (``cap_*``)
+   * - *e* + 2
+     - broadcast
+     - sum and difference of the two samples
+   * - *e* + 3
+     - broadcast
+     - one copy for each lane group (``bc_*``)
+   * - *e* + 4
+     - lane
+     - signed sum or difference
+   * - *e* + 5
+     - lane
+     - accumulator
+
+The first dump word of a window leaves ``dump_*`` eight cycles after the
+window's last pair was sampled, and the window's words follow on
+consecutive cycles. Because a window is at least 63 pairs long and a dump is
+at most 32 words, a dump always ends before the next window does.
+
+The chip line holds 512 + LANES / 2 pairs at most (ceil(512 / LANES) x
+LANES / 2 + 1 chips). Lane 2 *j* of window *w* uses the chip of pair
+*n* - *w* LANES / 2 - *j* for both samples of pair *n*, and lane 2 *j* + 1
+uses the next older chip for sample 0. Since no window starts before pair
+512, the line is always full when a window uses it.
+
+Integration
+-----------
+
+``capture_active`` falls one cycle after ``capture_done``. The extractor must
+set ``store_full`` at the edge that samples ``capture_done``, so that
+``store_full`` is high in the cycle where ``capture_active`` has fallen and a
+continuous sweep cannot restart on a full store.
+
+``cfg_pn_taps``, ``cfg_pn_seed``, ``cfg_pn_degree``, ``cfg_period``,
+``cfg_average`` and ``cfg_span`` are registered once inside the units, so a
+change takes effect one cycle later. They must be stable for a whole sweep.
+
+Inter-unit signals
+------------------
+
+GROUPS is LANES / 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 14 34
+
+   * - signal
+     - width
+     - from
+     - to
+     - meaning
+   * - ``cap_valid``
+     - 1
+     - ingest
+     - broadcast
+     - pair inside a window
+   * - ``cap_first``
+     - 1
+     - ingest
+     - broadcast
+     - first pair of a window
+   * - ``cap_last``
+     - 1
+     - ingest
+     - broadcast
+     - last pair of a window
+   * - ``cap_pair``
+     - 48
+     - ingest
+     - broadcast
+     - sample pair, as on ``smp_data``
+   * - ``cap_chips``
+     - LANES / 2 + 1
+     - ingest
+     - broadcast
+     - bit *k* is the chip of pair *n* - *w* LANES / 2 - *k*, 1 for -1
+   * - ``cap_word``
+     - 7
+     - ingest
+     - broadcast
+     - first dump word of the window, *w* LANES / 4
+   * - ``cap_beam``
+     - 5
+     - ingest
+     - broadcast
+     - beam of the window
+   * - ``cap_beam_last``
+     - 1
+     - ingest
+     - broadcast
+     - last window of the beam
+   * - ``bc_valid``
+     - GROUPS
+     - broadcast
+     - lane array
+     - ``cap_valid``, one copy a group
+   * - ``bc_first``
+     - GROUPS
+     - broadcast
+     - lane array
+     - ``cap_first``, one copy a group
+   * - ``bc_last``
+     - GROUPS
+     - broadcast
+     - lane array
+     - ``cap_last``, one copy a group
+   * - ``bc_sum_i``, ``bc_sum_q``
+     - GROUPS x 13
+     - broadcast
+     - lane array
+     - sample 0 plus sample 1
+   * - ``bc_diff_i``, ``bc_diff_q``
+     - GROUPS x 13
+     - broadcast
+     - lane array
+     - sample 0 minus sample 1
+   * - ``bc_chips``
+     - GROUPS x 9
+     - broadcast
+     - lane array
+     - ``cap_chips`` bits 8 *g* to 8 *g* + 8 for group *g*
+   * - ``bc_window_end``
+     - 1
+     - broadcast
+     - lane array
+     - ``cap_last``, for the dump control
+   * - ``bc_window_word``
+     - 7
+     - broadcast
+     - lane array
+     - ``cap_word``
+   * - ``bc_window_beam``
+     - 5
+     - broadcast
+     - lane array
+     - ``cap_beam``
+   * - ``bc_window_beam_last``
+     - 1
+     - broadcast
+     - lane array
+     - ``cap_beam_last``
+   * - ``dump_beam_end``
+     - 1
+     - lane array
+     - ingest
+     - with the last dump word of a beam

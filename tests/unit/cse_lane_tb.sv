@@ -1,0 +1,148 @@
+// Lag lane unit test
+
+`timescale 1ns/1ps
+
+module cse_lane_tb;
+
+  logic        clk = 1'b0;
+  logic        pair_valid = 1'b0;
+  logic        window_first = 1'b0;
+  logic        window_last = 1'b0;
+  logic [12:0] pair_sum_i;
+  logic [12:0] pair_sum_q;
+  logic [12:0] pair_diff_i;
+  logic [12:0] pair_diff_q;
+  logic        chip_early;
+  logic        chip_late;
+  logic        dump_shift = 1'b0;
+  logic [55:0] dump_in = '0;
+  logic [55:0] dump_out;
+  int          windows = 0;
+  int          failures = 0;
+
+  cse_lane dut (
+    .clk          (clk),
+    .pair_valid   (pair_valid),
+    .window_first (window_first),
+    .window_last  (window_last),
+    .pair_sum_i   (pair_sum_i),
+    .pair_sum_q   (pair_sum_q),
+    .pair_diff_i  (pair_diff_i),
+    .pair_diff_q  (pair_diff_q),
+    .chip_early   (chip_early),
+    .chip_late    (chip_late),
+    .dump_shift   (dump_shift),
+    .dump_in      (dump_in),
+    .dump_out     (dump_out)
+  );
+
+  always #0.5 clk = ~clk;
+
+  function automatic int random_sample(input int mode);
+    case (mode)
+      0: return $signed($urandom % 4096) - 2048;
+      1: return -2048;
+      default: return -2048;
+    endcase
+  endfunction
+
+  // Drive one pair as the broadcast would and add it to the direct sum
+  task automatic drive_pair(input int mode, input bit first, input bit last, inout longint acc_i, inout longint acc_q);
+    int sample0_i;
+    int sample0_q;
+    int sample1_i;
+    int sample1_q;
+    int sign0;
+    int sign1;
+    sample0_i = random_sample(mode);
+    sample0_q = random_sample(mode);
+    sample1_i = random_sample(mode);
+    sample1_q = random_sample(mode);
+    chip_early = (mode == 0) ? $urandom % 2 : (mode == 1 ? 1'b0 : 1'b1);
+    chip_late = (mode == 0) ? $urandom % 2 : chip_early;
+    pair_sum_i = 13'(sample0_i + sample1_i);
+    pair_sum_q = 13'(sample0_q + sample1_q);
+    pair_diff_i = 13'(sample0_i - sample1_i);
+    pair_diff_q = 13'(sample0_q - sample1_q);
+    pair_valid = 1'b1;
+    window_first = first;
+    window_last = last;
+    sign0 = chip_early ? -1 : 1;
+    sign1 = chip_late ? -1 : 1;
+    acc_i += sign0 * sample0_i + sign1 * sample1_i;
+    acc_q += sign0 * sample0_q + sign1 * sample1_q;
+    @(negedge clk);
+    pair_valid = 1'b0;
+    window_first = 1'b0;
+    window_last = 1'b0;
+    pair_sum_i = 13'($urandom);
+    pair_diff_i = 13'($urandom);
+    chip_early = $urandom % 2;
+  endtask
+
+  // Run one window with random gaps and check the held result
+  task automatic run_window(input int pairs, input int mode, input int gap_percent);
+    longint acc_i;
+    longint acc_q;
+    logic [55:0] expected;
+    acc_i = 0;
+    acc_q = 0;
+    for (int pair = 0; pair < pairs; pair++) begin
+      while (($urandom % 100) < gap_percent) begin
+        @(negedge clk);
+      end
+      drive_pair(mode, pair == 0, pair == pairs - 1, acc_i, acc_q);
+    end
+    expected = {28'(acc_i), 28'(acc_q)};
+    repeat (2) @(negedge clk);
+    windows++;
+    if (dump_out !== expected) begin
+      failures++;
+      $display("FAIL  window %0d of %0d pairs: got %h, expected %h", windows, pairs, dump_out, expected);
+    end else if (windows % 50 == 0 || mode != 0) begin
+      $display("      window %0d of %0d pairs: I %0d Q %0d", windows, pairs, acc_i, acc_q);
+    end
+  endtask
+
+  initial begin
+    int seed;
+    logic [55:0] held;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    repeat (3) @(negedge clk);
+
+    // Random windows, short and long
+    for (int window = 0; window < 200; window++) begin
+      run_window(1 + $urandom % 300, 0, $urandom % 40);
+    end
+
+    // Longest window at both extremes of the 28-bit range
+    run_window(16 * 2047, 1, 0);
+    run_window(16 * 2047, 2, 0);
+
+    // Hold the result through idle cycles, then shift it out
+    held = dump_out;
+    repeat (10) @(negedge clk);
+    if (dump_out !== held) begin
+      failures++;
+      $display("FAIL  dump register changed while idle");
+    end
+    dump_in = 56'h12_3456_789a_bcde;
+    dump_shift = 1'b1;
+    @(negedge clk);
+    dump_shift = 1'b0;
+    if (dump_out !== 56'h12_3456_789a_bcde) begin
+      failures++;
+      $display("FAIL  dump shift: got %h", dump_out);
+    end
+
+    if (failures == 0) begin
+      $display("PASS  cse_lane_tb: %0d windows", windows);
+    end else begin
+      $display("FAIL  cse_lane_tb: %0d of %0d windows wrong", failures, windows);
+      $fatal(1, "lane test failed");
+    end
+    $finish;
+  end
+
+endmodule
