@@ -1,0 +1,167 @@
+// Beam response table
+
+module cse_table (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_en,
+
+  // Extractor read port
+  input  logic         table_read,
+  input  logic [7:0]   table_angle,
+  output logic [511:0] table_data,
+  output logic         table_data_valid,
+  output logic         table_busy,
+  input  logic         extract_active,
+
+  // Ring accesses from the registers
+  input  logic         table_access,
+  input  logic         table_access_write,
+  input  logic         table_access_data,
+  input  logic [31:0]  table_access_wdata,
+  output logic         table_access_done,
+  output logic         table_access_accepted,
+  output logic [31:0]  table_access_rdata
+);
+
+  logic [11:0]  table_address;
+  logic [95:0]  word_hold;
+  logic         ring_op_valid;
+  logic         ring_op_write;
+  logic [1:0]   ring_op_bank;
+  logic [7:0]   ring_op_angle;
+  logic [1:0]   ring_op_word;
+  logic [127:0] ring_op_wdata;
+  logic         ring_op_grant;
+  logic         ring_read_return;
+  logic [1:0]   ring_read_bank;
+  logic [1:0]   ring_read_word;
+  logic         extract_read_return;
+
+  logic [1:0]   address_word;
+  logic [7:0]   address_angle;
+  logic [1:0]   address_bank;
+  logic         data_access;
+  logic         bank_ce [4];
+  logic         bank_we [4];
+  logic [7:0]   bank_addr;
+  logic [127:0] bank_rdata [4];
+  logic [127:0] ring_read_word_bits;
+
+  assign address_word = table_address[1:0];
+  assign address_angle = table_address[9:2];
+  assign address_bank = table_address[11:10];
+  assign data_access = table_access & ~extract_active & table_access_data;
+
+  // The extractor always wins the port, so a ring access waits for a free cycle
+  assign ring_op_grant = ring_op_valid & ~table_read;
+
+  // Address, collect and queue ring accesses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_address <= '0;
+      word_hold <= '0;
+      ring_op_valid <= 1'b0;
+      ring_op_write <= 1'b0;
+      ring_op_bank <= '0;
+      ring_op_angle <= '0;
+      ring_op_word <= '0;
+      ring_op_wdata <= '0;
+    end else begin
+      if (ring_op_grant) begin
+        ring_op_valid <= 1'b0;
+      end
+
+      if (table_access && !extract_active && !table_access_data && table_access_write) begin
+        table_address <= table_access_wdata[11:0];
+      end
+
+      if (data_access) begin
+        table_address <= table_address + 12'd1;
+        ring_op_bank <= address_bank;
+        ring_op_angle <= address_angle;
+        ring_op_word <= address_word;
+        ring_op_write <= table_access_write;
+        ring_op_wdata <= {table_access_wdata, word_hold};
+        if (!table_access_write || address_word == 2'd3) begin
+          ring_op_valid <= 1'b1;
+        end
+        if (table_access_write && address_word != 2'd3) begin
+          word_hold[32 * address_word +: 32] <= table_access_wdata;
+        end
+      end
+    end
+  end
+
+  // Drive the four banks
+  assign bank_addr = table_read ? table_angle : ring_op_angle;
+
+  for (genvar j = 0; j < 4; j++) begin : g_bank
+    assign bank_ce[j] = table_read | (ring_op_grant & (ring_op_bank == 2'(j)));
+    assign bank_we[j] = ring_op_grant & ring_op_write & (ring_op_bank == 2'(j));
+
+    cse_sram u_bank (
+      .clk     (clk),
+      .test_en (test_en),
+      .ce      (bank_ce[j]),
+      .we      (bank_we[j]),
+      .addr    (bank_addr),
+      .wdata   (ring_op_wdata),
+      .rdata   (bank_rdata[j])
+    );
+  end
+
+  // Return extractor reads two cycles after the request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      extract_read_return <= 1'b0;
+      table_data_valid <= 1'b0;
+    end else begin
+      extract_read_return <= table_read;
+      table_data_valid <= extract_read_return;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (extract_read_return) begin
+      table_data <= {bank_rdata[3], bank_rdata[2], bank_rdata[1], bank_rdata[0]};
+    end
+  end
+
+  // Answer ring accesses
+  assign ring_read_word_bits = bank_rdata[ring_read_bank];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_read_return <= 1'b0;
+      ring_read_bank <= '0;
+      ring_read_word <= '0;
+      table_access_done <= 1'b0;
+      table_access_accepted <= 1'b0;
+      table_access_rdata <= '0;
+    end else begin
+      ring_read_return <= ring_op_grant & ~ring_op_write;
+      if (ring_op_grant) begin
+        ring_read_bank <= ring_op_bank;
+        ring_read_word <= ring_op_word;
+      end
+
+      table_access_done <= 1'b0;
+      if (table_access && (extract_active || !table_access_data || (table_access_write && address_word != 2'd3))) begin
+        table_access_done <= 1'b1;
+        table_access_accepted <= ~extract_active;
+        table_access_rdata <= {20'd0, table_address};
+      end else if (ring_op_grant && ring_op_write) begin
+        table_access_done <= 1'b1;
+        table_access_accepted <= 1'b1;
+      end else if (ring_read_return) begin
+        table_access_done <= 1'b1;
+        table_access_accepted <= 1'b1;
+        table_access_rdata <= ring_read_word_bits[32 * ring_read_word +: 32];
+      end
+    end
+  end
+
+  // Hold off an extraction from the cycle a ring access arrives
+  assign table_busy = ring_op_valid | table_access;
+
+endmodule
