@@ -13,6 +13,8 @@ rtl/cse_lane_array.sv
 rtl/cse_bus_stage.sv
 rtl/cse_store_bank.sv
 rtl/cse_store.sv
+rtl/cse_multiplier.sv
+rtl/cse_divider.sv
 rtl/cse_search.sv
 rtl/cse_interp.sv
 rtl/cse_angle.sv
