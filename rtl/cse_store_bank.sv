@@ -1,0 +1,280 @@
+// Sweep store bank
+
+module cse_store_bank #(
+  parameter int BANK = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_enable,
+  input  logic [9:0]   cfg_span,
+
+  input  logic         dump_valid,
+  input  logic [4:0]   dump_beam,
+  input  logic [6:0]   dump_word,
+  input  logic [127:0] dump_data,
+
+  input  logic         search_read,
+  input  logic [4:0]   search_beam,
+  input  logic [3:0]   search_group,
+  input  logic         search_window,
+  input  logic [8:0]   search_low,
+  input  logic [8:0]   search_high,
+
+  input  logic         bin_read,
+  input  logic [4:0]   bin_beam,
+  input  logic [8:0]   bin_index,
+
+  input  logic         cancel_read,
+  input  logic [4:0]   cancel_beam,
+  input  logic         cancel_word_valid,
+  input  logic [6:0]   cancel_word,
+  input  logic [143:0] cancel_delta,
+
+  output logic [19:0]  candidate,
+  output logic [31:0]  bin_data
+);
+
+  localparam logic       SET = 1'(BANK / 8);
+  localparam logic [2:0] SLOT = 3'(BANK % 8);
+
+  logic         cancel_hit;
+  logic         search_hit;
+  logic         bin_hit;
+  logic         dump_hit;
+  logic [3:0]   search_mask;
+
+  logic         sram_ce;
+  logic         sram_we;
+  logic [7:0]   sram_addr;
+  logic [127:0] sram_wdata;
+  logic [127:0] sram_rdata;
+
+  logic         search_1;
+  logic         search_2;
+  logic         search_3;
+  logic         search_4;
+  logic         search_5;
+  logic         search_6;
+  logic         bin_1;
+  logic         bin_2;
+  logic         bin_3;
+  logic         cancel_1;
+  logic         cancel_2;
+  logic         cancel_3;
+  logic [3:0]   mask_1;
+  logic [3:0]   mask_2;
+  logic [3:0]   mask_3;
+  logic [3:0]   mask_4;
+  logic [3:0]   mask_5;
+  logic [1:0]   slot_1;
+  logic [1:0]   slot_2;
+  logic [1:0]   slot_3;
+  logic [7:0]   address_2;
+  logic [7:0]   address_3;
+
+  logic [127:0] read_word;
+  logic [127:0] updated_word;
+  logic [15:0]  magnitude_i [4];
+  logic [15:0]  magnitude_q [4];
+  logic [16:0]  magnitude [4];
+  logic [16:0]  pair_magnitude [2];
+  logic [1:0]   pair_position [2];
+  logic [1:0]   pair_valid;
+
+  // Decode requests
+  assign cancel_hit = cancel_read && cancel_word_valid && cancel_beam[0] == SET && cancel_word[2:0] == SLOT;
+  assign search_hit = search_read && search_beam[0] == SET;
+  assign bin_hit = bin_read && bin_beam[0] == SET && bin_index[4:2] == SLOT;
+  assign dump_hit = dump_valid && dump_beam[0] == SET && dump_word[2:0] == SLOT && {1'b0, dump_word, 2'b00} < cfg_span;
+
+  // Mask bins outside the span and the window
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [8:0] bin;
+      logic       in_window;
+      bin = {search_group, SLOT, 2'(i)};
+      if (search_low <= search_high) begin
+        in_window = bin >= search_low && bin <= search_high;
+      end else begin
+        in_window = bin >= search_low || bin <= search_high;
+      end
+      search_mask[i] = {1'b0, bin} < cfg_span && (!search_window || in_window);
+    end
+  end
+
+  // Register the memory inputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_ce <= 1'b0;
+      sram_we <= 1'b0;
+    end else begin
+      sram_ce <= cancel_3 || cancel_hit || search_hit || bin_hit || dump_hit;
+      sram_we <= cancel_3 || (!cancel_hit && !search_hit && !bin_hit && dump_hit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cancel_3) begin
+      sram_addr <= address_3;
+      sram_wdata <= updated_word;
+    end else if (cancel_hit) begin
+      sram_addr <= {cancel_beam[4:1], cancel_word[6:3]};
+    end else if (search_hit) begin
+      sram_addr <= {search_beam[4:1], search_group};
+    end else if (bin_hit) begin
+      sram_addr <= {bin_beam[4:1], bin_index[8:5]};
+    end else if (dump_hit) begin
+      sram_addr <= {dump_beam[4:1], dump_word[6:3]};
+      sram_wdata <= dump_data;
+    end
+  end
+
+  cse_sram u_sram (
+    .clk     (clk),
+    .test_en (scan_enable),
+    .ce      (sram_ce),
+    .we      (sram_we),
+    .addr    (sram_addr),
+    .wdata   (sram_wdata),
+    .rdata   (sram_rdata)
+  );
+
+  // Track reads through the memory
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_1 <= 1'b0;
+      search_2 <= 1'b0;
+      search_3 <= 1'b0;
+      search_4 <= 1'b0;
+      search_5 <= 1'b0;
+      search_6 <= 1'b0;
+      bin_1 <= 1'b0;
+      bin_2 <= 1'b0;
+      bin_3 <= 1'b0;
+      cancel_1 <= 1'b0;
+      cancel_2 <= 1'b0;
+      cancel_3 <= 1'b0;
+    end else begin
+      search_1 <= search_hit && !cancel_3 && !cancel_hit;
+      search_2 <= search_1;
+      search_3 <= search_2;
+      search_4 <= search_3;
+      search_5 <= search_4;
+      search_6 <= search_5;
+      bin_1 <= bin_hit && !cancel_3 && !cancel_hit && !search_hit;
+      bin_2 <= bin_1;
+      bin_3 <= bin_2;
+      cancel_1 <= cancel_hit && !cancel_3;
+      cancel_2 <= cancel_1;
+      cancel_3 <= cancel_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mask_1 <= search_mask;
+    mask_2 <= mask_1;
+    mask_3 <= mask_2;
+    mask_4 <= mask_3;
+    mask_5 <= mask_4;
+    slot_1 <= bin_index[1:0];
+    slot_2 <= slot_1;
+    slot_3 <= slot_2;
+    address_2 <= sram_addr;
+    address_3 <= address_2;
+  end
+
+  // Capture the read word
+  always_ff @(posedge clk) begin
+    if (search_2 || bin_2 || cancel_2) begin
+      read_word <= sram_rdata;
+    end
+  end
+
+  // Add the deltas with saturation
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic signed [18:0] sum_i;
+      logic signed [18:0] sum_q;
+      sum_i = 19'(signed'(read_word[32*i+16 +: 16])) + 19'(signed'(cancel_delta[36*i+18 +: 18]));
+      sum_q = 19'(signed'(read_word[32*i +: 16])) + 19'(signed'(cancel_delta[36*i +: 18]));
+      if (sum_i > 19'sd32767) begin
+        updated_word[32*i+16 +: 16] = 16'h7fff;
+      end else if (sum_i < -19'sd32768) begin
+        updated_word[32*i+16 +: 16] = 16'h8000;
+      end else begin
+        updated_word[32*i+16 +: 16] = sum_i[15:0];
+      end
+      if (sum_q > 19'sd32767) begin
+        updated_word[32*i +: 16] = 16'h7fff;
+      end else if (sum_q < -19'sd32768) begin
+        updated_word[32*i +: 16] = 16'h8000;
+      end else begin
+        updated_word[32*i +: 16] = sum_q[15:0];
+      end
+    end
+  end
+
+  // Select the single bin
+  assign bin_data = bin_3 ? read_word[32*slot_3 +: 32] : 32'd0;
+
+  // Take absolute values
+  always_ff @(posedge clk) begin
+    if (search_3) begin
+      for (int i = 0; i < 4; i++) begin
+        logic [15:0] value_i;
+        logic [15:0] value_q;
+        value_i = read_word[32*i+16 +: 16];
+        value_q = read_word[32*i +: 16];
+        magnitude_i[i] <= value_i[15] ? 16'(~value_i + 16'd1) : value_i;
+        magnitude_q[i] <= value_q[15] ? 16'(~value_q + 16'd1) : value_q;
+      end
+    end
+  end
+
+  // Form the magnitude estimates
+  always_ff @(posedge clk) begin
+    if (search_4) begin
+      for (int i = 0; i < 4; i++) begin
+        logic [15:0] larger;
+        logic [15:0] smaller;
+        if (magnitude_i[i] >= magnitude_q[i]) begin
+          larger = magnitude_i[i];
+          smaller = magnitude_q[i];
+        end else begin
+          larger = magnitude_q[i];
+          smaller = magnitude_i[i];
+        end
+        magnitude[i] <= {larger, 1'b0} + {1'b0, smaller};
+      end
+    end
+  end
+
+  // Reduce pairs, lower bin on ties
+  always_ff @(posedge clk) begin
+    if (search_5) begin
+      for (int p = 0; p < 2; p++) begin
+        logic take_upper;
+        take_upper = mask_5[2*p+1] && (!mask_5[2*p] || magnitude[2*p+1] > magnitude[2*p]);
+        pair_valid[p] <= mask_5[2*p] || mask_5[2*p+1];
+        pair_magnitude[p] <= take_upper ? magnitude[2*p+1] : magnitude[2*p];
+        pair_position[p] <= take_upper ? 2'(2*p+1) : 2'(2*p);
+      end
+    end
+  end
+
+  // Reduce to the bank maximum
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate <= '0;
+    end else if (search_6) begin
+      if (pair_valid[1] && (!pair_valid[0] || pair_magnitude[1] > pair_magnitude[0])) begin
+        candidate <= {1'b1, pair_magnitude[1], pair_position[1]};
+      end else begin
+        candidate <= {pair_valid[0], pair_magnitude[0], pair_position[0]};
+      end
+    end else begin
+      candidate <= '0;
+    end
+  end
+
+endmodule
