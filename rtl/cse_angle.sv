@@ -1,0 +1,308 @@
+// Angle search against the beam table
+
+module cse_angle (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         start,
+  input  logic [4:0]   peak_beam,
+  input  logic [8:0]   peak_bin,
+  input  logic [7:0]   centre,
+  output logic         done,
+  output logic [7:0]   angle,
+  output logic [95:0]  peak_values,
+  output logic [47:0]  table_values,
+
+  output logic         bin_read,
+  output logic [4:0]   bin_beam,
+  output logic [8:0]   bin_index,
+  output logic [2:0]   bin_tag,
+  input  logic         bin_grant,
+  input  logic         bin_result_valid,
+  input  logic [2:0]   bin_result_tag,
+  input  logic [31:0]  bin_result_data,
+
+  output logic         table_read,
+  output logic [7:0]   table_angle,
+  input  logic [511:0] table_data,
+  input  logic         table_data_valid
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ,
+    COLLECT,
+    ABSOLUTE,
+    MAGNITUDE,
+    SWEEP,
+    DRAIN,
+    REREAD
+  } state_t;
+
+  localparam int DRAIN_CYCLES = 8;
+
+  state_t       state;
+  logic [4:0]   beam;
+  logic [8:0]   bin;
+  logic [3:0]   exists;
+  logic [1:0]   read_index;
+  logic [2:0]   arrived;
+  logic [15:0]  magnitude_i [3];
+  logic [15:0]  magnitude_q [3];
+  logic [16:0]  weight [3];
+  logic [7:0]   last_angle;
+  logic [3:0]   drain_count;
+  logic         rereading;
+
+  logic [1:0]   request_valid;
+  logic [7:0]   request_angle [2];
+  logic         select_valid;
+  logic [7:0]   select_angle;
+  logic [15:0]  response [3];
+  logic         response_valid;
+  logic [7:0]   response_angle;
+  logic [8:0]   response_magnitude [3];
+  logic [2:0]   product_valid;
+  logic [7:0]   product_angle [3];
+  logic [25:0]  product [3];
+  logic [27:0]  score;
+  logic         best_found;
+  logic [27:0]  best_score;
+
+  // Step through the search
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= READ;
+          end
+        end
+        READ: begin
+          if (read_index == 2'd2 && (bin_grant || !exists[2])) begin
+            state <= COLLECT;
+          end
+        end
+        COLLECT: begin
+          if (arrived == exists[2:0]) begin
+            state <= ABSOLUTE;
+          end
+        end
+        ABSOLUTE: begin
+          state <= MAGNITUDE;
+        end
+        MAGNITUDE: begin
+          state <= SWEEP;
+        end
+        SWEEP: begin
+          if (table_angle == last_angle) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (drain_count == 4'(DRAIN_CYCLES)) begin
+            state <= REREAD;
+          end
+        end
+        REREAD: begin
+          if (select_valid && rereading) begin
+            state <= IDLE;
+            done <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Latch the peak
+  always_ff @(posedge clk) begin
+    if (start) begin
+      beam <= peak_beam;
+      bin <= peak_bin;
+      exists <= {1'b0, peak_beam != 5'd31, 1'b1, peak_beam != 5'd0};
+      last_angle <= centre > 8'd240 ? 8'd255 : centre + 8'd15;
+    end
+  end
+
+  // Read bin k of the three beams
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      read_index <= '0;
+    end else if (state == READ && read_index != 2'd2 && (bin_grant || !exists[read_index])) begin
+      read_index <= read_index + 2'd1;
+    end
+  end
+
+  assign bin_read = state == READ && exists[read_index];
+  assign bin_beam = 5'(beam + 5'(read_index) - 5'd1);
+  assign bin_index = bin;
+  assign bin_tag = {1'b1, read_index};
+
+  always_ff @(posedge clk) begin
+    if (state == READ && read_index == 2'd0) begin
+      arrived <= '0;
+      peak_values <= '0;
+    end else if (bin_result_valid && bin_result_tag[2] && bin_result_tag[1:0] != 2'd3) begin
+      arrived[bin_result_tag[1:0]] <= 1'b1;
+      peak_values[32*bin_result_tag[1:0] +: 32] <= bin_result_data;
+    end
+  end
+
+  // Weigh each beam by its bin magnitude
+  always_ff @(posedge clk) begin
+    if (state == ABSOLUTE) begin
+      for (int j = 0; j < 3; j++) begin
+        logic [15:0] value_i;
+        logic [15:0] value_q;
+        value_i = peak_values[32*j+16 +: 16];
+        value_q = peak_values[32*j +: 16];
+        magnitude_i[j] <= value_i[15] ? 16'(~value_i + 16'd1) : value_i;
+        magnitude_q[j] <= value_q[15] ? 16'(~value_q + 16'd1) : value_q;
+      end
+    end
+    if (state == MAGNITUDE) begin
+      for (int j = 0; j < 3; j++) begin
+        if (magnitude_i[j] >= magnitude_q[j]) begin
+          weight[j] <= {magnitude_i[j], 1'b0} + {1'b0, magnitude_q[j]};
+        end else begin
+          weight[j] <= {magnitude_q[j], 1'b0} + {1'b0, magnitude_i[j]};
+        end
+      end
+    end
+  end
+
+  // Request one table angle a cycle
+  always_ff @(posedge clk) begin
+    if (state == MAGNITUDE) begin
+      table_angle <= centre < 8'd16 ? 8'd0 : centre - 8'd16;
+    end else if (state == SWEEP) begin
+      table_angle <= table_angle + 8'd1;
+    end else if (state == DRAIN) begin
+      table_angle <= angle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DRAIN) begin
+      drain_count <= drain_count + 4'd1;
+    end else begin
+      drain_count <= '0;
+    end
+  end
+
+  assign table_read = state == SWEEP || (state == REREAD && !rereading);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rereading <= 1'b0;
+    end else if (state == REREAD) begin
+      rereading <= 1'b1;
+    end else begin
+      rereading <= 1'b0;
+    end
+  end
+
+  // Follow the table latency
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= '0;
+      select_valid <= 1'b0;
+      response_valid <= 1'b0;
+      product_valid <= '0;
+    end else begin
+      request_valid <= {request_valid[0], table_read};
+      select_valid <= request_valid[1] && table_data_valid;
+      response_valid <= select_valid && state != REREAD;
+      product_valid <= {product_valid[1:0], response_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_angle[0] <= table_angle;
+    request_angle[1] <= request_angle[0];
+    select_angle <= request_angle[1];
+    response_angle <= select_angle;
+    product_angle[0] <= response_angle;
+    product_angle[1] <= product_angle[0];
+    product_angle[2] <= product_angle[1];
+  end
+
+  // Select the three beams, zero where a beam does not exist
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 3; j++) begin
+      logic [4:0] table_beam;
+      table_beam = 5'(beam + 5'(j) - 5'd1);
+      response[j] <= exists[j] ? table_data[16*table_beam +: 16] : 16'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == REREAD && select_valid) begin
+      table_values <= {response[2], response[1], response[0]};
+    end
+  end
+
+  // Form the table magnitudes
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 3; j++) begin
+      logic [7:0] value_i;
+      logic [7:0] value_q;
+      logic [7:0] absolute_i;
+      logic [7:0] absolute_q;
+      value_i = response[j][15:8];
+      value_q = response[j][7:0];
+      absolute_i = value_i[7] ? 8'(~value_i + 8'd1) : value_i;
+      absolute_q = value_q[7] ? 8'(~value_q + 8'd1) : value_q;
+      if (absolute_i >= absolute_q) begin
+        response_magnitude[j] <= {absolute_i, 1'b0} + {1'b0, absolute_q};
+      end else begin
+        response_magnitude[j] <= {absolute_q, 1'b0} + {1'b0, absolute_i};
+      end
+    end
+  end
+
+  // Multiply by the bin weights
+  for (genvar j = 0; j < 3; j++) begin : g_product
+    cse_multiplier #(
+      .A_WIDTH  (17),
+      .B_WIDTH  (9),
+      .A_SIGNED (1'b0),
+      .B_SIGNED (1'b0)
+    ) u_multiplier (
+      .clk     (clk),
+      .a       (weight[j]),
+      .b       (response_magnitude[j]),
+      .product (product[j])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    score <= 28'(product[0]) + 28'(product[1]) + 28'(product[2]);
+  end
+
+  // Keep the best score, lowest angle on ties
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      best_found <= 1'b0;
+    end else if (start) begin
+      best_found <= 1'b0;
+    end else if (product_valid[2]) begin
+      best_found <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid[2] && (!best_found || score > best_score)) begin
+      best_score <= score;
+      angle <= product_angle[2];
+    end
+  end
+
+endmodule
