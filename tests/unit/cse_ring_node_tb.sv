@@ -187,6 +187,28 @@ module cse_ring_node_tb;
     end
   end
 
+  // Measure clk edges from each request toggle to its answer toggle
+  int   answer_edges = 0;
+  int   answer_edges_max = 0;
+  logic answer_pending = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && ring_rst_n) begin
+      if (u_node.u_bridge.answer_toggle == u_node.u_bridge.request_toggle) begin
+        answer_pending = 1'b0;
+      end else begin
+        if (!answer_pending) begin
+          answer_edges = 0;
+        end
+        answer_pending = 1'b1;
+        answer_edges++;
+        if (answer_edges > answer_edges_max) begin
+          answer_edges_max = answer_edges;
+        end
+      end
+    end
+  end
+
   task automatic check(input string name, input logic condition);
     if (condition) begin
       passed++;
@@ -444,6 +466,9 @@ module cse_ring_node_tb;
     check("angle 255 bank 3 words 2 and 3", table_data[511:448] === {table_word(3, 255, 3), table_word(3, 255, 2)});
     @(negedge clk);
     check("valid drops", table_data_valid === 1'b0);
+
+    $display("      longest answer took %0d clk edges", answer_edges_max);
+    check("every answer within 16 ns", answer_edges_max * 740 < 16000);
 
     $display("clk reset alone");
     @(negedge clk);
