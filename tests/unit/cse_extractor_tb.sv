@@ -82,6 +82,12 @@ module cse_extractor_tb;
   logic [63:0]  expected [24];
   logic [31:0]  readback [32][512];
 
+  int           cycle = 0;
+  int           search_begin = -1;
+  int           estimate_begin;
+  int           cancel_begin;
+  int           measured_longest;
+  bit           verbose;
   int           errors = 0;
   int           checks = 0;
   int           cases;
@@ -215,6 +221,34 @@ module cse_extractor_tb;
   assign probe_result_beam = probe_beam_line[3];
   assign probe_result_index = probe_index_line[3];
 
+  // Time each iteration from its first search read to its last cancel write
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (search_read && search_begin < 0) begin
+      search_begin <= cycle;
+    end
+    if (bin_read && !probe_read && estimate_begin < 0) begin
+      estimate_begin <= cycle;
+    end
+    if (cancel_read && cancel_begin < 0) begin
+      cancel_begin <= cycle;
+    end
+    if (cancel_last_written) begin
+      if (search_begin >= 0) begin
+        if (cycle - search_begin + 1 > measured_longest) begin
+          measured_longest <= cycle - search_begin + 1;
+        end
+        if (verbose) begin
+          $display("  iteration: %0d cycles, search %0d, estimate %0d, cancel %0d", cycle - search_begin + 1,
+                   estimate_begin - search_begin, cancel_begin - estimate_begin, cycle - cancel_begin + 1);
+        end
+      end
+      search_begin <= -1;
+      estimate_begin <= -1;
+      cancel_begin <= -1;
+    end
+  end
+
   // Serve the table two cycles after each request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -294,12 +328,17 @@ module cse_extractor_tb;
 
     // Run the extraction
     words_seen = 0;
+    measured_longest = 0;
+    search_begin = -1;
+    estimate_begin = -1;
+    cancel_begin = -1;
     start_cycle = $time;
     wait (extract_active);
     wait (!extract_active);
     $display("  extraction took %0d cycles, longest iteration %0d cycles", int'($time) - start_cycle, iter_max);
     check("store_full", store_full, 1'b0);
     check("path_count", path_count, word_count);
+    check("iter_max", iter_max, measured_longest);
     if (word_count > 0) begin
       checks++;
       if (iter_max > 800 || iter_max == 0) begin
@@ -351,6 +390,7 @@ module cse_extractor_tb;
     if (!$value$plusargs("cases=%d", cases)) begin
       cases = 4;
     end
+    verbose = $test$plusargs("verbose");
     if (!$value$plusargs("folder=%s", folder)) begin
       folder = "cases";
     end
