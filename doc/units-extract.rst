@@ -1,0 +1,255 @@
+Store and extractor units
+=========================
+
+The sweep store ``cse_store`` holds 16 ``cse_store_bank`` instances, one
+``cse_sram`` each. A bank registers its memory inputs, so every request that
+crosses the SRAM field ends in a flop beside its macro. The extractor
+``cse_extractor`` owns the store from ``capture_done`` to the last cancel
+write and drives three request ports into it: the search port, the bin port
+and the cancel port. Dump writes from the capture side use the fourth.
+
+Store
+-----
+
+A bank serves one request a cycle, in this order of priority: the write-back
+of a cancel, a cancel read, a search read, a bin read, a dump write. The
+extractor never issues two requests that meet in one bank, so the order only
+matters for a design fault. A dump word whose first bin is at or above S is
+not written.
+
+A search read addresses the eight banks of one beam parity at one address,
+so it covers bins 32 *g* to 32 *g* + 31 (group *g*) of one beam. Each bank
+computes the magnitudes of its four bins, drops bins at or above S and bins
+outside the refinement window, and keeps the largest, the lower bin on a
+tie. The store merges the two parities and passes eight candidates of 20
+bits each ({valid, magnitude, position}, bank *s* mod 8 at bits 20 *s* + 19
+to 20 *s*).
+
+A cancel request names one beam and up to two words, an even one and an odd
+one, because consecutive words lie in banks of opposite index parity. The
+deltas follow two cycles after the request, 18 bits for I and then 18 bits
+for Q in each of the four slots of a word, and the bank writes
+sat16(old + delta) three cycles after its read. Three cycles is odd, so the
+write-back never meets the read of the next beam of the same parity when
+one beam is issued each cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - request
+     - latency
+     - result
+   * - search read
+     - 7
+     - ``search_result_*`` and ``search_candidates``
+   * - bin read
+     - 4
+     - ``bin_result_*``
+   * - cancel read
+     - 4
+     - ``cancel_last_written`` in the cycle the last word is written
+
+Store to extractor signals
+--------------------------
+
+Every signal keeps its name on both sides. Latencies are counted from the
+request cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 13 13 40
+
+   * - signal
+     - width
+     - from
+     - to
+     - meaning
+   * - ``search_read``
+     - 1
+     - extractor
+     - store
+     - read one group of one beam
+   * - ``search_beam``
+     - 5
+     - extractor
+     - store
+     - beam of the read
+   * - ``search_group``
+     - 4
+     - extractor
+     - store
+     - group, bins 32 *g* to 32 *g* + 31
+   * - ``search_last``
+     - 1
+     - extractor
+     - store
+     - last read of the search
+   * - ``search_window``
+     - 1
+     - extractor
+     - store
+     - restrict the bins to the window below
+   * - ``search_low``, ``search_high``
+     - 9
+     - extractor
+     - store
+     - first and last bin of the window, which wraps when low is above high
+   * - ``search_result_valid``
+     - 1
+     - store
+     - extractor
+     - candidates of one read are present
+   * - ``search_result_beam``
+     - 5
+     - store
+     - extractor
+     - beam of that read
+   * - ``search_result_group``
+     - 4
+     - store
+     - extractor
+     - group of that read
+   * - ``search_result_last``
+     - 1
+     - store
+     - extractor
+     - the last read of the search
+   * - ``search_candidates``
+     - 160
+     - store
+     - extractor
+     - the largest bin of each bank slot
+   * - ``bin_read``
+     - 1
+     - extractor
+     - store
+     - read one bin
+   * - ``bin_beam``
+     - 5
+     - extractor
+     - store
+     - beam of the bin
+   * - ``bin_index``
+     - 9
+     - extractor
+     - store
+     - bin number
+   * - ``bin_tag``
+     - 3
+     - extractor
+     - store
+     - returned with the value
+   * - ``bin_result_valid``
+     - 1
+     - store
+     - extractor
+     - a bin value is present
+   * - ``bin_result_tag``
+     - 3
+     - store
+     - extractor
+     - tag of its read
+   * - ``bin_result_data``
+     - 32
+     - store
+     - extractor
+     - I in bits 31 to 16, Q in bits 15 to 0
+   * - ``cancel_read``
+     - 1
+     - extractor
+     - store
+     - start the read-modify-write of one beam
+   * - ``cancel_beam``
+     - 5
+     - extractor
+     - store
+     - beam
+   * - ``cancel_even_valid``, ``cancel_odd_valid``
+     - 1
+     - extractor
+     - store
+     - the even or odd word takes part
+   * - ``cancel_even_word``, ``cancel_odd_word``
+     - 7
+     - extractor
+     - store
+     - word numbers, *k* / 4
+   * - ``cancel_last``
+     - 1
+     - extractor
+     - store
+     - last request of the cancel or re-add
+   * - ``cancel_even_delta``, ``cancel_odd_delta``
+     - 144
+     - extractor
+     - store
+     - deltas of the four slots, two cycles after the request
+   * - ``cancel_last_written``
+     - 1
+     - store
+     - extractor
+     - the last word has been written
+
+Extractor
+---------
+
+``cse_extractor`` runs the first pass, then the refinement sweeps, then
+hands the paths to ``cse_path_out``. Each estimate starts ``cse_interp`` and
+``cse_angle`` together, so the offset division runs under the angle search.
+``cse_amplitude`` then forms both quotients at once with two dividers, and
+``cse_cancel`` sends one beam a cycle to the store, or two cycles for a beam
+whose changed bins wrap across the end of a circular span.
+
+The multipliers of the angle score, the amplitude and the cancel deltas are
+``cse_multiplier`` instances with two register stages. The dividers are
+``cse_divider`` instances that give one quotient bit a cycle. The amplitude
+divider runs 15 steps, because a numerator of at least twice the
+denominator saturates without a division.
+
+Iteration length
+----------------
+
+An iteration is counted from the cycle of its first search read to the
+cycle in which its last cancel word is written, both included. A refinement
+iteration starts with its window search, so its re-add is not counted. An
+extraction that ends on the threshold has no cancel, and that last search
+is not an iteration. The unit testbench measured these lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - iteration
+     - search
+     - estimate
+     - cancel
+     - total
+   * - first pass, S = 512
+     - 526
+     - 104
+     - 36
+     - 666
+   * - first pass, S = 254, wrapping cancel
+     - 142
+     - 104
+     - 68
+     - 314
+   * - refinement, two groups a beam
+     - 19
+     - 104
+     - 68
+     - 191
+
+The search column runs from the first search read to the first bin read,
+and the estimate column from there to the first cancel request.
+
+Path table and offsets
+----------------------
+
+The path table keeps the full 23-bit offset of each path, so a re-add uses
+exactly the weights of its cancel. The offset lies from -32 to 32 in the
+first pass, because the peak is then the largest bin of the sweep. A
+refinement peak on the edge of its window can have a larger neighbour, and
+the offset can then leave that range. The path word carries the low seven
+bits of the offset in that case.
