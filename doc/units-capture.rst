@@ -10,6 +10,14 @@ lanes. ``cse_lane_array`` holds LANES lanes, each with a 28-bit complex
 accumulator and a dump register, and shifts a finished window out four lanes
 a cycle, scaling and saturating the four bins on the way.
 
+The accumulator is split into two 14-bit halves. The low half adds the
+pair's term, and the high half adds the low half's carry less the term's
+sign one cycle later, so no carry chain is longer than 14 bits. The dump
+register takes the high half from its adder, which already holds the last
+pair's carry. Pairs outside a window reach the lanes as zeros, so the lanes
+have no valid input. The dump chain shifts on every cycle and fills with
+zeros behind a dump, so it needs no enable.
+
 Pipeline
 --------
 
@@ -39,7 +47,10 @@ A pair sampled at edge *e* reaches the lanes in the following stages.
      - signed sum or difference
    * - *e* + 5
      - lane
-     - accumulator
+     - low 14 bits of the accumulator, their carry and the sign
+   * - *e* + 6
+     - lane
+     - high 14 bits of the accumulator
 
 The first dump word of a window leaves ``dump_*`` eight cycles after the
 window's last pair was sampled, and the window's words follow on
@@ -118,11 +129,6 @@ GROUPS is LANES / 16.
      - ingest
      - broadcast
      - last window of the beam
-   * - ``bc_valid``
-     - GROUPS
-     - broadcast
-     - lane array
-     - ``cap_valid``, one copy a group
    * - ``bc_first``
      - GROUPS
      - broadcast
@@ -137,12 +143,12 @@ GROUPS is LANES / 16.
      - GROUPS x 13
      - broadcast
      - lane array
-     - sample 0 plus sample 1
+     - sample 0 plus sample 1, zero outside a window
    * - ``bc_diff_i``, ``bc_diff_q``
      - GROUPS x 13
      - broadcast
      - lane array
-     - sample 0 minus sample 1
+     - sample 0 minus sample 1, zero outside a window
    * - ``bc_chips``
      - GROUPS x 9
      - broadcast

@@ -13,7 +13,6 @@ module cse_broadcast #(
   input  logic [6:0]                   cap_word,
   input  logic [4:0]                   cap_beam,
   input  logic                         cap_beam_last,
-  output logic [LANES/16-1:0]          bc_valid,
   output logic [LANES/16-1:0]          bc_first,
   output logic [LANES/16-1:0]          bc_last,
   output logic [LANES/16-1:0][12:0]    bc_sum_i,
@@ -29,7 +28,6 @@ module cse_broadcast #(
 
   localparam int GROUPS = LANES / 16;
 
-  logic               pre_valid;
   logic               pre_first;
   logic               pre_last;
   logic signed [12:0] pre_sum_i;
@@ -51,12 +49,20 @@ module cse_broadcast #(
   assign sample1_i = cap_pair[47:36];
 
   // Pre-add the two samples of the pair.
-  // A lane then needs only the sum or the difference and a sign.
+  // A lane then needs only the sum or the difference and a sign. Pairs
+  // outside a window become zeros, so the lanes need no valid.
   always_ff @(posedge clk) begin
-    pre_sum_i <= 13'(sample0_i) + 13'(sample1_i);
-    pre_sum_q <= 13'(sample0_q) + 13'(sample1_q);
-    pre_diff_i <= 13'(sample0_i) - 13'(sample1_i);
-    pre_diff_q <= 13'(sample0_q) - 13'(sample1_q);
+    if (cap_valid) begin
+      pre_sum_i <= 13'(sample0_i) + 13'(sample1_i);
+      pre_sum_q <= 13'(sample0_q) + 13'(sample1_q);
+      pre_diff_i <= 13'(sample0_i) - 13'(sample1_i);
+      pre_diff_q <= 13'(sample0_q) - 13'(sample1_q);
+    end else begin
+      pre_sum_i <= 13'd0;
+      pre_sum_q <= 13'd0;
+      pre_diff_i <= 13'd0;
+      pre_diff_q <= 13'd0;
+    end
     pre_chips <= cap_chips;
     pre_word <= cap_word;
     pre_beam <= cap_beam;
@@ -65,11 +71,9 @@ module cse_broadcast #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pre_valid <= 1'b0;
       pre_first <= 1'b0;
       pre_last <= 1'b0;
     end else begin
-      pre_valid <= cap_valid;
       pre_first <= cap_first;
       pre_last <= cap_last;
     end
@@ -87,11 +91,9 @@ module cse_broadcast #(
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        bc_valid[group] <= 1'b0;
         bc_first[group] <= 1'b0;
         bc_last[group] <= 1'b0;
       end else begin
-        bc_valid[group] <= pre_valid;
         bc_first[group] <= pre_first;
         bc_last[group] <= pre_last;
       end

@@ -2,7 +2,6 @@
 
 module cse_lane (
   input  logic        clk,
-  input  logic        pair_valid,
   input  logic        window_first,
   input  logic        window_last,
   input  logic [12:0] pair_sum_i,
@@ -11,7 +10,6 @@ module cse_lane (
   input  logic [12:0] pair_diff_q,
   input  logic        chip_early,
   input  logic        chip_late,
-  input  logic        dump_shift,
   input  logic [55:0] dump_in,
   output logic [55:0] dump_out
 );
@@ -23,30 +21,36 @@ module cse_lane (
   logic        term_first;
   logic        term_last;
   logic        dump_load;
-  logic [27:0] acc_i;
-  logic [27:0] acc_q;
-  logic [27:0] acc_base_i;
-  logic [27:0] acc_base_q;
+  logic [13:0] low_base_i;
+  logic [13:0] low_base_q;
+  logic [14:0] low_sum_i;
+  logic [14:0] low_sum_q;
+  logic [13:0] acc_low_i;
+  logic [13:0] acc_low_q;
+  logic        carry_i;
+  logic        carry_q;
+  logic        sign_i;
+  logic        sign_q;
+  logic [13:0] high_sum_i;
+  logic [13:0] high_sum_q;
+  logic [13:0] acc_high_i;
+  logic [13:0] acc_high_q;
 
   // Choose the signed sum or difference of the pair.
   // Equal chips take x0 + x1 and unequal ones x0 - x1, negated when the
   // sample 0 chip is -1. The increment of the negation rides on the carry in.
+  // Outside a window the broadcast sends zeros, which add nothing either way.
   assign use_sum = chip_early == chip_late;
 
   always_ff @(posedge clk) begin
-    if (!pair_valid) begin
-      term_i <= 13'd0;
-      term_q <= 13'd0;
-      term_negate <= 1'b0;
-    end else if (use_sum) begin
+    if (use_sum) begin
       term_i <= pair_sum_i ^ {13{chip_early}};
       term_q <= pair_sum_q ^ {13{chip_early}};
-      term_negate <= chip_early;
     end else begin
       term_i <= pair_diff_i ^ {13{chip_early}};
       term_q <= pair_diff_q ^ {13{chip_early}};
-      term_negate <= chip_early;
     end
+    term_negate <= chip_early;
   end
 
   always_ff @(posedge clk) begin
@@ -55,20 +59,42 @@ module cse_lane (
     dump_load <= term_last;
   end
 
-  // Accumulate, restarting on the first pair of a window
-  assign acc_base_i = term_first ? 28'd0 : acc_i;
-  assign acc_base_q = term_first ? 28'd0 : acc_q;
+  // Accumulate the low 14 bits, restarting on the first pair of a window
+  assign low_base_i = term_first ? 14'd0 : acc_low_i;
+  assign low_base_q = term_first ? 14'd0 : acc_low_q;
+  assign low_sum_i = {1'b0, low_base_i} + {1'b0, term_i[12], term_i} + {14'd0, term_negate};
+  assign low_sum_q = {1'b0, low_base_q} + {1'b0, term_q[12], term_q} + {14'd0, term_negate};
 
   always_ff @(posedge clk) begin
-    acc_i <= acc_base_i + {{15{term_i[12]}}, term_i} + {27'd0, term_negate};
-    acc_q <= acc_base_q + {{15{term_q[12]}}, term_q} + {27'd0, term_negate};
+    acc_low_i <= low_sum_i[13:0];
+    acc_low_q <= low_sum_q[13:0];
+    carry_i <= low_sum_i[14];
+    carry_q <= low_sum_q[14];
+    sign_i <= term_i[12];
+    sign_q <= term_q[12];
   end
 
-  // Hold the finished window while the next one runs
+  // Add the carry less the sign of the low half to the high half a cycle later.
+  // The split halves the carry chain, and the dump takes the high half from
+  // the adder so that the last pair's carry is not lost.
+  assign high_sum_i = acc_high_i + {14{sign_i}} + {13'd0, carry_i};
+  assign high_sum_q = acc_high_q + {14{sign_q}} + {13'd0, carry_q};
+
+  always_ff @(posedge clk) begin
+    if (term_first) begin
+      acc_high_i <= 14'd0;
+      acc_high_q <= 14'd0;
+    end else begin
+      acc_high_i <= high_sum_i;
+      acc_high_q <= high_sum_q;
+    end
+  end
+
+  // Hold the finished window, then shift it toward the head of the chain
   always_ff @(posedge clk) begin
     if (dump_load) begin
-      dump_out <= {acc_i, acc_q};
-    end else if (dump_shift) begin
+      dump_out <= {high_sum_i, acc_low_i, high_sum_q, acc_low_q};
+    end else begin
       dump_out <= dump_in;
     end
   end

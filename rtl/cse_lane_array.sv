@@ -7,7 +7,6 @@ module cse_lane_array #(
   input  logic                      rst_n,
   input  logic [3:0]                cfg_scale,
   input  logic [9:0]                cfg_span,
-  input  logic [LANES/16-1:0]       bc_valid,
   input  logic [LANES/16-1:0]       bc_first,
   input  logic [LANES/16-1:0]       bc_last,
   input  logic [LANES/16-1:0][12:0] bc_sum_i,
@@ -26,12 +25,10 @@ module cse_lane_array #(
   output logic                      dump_beam_end
 );
 
-  localparam int GROUPS = LANES / 16;
   localparam int LANE_WORDS = LANES / 4;
   localparam int INDEX_BITS = $clog2(LANE_WORDS);
 
   logic [LANES+3:0][55:0]  dump_chain;
-  logic [GROUPS-1:0]       dump_shift;
   logic                    end_delayed;
   logic                    dump_start;
   logic [6:0]              window_word;
@@ -58,7 +55,6 @@ module cse_lane_array #(
 
     cse_lane u_lane (
       .clk          (clk),
-      .pair_valid   (bc_valid[GROUP]),
       .window_first (bc_first[GROUP]),
       .window_last  (bc_last[GROUP]),
       .pair_sum_i   (bc_sum_i[GROUP]),
@@ -67,7 +63,6 @@ module cse_lane_array #(
       .pair_diff_q  (bc_diff_q[GROUP]),
       .chip_early   (bc_chips[GROUP][EARLY]),
       .chip_late    (bc_chips[GROUP][CHIP]),
-      .dump_shift   (dump_shift[GROUP]),
       .dump_in      (dump_chain[lane + 4]),
       .dump_out     (dump_chain[lane])
     );
@@ -98,7 +93,8 @@ module cse_lane_array #(
     span_last_word <= 7'((cfg_span + 10'd3) >> 2) - 7'd1;
   end
 
-  // Shift one word of four lanes out a cycle, up to the span
+  // Take one word of four lanes a cycle from the head of the chain, up to the span.
+  // The chain shifts on every cycle and fills with zeros behind the dump.
   assign dump_final = dump_index == INDEX_BITS'(LANE_WORDS - 1) || dump_word_next == span_last_word;
 
   always_ff @(posedge clk) begin
@@ -118,17 +114,6 @@ module cse_lane_array #(
     end else if (dump_active) begin
       dump_index <= dump_index + 1'b1;
       dump_word_next <= dump_word_next + 7'd1;
-    end
-  end
-
-  // Copy the shift enable for each group to limit its fanout
-  for (genvar group = 0; group < GROUPS; group++) begin : g_shift
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        dump_shift[group] <= 1'b0;
-      end else begin
-        dump_shift[group] <= dump_start || (dump_active && !dump_final);
-      end
     end
   end
 

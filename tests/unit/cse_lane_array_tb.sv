@@ -37,7 +37,6 @@ module cse_lane_array_tb;
   logic [6:0]                cap_word;
   logic [4:0]                cap_beam;
   logic                      cap_beam_last;
-  logic [GROUPS-1:0]         bc_valid;
   logic [GROUPS-1:0]         bc_first;
   logic [GROUPS-1:0]         bc_last;
   logic [GROUPS-1:0][12:0]   bc_sum_i;
@@ -100,7 +99,6 @@ module cse_lane_array_tb;
     .cap_word            (cap_word),
     .cap_beam            (cap_beam),
     .cap_beam_last       (cap_beam_last),
-    .bc_valid            (bc_valid),
     .bc_first            (bc_first),
     .bc_last             (bc_last),
     .bc_sum_i            (bc_sum_i),
@@ -121,7 +119,6 @@ module cse_lane_array_tb;
     .rst_n               (rst_n),
     .cfg_scale           (cfg_scale),
     .cfg_span            (cfg_span),
-    .bc_valid            (bc_valid),
     .bc_first            (bc_first),
     .bc_last             (bc_last),
     .bc_sum_i            (bc_sum_i),

@@ -5,7 +5,6 @@
 module cse_lane_tb;
 
   logic        clk = 1'b0;
-  logic        pair_valid = 1'b0;
   logic        window_first = 1'b0;
   logic        window_last = 1'b0;
   logic [12:0] pair_sum_i;
@@ -14,7 +13,6 @@ module cse_lane_tb;
   logic [12:0] pair_diff_q;
   logic        chip_early;
   logic        chip_late;
-  logic        dump_shift = 1'b0;
   logic [55:0] dump_in = '0;
   logic [55:0] dump_out;
   int          windows = 0;
@@ -22,7 +20,6 @@ module cse_lane_tb;
 
   cse_lane dut (
     .clk          (clk),
-    .pair_valid   (pair_valid),
     .window_first (window_first),
     .window_last  (window_last),
     .pair_sum_i   (pair_sum_i),
@@ -31,7 +28,6 @@ module cse_lane_tb;
     .pair_diff_q  (pair_diff_q),
     .chip_early   (chip_early),
     .chip_late    (chip_late),
-    .dump_shift   (dump_shift),
     .dump_in      (dump_in),
     .dump_out     (dump_out)
   );
@@ -45,6 +41,18 @@ module cse_lane_tb;
       default: return -2048;
     endcase
   endfunction
+
+  // Drive a gap as the broadcast does, with zeros and random chips
+  task automatic idle_pair();
+    window_first = 1'b0;
+    window_last = 1'b0;
+    pair_sum_i = 13'd0;
+    pair_sum_q = 13'd0;
+    pair_diff_i = 13'd0;
+    pair_diff_q = 13'd0;
+    chip_early = $urandom % 2;
+    chip_late = $urandom % 2;
+  endtask
 
   // Drive one pair as the broadcast would and add it to the direct sum
   task automatic drive_pair(input int mode, input bit first, input bit last, inout longint acc_i, inout longint acc_q);
@@ -64,7 +72,6 @@ module cse_lane_tb;
     pair_sum_q = 13'(sample0_q + sample1_q);
     pair_diff_i = 13'(sample0_i - sample1_i);
     pair_diff_q = 13'(sample0_q - sample1_q);
-    pair_valid = 1'b1;
     window_first = first;
     window_last = last;
     sign0 = chip_early ? -1 : 1;
@@ -72,12 +79,7 @@ module cse_lane_tb;
     acc_i += sign0 * sample0_i + sign1 * sample1_i;
     acc_q += sign0 * sample0_q + sign1 * sample1_q;
     @(negedge clk);
-    pair_valid = 1'b0;
-    window_first = 1'b0;
-    window_last = 1'b0;
-    pair_sum_i = 13'($urandom);
-    pair_diff_i = 13'($urandom);
-    chip_early = $urandom % 2;
+    idle_pair();
   endtask
 
   // Run one window with random gaps and check the held result
@@ -106,9 +108,9 @@ module cse_lane_tb;
 
   initial begin
     int seed;
-    logic [55:0] held;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    idle_pair();
     repeat (3) @(negedge clk);
 
     // Random windows, short and long
@@ -120,17 +122,9 @@ module cse_lane_tb;
     run_window(16 * 2047, 1, 0);
     run_window(16 * 2047, 2, 0);
 
-    // Hold the result through idle cycles, then shift it out
-    held = dump_out;
-    repeat (10) @(negedge clk);
-    if (dump_out !== held) begin
-      failures++;
-      $display("FAIL  dump register changed while idle");
-    end
+    // Shift the chain input through outside a load
     dump_in = 56'h12_3456_789a_bcde;
-    dump_shift = 1'b1;
     @(negedge clk);
-    dump_shift = 1'b0;
     if (dump_out !== 56'h12_3456_789a_bcde) begin
       failures++;
       $display("FAIL  dump shift: got %h", dump_out);
