@@ -31,9 +31,6 @@ foreach inst [[block] getInsts] {
 }
 
 # Size the core
-# Taps, repair and the clock tree were measured at 14% of the scanned cell
-# area on the first placed and routed pass; the outline keeps that share.
-set growth 1.14
 set utilization 0.62
 set aspect 1.5
 set core_area [expr {(($cell_area + $flop_growth) * $growth + $macro_area) / $utilization}]

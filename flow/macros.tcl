@@ -32,9 +32,11 @@ if {[dict size $store] != 16 || [dict size $table] != 4} {
 
 # Size the strips from their own logic
 # The lanes, broadcast and ingest fill the west strip and the extractor the
-# east strip, each at 55% local density. What is left of the width goes to
+# east strip, each at 55% local density once placement has added its
+# growth. What is left of the width goes to
 # the pin channels, never below 16 um so that each channel row keeps 14 um
-# beside the halos and gets taps.
+# beside the halos and gets taps. Each strip is at least 12 um wide, so the
+# through-bus stage along its edge has rows beside the memory rows.
 set strip_density 0.55
 set west_area 0.0
 set east_area 0.0
@@ -54,8 +56,9 @@ foreach inst [[block] getInsts] {
 set memory_width 16.72
 set memory_height 84.0
 set pair_count 5
-set west_width [expr {$west_area / $strip_density / $core_height}]
-set east_width [expr {$east_area / $strip_density / $core_height}]
+set min_strip 12.0
+set west_width [expr {max($min_strip, $west_area * $growth / $strip_density / $core_height)}]
+set east_width [expr {max($min_strip, $east_area * $growth / $strip_density / $core_height)}]
 set halo 1.08
 set min_channel 16.2
 set spare [expr {$core_x1 - $core_x0 - $west_width - $east_width - 2 * $pair_count * $memory_width}]

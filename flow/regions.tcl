@@ -125,18 +125,20 @@ proc instances_matching {pattern} {
 }
 
 # Through-bus stages
-# Stages 1 and 3 stay within 20 um of their edge and stage 2 stands at
-# mid-width in the middle channel, so no stage path is longer than about
-# half the core width.
-set bus_reach 20.0
-make_region bus_west [list $core_x0 $core_y0 [expr {$core_x0 + $bus_reach}] $core_y1] $stage1
-make_region bus_middle [list [expr {$middle_x - $bus_reach / 2}] $channel_y0 \
-  [expr {$middle_x + $bus_reach / 2}] $channel_y1] $stage2
-make_region bus_east [list [expr {$core_x1 - $bus_reach}] $core_y0 $core_x1 $core_y1] $stage3
+# Stages 1 and 3 stand in 6 um strips along their edges, well inside the
+# 20 um allowed, and stage 2 at mid-width in the middle channel, so no stage
+# path is longer than about half the core width. The west strip is kept
+# apart from the capture region because the legalizer fails where regions
+# overlap.
+set bus_strip 6.048
+make_region bus_west [list $core_x0 $core_y0 [expr {$core_x0 + $bus_strip}] $core_y1] $stage1
+make_region bus_middle [list [expr {$middle_x - 10.0}] $channel_y0 \
+  [expr {$middle_x + 10.0}] $channel_y1] $stage2
+make_region bus_east [list [expr {$core_x1 - $bus_strip}] $core_y0 $core_x1 $core_y1] $stage3
 
 # Capture logic in the west strip
 set capture [instances_matching {^(u_ingest|u_broadcast|u_lane_array)\.}]
-make_region capture [list $core_x0 $core_y0 [expr {$field_x0 - $halo}] $core_y1] $capture
+make_region capture [list [expr {$core_x0 + $bus_strip}] $core_y0 [expr {$field_x0 - $halo}] $core_y1] $capture
 
 # Slow logic in the middle channel
 # The ring node, bridge and registers run on the 8 ns ring clock or hold

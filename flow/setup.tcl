@@ -25,6 +25,12 @@ proc liberty_files {corner} {
   return $files
 }
 
+# Area growth
+# Taps, repair and the clock tree were measured at 14% of the scanned cell
+# area on the first placed and routed pass. The outline and the strips keep
+# room for that much.
+set growth 1.14
+
 # Corners
 set corners {slow}
 if {[info exists ::env(LAYOUT_CORNERS)]} {
@@ -51,6 +57,7 @@ proc read_libraries {} {
 proc read_constraints {} {
   read_sdc $::env(LAYOUT_SDC)
   source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}

@@ -1,0 +1,419 @@
+# Scan groups and chains
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage grid
+
+# Place for the first time
+# The groups are cut from this placement, so it is the timing-driven one
+# and the placement stage only refines it.
+global_placement -timing_driven -density 0.62 -skip_io
+
+set core [[block] getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
+
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc centre_x {inst} {
+  set box [$inst getBBox]
+  return [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc loads {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+proc is_flop {inst} {
+  return [regexp {^(SDFH|DFFHQN)x} [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [regexp {^ICGx} [[$inst getMaster] getName]]
+}
+
+# Find the group clocks and scan enables
+set group_clock {}
+set mux_pins {}
+foreach inst [[block] getInsts] {
+  if {[regexp {u_group_mux\[(\d)\]\.(u_mux|u_select_inv)$} [plain_name $inst] -> group cell]} {
+    if {$cell eq "u_mux"} {
+      dict set group_clock $group [output_net $inst]
+    }
+    foreach iterm [$inst getITerms] {
+      lappend mux_pins $iterm
+    }
+  }
+}
+if {[dict size $group_clock] != 4} {
+  error "found [dict size $group_clock] group clock muxes, expected 4"
+}
+set scan_enable {}
+for {set group 0} {$group < 4} {incr group} {
+  dict set scan_enable $group [[[block] findBTerm "scan_en\[$group\]"] getNet]
+}
+
+# Collect what hangs on group 0's clock
+# Registers and the ring mux hang on it directly, the others behind a
+# clock gate. A gate that clocks a memory follows the memory.
+set root_flops {}
+set gates {}
+set ring_mux {}
+foreach iterm [loads [dict get $group_clock 0]] {
+  set inst [$iterm getInst]
+  if {[is_flop $inst]} {
+    lappend root_flops $inst
+  } elseif {[is_gate $inst]} {
+    lappend gates $inst
+  } elseif {[regexp {u_ring_mux\.u_mux$} [plain_name $inst]]} {
+    set ring_mux $inst
+    set ring_pin $iterm
+  } else {
+    error "group 0's clock drives [plain_name $inst] of [[$inst getMaster] getName], which is neither register, gate nor ring mux"
+  }
+}
+set ring_flops {}
+if {$ring_mux ne ""} {
+  foreach iterm [loads [output_net $ring_mux]] {
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      lappend ring_flops $inst
+    } else {
+      error "the ring clock drives [plain_name $inst], which is no register"
+    }
+  }
+}
+
+# Cut the stripes
+# Registers are dealt out to the groups in order of x, a quarter each, so
+# the counts match even where a column of registers shares one x. The ring
+# registers all go to the group of their mux because they share one tree,
+# and the other groups take their share of the rest.
+set entries {}
+foreach inst $root_flops {
+  lappend entries [list [centre_x $inst] [um [lindex [$inst getLocation] 1]] $inst]
+}
+foreach gate $gates {
+  foreach iterm [loads [output_net $gate]] {
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      lappend entries [list [centre_x $inst] [um [lindex [$inst getLocation] 1]] $inst]
+    }
+  }
+}
+set entries [lsort -real -index 1 $entries]
+set entries [lsort -real -index 0 $entries]
+set total [expr {[llength $entries] + [llength $ring_flops]}]
+set ring_group -1
+if {$ring_mux ne ""} {
+  set before 0
+  foreach entry $entries {
+    if {[lindex $entry 0] < [centre_x $ring_mux]} {
+      incr before
+    }
+  }
+  set ring_group [expr {min(3, 4 * $before / $total)}]
+}
+set group_of [dict create]
+set boundaries {}
+set index 0
+for {set group 0} {$group < 4} {incr group} {
+  set share [expr {($group + 1) * $total / 4 - $group * $total / 4}]
+  if {$group == $ring_group} {
+    set share [expr {$share - [llength $ring_flops]}]
+  }
+  set last [expr {$group == 3 ? [llength $entries] : $index + $share}]
+  for {} {$index < $last} {incr index} {
+    dict set group_of [lindex $entries $index 2] $group
+  }
+  if {$group < 3} {
+    lappend boundaries [expr {([lindex $entries [expr {$index - 1}] 0] + [lindex $entries $index 0]) / 2.0}]
+  }
+}
+foreach inst $ring_flops {
+  dict set group_of $inst $ring_group
+}
+proc stripe {x} {
+  set group 0
+  foreach boundary $::boundaries {
+    if {$x >= $boundary} {
+      incr group
+    }
+  }
+  return $group
+}
+
+# Move a clock pin to another net
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Re-home registers, gates and the ring mux to their stripe's clock
+set members [dict create 0 {} 1 {} 2 {} 3 {}]
+foreach inst $root_flops {
+  set group [dict get $group_of $inst]
+  move_pin [$inst findITerm CLK] [dict get $group_clock $group]
+  dict lappend members $group $inst
+}
+if {$ring_mux ne ""} {
+  move_pin $ring_pin [dict get $group_clock $ring_group]
+  foreach inst $ring_flops {
+    dict lappend members $ring_group $inst
+  }
+}
+
+# Split gates whose registers lie in several stripes
+# Each stripe gets its own copy of the gate, so every register stays on the
+# tree of the stripe it stands in.
+set copies 0
+foreach gate $gates {
+  set by_group [dict create]
+  set memory_group ""
+  foreach iterm [loads [output_net $gate]] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set memory_group [stripe [centre_x $inst]]
+    } elseif {[is_flop $inst]} {
+      dict lappend by_group [dict get $group_of $inst] $iterm
+    } else {
+      error "gate [plain_name $gate] drives [plain_name $inst], which is no register"
+    }
+  }
+  if {$memory_group ne ""} {
+    if {[dict size $by_group] > 0} {
+      error "gate [plain_name $gate] clocks a memory and registers"
+    }
+    set home $memory_group
+  } else {
+    set home [lindex [lsort -integer [dict keys $by_group]] 0]
+    set largest 0
+    dict for {group pins} $by_group {
+      if {[llength $pins] > $largest} {
+        set largest [llength $pins]
+        set home $group
+      }
+    }
+  }
+  move_pin [$gate findITerm CLK] [dict get $group_clock $home]
+  move_pin [$gate findITerm SE] [dict get $scan_enable $home]
+  dict for {group pins} $by_group {
+    foreach iterm $pins {
+      dict lappend members $group [$iterm getInst]
+    }
+    if {$group == $home} {
+      continue
+    }
+    set name "[plain_name $gate]_group$group"
+    set copy [odb::dbInst_create [block] [$gate getMaster] $name]
+    set net [odb::dbNet_create [block] "${name}_clk"]
+    [$copy findITerm CLK] connect [dict get $group_clock $group]
+    [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+    [$copy findITerm SE] connect [dict get $scan_enable $group]
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $pins {
+      move_pin $iterm $net
+    }
+    set x 0
+    set y 0
+    foreach iterm $pins {
+      set location [[$iterm getInst] getLocation]
+      incr x [lindex $location 0]
+      incr y [lindex $location 1]
+    }
+    $copy setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+puts "gates split into $copies more copies"
+
+# Re-home the remaining scan-enable loads by their stripe
+# Group 0's own mux keeps scan_en[0]. The scan enable may arrive through
+# buffers from synthesis, which are removed so that each group gets its own
+# tree later.
+set enable_loads {}
+set enable_buffers {}
+set pending [list [dict get $scan_enable 0]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend enable_buffers $inst
+      lappend pending [output_net $inst]
+    } elseif {$iterm ni $mux_pins && ![is_gate $inst]} {
+      lappend enable_loads $iterm
+    }
+  }
+}
+foreach iterm $enable_loads {
+  move_pin $iterm [dict get $scan_enable [stripe [centre_x [$iterm getInst]]]]
+}
+foreach inst $enable_buffers {
+  set net [output_net $inst]
+  odb::dbInst_destroy $inst
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "moved [llength $enable_loads] scan-enable loads, removed [llength $enable_buffers] buffers"
+
+# Connect each register's scan enable
+dict for {group flops} $members {
+  foreach inst $flops {
+    set se [$inst findITerm SE]
+    if {[$se getNet] ne "NULL"} {
+      $se disconnect
+    }
+    $se connect [dict get $scan_enable $group]
+  }
+}
+
+# Stitch the chains
+# Each group is cut into horizontal bands of equal count, one a chain, and
+# each band is walked in x, alternating direction. A chain never ends on a
+# synchronizer's first stage, whose output would reach the scan-out port.
+set chain_count [llength [get_ports scan_in*]]
+set per_group [expr {$chain_count / 4}]
+set longest 0
+set chain_report [open [report_file scan chains.txt] w]
+proc qn_net {inst} {
+  set qn [$inst findITerm QN]
+  if {[$qn getNet] eq "NULL"} {
+    $qn connect [odb::dbNet_create [block] "[plain_name $inst]_scan"]
+  }
+  return [$qn getNet]
+}
+dict for {group flops} $members {
+  set by_height {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend by_height [list $y $x $inst]
+  }
+  set by_height [lsort -real -index 0 $by_height]
+  set count [llength $by_height]
+  for {set chain 0} {$chain < $per_group} {incr chain} {
+    set first [expr {$chain * $count / $per_group}]
+    set last [expr {($chain + 1) * $count / $per_group - 1}]
+    set band [lsort -real -index 1 [lrange $by_height $first $last]]
+    if {$chain % 2} {
+      set band [lreverse $band]
+    }
+    set order {}
+    foreach entry $band {
+      lappend order [lindex $entry 2]
+    }
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [regexp {\.meta(\[|\$|$)} [plain_name [lindex $order $end]]]} {
+      incr end -1
+    }
+    if {$end != [llength $order] - 1} {
+      set order [concat [lrange $order 0 $end-1] [lrange $order $end+1 end] [list [lindex $order $end]]]
+    }
+    set index [expr {$group * $per_group + $chain}]
+    set scan_in [[block] findBTerm "scan_in\[$index\]"]
+    set scan_out [[block] findBTerm "scan_out\[$index\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [block] "scan_in\[$index\]"]
+      $scan_in connect $net
+    }
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
+      }
+      $si connect $net
+      set net [qn_net $inst]
+    }
+    $scan_out disconnect
+    $scan_out connect $net
+    set longest [expr {max($longest, [llength $order])}]
+    puts $chain_report "chain $index group $group length [llength $order] first [plain_name [lindex $order 0]] last [plain_name [lindex $order end]]"
+  }
+}
+close $chain_report
+
+# Remove the drivers that tied the scan outputs low
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [[block] getInsts] {
+    if {![regexp {^(BUF|TIELO|TIEHI)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net ne "NULL" && ([llength [loads $net]] > 0 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set changed 1
+  }
+}
+puts "removed $removed drivers left without load"
+
+# Move the scan ports above their stripes
+# Rows stay clear of the ring ports, the test ports and each other, and
+# move east where a stripe is narrower than its row.
+set middle_x [expr {($core_x0 + $core_x1) / 2.0}]
+set busy [list [list $core_x0 [expr {$core_x0 + 8.0 + [llength [get_ports ring_*]] * 0.48}]] \
+  [list [expr {$middle_x - 1.0}] [expr {$middle_x + 1.0}]]]
+set stripe_edges [concat $core_x0 $boundaries $core_x1]
+set free_x $core_x0
+for {set group 0} {$group < 4} {incr group} {
+  set low [expr {$group * $per_group}]
+  set names [concat "scan_en\[$group\]" [bus_bits scan_in $per_group $low] [bus_bits scan_out $per_group $low]]
+  set half [expr {[llength $names] * 0.48 / 2.0}]
+  set centre [expr {([lindex $stripe_edges $group] + [lindex $stripe_edges [expr {$group + 1}]]) / 2.0}]
+  set centre [expr {max($centre, $free_x + $half)}]
+  foreach interval $busy {
+    lassign $interval low_x high_x
+    if {$centre - $half < $high_x && $centre + $half > $low_x} {
+      set centre [expr {$high_x + $half + 0.5}]
+    }
+  }
+  place_pin_row $names north $centre 0.48 {M5 M7}
+  set free_x [expr {$centre + $half + 0.5}]
+}
+
+# Report the groups
+set report [open [report_file scan groups.txt] w]
+puts $report [format "boundaries %s um" [join [lmap boundary $boundaries {format %.2f $boundary}] " "]]
+set counts {}
+dict for {group flops} $members {
+  lappend counts [llength $flops]
+  puts $report [format "group %d %6d registers" $group [llength $flops]]
+}
+set mean [expr {double([tcl::mathop::+ {*}$counts]) / 4}]
+set spread [expr {100.0 * ([tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]) / $mean}]
+puts $report [format "spread %.2f %% of the mean, longest chain %d" $spread $longest]
+close $report
+puts [exec cat [report_file scan groups.txt]]
+if {$spread > 5.0 || $longest > 450} {
+  error "scan groups out of bounds: spread $spread %, longest chain $longest"
+}
+
+save_stage scan
