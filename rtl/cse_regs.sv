@@ -81,6 +81,8 @@ module cse_regs #(
   logic        decode_read_only;
   logic        decode_mapped;
   logic        decode_in_range;
+  logic        decode_sweep_busy;
+  logic        decode_start_busy;
   logic        table_wait;
   logic        start_pending;
 
@@ -157,6 +159,8 @@ module cse_regs #(
       decode_read_only <= 1'b0;
       decode_mapped <= 1'b0;
       decode_in_range <= 1'b0;
+      decode_sweep_busy <= 1'b0;
+      decode_start_busy <= 1'b0;
     end else begin
       decode_valid <= bus_request;
       if (bus_request) begin
@@ -170,13 +174,15 @@ module cse_regs #(
         decode_read_only <= read_only_address;
         decode_mapped <= mapped_address;
         decode_in_range <= field_in_range;
+        decode_sweep_busy <= capture_active | store_full | extract_active | paths_waiting;
+        decode_start_busy <= capture_active | store_full;
       end
     end
   end
 
-  // Apply the refusal rules
-  assign sweep_under_way = start_pending | capture_active | store_full | extract_active | paths_waiting;
-  assign start_blocked = start_pending | capture_active | store_full;
+  // Apply the refusal rules to the status sampled with the request
+  assign sweep_under_way = start_pending | decode_sweep_busy;
+  assign start_blocked = start_pending | decode_start_busy;
 
   always_comb begin
     write_accepted = 1'b0;

@@ -182,7 +182,7 @@ module cse_ring_node_tb;
   int sweep_starts = 0;
 
   always @(posedge clk) begin
-    if (sweep_start) begin
+    if (rst_n && sweep_start) begin
       sweep_starts++;
     end
   end
