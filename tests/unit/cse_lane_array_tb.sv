@@ -178,10 +178,15 @@ module cse_lane_array_tb;
   int     sweeps_done = 0;
   int     sweeps_started = 0;
   int     checked_words = 0;
+  int     sweep_first_word = 0;
+  int     completed_words = 0;
   int     checked_bins = 0;
   int     saturated_bins = 0;
   int     failures = 0;
   longint release_edge = -1;
+  int     reset_edge = 0;
+  int     aborted = 0;
+  int     reset_cycles = 0;
 
   task automatic fail(input string message);
     failures++;
@@ -330,6 +335,23 @@ module cse_lane_array_tb;
   // Watch the chain at every edge, in the order of the interface rules
   always @(posedge clk) begin
     edge_count++;
+    if (!rst_n) begin
+      reset_cycles++;
+      if (sweep_running) begin
+        aborted++;
+        sweeps_started--;
+        sweep_running = 1'b0;
+        $display("      sweep %0d cut by a reset at edge %0d", sweeps_done, edge_count);
+      end
+      if (reset_cycles > 1 && (beam_valid || capture_active || capture_done || dump_valid || dump_beam_end)) begin
+        fail("a valid output is high in reset");
+      end
+      store_full <= 1'b0;
+      release_edge = -1;
+      beam_valid_seen = 1'b0;
+    end else begin
+      reset_cycles = 0;
+    end
     if (rst_n) begin
       if (beam_valid && !sweep_running) begin
         if (beam_index != 5'd0) begin
@@ -341,6 +363,7 @@ module cse_lane_array_tb;
         pair_edge.delete();
         expected_beam = 0;
         handshake_beam = 0;
+        sweep_first_word = checked_words;
         for (int beam = 0; beam < 32; beam++) begin
           first_pair_known[beam] = 1'b0;
           words_of_beam[beam] = 0;
@@ -381,6 +404,7 @@ module cse_lane_array_tb;
           fail("capture_done outside a capture");
         end
         sweep_running = 1'b0;
+        completed_words += checked_words - sweep_first_word;
         sweeps_done++;
         store_full <= 1'b1;
         release_edge = edge_count + release_cycles;
@@ -407,6 +431,17 @@ module cse_lane_array_tb;
         end
       end
     end
+  end
+
+  // Reset the chain once in the middle of a sweep when asked.
+  // The continuous mode then starts a new sweep after the reset.
+  initial begin
+    wait (reset_edge > 0 && edge_count >= reset_edge);
+    @(negedge clk);
+    rst_n = 1'b0;
+    sweep_continuous = 1'b1;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
   end
 
   // Drive samples that hold a delayed copy of the reference, so that peaks saturate
@@ -452,6 +487,7 @@ module cse_lane_array_tb;
     void'($value$plusargs("ready=%d", ready_percent));
     void'($value$plusargs("sweeps=%d", sweeps));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reset_edge=%d", reset_edge));
     void'($urandom(seed));
 
     period = (1 << degree) - 1;
@@ -466,6 +502,7 @@ module cse_lane_array_tb;
       10: taps_value = 'h009;
       default: taps_value = 'h005;
     endcase
+    void'($value$plusargs("taps=%h", taps_value));
     seed_value = 1 + ($urandom % period);
     path_delay = $urandom % span;
     path_gain = 600;
@@ -497,7 +534,7 @@ module cse_lane_array_tb;
       sweep_continuous = 1'b1;
     end
 
-    timeout = 40 * (windows * pair_count + 3 * period + 600 + settle) * sweeps;
+    timeout = 40 * (windows * pair_count + 3 * period + 600 + settle) * (sweeps + 1);
     while (sweeps_done < sweeps && timeout > 0) begin
       @(negedge clk);
       timeout--;
@@ -510,11 +547,14 @@ module cse_lane_array_tb;
     if (timeout == 0) begin
       fail($sformatf("time-out after %0d of %0d sweeps", sweeps_done, sweeps));
     end
+    if (reset_edge > 0 && aborted != 1) begin
+      fail($sformatf("%0d sweeps cut by the reset, expected 1", aborted));
+    end
     if (sweeps_started != sweeps) begin
       fail($sformatf("%0d sweeps started, expected %0d", sweeps_started, sweeps));
     end
     $display("      %0d words, %0d bins checked, %0d of them saturated", checked_words, checked_bins, saturated_bins);
-    if (failures == 0 && checked_words == sweeps * 32 * span_words) begin
+    if (failures == 0 && completed_words == sweeps * 32 * span_words) begin
       $display("PASS  cse_lane_array_tb LANES %0d degree %0d", LANES, degree);
     end else begin
       $display("FAIL  cse_lane_array_tb LANES %0d degree %0d: %0d failures", LANES, degree, failures);
