@@ -21,7 +21,10 @@ A search read addresses the eight banks of one beam parity at one address,
 so it covers bins 32 *g* to 32 *g* + 31 (group *g*) of one beam. Each bank
 computes the magnitudes of its four bins, drops bins at or above S and bins
 outside the refinement window, and keeps the largest, the lower bin on a
-tie. The store merges the two parities and passes eight candidates of 20
+tie. The bank keeps one 128-bit word register beside its macro. It takes the
+read word in the cycle after the access, so every use of a read starts from
+a flop, and it also holds the word to be written. The store merges the two
+parities and passes eight candidates of 20
 bits each ({valid, magnitude, position}, bank *s* mod 8 at bits 20 *s* + 19
 to 20 *s*).
 
@@ -41,7 +44,7 @@ one beam is issued each cycle.
      - latency
      - result
    * - search read
-     - 7
+     - 6
      - ``search_result_*`` and ``search_candidates``
    * - bin read
      - 4

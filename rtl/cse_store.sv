@@ -44,7 +44,7 @@ module cse_store (
   output logic         cancel_last_written
 );
 
-  localparam int SEARCH_LATENCY = 7;
+  localparam int SEARCH_LATENCY = 6;
   localparam int BIN_LATENCY = 4;
   localparam int CANCEL_LATENCY = 4;
 

@@ -54,7 +54,6 @@ module cse_store_bank #(
   logic         search_3;
   logic         search_4;
   logic         search_5;
-  logic         search_6;
   logic         bin_1;
   logic         bin_2;
   logic         bin_3;
@@ -65,17 +64,15 @@ module cse_store_bank #(
   logic [3:0]   mask_2;
   logic [3:0]   mask_3;
   logic [3:0]   mask_4;
-  logic [3:0]   mask_5;
   logic [1:0]   slot_1;
   logic [1:0]   slot_2;
   logic [1:0]   slot_3;
   logic [7:0]   address_2;
   logic [7:0]   address_3;
 
-  logic [127:0] read_word;
   logic [127:0] updated_word;
-  logic [15:0]  magnitude_i [4];
-  logic [15:0]  magnitude_q [4];
+  logic [15:0]  larger [4];
+  logic [15:0]  smaller [4];
   logic [16:0]  magnitude [4];
   logic [16:0]  pair_magnitude [2];
   logic [1:0]   pair_position [2];
@@ -85,7 +82,7 @@ module cse_store_bank #(
   assign cancel_hit = cancel_read && cancel_word_valid && cancel_beam[0] == SET && cancel_word[2:0] == SLOT;
   assign search_hit = search_read && search_beam[0] == SET;
   assign bin_hit = bin_read && bin_beam[0] == SET && bin_index[4:2] == SLOT;
-  assign dump_hit = dump_valid && dump_beam[0] == SET && dump_word[2:0] == SLOT && {1'b0, dump_word, 2'b00} < cfg_span;
+  assign dump_hit = dump_valid && dump_beam[0] == SET && dump_word[2:0] == SLOT;
 
   // Mask bins outside the span and the window
   always_comb begin
@@ -116,7 +113,6 @@ module cse_store_bank #(
   always_ff @(posedge clk) begin
     if (cancel_3) begin
       sram_addr <= address_3;
-      sram_wdata <= updated_word;
     end else if (cancel_hit) begin
       sram_addr <= {cancel_beam[4:1], cancel_word[6:3]};
     end else if (search_hit) begin
@@ -125,6 +121,16 @@ module cse_store_bank #(
       sram_addr <= {bin_beam[4:1], bin_index[8:5]};
     end else if (dump_hit) begin
       sram_addr <= {dump_beam[4:1], dump_word[6:3]};
+    end
+  end
+
+  // Hold one word: a dump word, a word read, or the read word after its cancel
+  always_ff @(posedge clk) begin
+    if (cancel_3) begin
+      sram_wdata <= updated_word;
+    end else if (search_2 || bin_2 || cancel_2) begin
+      sram_wdata <= sram_rdata;
+    end else if (dump_hit) begin
       sram_wdata <= dump_data;
     end
   end
@@ -147,7 +153,6 @@ module cse_store_bank #(
       search_3 <= 1'b0;
       search_4 <= 1'b0;
       search_5 <= 1'b0;
-      search_6 <= 1'b0;
       bin_1 <= 1'b0;
       bin_2 <= 1'b0;
       bin_3 <= 1'b0;
@@ -160,7 +165,6 @@ module cse_store_bank #(
       search_3 <= search_2;
       search_4 <= search_3;
       search_5 <= search_4;
-      search_6 <= search_5;
       bin_1 <= bin_hit && !cancel_3 && !cancel_hit && !search_hit;
       bin_2 <= bin_1;
       bin_3 <= bin_2;
@@ -175,7 +179,6 @@ module cse_store_bank #(
     mask_2 <= mask_1;
     mask_3 <= mask_2;
     mask_4 <= mask_3;
-    mask_5 <= mask_4;
     slot_1 <= bin_index[1:0];
     slot_2 <= slot_1;
     slot_3 <= slot_2;
@@ -183,79 +186,57 @@ module cse_store_bank #(
     address_3 <= address_2;
   end
 
-  // Capture the read word
-  always_ff @(posedge clk) begin
-    if (search_2 || bin_2 || cancel_2) begin
-      read_word <= sram_rdata;
-    end
-  end
-
   // Add the deltas with saturation
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic signed [18:0] sum_i;
-      logic signed [18:0] sum_q;
-      sum_i = 19'(signed'(read_word[32*i+16 +: 16])) + 19'(signed'(cancel_delta[36*i+18 +: 18]));
-      sum_q = 19'(signed'(read_word[32*i +: 16])) + 19'(signed'(cancel_delta[36*i +: 18]));
-      if (sum_i > 19'sd32767) begin
-        updated_word[32*i+16 +: 16] = 16'h7fff;
-      end else if (sum_i < -19'sd32768) begin
-        updated_word[32*i+16 +: 16] = 16'h8000;
-      end else begin
-        updated_word[32*i+16 +: 16] = sum_i[15:0];
-      end
-      if (sum_q > 19'sd32767) begin
-        updated_word[32*i +: 16] = 16'h7fff;
-      end else if (sum_q < -19'sd32768) begin
-        updated_word[32*i +: 16] = 16'h8000;
-      end else begin
-        updated_word[32*i +: 16] = sum_q[15:0];
-      end
+      logic [18:0] sum_i;
+      logic [18:0] sum_q;
+      sum_i = 19'(signed'(sram_wdata[32*i+16 +: 16])) + 19'(signed'(cancel_delta[36*i+18 +: 18]));
+      sum_q = 19'(signed'(sram_wdata[32*i +: 16])) + 19'(signed'(cancel_delta[36*i +: 18]));
+      updated_word[32*i+16 +: 16] = sum_i[18:15] == 4'b0000 || sum_i[18:15] == 4'b1111 ? sum_i[15:0] : {sum_i[18], {15{!sum_i[18]}}};
+      updated_word[32*i +: 16] = sum_q[18:15] == 4'b0000 || sum_q[18:15] == 4'b1111 ? sum_q[15:0] : {sum_q[18], {15{!sum_q[18]}}};
     end
   end
 
   // Select the single bin
-  assign bin_data = bin_3 ? read_word[32*slot_3 +: 32] : 32'd0;
+  assign bin_data = bin_3 ? sram_wdata[32*slot_3 +: 32] : 32'd0;
 
-  // Take absolute values
+  // Order the absolute values of each bin
   always_ff @(posedge clk) begin
     if (search_3) begin
       for (int i = 0; i < 4; i++) begin
         logic [15:0] value_i;
         logic [15:0] value_q;
-        value_i = read_word[32*i+16 +: 16];
-        value_q = read_word[32*i +: 16];
-        magnitude_i[i] <= value_i[15] ? 16'(~value_i + 16'd1) : value_i;
-        magnitude_q[i] <= value_q[15] ? 16'(~value_q + 16'd1) : value_q;
+        logic [15:0] absolute_i;
+        logic [15:0] absolute_q;
+        value_i = sram_wdata[32*i+16 +: 16];
+        value_q = sram_wdata[32*i +: 16];
+        absolute_i = value_i[15] ? 16'(~value_i + 16'd1) : value_i;
+        absolute_q = value_q[15] ? 16'(~value_q + 16'd1) : value_q;
+        if (absolute_i >= absolute_q) begin
+          larger[i] <= absolute_i;
+          smaller[i] <= absolute_q;
+        end else begin
+          larger[i] <= absolute_q;
+          smaller[i] <= absolute_i;
+        end
       end
     end
   end
 
-  // Form the magnitude estimates
+  // Form the magnitudes and reduce pairs, lower bin on ties
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      magnitude[i] = {larger[i], 1'b0} + {1'b0, smaller[i]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (search_4) begin
-      for (int i = 0; i < 4; i++) begin
-        logic [15:0] larger;
-        logic [15:0] smaller;
-        if (magnitude_i[i] >= magnitude_q[i]) begin
-          larger = magnitude_i[i];
-          smaller = magnitude_q[i];
-        end else begin
-          larger = magnitude_q[i];
-          smaller = magnitude_i[i];
-        end
-        magnitude[i] <= {larger, 1'b0} + {1'b0, smaller};
-      end
-    end
-  end
-
-  // Reduce pairs, lower bin on ties
-  always_ff @(posedge clk) begin
-    if (search_5) begin
       for (int p = 0; p < 2; p++) begin
         logic take_upper;
-        take_upper = mask_5[2*p+1] && (!mask_5[2*p] || magnitude[2*p+1] > magnitude[2*p]);
-        pair_valid[p] <= mask_5[2*p] || mask_5[2*p+1];
+        take_upper = mask_4[2*p+1] && (!mask_4[2*p] || magnitude[2*p+1] > magnitude[2*p]);
+        pair_valid[p] <= mask_4[2*p] || mask_4[2*p+1];
         pair_magnitude[p] <= take_upper ? magnitude[2*p+1] : magnitude[2*p];
         pair_position[p] <= take_upper ? 2'(2*p+1) : 2'(2*p);
       end
@@ -266,7 +247,7 @@ module cse_store_bank #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate <= '0;
-    end else if (search_6) begin
+    end else if (search_5) begin
       if (pair_valid[1] && (!pair_valid[0] || pair_magnitude[1] > pair_magnitude[0])) begin
         candidate <= {1'b1, pair_magnitude[1], pair_position[1]};
       end else begin
