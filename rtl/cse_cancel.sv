@@ -43,6 +43,7 @@ module cse_cancel (
   } state_t;
 
   localparam int STAGES = 9;
+  localparam int REQUEST = 6;
 
   state_t              state;
   logic                adding;
@@ -51,8 +52,11 @@ module cse_cancel (
   logic [15:0]         amplitude_i;
   logic [15:0]         amplitude_q;
 
-  logic signed [24:0]  distance [4];
-  logic [7:0]          weight [4];
+  logic signed [2:0]   position_shift [4];
+  logic [2:0]          multiple [4];
+  logic                rising [4];
+  logic [3:0]          active;
+  logic [9:0]          offset_short;
   logic [8:0]          bin [4];
   logic [3:0]          bin_exists;
   logic [6:0]          even_a_word;
@@ -68,10 +72,10 @@ module cse_cancel (
   logic [4:0]          issue_beam;
   logic                issue_phase;
   logic                issue_last;
-  logic [STAGES-2:0]   job_valid;
-  logic [4:0]          job_beam [STAGES-1];
+  logic [REQUEST:0]    job_valid;
+  logic [4:0]          job_beam [REQUEST+1];
   logic [STAGES-1:0]   job_phase;
-  logic [STAGES-2:0]   job_last;
+  logic [REQUEST:0]    job_last;
 
   logic [15:0]         response;
   logic [23:0]         product_ii;
@@ -80,8 +84,12 @@ module cse_cancel (
   logic [23:0]         product_qi;
   logic signed [24:0]  projection_i;
   logic signed [24:0]  projection_q;
-  logic [32:0]         weighted_i [4];
-  logic [32:0]         weighted_q [4];
+  logic [24:0]         held_i [2];
+  logic [24:0]         held_q [2];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [34:0]         scaled_i;
+  logic [34:0]         scaled_q;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [35:0]         delta [4];
 
   // Step through the cancel
@@ -146,7 +154,7 @@ module cse_cancel (
         logic signed [2:0] shift;
         logic signed [10:0] wide;
         shift = 3'(p) + (offset > 0 ? -3'sd1 : -3'sd2);
-        distance[p] <= 25'(shift) * 25'sd64 - 25'(offset);
+        position_shift[p] <= shift;
         wide = 11'({2'b00, centre_bin}) + 11'(shift);
         if (cfg_circular) begin
           if (wide < 0) begin
@@ -163,14 +171,23 @@ module cse_cancel (
     end
   end
 
-  // Form the triangle weights
+  // Split each triangle weight into multiples of the projection
+  // With d = 64 t - offset, the weight 128 - |d| times P equals
+  // (2 - t) 64 P + offset P where d >= 0 and (2 + t) 64 P - offset P where
+  // d < 0, so one product offset P serves all four positions. A position is
+  // active only where |d| < 128, and |offset| is then below 256.
   always_ff @(posedge clk) begin
     if (state == WEIGHTS) begin
       for (int p = 0; p < 4; p++) begin
-        logic [24:0] magnitude;
-        magnitude = distance[p][24] ? 25'(-distance[p]) : distance[p];
-        weight[p] <= magnitude >= 25'd128 ? 8'd0 : 8'(25'd128 - magnitude);
+        logic signed [24:0] distance;
+        logic               upward;
+        distance = 25'(position_shift[p]) * 25'sd64 - 25'(offset);
+        upward = !distance[24];
+        active[p] <= distance > -25'sd128 && distance < 25'sd128;
+        rising[p] <= upward;
+        multiple[p] <= upward ? 3'(3'sd2 - position_shift[p]) : 3'(3'sd2 + position_shift[p]);
       end
+      offset_short <= offset[9:0];
     end
   end
 
@@ -230,6 +247,8 @@ module cse_cancel (
   end
 
   // Issue one beam, or one word group of a beam, a cycle
+  // A bank writes back three cycles after its read, so the read of the next
+  // beam of the same parity never meets that write.
   assign issue_last = issue_beam == 5'd31 && (issue_phase || !even_b_valid);
 
   always_ff @(posedge clk) begin
@@ -252,17 +271,17 @@ module cse_cancel (
     if (!rst_n) begin
       job_valid <= '0;
     end else begin
-      job_valid <= {job_valid[STAGES-3:0], state == ISSUE};
+      job_valid <= {job_valid[REQUEST-1:0], state == ISSUE};
     end
   end
 
   always_ff @(posedge clk) begin
     job_beam[0] <= issue_beam;
-    for (int stage = 1; stage < STAGES - 1; stage++) begin
+    for (int stage = 1; stage <= REQUEST; stage++) begin
       job_beam[stage] <= job_beam[stage-1];
     end
     job_phase <= {job_phase[STAGES-2:0], issue_phase};
-    job_last <= {job_last[STAGES-3:0], issue_last};
+    job_last <= {job_last[REQUEST-1:0], issue_last};
   end
 
   // Select the beam response
@@ -281,77 +300,77 @@ module cse_cancel (
     projection_q <= 25'(signed'(product_iq)) + 25'(signed'(product_qi));
   end
 
-  // Weigh each position
-  for (genvar p = 0; p < 4; p++) begin : g_weight
-    cse_multiplier #(
-      .A_WIDTH  (25),
-      .B_WIDTH  (8),
-      .A_SIGNED (1'b1),
-      .B_SIGNED (1'b0)
-    ) u_weighted_i (
-      .clk     (clk),
-      .a       (projection_i),
-      .b       (weight[p]),
-      .product (weighted_i[p])
-    );
+  // Multiply the projection by the offset
+  cse_multiplier #(.A_WIDTH(25), .B_WIDTH(10)) u_scaled_i (.clk(clk), .a(projection_i), .b(offset_short), .product(scaled_i));
+  cse_multiplier #(.A_WIDTH(25), .B_WIDTH(10)) u_scaled_q (.clk(clk), .a(projection_q), .b(offset_short), .product(scaled_q));
 
-    cse_multiplier #(
-      .A_WIDTH  (25),
-      .B_WIDTH  (8),
-      .A_SIGNED (1'b1),
-      .B_SIGNED (1'b0)
-    ) u_weighted_q (
-      .clk     (clk),
-      .a       (projection_q),
-      .b       (weight[p]),
-      .product (weighted_q[p])
-    );
+  always_ff @(posedge clk) begin
+    held_i[0] <= projection_i;
+    held_i[1] <= held_i[0];
+    held_q[0] <= projection_q;
+    held_q[1] <= held_q[0];
   end
 
-  // Round, then negate for a cancel
+  // Sum the weighted terms with the rounding, negated for a cancel
+  // A cancel needs -((W + 8192) >>> 14), which equals (-W + 8191) >>> 14,
+  // and -W comes from inverting every term and adding one for each.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       /* verilator lint_off UNUSEDSIGNAL */
-      logic [32:0] rounded_i;
-      logic [32:0] rounded_q;
+      logic [31:0] sum_i;
+      logic [31:0] sum_q;
       /* verilator lint_on UNUSEDSIGNAL */
-      logic signed [17:0] step_i;
-      logic signed [17:0] step_q;
-      rounded_i = weighted_i[p] + 33'd8192;
-      rounded_q = weighted_q[p] + 33'd8192;
-      step_i = rounded_i[31:14];
-      step_q = rounded_q[31:14];
-      delta[p] <= adding ? {step_i, step_q} : {18'(-step_i), 18'(-step_q)};
+      logic [31:0] invert;
+      logic [31:0] invert_product;
+      logic [31:0] one_i;
+      logic [31:0] two_i;
+      logic [31:0] four_i;
+      logic [31:0] one_q;
+      logic [31:0] two_q;
+      logic [31:0] four_q;
+      logic [31:0] rounding;
+      invert = {32{!adding}};
+      rounding = (adding ? 32'd8192 : 32'd8194) + 32'(!adding ^ !rising[p]);
+      invert_product = {32{!adding ^ !rising[p]}};
+      one_i = multiple[p][0] ? {held_i[1][24], held_i[1], 6'd0} : 32'd0;
+      two_i = multiple[p][1] ? {held_i[1][24:0], 7'd0} : 32'd0;
+      four_i = multiple[p][2] ? {held_i[1][23:0], 8'd0} : 32'd0;
+      one_q = multiple[p][0] ? {held_q[1][24], held_q[1], 6'd0} : 32'd0;
+      two_q = multiple[p][1] ? {held_q[1][24:0], 7'd0} : 32'd0;
+      four_q = multiple[p][2] ? {held_q[1][23:0], 8'd0} : 32'd0;
+      sum_i = (one_i ^ invert) + (two_i ^ invert) + (four_i ^ invert) + (scaled_i[31:0] ^ invert_product) + rounding;
+      sum_q = (one_q ^ invert) + (two_q ^ invert) + (four_q ^ invert) + (scaled_q[31:0] ^ invert_product) + rounding;
+      delta[p] <= active[p] ? {sum_i[31:14], sum_q[31:14]} : 36'd0;
     end
   end
 
   // Route the deltas to their words
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       logic [35:0] even_value;
       logic [35:0] odd_value;
       even_value = '0;
       odd_value = '0;
       for (int p = 0; p < 4; p++) begin
-        if (job_phase[8] ? even_b_map[slot][p] : even_a_map[slot][p]) begin
+        if (job_phase[STAGES-1] ? even_b_map[slot][p] : even_a_map[slot][p]) begin
           even_value = even_value | delta[p];
         end
-        if (!job_phase[8] && odd_map[slot][p]) begin
+        if (!job_phase[STAGES-1] && odd_map[slot][p]) begin
           odd_value = odd_value | delta[p];
         end
       end
-      cancel_even_delta[36*slot +: 36] <= even_value;
-      cancel_odd_delta[36*slot +: 36] <= odd_value;
+      cancel_even_delta[36*slot +: 36] = even_value;
+      cancel_odd_delta[36*slot +: 36] = odd_value;
     end
   end
 
   // Request the read-modify-write two cycles ahead of the deltas
-  assign cancel_read = job_valid[7];
-  assign cancel_beam = job_beam[7];
-  assign cancel_even_valid = job_phase[7] ? even_b_valid : even_a_valid;
-  assign cancel_even_word = job_phase[7] ? even_b_word : even_a_word;
-  assign cancel_odd_valid = !job_phase[7] && odd_valid;
+  assign cancel_read = job_valid[REQUEST];
+  assign cancel_beam = job_beam[REQUEST];
+  assign cancel_even_valid = job_phase[REQUEST] ? even_b_valid : even_a_valid;
+  assign cancel_even_word = job_phase[REQUEST] ? even_b_word : even_a_word;
+  assign cancel_odd_valid = !job_phase[REQUEST] && odd_valid;
   assign cancel_odd_word = odd_word;
-  assign cancel_last = job_last[7];
+  assign cancel_last = job_last[REQUEST];
 
 endmodule
