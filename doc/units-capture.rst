@@ -21,7 +21,9 @@ zeros behind a dump, so it needs no enable.
 Pipeline
 --------
 
-A pair sampled at edge *e* reaches the lanes in the following stages.
+A pair sampled at edge *e* reaches the lanes in the following stages. The
+chips and window flags run one stage ahead of the samples, so that each lane
+can decode its two chips into registers of its own.
 
 .. list-table::
    :header-rows: 1
@@ -38,24 +40,25 @@ A pair sampled at edge *e* reaches the lanes in the following stages.
      - pair, chips of the window, window flags (``cap_*``)
    * - *e* + 2
      - broadcast
-     - sum and difference of the two samples
+     - sum and difference of the two samples, chips and flags for each lane
+       group
    * - *e* + 3
      - broadcast
-     - one copy for each lane group (``bc_*``)
+     - sum and difference for each lane group
+   * - *e* + 3
+     - lane
+     - sum or difference select, sign, window flags
    * - *e* + 4
      - lane
-     - signed sum or difference
-   * - *e* + 5
-     - lane
      - low 14 bits of the accumulator, their carry and the sign
-   * - *e* + 6
+   * - *e* + 5
      - lane
      - high 14 bits of the accumulator
 
-The first dump word of a window leaves ``dump_*`` eight cycles after the
-window's last pair was sampled, and the window's words follow on
-consecutive cycles. Because a window is at least 63 pairs long and a dump is
-at most 32 words, a dump always ends before the next window does.
+The first dump word of a window is registered on ``dump_*`` at edge *e* + 7,
+where *e* sampled the window's last pair, and the window's other words follow
+on consecutive cycles. Because a window is at least 63 pairs long and a dump
+is at most 32 words, a dump always ends before the next window does.
 
 The chip line holds 512 + LANES / 2 pairs at most (ceil(512 / LANES) x
 LANES / 2 + 1 chips). Lane 2 *j* of window *w* uses the chip of pair
@@ -153,7 +156,8 @@ GROUPS is LANES / 16.
      - GROUPS x 9
      - broadcast
      - lane array
-     - ``cap_chips`` bits 8 *g* to 8 *g* + 8 for group *g*
+     - ``cap_chips`` bits 8 *g* to 8 *g* + 8 for group *g*, a cycle ahead
+       of ``bc_sum_i``
    * - ``bc_window_end``
      - 1
      - broadcast

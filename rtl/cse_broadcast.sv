@@ -28,16 +28,10 @@ module cse_broadcast #(
 
   localparam int GROUPS = LANES / 16;
 
-  logic               pre_first;
-  logic               pre_last;
   logic signed [12:0] pre_sum_i;
   logic signed [12:0] pre_sum_q;
   logic signed [12:0] pre_diff_i;
   logic signed [12:0] pre_diff_q;
-  logic [LANES/2:0]   pre_chips;
-  logic [6:0]         pre_word;
-  logic [4:0]         pre_beam;
-  logic               pre_beam_last;
   logic signed [11:0] sample0_i;
   logic signed [11:0] sample0_q;
   logic signed [11:0] sample1_i;
@@ -63,30 +57,14 @@ module cse_broadcast #(
       pre_diff_i <= 13'd0;
       pre_diff_q <= 13'd0;
     end
-    pre_chips <= cap_chips;
-    pre_word <= cap_word;
-    pre_beam <= cap_beam;
-    pre_beam_last <= cap_beam_last;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pre_first <= 1'b0;
-      pre_last <= 1'b0;
-    end else begin
-      pre_first <= cap_first;
-      pre_last <= cap_last;
-    end
-  end
-
-  // Copy everything once for each group of 16 lanes
+  // Copy the chips and flags once for each group of 16 lanes.
+  // They run one stage ahead of the pair, because each lane decodes its
+  // chips into registers of its own before the pair arrives.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     always_ff @(posedge clk) begin
-      bc_sum_i[group] <= pre_sum_i;
-      bc_sum_q[group] <= pre_sum_q;
-      bc_diff_i[group] <= pre_diff_i;
-      bc_diff_q[group] <= pre_diff_q;
-      bc_chips[group] <= pre_chips[group * 8 +: 9];
+      bc_chips[group] <= cap_chips[group * 8 +: 9];
     end
 
     always_ff @(posedge clk) begin
@@ -94,25 +72,32 @@ module cse_broadcast #(
         bc_first[group] <= 1'b0;
         bc_last[group] <= 1'b0;
       end else begin
-        bc_first[group] <= pre_first;
-        bc_last[group] <= pre_last;
+        bc_first[group] <= cap_first;
+        bc_last[group] <= cap_last;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      bc_sum_i[group] <= pre_sum_i;
+      bc_sum_q[group] <= pre_sum_q;
+      bc_diff_i[group] <= pre_diff_i;
+      bc_diff_q[group] <= pre_diff_q;
     end
   end
 
-  // Pass the window position to the dump control with the same latency
+  // Pass the window position to the dump control with the flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bc_window_end <= 1'b0;
     end else begin
-      bc_window_end <= pre_last;
+      bc_window_end <= cap_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    bc_window_word <= pre_word;
-    bc_window_beam <= pre_beam;
-    bc_window_beam_last <= pre_beam_last;
+    bc_window_word <= cap_word;
+    bc_window_beam <= cap_beam;
+    bc_window_beam_last <= cap_beam_last;
   end
 
 endmodule

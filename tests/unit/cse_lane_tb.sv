@@ -42,44 +42,53 @@ module cse_lane_tb;
     endcase
   endfunction
 
-  // Drive a gap as the broadcast does, with zeros and random chips
-  task automatic idle_pair();
-    window_first = 1'b0;
-    window_last = 1'b0;
-    pair_sum_i = 13'd0;
-    pair_sum_q = 13'd0;
-    pair_diff_i = 13'd0;
-    pair_diff_q = 13'd0;
-    chip_early = $urandom % 2;
-    chip_late = $urandom % 2;
+  // Sums of the pair whose chips went out a cycle before
+  logic [12:0] next_sum_i = '0;
+  logic [12:0] next_sum_q = '0;
+  logic [12:0] next_diff_i = '0;
+  logic [12:0] next_diff_q = '0;
+
+  // Drive one cycle as the broadcast does: chips and flags of this pair,
+  // sums of the pair before
+  task automatic drive_cycle(input bit chip0, input bit chip1, input bit first, input bit last,
+                             input int sum_i, input int sum_q, input int diff_i, input int diff_q);
+    pair_sum_i = next_sum_i;
+    pair_sum_q = next_sum_q;
+    pair_diff_i = next_diff_i;
+    pair_diff_q = next_diff_q;
+    chip_early = chip0;
+    chip_late = chip1;
+    window_first = first;
+    window_last = last;
+    next_sum_i = 13'(sum_i);
+    next_sum_q = 13'(sum_q);
+    next_diff_i = 13'(diff_i);
+    next_diff_q = 13'(diff_q);
+    @(negedge clk);
   endtask
 
-  // Drive one pair as the broadcast would and add it to the direct sum
+  // Drive a gap with zeros and random chips
+  task automatic idle_pair();
+    drive_cycle($urandom % 2, $urandom % 2, 1'b0, 1'b0, 0, 0, 0, 0);
+  endtask
+
+  // Drive one pair and add it to the direct sum
   task automatic drive_pair(input int mode, input bit first, input bit last, inout longint acc_i, inout longint acc_q);
     int sample0_i;
     int sample0_q;
     int sample1_i;
     int sample1_q;
-    int sign0;
-    int sign1;
+    bit chip0;
+    bit chip1;
     sample0_i = random_sample(mode);
     sample0_q = random_sample(mode);
     sample1_i = random_sample(mode);
     sample1_q = random_sample(mode);
-    chip_early = (mode == 0) ? $urandom % 2 : (mode == 1 ? 1'b0 : 1'b1);
-    chip_late = (mode == 0) ? $urandom % 2 : chip_early;
-    pair_sum_i = 13'(sample0_i + sample1_i);
-    pair_sum_q = 13'(sample0_q + sample1_q);
-    pair_diff_i = 13'(sample0_i - sample1_i);
-    pair_diff_q = 13'(sample0_q - sample1_q);
-    window_first = first;
-    window_last = last;
-    sign0 = chip_early ? -1 : 1;
-    sign1 = chip_late ? -1 : 1;
-    acc_i += sign0 * sample0_i + sign1 * sample1_i;
-    acc_q += sign0 * sample0_q + sign1 * sample1_q;
-    @(negedge clk);
-    idle_pair();
+    chip0 = (mode == 0) ? $urandom % 2 : (mode == 1 ? 1'b0 : 1'b1);
+    chip1 = (mode == 0) ? $urandom % 2 : chip0;
+    acc_i += (chip0 ? -sample0_i : sample0_i) + (chip1 ? -sample1_i : sample1_i);
+    acc_q += (chip0 ? -sample0_q : sample0_q) + (chip1 ? -sample1_q : sample1_q);
+    drive_cycle(chip0, chip1, first, last, sample0_i + sample1_i, sample0_q + sample1_q, sample0_i - sample1_i, sample0_q - sample1_q);
   endtask
 
   // Run one window with random gaps and check the held result
@@ -91,12 +100,14 @@ module cse_lane_tb;
     acc_q = 0;
     for (int pair = 0; pair < pairs; pair++) begin
       while (($urandom % 100) < gap_percent) begin
-        @(negedge clk);
+        idle_pair();
       end
       drive_pair(mode, pair == 0, pair == pairs - 1, acc_i, acc_q);
     end
     expected = {28'(acc_i), 28'(acc_q)};
-    repeat (2) @(negedge clk);
+    repeat (2) begin
+      idle_pair();
+    end
     windows++;
     if (dump_out !== expected) begin
       failures++;
@@ -124,7 +135,7 @@ module cse_lane_tb;
 
     // Shift the chain input through outside a load
     dump_in = 56'h12_3456_789a_bcde;
-    @(negedge clk);
+    idle_pair();
     if (dump_out !== 56'h12_3456_789a_bcde) begin
       failures++;
       $display("FAIL  dump shift: got %h", dump_out);
