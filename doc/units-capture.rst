@@ -60,8 +60,8 @@ where *e* sampled the window's last pair, and the window's other words follow
 on consecutive cycles. Because a window is at least 63 pairs long and a dump
 is at most 32 words, a dump always ends before the next window does.
 
-The chip line holds 512 + LANES / 2 pairs at most (ceil(512 / LANES) x
-LANES / 2 + 1 chips). Lane 2 *j* of window *w* uses the chip of pair
+The chip line holds ceil(512 / LANES) x LANES / 2 + 1 chips, which is at
+most 256 + LANES / 2. Lane 2 *j* of window *w* uses the chip of pair
 *n* - *w* LANES / 2 - *j* for both samples of pair *n*, and lane 2 *j* + 1
 uses the next older chip for sample 0. Since no window starts before pair
 512, the line is always full when a window uses it.

@@ -185,6 +185,8 @@ module cse_lane_array_tb;
   int     failures = 0;
   longint release_edge = -1;
   int     reset_edge = 0;
+  bit     request_held = 1'b0;
+  logic [4:0] held_index;
   int     aborted = 0;
   int     reset_cycles = 0;
 
@@ -349,6 +351,7 @@ module cse_lane_array_tb;
       store_full <= 1'b0;
       release_edge = -1;
       beam_valid_seen = 1'b0;
+      request_held = 1'b0;
     end else begin
       reset_cycles = 0;
     end
@@ -382,6 +385,11 @@ module cse_lane_array_tb;
       if (beam_valid && !beam_valid_seen) begin
         request_edge[beam_index] = edge_count;
       end
+      if (request_held && (!beam_valid || beam_index != held_index)) begin
+        fail("beam request dropped or changed before its handshake");
+      end
+      request_held = beam_valid && !beam_ready;
+      held_index = beam_index;
       beam_valid_seen = beam_valid;
 
       if (beam_valid && beam_ready) begin
