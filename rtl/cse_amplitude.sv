@@ -16,50 +16,53 @@ module cse_amplitude (
 
   typedef enum logic [2:0] {
     IDLE,
-    FEED,
-    ACCUMULATE,
+    PRODUCTS,
     SCALE,
     DECIDE,
-    DIVIDE
+    DIVIDE,
+    FINISH
   } state_t;
 
+  // Destinations of the products
+  localparam logic [2:0] ADD_I = 3'd1;
+  localparam logic [2:0] ADD_Q = 3'd2;
+  localparam logic [2:0] SUBTRACT_Q = 3'd3;
+  localparam logic [2:0] ADD_DENOMINATOR = 3'd4;
+  localparam logic [2:0] DIVISOR = 3'd5;
+
   state_t              state;
-  logic [1:0]          feed_index;
-  logic [2:0]          count;
-  logic [2:0]          product_valid;
+  logic [4:0]          step;
+  logic                second;
+  logic [2:0]          route;
+  logic [2:0]          route_line [3];
 
   logic [15:0]         bin_i;
   logic [15:0]         bin_q;
   logic [7:0]          response_i;
   logic [7:0]          response_q;
-  logic [23:0]         product_ii;
-  logic [23:0]         product_qq;
-  logic [23:0]         product_iq;
-  logic [23:0]         product_qi;
-  logic [15:0]         square_i;
-  logic [15:0]         square_q;
+  logic [23:0]         factor_a;
+  logic [17:0]         factor_b;
+  logic [23:0]         operand_a;
+  logic [17:0]         operand_b;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [41:0]         product;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   logic signed [26:0]  numerator_i;
   logic signed [26:0]  numerator_q;
   logic [17:0]         denominator;
-
   logic [22:0]         offset_magnitude;
-  logic signed [23:0]  factor;
-  logic [40:0]         scaled;
+  logic signed [23:0]  triangle;
   logic signed [40:0]  divisor_signed;
+
   logic [38:0]         divisor;
-  logic [25:0]         numerator_magnitude_i;
-  logic [25:0]         numerator_magnitude_q;
-  logic                negative_i;
-  logic                negative_q;
-  logic                saturate_i;
-  logic                saturate_q;
+  logic [25:0]         numerator_magnitude;
+  logic                negative;
+  logic                saturate;
   logic                divide_start;
-  logic                done_i;
-  logic                done_q;
-  logic                finished_i;
-  logic                finished_q;
-  logic [14:0]         quotient_i;
-  logic [14:0]         quotient_q;
+  logic                divide_done;
+  logic [14:0]         quotient;
+  logic [15:0]         result;
 
   // Step through the estimate
   always_ff @(posedge clk) begin
@@ -71,21 +74,16 @@ module cse_amplitude (
       case (state)
         IDLE: begin
           if (start) begin
-            state <= FEED;
+            state <= PRODUCTS;
           end
         end
-        FEED: begin
-          if (feed_index == 2'd2) begin
-            state <= ACCUMULATE;
-          end
-        end
-        ACCUMULATE: begin
-          if (product_valid == '0) begin
+        PRODUCTS: begin
+          if (step == 5'd17) begin
             state <= SCALE;
           end
         end
         SCALE: begin
-          if (count == 3'd3) begin
+          if (step == 5'd6) begin
             state <= DECIDE;
           end
         end
@@ -98,10 +96,13 @@ module cse_amplitude (
           end
         end
         DIVIDE: begin
-          if ((finished_i || done_i) && (finished_q || done_q)) begin
-            state <= IDLE;
-            done <= 1'b1;
+          if (saturate || divide_done) begin
+            state <= second ? FINISH : DECIDE;
           end
+        end
+        FINISH: begin
+          state <= IDLE;
+          done <= 1'b1;
         end
         default: begin
           state <= IDLE;
@@ -111,29 +112,26 @@ module cse_amplitude (
   end
 
   always_ff @(posedge clk) begin
-    if (state == FEED) begin
-      feed_index <= feed_index + 2'd1;
+    if (state == PRODUCTS && step != 5'd17) begin
+      step <= step + 5'd1;
+    end else if (state == SCALE) begin
+      step <= step + 5'd1;
     end else begin
-      feed_index <= '0;
+      step <= '0;
     end
-    if (state == SCALE) begin
-      count <= count + 3'd1;
-    end else begin
-      count <= '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      product_valid <= '0;
-    end else begin
-      product_valid <= {product_valid[1:0], state == FEED};
+    if (state == IDLE) begin
+      second <= 1'b0;
+    end else if (state == DIVIDE && (saturate || divide_done)) begin
+      second <= 1'b1;
     end
   end
 
-  // Feed one beam a cycle
+  // Feed one product a cycle, six for each beam, then the divisor once the
+  // last square has been summed
   always_comb begin
-    case (feed_index)
+    logic [1:0] beam;
+    beam = step < 5'd6 ? 2'd0 : (step < 5'd12 ? 2'd1 : 2'd2);
+    case (beam)
       2'd0: begin
         {bin_i, bin_q} = peak_values[31:0];
         {response_i, response_q} = table_values[15:0];
@@ -147,56 +145,114 @@ module cse_amplitude (
         {response_i, response_q} = table_values[47:32];
       end
     endcase
+    factor_a = 24'(signed'(bin_i));
+    factor_b = 18'(signed'(response_i));
+    route = ADD_I;
+    if (state == SCALE) begin
+      factor_a = triangle;
+      factor_b = denominator;
+      route = step == 5'd3 ? DIVISOR : 3'd0;
+    end else if (state != PRODUCTS) begin
+      route = 3'd0;
+    end else begin
+      case (step % 5'd6)
+        5'd0: begin
+          factor_a = 24'(signed'(bin_i));
+          factor_b = 18'(signed'(response_i));
+          route = ADD_I;
+        end
+        5'd1: begin
+          factor_a = 24'(signed'(bin_q));
+          factor_b = 18'(signed'(response_q));
+          route = ADD_I;
+        end
+        5'd2: begin
+          factor_a = 24'(signed'(bin_q));
+          factor_b = 18'(signed'(response_i));
+          route = ADD_Q;
+        end
+        5'd3: begin
+          factor_a = 24'(signed'(bin_i));
+          factor_b = 18'(signed'(response_q));
+          route = SUBTRACT_Q;
+        end
+        5'd4: begin
+          factor_a = 24'(signed'(response_i));
+          factor_b = 18'(signed'(response_i));
+          route = ADD_DENOMINATOR;
+        end
+        default: begin
+          factor_a = 24'(signed'(response_q));
+          factor_b = 18'(signed'(response_q));
+          route = ADD_DENOMINATOR;
+        end
+      endcase
+    end
   end
 
-  cse_multiplier #(.A_WIDTH(16), .B_WIDTH(8)) u_product_ii (.clk(clk), .a(bin_i), .b(response_i), .product(product_ii));
-  cse_multiplier #(.A_WIDTH(16), .B_WIDTH(8)) u_product_qq (.clk(clk), .a(bin_q), .b(response_q), .product(product_qq));
-  cse_multiplier #(.A_WIDTH(16), .B_WIDTH(8)) u_product_iq (.clk(clk), .a(bin_q), .b(response_i), .product(product_iq));
-  cse_multiplier #(.A_WIDTH(16), .B_WIDTH(8)) u_product_qi (.clk(clk), .a(bin_i), .b(response_q), .product(product_qi));
-  cse_multiplier #(.A_WIDTH(8), .B_WIDTH(8)) u_square_i (.clk(clk), .a(response_i), .b(response_i), .product(square_i));
-  cse_multiplier #(.A_WIDTH(8), .B_WIDTH(8)) u_square_q (.clk(clk), .a(response_q), .b(response_q), .product(square_q));
+  always_ff @(posedge clk) begin
+    operand_a <= factor_a;
+    operand_b <= factor_b;
+    route_line[0] <= route;
+    route_line[1] <= route_line[0];
+    route_line[2] <= route_line[1];
+  end
+
+  cse_multiplier #(
+    .A_WIDTH (24),
+    .B_WIDTH (18)
+  ) u_multiplier (
+    .clk     (clk),
+    .a       (operand_a),
+    .b       (operand_b),
+    .product (product)
+  );
 
   // Sum over the beams
   always_ff @(posedge clk) begin
-    if (state == FEED && feed_index == 2'd0) begin
+    if (start) begin
       numerator_i <= '0;
       numerator_q <= '0;
       denominator <= '0;
-    end else if (product_valid[1]) begin
-      numerator_i <= numerator_i + 27'(signed'(product_ii)) + 27'(signed'(product_qq));
-      numerator_q <= numerator_q + 27'(signed'(product_iq)) - 27'(signed'(product_qi));
-      denominator <= denominator + 18'(square_i) + 18'(square_q);
+    end else begin
+      case (route_line[2])
+        ADD_I: begin
+          numerator_i <= numerator_i + 27'(signed'(product[23:0]));
+        end
+        ADD_Q: begin
+          numerator_q <= numerator_q + 27'(signed'(product[23:0]));
+        end
+        SUBTRACT_Q: begin
+          numerator_q <= numerator_q - 27'(signed'(product[23:0]));
+        end
+        ADD_DENOMINATOR: begin
+          denominator <= denominator + product[17:0];
+        end
+        DIVISOR: begin
+          divisor_signed <= signed'(product[40:0]);
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
   // Scale the denominator by the triangle loss
   always_ff @(posedge clk) begin
     offset_magnitude <= offset[22] ? 23'(-offset) : offset;
-    factor <= 24'sd128 - 24'(signed'({1'b0, offset_magnitude}));
+    triangle <= 24'sd128 - 24'(signed'({1'b0, offset_magnitude}));
   end
 
-  cse_multiplier #(
-    .A_WIDTH  (24),
-    .B_WIDTH  (17),
-    .A_SIGNED (1'b1),
-    .B_SIGNED (1'b0)
-  ) u_scale (
-    .clk     (clk),
-    .a       (factor),
-    .b       (denominator[16:0]),
-    .product (scaled)
-  );
-
-  assign divisor_signed = signed'(scaled);
-
-  // Settle signs and saturation before dividing
+  // Settle sign and saturation, then divide, I first
+  // A numerator of at least twice the divisor gives a quotient of 32,768 or
+  // more, which saturates, so the divider needs only 15 steps.
   always_ff @(posedge clk) begin
     if (state == DECIDE) begin
+      logic signed [26:0] numerator;
+      numerator = second ? numerator_q : numerator_i;
       divisor <= divisor_signed[40] ? 39'(-divisor_signed) : divisor_signed[38:0];
-      numerator_magnitude_i <= numerator_i[26] ? 26'(-numerator_i) : numerator_i[25:0];
-      numerator_magnitude_q <= numerator_q[26] ? 26'(-numerator_q) : numerator_q[25:0];
-      negative_i <= numerator_i[26] ^ divisor_signed[40];
-      negative_q <= numerator_q[26] ^ divisor_signed[40];
+      numerator_magnitude <= numerator[26] ? 26'(-numerator) : numerator[25:0];
+      negative <= numerator[26] ^ divisor_signed[40];
     end
   end
 
@@ -208,54 +264,31 @@ module cse_amplitude (
     end
   end
 
-  assign saturate_i = {14'd0, numerator_magnitude_i} >= {divisor, 1'b0};
-  assign saturate_q = {14'd0, numerator_magnitude_q} >= {divisor, 1'b0};
+  assign saturate = divide_start && {14'd0, numerator_magnitude} >= {divisor, 1'b0};
 
   cse_divider #(
     .DIVIDEND_WIDTH (40),
     .DIVISOR_WIDTH  (39),
     .QUOTIENT_WIDTH (15)
-  ) u_divider_i (
+  ) u_divider (
     .clk      (clk),
     .rst_n    (rst_n),
-    .start    (divide_start && !saturate_i),
-    .dividend ({numerator_magnitude_i, 14'd0}),
+    .start    (divide_start && !saturate),
+    .dividend ({numerator_magnitude, 14'd0}),
     .divisor  (divisor),
-    .done     (done_i),
-    .quotient (quotient_i)
+    .done     (divide_done),
+    .quotient (quotient)
   );
 
-  cse_divider #(
-    .DIVIDEND_WIDTH (40),
-    .DIVISOR_WIDTH  (39),
-    .QUOTIENT_WIDTH (15)
-  ) u_divider_q (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (divide_start && !saturate_q),
-    .dividend ({numerator_magnitude_q, 14'd0}),
-    .divisor  (divisor),
-    .done     (done_q),
-    .quotient (quotient_q)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      finished_i <= 1'b0;
-      finished_q <= 1'b0;
-    end else if (state == DECIDE) begin
-      finished_i <= 1'b0;
-      finished_q <= 1'b0;
-    end else if (divide_start) begin
-      finished_i <= saturate_i;
-      finished_q <= saturate_q;
+  // Apply sign and saturation
+  always_comb begin
+    if (saturate) begin
+      result = negative ? 16'h8000 : 16'h7fff;
     end else begin
-      finished_i <= finished_i || done_i;
-      finished_q <= finished_q || done_q;
+      result = negative ? 16'(-{1'b0, quotient}) : {1'b0, quotient};
     end
   end
 
-  // Apply sign and saturation
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       amplitude_i <= '0;
@@ -265,17 +298,12 @@ module cse_amplitude (
       amplitude_i <= '0;
       amplitude_q <= '0;
       amplitude_clipped <= 1'b1;
-    end else if (state == DIVIDE && (finished_i || done_i) && (finished_q || done_q)) begin
+    end else if (state == DIVIDE && (saturate || divide_done)) begin
       amplitude_clipped <= 1'b0;
-      if (saturate_i) begin
-        amplitude_i <= negative_i ? 16'h8000 : 16'h7fff;
+      if (second) begin
+        amplitude_q <= result;
       end else begin
-        amplitude_i <= negative_i ? 16'(-{1'b0, quotient_i}) : {1'b0, quotient_i};
-      end
-      if (saturate_q) begin
-        amplitude_q <= negative_q ? 16'h8000 : 16'h7fff;
-      end else begin
-        amplitude_q <= negative_q ? 16'(-{1'b0, quotient_q}) : {1'b0, quotient_q};
+        amplitude_i <= result;
       end
     end
   end
