@@ -53,6 +53,10 @@ module cse_store (
   logic [19:0]  candidate [16];
   logic [31:0]  bank_bin [16];
   logic [31:0]  bin_merged;
+  logic [31:0]  bin_mask;
+  logic signed [10:0] span_left;
+  logic signed [10:0] low_left;
+  logic signed [10:0] high_left;
 
   logic [SEARCH_LATENCY-1:0] search_valid_line;
   logic [SEARCH_LATENCY-1:0] search_last_line;
@@ -78,7 +82,6 @@ module cse_store (
       .clk               (clk),
       .rst_n             (rst_n),
       .scan_enable       (scan_enable),
-      .cfg_span          (cfg_span),
       .dump_valid        (dump_valid),
       .dump_beam         (dump_beam),
       .dump_word         (dump_word),
@@ -86,9 +89,7 @@ module cse_store (
       .search_read       (search_read),
       .search_beam       (search_beam),
       .search_group      (search_group),
-      .search_window     (search_window),
-      .search_low        (search_low),
-      .search_high       (search_high),
+      .search_mask       (bin_mask[4*(bank%8) +: 4]),
       .bin_read          (bin_read),
       .bin_beam          (bin_beam),
       .bin_index         (bin_index),
@@ -100,6 +101,31 @@ module cse_store (
       .candidate         (candidate[bank]),
       .bin_data          (bank_bin[bank])
     );
+  end
+
+  // Mask the bins of the read at the pair stage of the banks
+  // The group is taken from the tag line, and the window and span are held
+  // through a search, so one mask serves both parities.
+  always_comb begin
+    logic [9:0] base;
+    base = {1'b0, search_group_line[3], 5'd0};
+    span_left = 11'(signed'({1'b0, cfg_span})) - 11'(signed'({1'b0, base}));
+    low_left = 11'(signed'({2'b00, search_low})) - 11'(signed'({1'b0, base}));
+    high_left = 11'(signed'({2'b00, search_high})) - 11'(signed'({1'b0, base}));
+    for (int j = 0; j < 32; j++) begin
+      logic above_low;
+      logic below_high;
+      above_low = 11'sd0 + 11'(j) >= low_left;
+      below_high = 11'sd0 + 11'(j) <= high_left;
+      bin_mask[j] = 11'sd0 + 11'(j) < span_left;
+      if (search_window) begin
+        if (search_low <= search_high) begin
+          bin_mask[j] = bin_mask[j] && above_low && below_high;
+        end else begin
+          bin_mask[j] = bin_mask[j] && (above_low || below_high);
+        end
+      end
+    end
   end
 
   // Merge the two beam parities

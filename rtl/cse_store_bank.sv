@@ -6,7 +6,6 @@ module cse_store_bank #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_enable,
-  input  logic [9:0]   cfg_span,
 
   input  logic         dump_valid,
   input  logic [4:0]   dump_beam,
@@ -16,9 +15,7 @@ module cse_store_bank #(
   input  logic         search_read,
   input  logic [4:0]   search_beam,
   input  logic [3:0]   search_group,
-  input  logic         search_window,
-  input  logic [8:0]   search_low,
-  input  logic [8:0]   search_high,
+  input  logic [3:0]   search_mask,
 
   input  logic         bin_read,
   input  logic [4:0]   bin_beam,
@@ -41,7 +38,6 @@ module cse_store_bank #(
   logic         search_hit;
   logic         bin_hit;
   logic         dump_hit;
-  logic [3:0]   search_mask;
 
   logic         sram_ce;
   logic         sram_we;
@@ -60,10 +56,6 @@ module cse_store_bank #(
   logic         cancel_1;
   logic         cancel_2;
   logic         cancel_3;
-  logic [3:0]   mask_1;
-  logic [3:0]   mask_2;
-  logic [3:0]   mask_3;
-  logic [3:0]   mask_4;
   logic [1:0]   slot_1;
   logic [1:0]   slot_2;
   logic [1:0]   slot_3;
@@ -83,21 +75,6 @@ module cse_store_bank #(
   assign search_hit = search_read && search_beam[0] == SET;
   assign bin_hit = bin_read && bin_beam[0] == SET && bin_index[4:2] == SLOT;
   assign dump_hit = dump_valid && dump_beam[0] == SET && dump_word[2:0] == SLOT;
-
-  // Mask bins outside the span and the window
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic [8:0] bin;
-      logic       in_window;
-      bin = {search_group, SLOT, 2'(i)};
-      if (search_low <= search_high) begin
-        in_window = bin >= search_low && bin <= search_high;
-      end else begin
-        in_window = bin >= search_low || bin <= search_high;
-      end
-      search_mask[i] = {1'b0, bin} < cfg_span && (!search_window || in_window);
-    end
-  end
 
   // Register the memory inputs
   always_ff @(posedge clk) begin
@@ -175,10 +152,6 @@ module cse_store_bank #(
   end
 
   always_ff @(posedge clk) begin
-    mask_1 <= search_mask;
-    mask_2 <= mask_1;
-    mask_3 <= mask_2;
-    mask_4 <= mask_3;
     slot_1 <= bin_index[1:0];
     slot_2 <= slot_1;
     slot_3 <= slot_2;
@@ -225,6 +198,7 @@ module cse_store_bank #(
   end
 
   // Form the magnitudes and reduce pairs, lower bin on ties
+  // The store supplies the mask of this read in this cycle.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       magnitude[i] = {larger[i], 1'b0} + {1'b0, smaller[i]};
@@ -235,8 +209,8 @@ module cse_store_bank #(
     if (search_4) begin
       for (int p = 0; p < 2; p++) begin
         logic take_upper;
-        take_upper = mask_4[2*p+1] && (!mask_4[2*p] || magnitude[2*p+1] > magnitude[2*p]);
-        pair_valid[p] <= mask_4[2*p] || mask_4[2*p+1];
+        take_upper = search_mask[2*p+1] && (!search_mask[2*p] || magnitude[2*p+1] > magnitude[2*p]);
+        pair_valid[p] <= search_mask[2*p] || search_mask[2*p+1];
         pair_magnitude[p] <= take_upper ? magnitude[2*p+1] : magnitude[2*p];
         pair_position[p] <= take_upper ? 2'(2*p+1) : 2'(2*p);
       end
