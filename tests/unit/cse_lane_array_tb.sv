@@ -355,6 +355,12 @@ module cse_lane_array_tb;
     end else begin
       reset_cycles = 0;
     end
+    if (edge_count > 2 && $isunknown({beam_valid, beam_index, capture_active, capture_done, dump_valid, dump_beam_end})) begin
+      fail("a control output is unknown");
+    end
+    if (dump_valid && $isunknown({dump_beam, dump_word, dump_data})) begin
+      fail("a dump word is unknown");
+    end
     if (rst_n) begin
       if (beam_valid && !sweep_running) begin
         if (beam_index != 5'd0) begin
