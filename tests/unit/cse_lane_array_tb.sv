@@ -362,6 +362,10 @@ module cse_lane_array_tb;
       fail("a dump word is unknown");
     end
     if (rst_n) begin
+      if (store_full && beam_valid && !sweep_running) begin
+        fail("beam request while the store is full");
+      end
+
       if (beam_valid && !sweep_running) begin
         if (beam_index != 5'd0) begin
           fail($sformatf("sweep starts with beam %0d", beam_index));
@@ -430,10 +434,6 @@ module cse_lane_array_tb;
         store_full <= 1'b0;
       end
 
-      if (store_full && beam_valid && !sweep_running) begin
-        fail("beam request while the store is full");
-      end
-
       if (dump_valid) begin
         check_word();
         if (dump_word == 7'(span_words - 1)) begin
@@ -456,6 +456,16 @@ module cse_lane_array_tb;
     sweep_continuous = 1'b1;
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
+  end
+
+  // Pulse a start while the store is still full, which must be ignored
+  always @(posedge clk) begin
+    if (rst_n && capture_done) begin
+      repeat (3) @(negedge clk);
+      sweep_start = 1'b1;
+      @(negedge clk);
+      sweep_start = 1'b0;
+    end
   end
 
   // Drive samples that hold a delayed copy of the reference, so that peaks saturate
