@@ -43,7 +43,7 @@ module cse_cancel (
   } state_t;
 
   localparam int STAGES = 9;
-  localparam int REQUEST = 6;
+  localparam int REQUEST = 5;
 
   state_t              state;
   logic                adding;
@@ -364,7 +364,7 @@ module cse_cancel (
     end
   end
 
-  // Request the read-modify-write two cycles ahead of the deltas
+  // Request the read-modify-write three cycles ahead of the deltas
   assign cancel_read = job_valid[REQUEST];
   assign cancel_beam = job_beam[REQUEST];
   assign cancel_even_valid = job_phase[REQUEST] ? even_b_valid : even_a_valid;

@@ -48,10 +48,34 @@ module cse_store (
   localparam int BIN_LATENCY = 4;
   localparam int CANCEL_LATENCY = 4;
 
+  logic         request_search;
+  logic [4:0]   request_search_beam;
+  logic [3:0]   request_search_group;
+  logic         request_search_last;
+  logic         request_window;
+  logic         request_wrapped;
+  logic [8:0]   request_low;
+  logic [8:0]   request_high;
+  logic         request_bin;
+  logic [4:0]   request_bin_beam;
+  logic [8:0]   request_bin_index;
+  logic [2:0]   request_bin_tag;
+  logic         request_cancel;
+  logic [4:0]   request_cancel_beam;
+  logic         request_even_valid;
+  logic [6:0]   request_even_word;
+  logic         request_odd_valid;
+  logic [6:0]   request_odd_word;
+  logic         request_cancel_last;
   logic [143:0] even_delta;
   logic [143:0] odd_delta;
-  logic [19:0]  candidate [16];
-  logic [31:0]  bank_bin [16];
+  logic [127:0] bank_word [16];
+  logic [15:0]  bank_search;
+  logic [15:0]  bank_bin;
+  logic [15:0]  bank_cancel;
+  logic [1:0]   bank_slot [16];
+  logic [127:0] updated_word [8];
+  logic [31:0]  channel_bin [8];
   logic [31:0]  bin_merged;
   logic [31:0]  bin_mask;
   logic signed [10:0] span_left;
@@ -66,7 +90,39 @@ module cse_store (
   logic [2:0]                bin_tag_line [BIN_LATENCY-1];
   logic [CANCEL_LATENCY-1:0] cancel_last_line;
 
-  // Register the deltas, which arrive two cycles after their read
+  // Register the requests once, ahead of their spread over the field
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_search <= 1'b0;
+      request_bin <= 1'b0;
+      request_cancel <= 1'b0;
+    end else begin
+      request_search <= search_read;
+      request_bin <= bin_read;
+      request_cancel <= cancel_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_search_beam <= search_beam;
+    request_search_group <= search_group;
+    request_search_last <= search_last;
+    request_window <= search_window;
+    request_wrapped <= search_low > search_high;
+    request_low <= search_low;
+    request_high <= search_high;
+    request_bin_beam <= bin_beam;
+    request_bin_index <= bin_index;
+    request_bin_tag <= bin_tag;
+    request_cancel_beam <= cancel_beam;
+    request_even_valid <= cancel_even_valid;
+    request_even_word <= cancel_even_word;
+    request_odd_valid <= cancel_odd_valid;
+    request_odd_word <= cancel_odd_word;
+    request_cancel_last <= cancel_last;
+  end
+
+  // Register the deltas, which arrive three cycles after their read
   always_ff @(posedge clk) begin
     even_delta <= cancel_even_delta;
     odd_delta <= cancel_odd_delta;
@@ -74,8 +130,6 @@ module cse_store (
 
   // Build the banks
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
-    localparam bit EVEN = (bank % 2) == 0;
-
     cse_store_bank #(
       .BANK (bank)
     ) u_bank (
@@ -86,57 +140,81 @@ module cse_store (
       .dump_beam         (dump_beam),
       .dump_word         (dump_word),
       .dump_data         (dump_data),
-      .search_read       (search_read),
-      .search_beam       (search_beam),
-      .search_group      (search_group),
-      .search_mask       (bin_mask[4*(bank%8) +: 4]),
-      .bin_read          (bin_read),
-      .bin_beam          (bin_beam),
-      .bin_index         (bin_index),
-      .cancel_read       (cancel_read),
-      .cancel_beam       (cancel_beam),
-      .cancel_word_valid (EVEN ? cancel_even_valid : cancel_odd_valid),
-      .cancel_word       (EVEN ? cancel_even_word : cancel_odd_word),
-      .cancel_delta      (EVEN ? even_delta : odd_delta),
-      .candidate         (candidate[bank]),
-      .bin_data          (bank_bin[bank])
+      .search_read       (request_search),
+      .search_beam       (request_search_beam),
+      .search_group      (request_search_group),
+      .bin_read          (request_bin),
+      .bin_beam          (request_bin_beam),
+      .bin_index         (request_bin_index),
+      .cancel_read       (request_cancel),
+      .cancel_beam       (request_cancel_beam),
+      .cancel_word_valid ((bank % 2) == 0 ? request_even_valid : request_odd_valid),
+      .cancel_word       ((bank % 2) == 0 ? request_even_word : request_odd_word),
+      .updated_word      (updated_word[bank % 8]),
+      .word              (bank_word[bank]),
+      .word_search       (bank_search[bank]),
+      .word_bin          (bank_bin[bank]),
+      .word_cancel       (bank_cancel[bank]),
+      .word_slot         (bank_slot[bank])
     );
   end
 
-  // Mask the bins of the read at the pair stage of the banks
+  // Share the arithmetic of the two banks that face each other across a channel
+  for (genvar slot = 0; slot < 8; slot++) begin : g_channel
+    cse_store_channel u_channel (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .even_word    (bank_word[slot]),
+      .even_search  (bank_search[slot]),
+      .even_bin     (bank_bin[slot]),
+      .even_cancel  (bank_cancel[slot]),
+      .even_slot    (bank_slot[slot]),
+      .odd_word     (bank_word[slot+8]),
+      .odd_search   (bank_search[slot+8]),
+      .odd_bin      (bank_bin[slot+8]),
+      .odd_cancel   (bank_cancel[slot+8]),
+      .odd_slot     (bank_slot[slot+8]),
+      .search_mask  (bin_mask[4*slot +: 4]),
+      .cancel_delta ((slot % 2) == 0 ? even_delta : odd_delta),
+      .updated_word (updated_word[slot]),
+      .candidate    (search_candidates[20*slot +: 20]),
+      .bin_data     (channel_bin[slot])
+    );
+  end
+
+  // Mask the bins of the read for the pair stage of the channels
   // The group is taken from the tag line, and the window and span are held
   // through a search, so one mask serves both parities.
-  always_comb begin
+  always_ff @(posedge clk) begin
     logic [9:0] base;
-    base = {1'b0, search_group_line[3], 5'd0};
-    span_left = 11'(signed'({1'b0, cfg_span})) - 11'(signed'({1'b0, base}));
-    low_left = 11'(signed'({2'b00, search_low})) - 11'(signed'({1'b0, base}));
-    high_left = 11'(signed'({2'b00, search_high})) - 11'(signed'({1'b0, base}));
+    base = {1'b0, search_group_line[1], 5'd0};
+    span_left <= 11'(signed'({1'b0, cfg_span})) - 11'(signed'({1'b0, base}));
+    low_left <= 11'(signed'({2'b00, request_low})) - 11'(signed'({1'b0, base}));
+    high_left <= 11'(signed'({2'b00, request_high})) - 11'(signed'({1'b0, base}));
+  end
+
+  always_ff @(posedge clk) begin
     for (int j = 0; j < 32; j++) begin
       logic above_low;
       logic below_high;
+      logic in_span;
       above_low = 11'sd0 + 11'(j) >= low_left;
       below_high = 11'sd0 + 11'(j) <= high_left;
-      bin_mask[j] = 11'sd0 + 11'(j) < span_left;
-      if (search_window) begin
-        if (search_low <= search_high) begin
-          bin_mask[j] = bin_mask[j] && above_low && below_high;
-        end else begin
-          bin_mask[j] = bin_mask[j] && (above_low || below_high);
-        end
+      in_span = 11'sd0 + 11'(j) < span_left;
+      if (!request_window) begin
+        bin_mask[j] <= in_span;
+      end else if (!request_wrapped) begin
+        bin_mask[j] <= in_span && above_low && below_high;
+      end else begin
+        bin_mask[j] <= in_span && (above_low || below_high);
       end
     end
   end
 
-  // Merge the two beam parities
-  for (genvar slot = 0; slot < 8; slot++) begin : g_candidate
-    assign search_candidates[20*slot +: 20] = candidate[slot] | candidate[slot+8];
-  end
-
   always_comb begin
     bin_merged = '0;
-    for (int bank = 0; bank < 16; bank++) begin
-      bin_merged = bin_merged | bank_bin[bank];
+    for (int slot = 0; slot < 8; slot++) begin
+      bin_merged = bin_merged | channel_bin[slot];
     end
   end
 
@@ -148,22 +226,22 @@ module cse_store (
       cancel_last_line <= '0;
       bin_result_valid <= 1'b0;
     end else begin
-      search_valid_line <= {search_valid_line[SEARCH_LATENCY-2:0], search_read};
-      bin_valid_line <= {bin_valid_line[BIN_LATENCY-3:0], bin_read};
-      cancel_last_line <= {cancel_last_line[CANCEL_LATENCY-2:0], cancel_read && cancel_last};
+      search_valid_line <= {search_valid_line[SEARCH_LATENCY-2:0], request_search};
+      bin_valid_line <= {bin_valid_line[BIN_LATENCY-3:0], request_bin};
+      cancel_last_line <= {cancel_last_line[CANCEL_LATENCY-2:0], request_cancel && request_cancel_last};
       bin_result_valid <= bin_valid_line[BIN_LATENCY-2];
     end
   end
 
   always_ff @(posedge clk) begin
-    search_last_line <= {search_last_line[SEARCH_LATENCY-2:0], search_last};
-    search_beam_line[0] <= search_beam;
-    search_group_line[0] <= search_group;
+    search_last_line <= {search_last_line[SEARCH_LATENCY-2:0], request_search_last};
+    search_beam_line[0] <= request_search_beam;
+    search_group_line[0] <= request_search_group;
     for (int stage = 1; stage < SEARCH_LATENCY; stage++) begin
       search_beam_line[stage] <= search_beam_line[stage-1];
       search_group_line[stage] <= search_group_line[stage-1];
     end
-    bin_tag_line[0] <= bin_tag;
+    bin_tag_line[0] <= request_bin_tag;
     for (int stage = 1; stage < BIN_LATENCY - 1; stage++) begin
       bin_tag_line[stage] <= bin_tag_line[stage-1];
     end
