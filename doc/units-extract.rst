@@ -2,8 +2,12 @@ Store and extractor units
 =========================
 
 The sweep store ``cse_store`` holds 16 ``cse_store_bank`` instances, one
-``cse_sram`` each. A bank registers its memory inputs, so every request that
-crosses the SRAM field ends in a flop beside its macro. The extractor
+``cse_sram`` each, and eight ``cse_store_channel`` instances. A bank
+registers its memory inputs and holds one 128-bit word register. A channel
+serves the two banks that face each other across one pin channel (banks
+*s* and *s* + 8), which hold the two beam parities of one word slot. The
+extractor never uses both banks of a channel in one cycle, so they share
+the magnitude and local maximum logic and the cancel adders. The extractor
 ``cse_extractor`` owns the store from ``capture_done`` to the last cancel
 write and drives three request ports into it: the search port, the bin port
 and the cancel port. Dump writes from the capture side use the fourth.
@@ -11,30 +15,31 @@ and the cancel port. Dump writes from the capture side use the fourth.
 Store
 -----
 
-A bank serves one request a cycle, in this order of priority: the write-back
-of a cancel, a cancel read, a search read, a bin read, a dump write. The
-extractor never issues two requests that meet in one bank, so the order only
-matters for a design fault. A dump word whose first bin is at or above S is
-not written.
+The store registers every request once before it spreads over the field. A
+bank then serves one request a cycle, in this order of priority: the
+write-back of a cancel, a cancel read, a search read, a bin read, a dump
+write. The extractor never issues two requests that meet in one bank, so
+the order only matters for a design fault. The capture never dumps a word
+at or above S, and the store does not check it again.
 
 A search read addresses the eight banks of one beam parity at one address,
-so it covers bins 32 *g* to 32 *g* + 31 (group *g*) of one beam. Each bank
-computes the magnitudes of its four bins, drops bins at or above S and bins
-outside the refinement window, and keeps the largest, the lower bin on a
-tie. The bank keeps one 128-bit word register beside its macro. It takes the
-read word in the cycle after the access, so every use of a read starts from
-a flop, and it also holds the word to be written. The store merges the two
-parities and passes eight candidates of 20
-bits each ({valid, magnitude, position}, bank *s* mod 8 at bits 20 *s* + 19
-to 20 *s*).
+so it covers bins 32 *g* to 32 *g* + 31 (group *g*) of one beam. The bank
+takes the read word into its word register in the cycle after the access,
+so every use of a read starts from a flop. Each channel computes the
+magnitudes of the four bins, drops bins at or above S and bins outside the
+refinement window, and keeps the largest, the lower bin on a tie. The store
+derives the mask of the 32 bins once from the group of the read. Eight
+candidates of 20 bits each leave the channels ({valid, magnitude,
+position}, channel *s* at bits 20 *s* + 19 to 20 *s*).
 
 A cancel request names one beam and up to two words, an even one and an odd
 one, because consecutive words lie in banks of opposite index parity. The
-deltas follow two cycles after the request, 18 bits for I and then 18 bits
+deltas follow three cycles after the request, 18 bits for I and then 18 bits
 for Q in each of the four slots of a word, and the bank writes
 sat16(old + delta) three cycles after its read. Three cycles is odd, so the
 write-back never meets the read of the next beam of the same parity when
-one beam is issued each cycle.
+one beam is issued each cycle. A dump word is taken into the word register
+of every bank, and only the addressed bank writes it.
 
 .. list-table::
    :header-rows: 1
@@ -44,13 +49,13 @@ one beam is issued each cycle.
      - latency
      - result
    * - search read
-     - 6
+     - 7
      - ``search_result_*`` and ``search_candidates``
    * - bin read
-     - 4
+     - 5
      - ``bin_result_*``
    * - cancel read
-     - 4
+     - 5
      - ``cancel_last_written`` in the cycle the last word is written
 
 Store to extractor signals
@@ -122,7 +127,7 @@ request cycle.
      - 160
      - store
      - extractor
-     - the largest bin of each bank slot
+     - the largest bin of each channel
    * - ``bin_read``
      - 1
      - extractor
@@ -187,7 +192,7 @@ request cycle.
      - 144
      - extractor
      - store
-     - deltas of the four slots, two cycles after the request
+     - deltas of the four slots, three cycles after the request
    * - ``cancel_last_written``
      - 1
      - store
@@ -230,19 +235,19 @@ is not an iteration. The unit testbench measured these lengths.
      - total
    * - first pass, S = 512
      - 526
-     - 104
-     - 36
-     - 666
-   * - first pass, S = 254, wrapping cancel
-     - 142
-     - 104
-     - 68
-     - 314
+     - 136
+     - 37
+     - 699
+   * - first pass, S = 510, wrapping cancel
+     - 526
+     - 136
+     - 69
+     - 731
    * - refinement, two groups a beam
      - 19
-     - 104
-     - 68
-     - 191
+     - 136
+     - 69
+     - 224
 
 The search column runs from the first search read to the first bin read,
 and the estimate column from there to the first cancel request.

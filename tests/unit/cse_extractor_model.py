@@ -164,7 +164,7 @@ def store_words(store, span):
 def make_case(rng, kind):
     span = rng.choice([126, 254, 510, 512])
     if kind == "edges":
-        span = rng.choice([126, 512])
+        span = rng.choice([126, 510, 512])
     circular = span != 512
     table = [[(0, 0)] * 256 for _ in range(32)]
     for j in range(32):

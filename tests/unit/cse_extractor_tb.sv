@@ -198,28 +198,19 @@ module cse_extractor_tb;
   assign bin_index = probe_read ? probe_index : extractor_bin_index;
   assign bin_tag = probe_read ? 3'd7 : extractor_bin_tag;
 
+  // Match each probe result with its read, in order
+  int unsigned probe_queue [$];
+
   always_ff @(posedge clk) begin
+    if (probe_read) begin
+      probe_queue.push_back({probe_beam, probe_index});
+    end
     if (bin_result_valid && bin_result_tag == 3'd7) begin
-      readback[probe_result_beam][probe_result_index] <= bin_result_data;
+      int unsigned address;
+      address = probe_queue.pop_front();
+      readback[address[13:9]][address[8:0]] <= bin_result_data;
     end
   end
-
-  logic [4:0] probe_beam_line [4];
-  logic [8:0] probe_index_line [4];
-  logic [4:0] probe_result_beam;
-  logic [8:0] probe_result_index;
-
-  always_ff @(posedge clk) begin
-    probe_beam_line[0] <= probe_beam;
-    probe_index_line[0] <= probe_index;
-    for (int stage = 1; stage < 4; stage++) begin
-      probe_beam_line[stage] <= probe_beam_line[stage-1];
-      probe_index_line[stage] <= probe_index_line[stage-1];
-    end
-  end
-
-  assign probe_result_beam = probe_beam_line[3];
-  assign probe_result_index = probe_index_line[3];
 
   // Time each iteration from its first search read to its last cancel write
   always_ff @(posedge clk) begin
