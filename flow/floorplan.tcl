@@ -23,7 +23,8 @@ foreach inst [[block] getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]
+      && [[$inst findITerm CLK] getNet] ne [[[block] findBTerm test_clk] getNet]} {
     set twin [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
     set twin_area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
     set flop_growth [expr {$flop_growth + $twin_area - $area}]
@@ -47,11 +48,16 @@ source $platform/openRoad/make_tracks.tcl
 # Swap every flop for its scan twin
 # The twin has SE and SI besides CLK, D and QN, so the instance is made anew
 # under its own name. SE and SI stay open until the chains are stitched
-# after the first placement.
+# after the first placement. The test clock divider's flops make the shift
+# clocks and stay as they are.
 set swapped 0
+set test_clock [[[block] findBTerm test_clk] getNet]
 foreach inst [[block] getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> size vt]} {
+    continue
+  }
+  if {[[$inst findITerm CLK] getNet] eq $test_clock} {
     continue
   }
   set name [$inst getName]

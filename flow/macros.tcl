@@ -39,19 +39,14 @@ if {[dict size $store] != 16 || [dict size $table] != 4} {
 # through-bus stage along its edge has rows beside the memory rows.
 set strip_density 0.55
 set west_area 0.0
-set east_area 0.0
-foreach inst [[block] getInsts] {
+foreach inst [instances_of {^(u_ingest|u_broadcast|u_lanes)\.}] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  set name [$inst getName]
-  if {[regexp {^(u_lane|u_broadcast|u_ingest)} $name]} {
-    set west_area [expr {$west_area + $area}]
-  } elseif {[regexp {^u_extractor} $name]} {
-    set east_area [expr {$east_area + $area}]
-  }
+  set west_area [expr {$west_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set east_area 0.0
+foreach inst [instances_of {^u_extractor\.}] {
+  set master [$inst getMaster]
+  set east_area [expr {$east_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set memory_width 16.72
 set memory_height 84.0

@@ -9,7 +9,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
 # Hide the supply mesh so the cells stay visible
-set options {{Nets/Power false} {Nets/Ground false}}
+set options {{Nets/Power false} {Nets/Ground false} {{Heat Maps/Placement Density} true}}
 if {[info exists ::env(PICTURE_ROUTING)] && !$::env(PICTURE_ROUTING)} {
   lappend options {Nets/Signal false} {Nets/Clock false}
 }
@@ -17,4 +17,4 @@ set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -width 1200 {*}$arguments $::env(PICTURE_PNG)
+save_image -width 800 {*}$arguments $::env(PICTURE_PNG)

@@ -114,16 +114,6 @@ proc make_region {name box members} {
   puts [format "region %-10s %4d instances in %.1f %.1f %.1f %.1f" $name [llength $members] $x0 $y0 $x1 $y1]
 }
 
-proc instances_matching {pattern} {
-  set members {}
-  foreach inst [[block] getInsts] {
-    if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      lappend members $inst
-    }
-  }
-  return $members
-}
-
 # Through-bus stages
 # Stages 1 and 3 stand in 6 um strips along their edges, well inside the
 # 20 um allowed, and stage 2 at mid-width in the middle channel, so no stage
@@ -137,7 +127,7 @@ make_region bus_middle [list [expr {$middle_x - 10.0}] $channel_y0 \
 make_region bus_east [list [expr {$core_x1 - $bus_strip}] $core_y0 $core_x1 $core_y1] $stage3
 
 # Capture logic in the west strip
-set capture [instances_matching {^(u_ingest|u_broadcast|u_lane_array)\.}]
+set capture [instances_of {^(u_ingest|u_broadcast|u_lanes)\.}]
 make_region capture [list [expr {$core_x0 + $bus_strip}] $core_y0 [expr {$field_x0 - $halo}] $core_y1] $capture
 
 # Slow logic in the middle channel
@@ -145,9 +135,9 @@ make_region capture [list [expr {$core_x0 + $bus_strip}] $core_y0 [expr {$field_
 # static configuration, and the path table and dividers have many cycles,
 # so they leave the strips to the logic that has to be fast.
 set third [expr {($field_x1 - $field_x0) / 3.0}]
-set ring [instances_matching {^(u_ring_node|u_regs)\.}]
+set ring [instances_of {^(u_ring_node|u_regs|u_ring_reset_sync)\.}]
 make_region ring [list $field_x0 $channel_y0 [expr {$field_x0 + $third}] $channel_y1] $ring
-set slow [instances_matching {^u_extractor\.(u_path_table|.*u_divider)}]
+set slow [instances_of {^u_extractor\.(u_path_table|.*u_divider)}]
 make_region slow [list [expr {$field_x1 - $third}] $channel_y0 $field_x1 $channel_y1] $slow
 
 save_stage regions

@@ -26,28 +26,20 @@ proc liberty_files {corner} {
 }
 
 # Area growth
-# Taps, repair and the clock tree were measured at 14% of the scanned cell
-# area on the first placed and routed pass. The outline and the strips keep
-# room for that much.
+# Taps, repair and the clock tree are allowed 14% of the scanned cell area
+# in the outline and the strips until a full pass has measured them.
 set growth 1.14
 
-# Corners
+# Corners and modes
+# Stages up to placement time the functional mode at the slow corner. The
+# clock tree stage and those after it time both modes at both corners.
 set corners {slow}
-if {[info exists ::env(LAYOUT_CORNERS)]} {
-  set corners $::env(LAYOUT_CORNERS)
-}
+set modes {func}
 array set corner_code {slow SS fast FF}
 
 proc read_libraries {} {
-  if {[llength $::corners] > 1} {
-    define_corners {*}$::corners
-    foreach corner $::corners {
-      foreach lib [liberty_files $::corner_code($corner)] {
-        read_liberty -corner $corner $lib
-      }
-    }
-  } else {
-    foreach lib [liberty_files $::corner_code([lindex $::corners 0])] {
+  foreach corner $::corners {
+    foreach lib [liberty_files $::corner_code($corner)] {
       read_liberty $lib
     }
   }
@@ -55,7 +47,19 @@ proc read_libraries {} {
 
 # Read the constraints and wire values
 proc read_constraints {} {
-  read_sdc $::env(LAYOUT_SDC)
+  array set sdc [list func $::env(LAYOUT_SDC) shift $::env(LAYOUT_SHIFT_SDC)]
+  if {[llength $::corners] == 1 && [llength $::modes] == 1} {
+    read_sdc $sdc(func)
+  } else {
+    foreach mode $::modes {
+      read_sdc -mode $mode $sdc($mode)
+    }
+    foreach mode $::modes {
+      foreach corner $::corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [liberty_files $::corner_code($corner)]
+      }
+    }
+  }
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
@@ -140,4 +144,49 @@ proc bus_bits {name width {low 0}} {
     lappend bits "$name\[$i\]"
   }
   return $bits
+}
+
+# Name the unit that a cell works for
+# Synthesis keeps hierarchical names on registers and instantiated cells
+# only. Any other cell is taken to belong to the first named cell that its
+# output reaches.
+interp recursionlimit {} 20000
+proc owner_name {inst} {
+  set name [$inst getName]
+  if {![string match _* $name]} {
+    return $name
+  }
+  if {[info exists ::owners($name)]} {
+    return $::owners($name)
+  }
+  set ::owners($name) ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set owner [owner_name [$load getInst]]
+        if {$owner ne ""} {
+          set ::owners($name) $owner
+          return $owner
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc instances_of {pattern} {
+  set members {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    if {[regexp $pattern [owner_name $inst]]} {
+      lappend members $inst
+    }
+  }
+  return $members
 }
