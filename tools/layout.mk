@@ -5,7 +5,7 @@ LAYOUT_NETLIST ?= $(BUILD)/synth/cse_top.v
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 LAYOUT_TOP ?= cse_top
-LAYOUT_STAGES := floorplan macros pins regions grid scan place cts route finish
+LAYOUT_STAGES := floorplan macros pins regions grid scan place cts route eco finish
 
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
 	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) LAYOUT_TOP=$(LAYOUT_TOP) \
@@ -27,9 +27,11 @@ layout_previous_scan := grid
 layout_previous_place := scan
 layout_previous_cts := place
 layout_previous_route := cts
-layout_previous_finish := route
+layout_previous_eco := route
+layout_previous_finish := eco
 layout_inputs_cts := $(LAYOUT_SHIFT_SDC)
 layout_inputs_route := $(LAYOUT_SHIFT_SDC)
+layout_inputs_finish := flow/merge_gds.py
 
 define layout_stage
 $(LAYOUT_DIR)/$(1)/inputs.sha: flow/setup.tcl flow/$(1).tcl $(layout_inputs_$(1)) \
@@ -48,17 +50,19 @@ endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/finish/finish.odb
-	@test -s $@
+	@test -s $@ || { echo "layout: $@ was not written"; exit 1; }
 
 # Pictures after placement and after routing
 LAYOUT_PICTURE = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/picture.tcl
 
-$(LAYOUT_DIR)/%/picture.def: $(LAYOUT_DIR)/%/inputs.sha $(LAYOUT_DIR)/%/%.odb
-	echo 'read_db $(LAYOUT_DIR)/$*/$*.odb; write_def $@' > $(LAYOUT_DIR)/$*/picture.tcl
-	laypnr -exit $(LAYOUT_DIR)/$*/picture.tcl > $(LAYOUT_DIR)/$*/picture.log 2>&1
-
-$(LAYOUT_DIR)/%/picture.png: $(LAYOUT_DIR)/%/picture.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTING=$(if $(filter route finish,$*),1,0) \
-		$(LAYOUT_PICTURE) > $(LAYOUT_DIR)/$*/picture_openroad.log 2>&1
+define layout_picture
+$(LAYOUT_DIR)/$(1)/picture.png: $(LAYOUT_DIR)/$(1)/$(1).odb flow/picture.tcl
+	echo 'read_db $(LAYOUT_DIR)/$(1)/$(1).odb; write_def $(LAYOUT_DIR)/$(1)/picture.def' > $(LAYOUT_DIR)/$(1)/picture.tcl
+	laypnr -exit $(LAYOUT_DIR)/$(1)/picture.tcl > $(LAYOUT_DIR)/$(1)/picture.log 2>&1
+	PICTURE_DEF=$(LAYOUT_DIR)/$(1)/picture.def PICTURE_PNG=$$@ PICTURE_ROUTING=$(2) \
+		$(LAYOUT_PICTURE) >> $(LAYOUT_DIR)/$(1)/picture.log 2>&1
+endef
+$(eval $(call layout_picture,place,0))
+$(eval $(call layout_picture,finish,1))
 
 layout-pictures: $(LAYOUT_DIR)/place/picture.png $(LAYOUT_DIR)/finish/picture.png
