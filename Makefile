@@ -1,6 +1,6 @@
 # Karaganda-CSE build
 
-LANES ?= 64
+LANES ?= 32
 THREADS ?= 4
 BUILD ?= build
 SIGNOFF_OUT ?= $(BUILD)/signoff
