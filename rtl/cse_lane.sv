@@ -1,6 +1,8 @@
 // Lag lane
 
-module cse_lane (
+module cse_lane #(
+  parameter bit ODD = 1'b1
+) (
   input  logic        clk,
   input  logic        window_first,
   input  logic        window_last,
@@ -39,10 +41,21 @@ module cse_lane (
 
   // Decode the chips a cycle ahead of the pair.
   // Equal chips take x0 + x1 and unequal ones x0 - x1, negated when the
-  // sample 0 chip is -1. The window flags are copied for the two halves to
-  // keep their fanout low.
+  // sample 0 chip is -1. An even lane has one chip for both samples, so it
+  // always takes the sum and has no select register.
+  if (ODD) begin : g_odd
+    always_ff @(posedge clk) begin
+      use_sum <= chip_early == chip_late;
+    end
+  end else begin : g_even
+    assign use_sum = 1'b1;
+
+    // Check that the array gives an even lane the same chip twice
+    chips_equal : assert property (@(posedge clk) chip_late === chip_early);
+  end
+
+  // Copy the window flags for the two halves to keep their fanout low
   always_ff @(posedge clk) begin
-    use_sum <= chip_early == chip_late;
     negate <= chip_early;
     first_low <= window_first;
     first_high <= window_first;

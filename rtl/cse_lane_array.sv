@@ -53,7 +53,9 @@ module cse_lane_array #(
     localparam int CHIP = (lane % 16) / 2;
     localparam int EARLY = CHIP + lane % 2;
 
-    cse_lane u_lane (
+    cse_lane #(
+      .ODD (lane % 2 == 1)
+    ) u_lane (
       .clk          (clk),
       .window_first (bc_first[GROUP]),
       .window_last  (bc_last[GROUP]),
