@@ -53,6 +53,7 @@ module cse_cancel (
   logic [15:0]         amplitude_q;
 
   logic signed [2:0]   position_shift [4];
+  logic signed [10:0]  unwrapped [4];
   logic [2:0]          multiple [4];
   logic                rising [4];
   logic [3:0]          active;
@@ -86,6 +87,8 @@ module cse_cancel (
   logic signed [24:0]  projection_q;
   logic [24:0]         held_i [2];
   logic [24:0]         held_q [2];
+  logic [25:0]         triple_i;
+  logic [25:0]         triple_q;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [34:0]         scaled_i;
   logic [34:0]         scaled_q;
@@ -152,10 +155,19 @@ module cse_cancel (
     if (state == OFFSETS) begin
       for (int p = 0; p < 4; p++) begin
         logic signed [2:0] shift;
-        logic signed [10:0] wide;
         shift = 3'(p) + (offset > 0 ? -3'sd1 : -3'sd2);
         position_shift[p] <= shift;
-        wide = 11'({2'b00, centre_bin}) + 11'(shift);
+        unwrapped[p] <= 11'({2'b00, centre_bin}) + 11'(shift);
+      end
+    end
+  end
+
+  // Wrap or drop the bins at the ends of the span
+  always_ff @(posedge clk) begin
+    if (state == WEIGHTS) begin
+      for (int p = 0; p < 4; p++) begin
+        logic signed [10:0] wide;
+        wide = unwrapped[p];
         if (cfg_circular) begin
           if (wide < 0) begin
             wide = wide + 11'({1'b0, cfg_span});
@@ -304,42 +316,53 @@ module cse_cancel (
   cse_multiplier #(.A_WIDTH(25), .B_WIDTH(10)) u_scaled_i (.clk(clk), .a(projection_i), .b(offset_short), .product(scaled_i));
   cse_multiplier #(.A_WIDTH(25), .B_WIDTH(10)) u_scaled_q (.clk(clk), .a(projection_q), .b(offset_short), .product(scaled_q));
 
+  // Hold P beside the product, and form 3 P for the weight 192
   always_ff @(posedge clk) begin
     held_i[0] <= projection_i;
     held_i[1] <= held_i[0];
     held_q[0] <= projection_q;
     held_q[1] <= held_q[0];
+    triple_i <= 26'(signed'(held_i[0])) + {held_i[0], 1'b0};
+    triple_q <= 26'(signed'(held_q[0])) + {held_q[0], 1'b0};
   end
 
   // Sum the weighted terms with the rounding, negated for a cancel
   // A cancel needs -((W + 8192) >>> 14), which equals (-W + 8191) >>> 14,
-  // and -W comes from inverting every term and adding one for each.
+  // and -W comes from inverting both terms and adding one for each.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       /* verilator lint_off UNUSEDSIGNAL */
       logic [31:0] sum_i;
       logic [31:0] sum_q;
       /* verilator lint_on UNUSEDSIGNAL */
-      logic [31:0] invert;
-      logic [31:0] invert_product;
-      logic [31:0] one_i;
-      logic [31:0] two_i;
-      logic [31:0] four_i;
-      logic [31:0] one_q;
-      logic [31:0] two_q;
-      logic [31:0] four_q;
-      logic [31:0] rounding;
-      invert = {32{!adding}};
-      rounding = (adding ? 32'd8192 : 32'd8194) + 32'(!adding ^ !rising[p]);
-      invert_product = {32{!adding ^ !rising[p]}};
-      one_i = multiple[p][0] ? {held_i[1][24], held_i[1], 6'd0} : 32'd0;
-      two_i = multiple[p][1] ? {held_i[1][24:0], 7'd0} : 32'd0;
-      four_i = multiple[p][2] ? {held_i[1][23:0], 8'd0} : 32'd0;
-      one_q = multiple[p][0] ? {held_q[1][24], held_q[1], 6'd0} : 32'd0;
-      two_q = multiple[p][1] ? {held_q[1][24:0], 7'd0} : 32'd0;
-      four_q = multiple[p][2] ? {held_q[1][23:0], 8'd0} : 32'd0;
-      sum_i = (one_i ^ invert) + (two_i ^ invert) + (four_i ^ invert) + (scaled_i[31:0] ^ invert_product) + rounding;
-      sum_q = (one_q ^ invert) + (two_q ^ invert) + (four_q ^ invert) + (scaled_q[31:0] ^ invert_product) + rounding;
+      logic        invert_product;
+      logic [31:0] term_i;
+      logic [31:0] term_q;
+      invert_product = adding ^ rising[p];
+      case (multiple[p])
+        3'd1: begin
+          term_i = {held_i[1][24], held_i[1], 6'd0};
+          term_q = {held_q[1][24], held_q[1], 6'd0};
+        end
+        3'd2: begin
+          term_i = {held_i[1], 7'd0};
+          term_q = {held_q[1], 7'd0};
+        end
+        3'd3: begin
+          term_i = {triple_i, 6'd0};
+          term_q = {triple_q, 6'd0};
+        end
+        3'd4: begin
+          term_i = {held_i[1][23:0], 8'd0};
+          term_q = {held_q[1][23:0], 8'd0};
+        end
+        default: begin
+          term_i = '0;
+          term_q = '0;
+        end
+      endcase
+      sum_i = (term_i ^ {32{!adding}}) + (scaled_i[31:0] ^ {32{invert_product}}) + 32'd8192 + 32'(invert_product);
+      sum_q = (term_q ^ {32{!adding}}) + (scaled_q[31:0] ^ {32{invert_product}}) + 32'd8192 + 32'(invert_product);
       delta[p] <= active[p] ? {sum_i[31:14], sum_q[31:14]} : 36'd0;
     end
   end

@@ -37,9 +37,7 @@ module cse_search (
     logic [1:0]  position;
   } entry_t;
 
-  logic [3:0]  group_count;
-  logic [9:0]  low_wide;
-  logic [9:0]  high_wide;
+  logic [3:0]  last_group;
   logic [8:0]  window_low;
   logic [8:0]  window_high;
 
@@ -61,10 +59,16 @@ module cse_search (
   logic [4:0]  tag_beam [4];
   logic [3:0]  tag_group [4];
 
-  // Derive the group count and the refinement window
-  assign group_count = 4'((cfg_span + 10'd31) >> 5);
+  // Derive the last group and the refinement window ahead of the start
+  // The centre of a refinement is held for the whole re-add before its
+  // search starts, so these registers settle in time.
+  always_ff @(posedge clk) begin
+    last_group <= 4'(((cfg_span + 10'd31) >> 5) - 10'd1);
+  end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    logic [9:0] low_wide;
+    logic [9:0] high_wide;
     low_wide = {1'b0, centre_bin} - 10'd4;
     high_wide = {1'b0, centre_bin} + 10'd4;
     if (cfg_circular) begin
@@ -82,12 +86,12 @@ module cse_search (
         high_wide = cfg_span - 10'd1;
       end
     end
-    window_low = low_wide[8:0];
-    window_high = high_wide[8:0];
+    window_low <= low_wide[8:0];
+    window_high <= high_wide[8:0];
   end
 
   // Issue the reads, beam by beam, groups in ascending order
-  assign at_last_group = full ? search_group == group_count - 4'd1 : (!two_groups || search_group == final_group);
+  assign at_last_group = full ? search_group == last_group : (!two_groups || search_group == final_group);
   assign at_last_read = at_last_group && search_beam == last_beam;
 
   always_ff @(posedge clk) begin
