@@ -261,3 +261,36 @@ first pass, because the peak is then the largest bin of the sweep. A
 refinement peak on the edge of its window can have a larger neighbour, and
 the offset can then leave that range. The path word carries the low seven
 bits of the offset in that case.
+
+Unit tests
+----------
+
+Each testbench computes its expected values from the arithmetic of the
+specification and prints its progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - testbench
+     - checks
+   * - ``cse_extractor_tb``
+     - store and extractor together against ``cse_extractor_model.py``,
+       which writes the cases (``+folder=``, ``+cases=``): every path word,
+       every bin of the residual store, ``path_count``, ``sweep_count`` and
+       ``iter_max`` against the iteration lengths measured at the store ports
+   * - ``cse_cancel_tb``
+     - the delta of every bin of every beam, and every word written once,
+       for offsets far outside -32 to 32, both signs and all spans
+   * - ``cse_amplitude_tb``
+     - both amplitude parts and the clipped flag, with a zero, negative or
+       very large divisor and saturated quotients
+   * - ``cse_interp_tb``
+     - offset and clipped flag at the ends of the span, with saturated
+       neighbours and flat peaks
+
+Run the model script first, for example
+``python3 tests/unit/cse_extractor_model.py build/cases --cases 40 --seed 1``,
+and give the folder to the testbench. The extractor testbench needs the SRAM
+wrapper with ``tb/models/fakeram_256x128.v`` and a simulation model of the
+clock gate cell.

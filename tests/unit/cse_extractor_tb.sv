@@ -87,11 +87,15 @@ module cse_extractor_tb;
   int           estimate_begin;
   int           cancel_begin;
   int           measured_longest;
+  logic         case_start = 1'b0;
   bit           verbose;
   int           errors = 0;
   int           checks = 0;
+  int           word_errors = 0;
+  int           word_checks = 0;
   int           cases;
-  int           words_seen;
+  int           words_taken = 0;
+  int           words_base;
   int           worst_iteration = 0;
   string        folder;
 
@@ -215,7 +219,12 @@ module cse_extractor_tb;
   // Time each iteration from its first search read to its last cancel write
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
-    if (search_read && search_begin < 0) begin
+    if (case_start) begin
+      measured_longest <= 0;
+      search_begin <= -1;
+      estimate_begin <= -1;
+      cancel_begin <= -1;
+    end else if (search_read && search_begin < 0) begin
       search_begin <= cycle;
     end
     if (bin_read && !probe_read && estimate_begin < 0) begin
@@ -261,12 +270,13 @@ module cse_extractor_tb;
 
   always_ff @(posedge clk) begin
     if (path_valid && path_ready) begin
-      checks++;
-      if (words_seen >= 24 || path_data !== expected[words_seen]) begin
-        errors++;
-        $display("ERROR word %0d: got %016h expected %016h", words_seen, path_data, expected[words_seen]);
+      word_checks++;
+      if (words_taken - words_base >= 24 || path_data !== expected[words_taken-words_base]) begin
+        word_errors++;
+        $display("ERROR word %0d: got %016h expected %016h", words_taken - words_base, path_data,
+                 expected[words_taken-words_base]);
       end
-      words_seen <= words_seen + 1;
+      words_taken <= words_taken + 1;
     end
   end
 
@@ -299,6 +309,12 @@ module cse_extractor_tb;
     $display("case %0d: span %0d threshold %0d max paths %0d refine %0d, %0d words expected",
              number, cfg_span, cfg_threshold, cfg_max_paths, cfg_refine, word_count);
 
+    // Clear the iteration timer
+    @(negedge clk);
+    case_start = 1'b1;
+    @(negedge clk);
+    case_start = 1'b0;
+
     // Fill the store through the dump port
     for (int b = 0; b < 32; b++) begin
       for (int w = 0; w < 128; w++) begin
@@ -318,11 +334,7 @@ module cse_extractor_tb;
     capture_done = 1'b0;
 
     // Run the extraction
-    words_seen = 0;
-    measured_longest = 0;
-    search_begin = -1;
-    estimate_begin = -1;
-    cancel_begin = -1;
+    words_base = words_taken;
     start_cycle = $time;
     wait (extract_active);
     wait (!extract_active);
@@ -343,7 +355,7 @@ module cse_extractor_tb;
     repeat (20) @(negedge clk);
     wait (!paths_waiting);
     @(negedge clk);
-    check("path words", words_seen, word_count);
+    check("path words", words_taken - words_base, word_count);
 
     // Read the store back and compare every bin below the span
     for (int b = 0; b < 32; b++) begin
@@ -374,7 +386,7 @@ module cse_extractor_tb;
       errors++;
       $display("ERROR %0d store bins differ", mismatches);
     end
-    $display("  %0d path words and the residual store checked", words_seen);
+    $display("  %0d path words and the residual store checked", words_taken - words_base);
   endtask
 
   initial begin
@@ -391,6 +403,8 @@ module cse_extractor_tb;
       run_case(n);
     end
     check("sweep_count", sweep_count, 8'(cases));
+    errors += word_errors;
+    checks += word_checks;
     $display("FIGURE iteration_cycles %0d", worst_iteration);
     if (errors == 0) begin
       $display("PASS %0d checks over %0d cases", checks, cases);
