@@ -24,8 +24,9 @@ module cse_angle (
 
   output logic         table_read,
   output logic [7:0]   table_angle,
-  input  logic [511:0] table_data,
-  input  logic         table_data_valid
+  input  logic         table_data_valid,
+  output logic [4:0]   window_beam,
+  input  logic [47:0]  table_window
 );
 
   typedef enum logic [2:0] {
@@ -234,12 +235,12 @@ module cse_angle (
     product_angle[2] <= product_angle[1];
   end
 
-  // Select the three beams, zero where a beam does not exist
-  always_ff @(posedge clk) begin
+  // Take the three beams around the peak, zero where a beam does not exist
+  assign window_beam = beam;
+
+  always_comb begin
     for (int j = 0; j < 3; j++) begin
-      logic [4:0] table_beam;
-      table_beam = 5'(beam + 5'(j) - 5'd1);
-      response[j] <= exists[j] ? table_data[16*table_beam +: 16] : 16'd0;
+      response[j] = table_window[16*j +: 16];
     end
   end
 

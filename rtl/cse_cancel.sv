@@ -17,8 +17,8 @@ module cse_cancel (
 
   output logic               table_read,
   output logic [7:0]         table_angle,
-  input  logic [511:0]       table_data,
-  input  logic               table_data_valid,
+  output logic [4:0]         window_beam,
+  input  logic [15:0]        table_response,
 
   output logic               cancel_read,
   output logic [4:0]         cancel_beam,
@@ -296,10 +296,9 @@ module cse_cancel (
     job_last <= {job_last[REQUEST-1:0], issue_last};
   end
 
-  // Select the beam response
-  always_ff @(posedge clk) begin
-    response <= table_data_valid ? table_data[16*job_beam[1] +: 16] : 16'd0;
-  end
+  // Take the beam response from the middle of the table window
+  assign window_beam = job_beam[1];
+  assign response = table_response;
 
   // Rotate the response by the amplitude
   cse_multiplier #(.A_WIDTH(16), .B_WIDTH(8)) u_product_ii (.clk(clk), .a(amplitude_i), .b(response[15:8]), .product(product_ii));

@@ -131,6 +131,10 @@ module cse_extractor (
   logic [15:0]         cancel_amplitude_i;
   logic [15:0]         cancel_amplitude_q;
 
+  logic [4:0]          angle_window_beam;
+  logic [4:0]          cancel_window_beam;
+  logic [4:0]          window_beam;
+  logic [47:0]         table_window;
   logic                table_write;
   logic [78:0]         new_entry;
   logic [4:0]          table_index;
@@ -340,8 +344,9 @@ module cse_extractor (
     .bin_result_data  (bin_result_data),
     .table_read       (angle_table_read),
     .table_angle      (angle_table_angle),
-    .table_data       (table_data),
-    .table_data_valid (table_data_valid)
+    .table_data_valid (table_data_valid),
+    .window_beam      (angle_window_beam),
+    .table_window     (table_window)
   );
 
   // Share the bin port, the interpolation first
@@ -418,8 +423,8 @@ module cse_extractor (
     .done                (cancel_done),
     .table_read          (cancel_table_read),
     .table_angle         (cancel_table_angle),
-    .table_data          (table_data),
-    .table_data_valid    (table_data_valid),
+    .window_beam         (cancel_window_beam),
+    .table_response      (table_window[31:16]),
     .cancel_read         (cancel_read),
     .cancel_beam         (cancel_beam),
     .cancel_even_valid   (cancel_even_valid),
@@ -435,6 +440,17 @@ module cse_extractor (
   // Share the table port
   assign table_read = angle_table_read || cancel_table_read;
   assign table_angle = cancel_table_read ? cancel_table_angle : angle_table_angle;
+
+  // Shift out beams b - 1 to b + 1 of each table word, zeros past either end
+  // One shifter serves the angle search and the cancel, which never read the
+  // table in the same cycle.
+  assign window_beam = state == READD || state == CANCEL ? cancel_window_beam : angle_window_beam;
+
+  always_ff @(posedge clk) begin
+    logic [543:0] padded;
+    padded = {16'd0, table_data, 16'd0};
+    table_window <= padded[16*window_beam +: 48];
+  end
 
   // Count the iteration from its first search read to its last cancel write
   always_ff @(posedge clk) begin

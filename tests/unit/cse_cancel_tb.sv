@@ -18,8 +18,8 @@ module cse_cancel_tb;
   logic               done;
   logic               table_read;
   logic [7:0]         table_angle;
-  logic [511:0]       table_data;
-  logic               table_data_valid;
+  logic [4:0]         window_beam;
+  logic [15:0]        table_response;
   logic               cancel_read;
   logic [4:0]         cancel_beam;
   logic               cancel_even_valid;
@@ -63,8 +63,8 @@ module cse_cancel_tb;
     .done                (done),
     .table_read          (table_read),
     .table_angle         (table_angle),
-    .table_data          (table_data),
-    .table_data_valid    (table_data_valid),
+    .window_beam         (window_beam),
+    .table_response      (table_response),
     .cancel_read         (cancel_read),
     .cancel_beam         (cancel_beam),
     .cancel_even_valid   (cancel_even_valid),
@@ -84,8 +84,10 @@ module cse_cancel_tb;
     table_address[1] <= table_address[0];
   end
 
-  assign table_data_valid = table_pending[1];
-  assign table_data = table_pending[1] ? table_memory[table_address[1]] : 512'bx;
+  // Select the beam as the extractor does, one cycle after the table answers
+  always_ff @(posedge clk) begin
+    table_response <= table_pending[1] ? table_memory[table_address[1]][16*window_beam +: 16] : 16'bx;
+  end
 
   // Stand in for the store: deltas three cycles after their request, and
   // the last write four cycles after the last request
