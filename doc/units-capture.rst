@@ -22,8 +22,9 @@ Pipeline
 --------
 
 A pair sampled at edge *e* reaches the lanes in the following stages. The
-chips and window flags run one stage ahead of the samples, so that each lane
-can decode its two chips into registers of its own.
+chips run one stage ahead of the samples, so that each lane can decode its
+two chips into registers of its own, and each lane registers its term next
+to its accumulator, so that no broadcast wire sits in front of an add.
 
 .. list-table::
    :header-rows: 1
@@ -40,22 +41,24 @@ can decode its two chips into registers of its own.
      - pair, chips of the window, window flags (``cap_*``)
    * - *e* + 2
      - broadcast
-     - sum and difference of the two samples, chips and flags for each lane
-       group
+     - sum and difference of the two samples, chips for each lane group
    * - *e* + 3
      - broadcast
-     - sum and difference for each lane group
+     - sum, difference and window flags for each lane group
    * - *e* + 3
      - lane
-     - sum or difference select, sign, window flags
+     - sum or difference select and sign
    * - *e* + 4
      - lane
-     - low 14 bits of the accumulator, their carry and the sign
+     - signed term and window flags
    * - *e* + 5
+     - lane
+     - low 14 bits of the accumulator, their carry and the sign
+   * - *e* + 6
      - lane
      - high 14 bits of the accumulator
 
-The first dump word of a window is registered on ``dump_*`` at edge *e* + 7,
+The first dump word of a window is registered on ``dump_*`` at edge *e* + 8,
 where *e* sampled the window's last pair, and the window's other words follow
 on consecutive cycles. Because a window is at least 63 pairs long and a dump
 is at most 32 words, a dump always ends before the next window does.
@@ -75,8 +78,8 @@ set ``store_full`` at the edge that samples ``capture_done``, so that
 continuous sweep cannot restart on a full store.
 
 ``cfg_pn_taps``, ``cfg_pn_seed``, ``cfg_pn_degree``, ``cfg_period``,
-``cfg_average`` and ``cfg_span`` are registered once inside the units, so a
-change takes effect one cycle later. They must be stable for a whole sweep.
+``cfg_average``, ``cfg_span`` and ``cfg_scale`` are registered once inside
+the units, so a change takes effect one or two cycles later. They must be stable for a whole sweep.
 
 Inter-unit signals
 ------------------
@@ -157,7 +160,7 @@ GROUPS is LANES / 16.
      - broadcast
      - lane array
      - ``cap_chips`` bits 8 *g* to 8 *g* + 8 for group *g*, a cycle ahead
-       of ``bc_sum_i``
+       of ``bc_sum_i`` and the flags
    * - ``bc_window_end``
      - 1
      - broadcast

@@ -28,6 +28,11 @@ module cse_broadcast #(
 
   localparam int GROUPS = LANES / 16;
 
+  logic               pre_first;
+  logic               pre_last;
+  logic [6:0]         pre_word;
+  logic [4:0]         pre_beam;
+  logic               pre_beam_last;
   logic signed [12:0] pre_sum_i;
   logic signed [12:0] pre_sum_q;
   logic signed [12:0] pre_diff_i;
@@ -59,12 +64,32 @@ module cse_broadcast #(
     end
   end
 
-  // Copy the chips and flags once for each group of 16 lanes.
-  // They run one stage ahead of the pair, because each lane decodes its
-  // chips into registers of its own before the pair arrives.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pre_first <= 1'b0;
+      pre_last <= 1'b0;
+    end else begin
+      pre_first <= cap_first;
+      pre_last <= cap_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pre_word <= cap_word;
+    pre_beam <= cap_beam;
+    pre_beam_last <= cap_beam_last;
+  end
+
+  // Copy everything once for each group of 16 lanes.
+  // The chips skip the pre-add stage and arrive a cycle ahead of the pair,
+  // because each lane decodes them into registers of its own first.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     always_ff @(posedge clk) begin
       bc_chips[group] <= cap_chips[group * 8 +: 9];
+      bc_sum_i[group] <= pre_sum_i;
+      bc_sum_q[group] <= pre_sum_q;
+      bc_diff_i[group] <= pre_diff_i;
+      bc_diff_q[group] <= pre_diff_q;
     end
 
     always_ff @(posedge clk) begin
@@ -72,16 +97,9 @@ module cse_broadcast #(
         bc_first[group] <= 1'b0;
         bc_last[group] <= 1'b0;
       end else begin
-        bc_first[group] <= cap_first;
-        bc_last[group] <= cap_last;
+        bc_first[group] <= pre_first;
+        bc_last[group] <= pre_last;
       end
-    end
-
-    always_ff @(posedge clk) begin
-      bc_sum_i[group] <= pre_sum_i;
-      bc_sum_q[group] <= pre_sum_q;
-      bc_diff_i[group] <= pre_diff_i;
-      bc_diff_q[group] <= pre_diff_q;
     end
   end
 
@@ -90,14 +108,14 @@ module cse_broadcast #(
     if (!rst_n) begin
       bc_window_end <= 1'b0;
     end else begin
-      bc_window_end <= cap_last;
+      bc_window_end <= pre_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    bc_window_word <= cap_word;
-    bc_window_beam <= cap_beam;
-    bc_window_beam_last <= cap_beam_last;
+    bc_window_word <= pre_word;
+    bc_window_beam <= pre_beam;
+    bc_window_beam_last <= pre_beam_last;
   end
 
 endmodule

@@ -38,6 +38,7 @@ module cse_ingest #(
   localparam int HISTORY = WINDOWS * HALF;
 
   logic               smp_valid_q;
+  logic               smp_shift;
   logic [47:0]        smp_data_q;
   logic               pn_clear;
   logic               pn_advance;
@@ -54,12 +55,16 @@ module cse_ingest #(
   logic [HISTORY:0]   chip_line;
   logic [HALF:0]      chip_taps;
 
-  // Register the sample port
+  // Register the sample port.
+  // smp_shift is a second copy of the valid that only shifts the chip line,
+  // which keeps the line's large enable off the sweep control's paths.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       smp_valid_q <= 1'b0;
+      smp_shift <= 1'b0;
     end else begin
       smp_valid_q <= smp_valid;
+      smp_shift <= smp_valid;
     end
   end
 
@@ -113,9 +118,10 @@ module cse_ingest #(
 
   // Keep the chips of past pairs.
   // Bit d of chip_line is the chip of pair n - d while pair n is in the port
-  // register. The n0 >= 512 rule fills the line before any window starts.
+  // register. The line also shifts outside a sweep, which is harmless
+  // because the n0 >= 512 rule refills it before any window starts.
   always_ff @(posedge clk) begin
-    if (pn_advance) begin
+    if (smp_shift) begin
       chip_history <= {chip_history[HISTORY-2:0], pn_chip};
     end
   end

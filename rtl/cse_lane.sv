@@ -18,6 +18,7 @@ module cse_lane #(
 
   logic        use_sum;
   logic        negate;
+  logic        term_negate;
   logic        first_low;
   logic        first_high;
   logic        last;
@@ -54,25 +55,38 @@ module cse_lane #(
     chips_equal : assert property (@(posedge clk) chip_late === chip_early);
   end
 
-  // Copy the window flags for the two halves to keep their fanout low
   always_ff @(posedge clk) begin
     negate <= chip_early;
+  end
+
+  // Register the term next to the accumulator, so that neither the broadcast
+  // wire nor the select sits in front of the add. The negation is finished by
+  // the carry in. Outside a window the broadcast sends zeros, which add
+  // nothing either way.
+  always_ff @(posedge clk) begin
+    if (use_sum) begin
+      term_i <= pair_sum_i ^ {13{negate}};
+      term_q <= pair_sum_q ^ {13{negate}};
+    end else begin
+      term_i <= pair_diff_i ^ {13{negate}};
+      term_q <= pair_diff_q ^ {13{negate}};
+    end
+    term_negate <= negate;
+  end
+
+  // Copy the window flags for the two halves to keep their fanout low
+  always_ff @(posedge clk) begin
     first_low <= window_first;
     first_high <= window_first;
     last <= window_last;
     dump_load <= last;
   end
 
-  // Form the term, whose negation is finished by the carry in.
-  // Outside a window the broadcast sends zeros, which add nothing either way.
-  assign term_i = (use_sum ? pair_sum_i : pair_diff_i) ^ {13{negate}};
-  assign term_q = (use_sum ? pair_sum_q : pair_diff_q) ^ {13{negate}};
-
   // Accumulate the low 14 bits, restarting on the first pair of a window
   assign low_base_i = first_low ? 14'd0 : acc_low_i;
   assign low_base_q = first_low ? 14'd0 : acc_low_q;
-  assign low_sum_i = {1'b0, low_base_i} + {1'b0, term_i[12], term_i} + {14'd0, negate};
-  assign low_sum_q = {1'b0, low_base_q} + {1'b0, term_q[12], term_q} + {14'd0, negate};
+  assign low_sum_i = {1'b0, low_base_i} + {1'b0, term_i[12], term_i} + {14'd0, term_negate};
+  assign low_sum_q = {1'b0, low_base_q} + {1'b0, term_q[12], term_q} + {14'd0, term_negate};
 
   always_ff @(posedge clk) begin
     acc_low_i <= low_sum_i[13:0];

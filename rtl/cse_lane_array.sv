@@ -35,6 +35,8 @@ module cse_lane_array #(
   logic [4:0]              window_beam;
   logic                    window_beam_last;
   logic [6:0]              span_last_word;
+  logic [9:0]              span;
+  logic [3:0]              scale;
   logic                    dump_active;
   logic [INDEX_BITS-1:0]   dump_index;
   logic [6:0]              dump_word_next;
@@ -91,8 +93,11 @@ module cse_lane_array #(
     end
   end
 
+  // Register the configuration next to its many loads
   always_ff @(posedge clk) begin
     span_last_word <= 7'((cfg_span + 10'd3) >> 2) - 7'd1;
+    span <= cfg_span;
+    scale <= cfg_scale;
   end
 
   // Take one word of four lanes a cycle from the head of the chain, up to the span.
@@ -134,9 +139,9 @@ module cse_lane_array #(
     scaled_word <= dump_word_next;
     scaled_beam <= window_beam;
     for (int bin = 0; bin < 4; bin++) begin
-      scaled_zero[bin] <= {1'b0, dump_word_next, 2'(bin)} >= cfg_span;
-      scaled_i[bin] <= $signed(dump_chain[bin][55:28]) >>> cfg_scale;
-      scaled_q[bin] <= $signed(dump_chain[bin][27:0]) >>> cfg_scale;
+      scaled_zero[bin] <= {1'b0, dump_word_next, 2'(bin)} >= span;
+      scaled_i[bin] <= $signed(dump_chain[bin][55:28]) >>> scale;
+      scaled_q[bin] <= $signed(dump_chain[bin][27:0]) >>> scale;
     end
   end
 

@@ -23,6 +23,7 @@ module cse_pn_gen (
   logic [10:0] chip_index;
   logic        feedback;
   logic [10:0] state_next;
+  logic [10:0] index_next;
 
   // Register the configuration once so that the decode stays off the state loop.
   // The configuration is stable for a whole sweep, so the cycle of delay is harmless.
@@ -44,8 +45,6 @@ module cse_pn_gen (
   assign state_next = (state >> 1) | (feedback_place & {11{feedback}});
 
   assign pn_chip = state[0];
-  assign pn_period_start = chip_index == 11'd0;
-  assign pn_period_end = chip_index == chip_last;
 
   // Reload the seed at every period boundary
   always_ff @(posedge clk) begin
@@ -56,15 +55,28 @@ module cse_pn_gen (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || pn_clear) begin
-      chip_index <= 11'd0;
+  // Count chips and flag both ends of the period a cycle ahead.
+  // The flags come from registers because the sweep control decodes its
+  // whole window position from them in one cycle.
+  always_comb begin
+    if (pn_clear || (pn_advance && pn_period_end)) begin
+      index_next = 11'd0;
     end else if (pn_advance) begin
-      if (pn_period_end) begin
-        chip_index <= 11'd0;
-      end else begin
-        chip_index <= chip_index + 11'd1;
-      end
+      index_next = chip_index + 11'd1;
+    end else begin
+      index_next = chip_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chip_index <= 11'd0;
+      pn_period_start <= 1'b1;
+      pn_period_end <= 1'b0;
+    end else begin
+      chip_index <= index_next;
+      pn_period_start <= index_next == 11'd0;
+      pn_period_end <= index_next == chip_last;
     end
   end
 

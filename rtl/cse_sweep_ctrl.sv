@@ -45,7 +45,7 @@ module cse_sweep_ctrl #(
   logic        pair;
   logic [9:0]  pair_count;
   logic        history_ready;
-  logic [16:0] settle_count;
+  logic [15:0] settle_count;
   logic        settled;
   logic [4:0]  average_last;
   logic [4:0]  period_count;
@@ -82,21 +82,29 @@ module cse_sweep_ctrl #(
   assign history_ready = pair_count[9];
 
   // Hold off the window search for SETTLE cycles after the handshake.
-  // The count starts at SETTLE + 1 because the first pair must be sampled
-  // after edge e_h + SETTLE, not at it.
+  // settled rises one edge after the count reaches zero, so the first pair
+  // it admits was sampled after edge e_h + SETTLE, not at it. The count runs
+  // on below zero once settled, where nothing reads it, to keep the zero
+  // detect out of the decrement.
   assign handshake = beam_valid && beam_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      settle_count <= 17'd0;
+      settle_count <= 16'd0;
     end else if (handshake) begin
-      settle_count <= {1'b0, cfg_settle} + 17'd1;
+      settle_count <= cfg_settle;
     end else if (!settled) begin
-      settle_count <= settle_count - 17'd1;
+      settle_count <= settle_count - 16'd1;
     end
   end
 
-  assign settled = settle_count == 17'd0;
+  always_ff @(posedge clk) begin
+    if (!rst_n || handshake) begin
+      settled <= 1'b0;
+    end else if (settle_count == 16'd0) begin
+      settled <= 1'b1;
+    end
+  end
 
   // Decode the window position of this pair
   always_ff @(posedge clk) begin

@@ -185,6 +185,7 @@ module cse_lane_array_tb;
   int     failures = 0;
   longint release_edge = -1;
   int     reset_edge = 0;
+  int     tight = -1;
   bit     request_held = 1'b0;
   logic [4:0] held_index;
   int     aborted = 0;
@@ -468,7 +469,10 @@ module cse_lane_array_tb;
     end
   end
 
-  // Drive samples that hold a delayed copy of the reference, so that peaks saturate
+  // Drive samples that hold a delayed copy of the reference, so that peaks saturate.
+  // With +tight=K every edge samples a pair, and the handshake is placed so
+  // that a period starts with the pair sampled at edge e_h + SETTLE + K. With
+  // K = 0 the first window must start one period later, with K = 1 there.
   int drive_count = 0;
   int path_delay;
   int path_gain;
@@ -476,6 +480,7 @@ module cse_lane_array_tb;
   always @(negedge clk) begin
     int sample[4];
     int chip_index;
+    int next_pair;
     smp_valid = ($urandom % 100) < valid_percent;
     for (int part = 0; part < 2; part++) begin
       for (int quadrature = 0; quadrature < 2; quadrature++) begin
@@ -493,10 +498,15 @@ module cse_lane_array_tb;
       end
     end
     smp_data = {12'(sample[2]), 12'(sample[3]), 12'(sample[0]), 12'(sample[1])};
+    next_pair = sweep_running ? pair_data.size() : 0;
     if (smp_valid) begin
       drive_count++;
     end
-    beam_ready = beam_valid && (($urandom % 100) < ready_percent);
+    if (tight >= 0) begin
+      beam_ready = beam_valid && (next_pair + settle + tight) % period == 0 && next_pair + settle + tight >= 512;
+    end else begin
+      beam_ready = beam_valid && (($urandom % 100) < ready_percent);
+    end
   end
 
   initial begin
@@ -512,6 +522,10 @@ module cse_lane_array_tb;
     void'($value$plusargs("sweeps=%d", sweeps));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reset_edge=%d", reset_edge));
+    void'($value$plusargs("tight=%d", tight));
+    if (tight >= 0) begin
+      valid_percent = 100;
+    end
     void'($urandom(seed));
 
     period = (1 << degree) - 1;

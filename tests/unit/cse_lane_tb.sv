@@ -47,19 +47,23 @@ module cse_lane_tb;
   logic [12:0] next_sum_q = '0;
   logic [12:0] next_diff_i = '0;
   logic [12:0] next_diff_q = '0;
+  logic        next_first = 1'b0;
+  logic        next_last = 1'b0;
 
-  // Drive one cycle as the broadcast does: chips and flags of this pair,
-  // sums of the pair before
+  // Drive one cycle as the broadcast does: chips of this pair, sums and
+  // window flags of the pair before
   task automatic drive_cycle(input bit chip0, input bit chip1, input bit first, input bit last,
                              input int sum_i, input int sum_q, input int diff_i, input int diff_q);
     pair_sum_i = next_sum_i;
     pair_sum_q = next_sum_q;
     pair_diff_i = next_diff_i;
     pair_diff_q = next_diff_q;
+    window_first = next_first;
+    window_last = next_last;
     chip_early = chip0;
     chip_late = chip1;
-    window_first = first;
-    window_last = last;
+    next_first = first;
+    next_last = last;
     next_sum_i = 13'(sum_i);
     next_sum_q = 13'(sum_q);
     next_diff_i = 13'(diff_i);
@@ -105,7 +109,7 @@ module cse_lane_tb;
       drive_pair(mode, pair == 0, pair == pairs - 1, acc_i, acc_q);
     end
     expected = {28'(acc_i), 28'(acc_q)};
-    repeat (2) begin
+    repeat (3) begin
       idle_pair();
     end
     windows++;
