@@ -255,8 +255,9 @@ and the estimate column from there to the first cancel request.
 Path table and offsets
 ----------------------
 
-The path table keeps the full 23-bit offset of each path, so a re-add uses
-exactly the weights of its cancel. The offset lies from -32 to 32 in the
+The path table keeps the offset of each path limited to -256 to 256, so a
+re-add uses exactly the weights of its cancel, because an offset beyond 256
+gives every bin of the cancel a weight of zero. The offset lies from -32 to 32 in the
 first pass, because the peak is then the largest bin of the sweep. A
 refinement peak on the edge of its window can have a larger neighbour, and
 the offset can then leave that range. The path word carries the low seven

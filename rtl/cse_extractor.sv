@@ -136,9 +136,10 @@ module cse_extractor (
   logic [4:0]          window_beam;
   logic [47:0]         table_window;
   logic                table_write;
-  logic [78:0]         new_entry;
+  logic [72:0]         new_entry;
+  logic [9:0]          offset_limited;
   logic [4:0]          table_index;
-  logic [78:0]         table_entry;
+  logic [72:0]         table_entry;
   logic                out_start;
   logic [4:0]          out_index;
 
@@ -370,8 +371,12 @@ module cse_extractor (
   );
 
   // Record the path
+  // An offset beyond 256 weighs every cancel bin zero, so the entry keeps it
+  // limited to that range for the re-add, and its low seven bits for the
+  // path word.
   assign table_write = state == RECORD;
-  assign new_entry = {peak_beam, peak_bin, offset, angle, amplitude_i, amplitude_q, offset_clipped || amplitude_clipped, refining};
+  assign offset_limited = offset > 23'sd256 ? 10'sd256 : (offset < -23'sd256 ? -10'sd256 : offset[9:0]);
+  assign new_entry = {peak_beam, peak_bin, offset_limited, offset[6:0], angle, amplitude_i, amplitude_q, offset_clipped || amplitude_clipped, refining};
   assign table_index = state == READD ? path_index : out_index;
 
   cse_path_table u_path_table (
@@ -386,16 +391,16 @@ module cse_extractor (
   // Hold the stored path for its re-add and window
   always_ff @(posedge clk) begin
     if (state == READD && step_start) begin
-      readd_beam <= table_entry[78:74];
-      readd_bin <= table_entry[73:65];
+      readd_beam <= table_entry[72:68];
+      readd_bin <= table_entry[67:59];
     end
   end
 
   // Cancel the new estimate or re-add the stored path
   always_comb begin
     if (state == READD) begin
-      cancel_bin = table_entry[73:65];
-      cancel_offset = signed'(table_entry[64:42]);
+      cancel_bin = table_entry[67:59];
+      cancel_offset = 23'(signed'(table_entry[58:49]));
       cancel_angle = table_entry[41:34];
       cancel_amplitude_i = table_entry[33:18];
       cancel_amplitude_q = table_entry[17:2];

@@ -8,7 +8,7 @@ module cse_path_out (
   input  logic [4:0]  count,
   output logic [4:0]  read_index,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [78:0] read_entry,
+  input  logic [72:0] read_entry,
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic        path_valid,
@@ -24,7 +24,7 @@ module cse_path_out (
 
   // Format the entry being read, the offset cut to its field
   assign last_index = start ? count - 5'd1 : final_index;
-  assign word = {read_index, read_index == last_index, read_entry[1:0], read_entry[41:34], read_entry[73:65], read_entry[48:42], read_entry[33:2]};
+  assign word = {read_index, read_index == last_index, read_entry[1:0], read_entry[41:34], read_entry[67:59], read_entry[48:42], read_entry[33:2]};
 
   assign advance = path_valid && path_ready && index != final_index;
   assign read_index = start ? 5'd0 : index + 5'd1;

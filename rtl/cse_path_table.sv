@@ -5,13 +5,13 @@ module cse_path_table (
 
   input  logic        write,
   input  logic [4:0]  write_index,
-  input  logic [78:0] write_entry,
+  input  logic [72:0] write_entry,
 
   input  logic [4:0]  read_index,
-  output logic [78:0] read_entry
+  output logic [72:0] read_entry
 );
 
-  logic [78:0] entry [24];
+  logic [72:0] entry [24];
 
   // Write one entry
   always_ff @(posedge clk) begin
