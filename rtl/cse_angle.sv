@@ -181,7 +181,9 @@ module cse_angle (
 
   // Request one table angle a cycle
   always_ff @(posedge clk) begin
-    if (state == MAGNITUDE) begin
+    if (!rst_n) begin
+      table_angle <= '0;
+    end else if (state == MAGNITUDE) begin
       table_angle <= centre < 8'd16 ? 8'd0 : centre - 8'd16;
     end else if (state == SWEEP) begin
       table_angle <= table_angle + 8'd1;

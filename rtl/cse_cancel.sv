@@ -138,13 +138,20 @@ module cse_cancel (
     end
   end
 
-  // Latch the path
+  // Latch the path, the table angle from reset because it leaves the unit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_angle <= '0;
+    end else if (start) begin
+      table_angle <= path_angle;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       adding <= add;
       centre_bin <= path_bin;
       offset <= path_offset;
-      table_angle <= path_angle;
       amplitude_i <= path_amplitude_i;
       amplitude_q <= path_amplitude_q;
     end

@@ -399,6 +399,13 @@ module cse_extractor_tb;
     end
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    @(negedge clk);
+    checks++;
+    if ($isunknown({table_read, table_angle, store_full, extract_active, paths_waiting, path_count, sweep_count,
+                    iter_max, path_valid, path_data, search_read, bin_read, cancel_read})) begin
+      errors++;
+      $display("ERROR an extractor output is unknown after reset");
+    end
     for (int n = 0; n < cases; n++) begin
       run_case(n);
     end
