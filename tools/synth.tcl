@@ -2,7 +2,7 @@
 
 # Words from make: LANES, threads, output folder, Vt flavours
 lassign $argv lanes threads out_dir flavours
-if {$flavours eq ""} { set flavours {R L} }
+if {$flavours eq ""} { set flavours {R L S} }
 set_thread_count $threads
 file mkdir $out_dir
 
@@ -66,6 +66,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Aim at the clock
+# The period is found by the build and aimed at the clock, so that a path out
+# of reach does not make gatesyn give up on the rest. SLVT counts 30% larger
+# than its RVT twin, so it is taken only where LVT does not reach (the
+# specification allows at most 28% of instances).
+set_free_period -least 740.7
+set_layout_estimate -figures {leak_price 0.3}
+
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
@@ -84,7 +92,7 @@ puts "Keeping [llength $clock_cells] clock gates and clock mux cells"
 set_dont_touch $clock_cells
 
 # Build the netlist
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort medium -tradeoff 3 -stages $out_dir/stages
 
 # Write the results
 write_netlist $out_dir/cse_top.v
@@ -124,7 +132,7 @@ foreach flavour {R L SL} {
   set share [expr {$standard ? 100.0 * [dict get $counts $flavour] / $standard : 0.0}]
   puts $report [format "vt_%s %d %.1f%%" $flavour [dict get $counts $flavour] $share]
 }
-puts $report "worst_slack_ps [worst_slack -max]"
+puts $report [format "worst_slack_ps %.1f" [worst_slack -max -as_given]]
 close $report
 
 # Print the summary
