@@ -28,7 +28,8 @@ module cse_amplitude (
   localparam logic [2:0] ADD_Q = 3'd2;
   localparam logic [2:0] SUBTRACT_Q = 3'd3;
   localparam logic [2:0] ADD_DENOMINATOR = 3'd4;
-  localparam logic [2:0] DIVISOR = 3'd5;
+  localparam logic [2:0] DIVISOR_LOW = 3'd5;
+  localparam logic [2:0] DIVISOR_HIGH = 3'd6;
 
   state_t              state;
   logic [4:0]          step;
@@ -40,13 +41,11 @@ module cse_amplitude (
   logic [15:0]         bin_q;
   logic [7:0]          response_i;
   logic [7:0]          response_q;
-  logic [23:0]         factor_a;
+  logic [15:0]         factor_a;
   logic [17:0]         factor_b;
-  logic [23:0]         operand_a;
+  logic [15:0]         operand_a;
   logic [17:0]         operand_b;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [41:0]         product;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [33:0]         product;
 
   logic signed [26:0]  numerator_i;
   logic signed [26:0]  numerator_q;
@@ -83,7 +82,7 @@ module cse_amplitude (
           end
         end
         SCALE: begin
-          if (step == 5'd6) begin
+          if (step == 5'd7) begin
             state <= DECIDE;
           end
         end
@@ -126,8 +125,8 @@ module cse_amplitude (
     end
   end
 
-  // Feed one product a cycle, six for each beam, then the divisor once the
-  // last square has been summed
+  // Feed one product a cycle, six for each beam, then the divisor in two
+  // halves of the triangle factor once the last square has been summed
   always_comb begin
     logic [1:0] beam;
     beam = step < 5'd6 ? 2'd0 : (step < 5'd12 ? 2'd1 : 2'd2);
@@ -145,44 +144,49 @@ module cse_amplitude (
         {response_i, response_q} = table_values[47:32];
       end
     endcase
-    factor_a = 24'(signed'(bin_i));
+    factor_a = bin_i;
     factor_b = 18'(signed'(response_i));
     route = ADD_I;
     if (state == SCALE) begin
-      factor_a = triangle;
       factor_b = denominator;
-      route = step == 5'd3 ? DIVISOR : 3'd0;
+      if (step == 5'd3) begin
+        factor_a = {4'd0, triangle[11:0]};
+        route = DIVISOR_LOW;
+      end else begin
+        factor_a = 16'(signed'(triangle[23:12]));
+        route = step == 5'd4 ? DIVISOR_HIGH : 3'd0;
+      end
     end else if (state != PRODUCTS) begin
       route = 3'd0;
     end else begin
       case (step % 5'd6)
         5'd0: begin
-          factor_a = 24'(signed'(bin_i));
+          factor_a = bin_i;
           factor_b = 18'(signed'(response_i));
           route = ADD_I;
         end
         5'd1: begin
-          factor_a = 24'(signed'(bin_q));
+          factor_a = bin_q;
           factor_b = 18'(signed'(response_q));
           route = ADD_I;
         end
         5'd2: begin
-          factor_a = 24'(signed'(bin_q));
+          factor_a = bin_q;
           factor_b = 18'(signed'(response_i));
           route = ADD_Q;
         end
         5'd3: begin
-          factor_a = 24'(signed'(bin_i));
+          factor_a = bin_i;
           factor_b = 18'(signed'(response_q));
           route = SUBTRACT_Q;
         end
         5'd4: begin
-          factor_a = 24'(signed'(response_i));
+          factor_a = 16'(signed'(response_i));
           factor_b = 18'(signed'(response_i));
           route = ADD_DENOMINATOR;
         end
         default: begin
-          factor_a = 24'(signed'(response_q));
+          factor_a = 16'(signed'(response_q));
           factor_b = 18'(signed'(response_q));
           route = ADD_DENOMINATOR;
         end
@@ -199,7 +203,7 @@ module cse_amplitude (
   end
 
   cse_multiplier #(
-    .A_WIDTH (24),
+    .A_WIDTH (16),
     .B_WIDTH (18)
   ) u_multiplier (
     .clk     (clk),
@@ -228,8 +232,11 @@ module cse_amplitude (
         ADD_DENOMINATOR: begin
           denominator <= denominator + product[17:0];
         end
-        DIVISOR: begin
-          divisor_signed <= signed'(product[40:0]);
+        DIVISOR_LOW: begin
+          divisor_signed <= 41'(signed'(product));
+        end
+        DIVISOR_HIGH: begin
+          divisor_signed <= divisor_signed + {product[28:0], 12'd0};
         end
         default: begin
         end

@@ -77,6 +77,8 @@ module cse_extractor (
   } state_t;
 
   state_t              state;
+  logic [9:0]          span;
+  logic                circular;
   logic                refining;
   logic [4:0]          path_total;
   logic [4:0]          path_index;
@@ -254,6 +256,14 @@ module cse_extractor (
     end
   end
 
+  // Copy the span beside the units
+  // The configuration holds still through a sweep, so this copy only cuts
+  // the wire from the register block out of the unit paths.
+  always_ff @(posedge clk) begin
+    span <= cfg_span;
+    circular <= cfg_circular;
+  end
+
   // Start each unit
   assign search_start = state == SEARCH && step_start;
   assign cancel_start = (state == CANCEL || state == READD) && step_start;
@@ -277,8 +287,8 @@ module cse_extractor (
   cse_search u_search (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .cfg_span            (cfg_span),
-    .cfg_circular        (cfg_circular),
+    .cfg_span            (span),
+    .cfg_circular        (circular),
     .start               (search_start),
     .window              (refining),
     .centre_beam         (readd_beam),
@@ -306,8 +316,8 @@ module cse_extractor (
   cse_interp u_interp (
     .clk              (clk),
     .rst_n            (rst_n),
-    .cfg_span         (cfg_span),
-    .cfg_circular     (cfg_circular),
+    .cfg_span         (span),
+    .cfg_circular     (circular),
     .start            (state == ESTIMATE && step_start),
     .peak_beam        (peak_beam),
     .peak_bin         (peak_bin),
@@ -416,8 +426,8 @@ module cse_extractor (
   cse_cancel u_cancel (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .cfg_span            (cfg_span),
-    .cfg_circular        (cfg_circular),
+    .cfg_span            (span),
+    .cfg_circular        (circular),
     .start               (cancel_start),
     .add                 (state == READD),
     .path_bin            (cancel_bin),
