@@ -235,19 +235,19 @@ is not an iteration. The unit testbench measured these lengths.
      - total
    * - first pass, S = 512
      - 526
-     - 136
+     - 137
      - 37
-     - 699
+     - 700
    * - first pass, S = 510, wrapping cancel
      - 526
-     - 136
+     - 137
      - 69
-     - 731
+     - 732
    * - refinement, two groups a beam
      - 19
-     - 136
+     - 137
      - 69
-     - 224
+     - 225
 
 The search column runs from the first search read to the first bin read,
 and the estimate column from there to the first cancel request.
