@@ -205,9 +205,19 @@ Extractor
 ``cse_extractor`` runs the first pass, then the refinement sweeps, then
 hands the paths to ``cse_path_out``. Each estimate starts ``cse_interp`` and
 ``cse_angle`` together, so the offset division runs under the angle search.
-``cse_amplitude`` then forms both quotients at once with two dividers, and
-``cse_cancel`` sends one beam a cycle to the store, or two cycles for a beam
-whose changed bins wrap across the end of a circular span.
+``cse_amplitude`` then passes the 18 products of its sums and the two
+halves of its divisor through one multiplier, and forms the two quotients
+one after the other with one divider. ``cse_cancel`` sends one beam a cycle
+to the store, or two cycles for a beam whose changed bins wrap across the
+end of a circular span.
+
+The extraction starts when ``store_full`` is set, no path word is waiting
+and ``table_busy`` is low. ``extract_active`` is high from then until the
+last cancel word has been written, and ``store_full`` falls in the same
+cycle as ``extract_active``. At that point ``path_count``, ``iter_max`` and
+``sweep_count`` take the figures of the extraction that has just ended, and
+the path words start. ``paths_waiting`` is high while a path word is
+offered.
 
 The multipliers of the angle score, the amplitude and the cancel deltas are
 ``cse_multiplier`` instances with two register stages. The dividers are
@@ -257,8 +267,8 @@ Path table and offsets
 
 The path table keeps the offset of each path limited to -256 to 256, so a
 re-add uses exactly the weights of its cancel, because an offset beyond 256
-gives every bin of the cancel a weight of zero. The offset lies from -32 to 32 in the
-first pass, because the peak is then the largest bin of the sweep. A
+gives every bin of the cancel a weight of zero. The offset lies from -32 to
+32 in the first pass, because the peak is then the largest bin of the sweep. A
 refinement peak on the edge of its window can have a larger neighbour, and
 the offset can then leave that range. The path word carries the low seven
 bits of the offset in that case.
