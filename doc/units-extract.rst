@@ -212,9 +212,10 @@ to the store, or two cycles for a beam whose changed bins wrap across the
 end of a circular span.
 
 The extraction starts when ``store_full`` is set, no path word is waiting
-and ``table_busy`` is low. ``extract_active`` is high from then until the
-last cancel word has been written, and ``store_full`` falls in the same
-cycle as ``extract_active``. At that point ``path_count``, ``iter_max`` and
+and ``table_busy`` is low. ``extract_active`` is high from then until four
+cycles after the cycle in which the last cancel word is written (or after
+the last search, where no path was found), and ``store_full`` falls in the
+same cycle as ``extract_active``. At that point ``path_count``, ``iter_max`` and
 ``sweep_count`` take the figures of the extraction that has just ended, and
 the path words start. ``paths_waiting`` is high while a path word is
 offered.
