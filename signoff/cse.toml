@@ -1,0 +1,111 @@
+include = ["signoff/cse.limits.toml", "signoff/cse.bumps.toml"]
+design = "design.json"
+
+# Power mode and run: the functional peak by default, the shift peak with
+# -D mode=shift -D run=test=shift_power
+[vars]
+mode = "func"
+run = "test=workload"
+
+[files]
+synth = "build/synth/cse_top.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Ports outside their own mode
+# Functional data is ignored while the scan enables are high, and the chains
+# are idle in functional use and capture. These ports still get budgets, so
+# that every path stays constrained: 1.0 ns of test_clk in shift and half of
+# the clk cycle in functional use.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "bus_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "path_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "beam_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_en*"]
+stage = "layout"
+reason = "the chains are stitched and every scan enable pin is connected to its group's scan_en port after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset enters its own two-flop synchronizer, and the test bypass is held off"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the port reset bypasses its synchronizer, and the tester holds it steady around every clock pulse"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held for the whole of a test or of functional use, and changed only while every clock is stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_in_valid", "ring_in_data"]
+reason = "ring words are sampled on ring_clk; clk reaches the same flops through their clock mux only in capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_bridge.request_toggle*", "*u_bridge.answer_toggle*"]
+reason = "request and answer toggles of the bridge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_bridge.request_write*", "*u_bridge.request_address*", "*u_bridge.request_data*", "*u_bridge.slot_accepted*", "*u_bridge.slot_data*"]
+reason = "request fields and answer slots are held while the synchronized toggle announces them"
+
+[power]
+mode = "$mode"
+workload = "$run"
