@@ -387,6 +387,9 @@ while {$changed} {
 }
 puts "removed $removed drivers left without load"
 
+# Connect the supply pins of the new copies
+global_connect
+
 # Move the scan ports above their stripes
 # Rows stay clear of the ring ports, the test ports and each other, and
 # move east where a stripe is narrower than its row.

@@ -25,6 +25,11 @@ proc liberty_files {corner} {
   return $files
 }
 
+# Fill cells of every flavour
+# Each row takes fillers of the threshold flavour of its neighbours, so all
+# three flavours are offered.
+set fillers {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 # Area growth
 # Taps, repair and the clock tree are allowed 14% of the scanned cell area
 # in the outline and the strips until a full pass has measured them.
