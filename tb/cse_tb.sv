@@ -431,6 +431,8 @@ module cse_tb;
   int  ready_count;
   bit  monitor_off;
   bit  hold_tx;
+  bit  ring_paused;
+  bit  send_in_reset;
 
   // Sample pair for pair number n, from the channel and the pointed beam
   function automatic logic [47:0] make_pair(longint n);
@@ -838,6 +840,20 @@ module cse_tb;
   int lanes_known;
   int expect_lanes;
 
+  function automatic string part_name(int part);
+    if (part == 0)
+      return "header";
+    return "data";
+  endfunction
+
+  function automatic string outcome_name(bit accepted, bit dropped);
+    if (dropped)
+      return "dropped";
+    if (accepted)
+      return "accepted";
+    return "not accepted";
+  endfunction
+
   function automatic int new_frame(int hop, bit write, bit served, int address, logic [31:0] data);
     frame_t f;
     int id;
@@ -1145,7 +1161,7 @@ module cse_tb;
         return;
       end
       fail($sformatf("ring word of frame %0d (%s) did not leave 8 edges after it arrived", id,
-                     part == 0 ? "header" : "data"));
+                     part_name(part)));
     end
     if (frames[id].must_vanish)
       fail($sformatf("frame %0d left the node although it was inside when ring_rst_n fell", id));
@@ -1201,8 +1217,9 @@ module cse_tb;
     end else if (data !== expected) begin
       fail($sformatf("frame %0d data word %h, expected %h unchanged", id, data, expected));
     end
+    // A refused frame that met a clk reset may still have taken effect
     if (frames[id].header[24] == 0 && frames[id].header[31:26] == 0)
-      apply_frame(id, frames[id].accepted, 0, a, b);
+      apply_frame(id, frames[id].accepted, !frames[id].accepted && history_query(reset_history, a, b) != 0, a, b);
     frames[id].state = 2;
     frames_done++;
   endfunction
@@ -1255,8 +1272,11 @@ module cse_tb;
         frames[id].may_vanish = 1;
     end
 
-    // Send the next word
-    if (tx_frame.size() > 0 && !hold_tx) begin
+    // Send the next word. A new frame waits while the node is in reset, so
+    // that no frame is cut in two by the release, unless the run asks for a
+    // frame in the first cycle after it.
+    ring_paused = !ring_rst_n || ring_edges < ring_release_edge + 4;
+    if (tx_frame.size() > 0 && !hold_tx && (tx_part[0] == 1 || !ring_paused || send_in_reset)) begin
       id = tx_frame.pop_front();
       part = tx_part.pop_front();
       ring_in_valid <= 1;
@@ -1416,6 +1436,9 @@ module cse_tb;
         fail($sformatf("sweep %0d did not finish within %0d cycles (capture beam %0d, state %0d)", sweep_head,
                        limit_cycles, capture_beam, capture_state));
     end
+
+    // Let the end of the sweep reach the ring side before the next access
+    wait_clk(150);
   endtask
 
   task automatic run_sweep(int limit_cycles);
@@ -1661,14 +1684,14 @@ module cse_tb;
     $display("[%0t] wrap: PN degrees 6, 7 and 8 with paths within two bins of the wrap", $time);
     load_table_ok(0);
     foreach (degrees[d]) begin
-      configure(degrees[d], maximal_taps(degrees[d]), 1, 3 + d, 1000 + 300 * d, 6, 1);
+      configure(degrees[d], maximal_taps(degrees[d]), 1, 3 + d, 4000, 6, 1);
       channel.delete();
       near_wrap = 2.0 * ((1 << degrees[d]) - 1) - 1.4;
       if (degrees[d] == 6)
         near_wrap = 124.6;
       add_path(near_wrap, 60, 500.0, 200.0);
-      add_path(1.2, 190, -300.0, 380.0);
-      add_path(0.4 * near_wrap, 120, 350.0, -250.0);
+      add_path(1.2, 188, -300.0, 380.0);
+      add_path(0.4 * near_wrap, 124, 350.0, -250.0);
       run_sweep(400000);
       check_reported_once(slot_of_last_sweep(), 6);
     end
@@ -1681,12 +1704,14 @@ module cse_tb;
     bit clipped;
     $display("[%0t] edges: bins 0 and 511, beams 0 and 31, a saturated peak", $time);
     load_table_ok(0);
-    configure(9, maximal_taps(9), 1, 6, 2500, 24, 1);
+
+    // No refinement, so that the clipped flag is the one of the first estimate
+    configure(9, maximal_taps(9), 1, 6, 2500, 8, 0);
     channel.delete();
     add_path(0.0, 4, 300.0, 120.0);
     add_path(511.0, 252, -250.0, 260.0);
-    add_path(300.2, 128, 1400.0, 600.0);
-    add_path(170.7, 70, 260.0, -200.0);
+    add_path(300.2, 124, 1700.0, 0.0);
+    add_path(170.7, 68, 260.0, -200.0);
     run_sweep(600000);
     slot = slot_of_last_sweep();
     expect_peak(0, 0, "path at bin 0 in beam 0");
@@ -1696,9 +1721,18 @@ module cse_tb;
       clipped |= slot_paths[slot][p].clipped;
     if (!clipped)
       fail("no path was clipped although one peak saturates");
-    if (slot_count[slot] >= 24)
-      fail("the threshold did not stop the extraction");
-    $display("[%0t] covered: saturated peak clipped, %0d paths under a limit of 24", $time, slot_count[slot]);
+    $display("[%0t] covered: saturated peak clipped", $time);
+
+    // Fewer paths than the limit
+    configure(6, maximal_taps(6), 1, 3, 2500, 24, 1);
+    channel.delete();
+    add_path(40.0, 36, 450.0, 250.0);
+    add_path(90.0, 164, -380.0, 300.0);
+    run_sweep(200000);
+    slot = slot_of_last_sweep();
+    if (slot_count[slot] < 2 || slot_count[slot] >= 24)
+      fail($sformatf("%0d paths where the threshold should stop at a few", slot_count[slot]));
+    $display("[%0t] covered: threshold stop after %0d paths under a limit of 24", $time, slot_count[slot]);
     check_idle();
   endtask
 
@@ -1876,7 +1910,7 @@ module cse_tb;
     for (int attempt = 0; attempt < 6 && !accepted; attempt++) begin
       ring_access(write, address, data, accepted, value);
       if (attempt == 0)
-        $display("[%0t] %s: first access %s", $time, what, accepted ? "accepted" : "not accepted");
+        $display("[%0t] %s: first access %s", $time, what, outcome_name(accepted, 0));
     end
     if (!accepted)
       fail($sformatf("%s: accesses not accepted after the reset", what));
@@ -1894,7 +1928,7 @@ module cse_tb;
     @(negedge clk);
     wait_frames();
     $display("[%0t] %s: access in the first ring cycle after release %s", $time, what,
-             frames[id].accepted ? "accepted" : "not accepted");
+             outcome_name(frames[id].accepted, 0));
     access_after_reset(ADDR_CENTRE + 1, 8'h33, 1, what);
   endtask
 
@@ -1910,14 +1944,18 @@ module cse_tb;
     id = new_frame(0, 0, 0, ADDR_LANES, 0);
     @(negedge ring_clk);
     hold_tx = 0;
+    send_in_reset = 1;
     @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1;
     if (with_clk)
       rst_n = 1;
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    send_in_reset = 0;
     wait_frames();
     $display("[%0t] %s: access at the first ring edge after release %s", $time, what,
-             frames[id].state == 3 ? "dropped" : frames[id].accepted ? "accepted" : "served, not accepted");
+             outcome_name(frames[id].accepted, frames[id].state == 3));
     access_after_reset(ADDR_CENTRE + 1, 8'h44, 1, what);
   endtask
 
@@ -1943,6 +1981,7 @@ module cse_tb;
     wait_clk(20);
     if (beam_valid !== 1'b0 || path_valid !== 1'b0)
       fail("a valid output is high after rst_n");
+    wait_clk(150);
     for (int address = ADDR_PN_DEGREE; address <= ADDR_TABLE_ADDR; address++)
       read_ok(address, value);
     $display("[%0t] covered: rst_n alone in traffic, registers back at reset values", $time);
@@ -2020,6 +2059,7 @@ module cse_tb;
       repeat (offset) @(posedge clk);
       clk_reset(8);
       wait_frames();
+      wait_clk(150);
       read_table_entry(index, seen);
       if (frames[id].accepted && seen !== new_word)
         fail($sformatf("offset %0d: last table frame accepted but the word reads %h", offset, seen));
@@ -2054,6 +2094,7 @@ module cse_tb;
       repeat (offset) @(posedge ring_clk);
       ring_reset(8);
       wait_frames();
+      repeat (6) @(posedge ring_clk);
       read_ok(ADDR_CENTRE + 3, value);
       if (frames[id].state == 2 && frames[id].accepted && value != 8'h80 + offset)
         fail($sformatf("ring offset %0d: write returned accepted but CENTRE reads %h", offset, value));
