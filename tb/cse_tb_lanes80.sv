@@ -1,0 +1,11 @@
+// Testbench at 80 lag lanes
+
+// 80 does not divide 512, so the last window of each beam has lags at and
+// above the span that must never be written.
+module cse_tb_lanes80;
+
+  cse_tb bench ();
+
+  defparam bench.dut.LANES = 80;
+
+endmodule

@@ -1,0 +1,2 @@
+tb/models/fakeram_256x128.sv
+tb/cse_xcheck_tb.sv
