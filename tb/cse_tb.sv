@@ -2069,6 +2069,8 @@ module cse_tb;
         landed++;
       else
         lost++;
+      if (!frames[id].accepted && seen === new_word && seen !== old_word)
+        $display("[%0t] offset %0d: last frame not accepted, yet the word was written", $time, offset);
       if (!frames[id].accepted) begin
         write_table_entry(index, new_word, id);
         wait_frames();

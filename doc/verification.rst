@@ -1,0 +1,221 @@
+Karaganda-CSE verification
+==========================
+
+The engine is verified at its ports by one self-checking testbench,
+``cse_tb``, written from :doc:`interface` and :doc:`specification` alone. A
+reference model in SystemVerilog watches the same ports as the bench and
+predicts every path word, every ring word and every register value. Any
+difference ends the run with ``BENCH FAIL`` and an error, and a run that
+finishes cleanly prints ``BENCH PASS`` as its last line. A watchdog ends a
+run that hangs.
+
+Reference model
+---------------
+
+The model (``tb/cse_model_pkg.sv``) follows the section "Arithmetic" of the
+specification bit for bit. It is behavioural: the store and the response
+table are arrays, and nothing inside it is cycle-accurate. Only the
+numbering that can be seen at the ports is exact, which is all the
+arithmetic depends on.
+
+The bench feeds the model from the ports at every ``clk`` edge. The sweep
+begins at the first edge with ``beam_valid`` high for beam 0, every pair
+sampled with ``smp_valid`` high from that edge on gets the next number, and
+the first window of each beam is found from its handshake edge, SETTLE, the
+PN period and pair 512 as "Capture" states. When the last window of beam 31
+has been sampled, the model correlates the stored pairs, clamps the bins and
+keeps the raw store of the sweep. The extraction (search, offset, angle,
+amplitude, cancel, refinement and word order) is run when the sweep's first
+path word appears, with the table as it stood 200 ns earlier, because the
+table cannot change during an extraction and writes take effect in order.
+
+The ring side of the model predicts each returned word: served frames pass
+unchanged, other nodes' frames lose one hop, and frames for this node come
+back served, accepted or not as the rules say, with a read's data replaced
+by the register value. The register file, TABLE_ADDR, the partly collected
+table word and the table itself follow the accepted frames.
+
+Where the outcome of an access depends on the exact cycle at which the
+request reaches the clk domain, the model keeps each condition (sweep under
+way, capture, store full, extraction, path words waiting, clk reset) as a
+list of changes, each with the window in which it can happen. A frame whose
+time on the ring overlaps such a window may be accepted or refused, and the
+model then follows the outcome it sees. Every access that a run means to be
+refused or accepted is checked to fall outside these windows, so that its
+outcome is predicted and checked exactly.
+
+Stimulus
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - port
+     - what the bench drives or checks
+   * - ``clk``, ``ring_clk``, ``test_clk``
+     - 0.7407 ns (or ``+period_ns``), 8.0 ns and 2.5 ns, the test clock
+       only in the shift run
+   * - ``smp_valid``, ``smp_data``
+     - a channel of a few paths with fractional delays, gains taken from the
+       loaded beam pattern at each path's angle, and noise of a few LSB, all
+       drawn from ``+seed``; valid every cycle or a set share of cycles
+   * - ``beam_ready``
+     - ready after a programmable delay a beam, or high ahead of the request
+   * - ``path_ready``
+     - always high, random, or held low until a set time
+   * - ``bus_in``, ``bus_out``
+     - new random data every cycle (about half the bits toggle); ``bus_out``
+       must equal ``bus_in`` of three cycles earlier
+   * - ``ring_*``
+     - a ring master that sends frames back to back or one at a time, with
+       random bits 22:8, and checks each returned word at exactly 8 edges
+
+The beam pattern is generated in the bench. Beam *b* has a sinc-like lobe
+centred on angle 8 *b* + 4 (the reset CENTRE value), 11 angles to the
+first null, a small ripple and a phase that turns across the array,
+quantized to 8-bit I and Q. Paths at a lobe's centre angle are cancelled
+cleanly, so the runs that count reported paths place their paths there.
+
+Runs
+----
+
+Each run is one ``+test`` value. All ten together take about 24 s of run
+time at the default LANES.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - what it checks
+     - covers
+   * - ``workload``
+     - Three continuous sweeps (degree 7) of a six-path channel with
+       samples every cycle, the bus toggling and ``path_ready`` high. Every
+       path word is exact. ITER_MAX is read during and after the sweeps and
+       must lie from 1 to 800. Prints ``FIGURE iteration_cycles``,
+       ``capture_start_ns``, ``capture_end_ns`` and ``cycles``.
+     - iteration budget, power window
+   * - ``shift_power``
+     - ``clk`` stopped low, ``test_mode`` and every ``scan_en`` high,
+       ``test_clk`` running and ``scan_in`` random for 4 us. Then
+       functional mode, both resets, and reads of ID, LANES and the reset
+       values, and a CENTRE write read back.
+     - shift peak, R1 order of enables and clocks
+   * - ``wrap``
+     - Degrees 6, 7 and 8 (S = 126, 254, 510), each with a path within two
+       bins of the wrap and one at bin 1. Exact against the model, and every
+       channel path is reported exactly once within a bin and a few angles,
+       with no two paths sharing beam and bin. The degree-6 sweep has its
+       path at 124.6 bins, whose cancel wraps over three words.
+     - R2, cancel over three words
+   * - ``edges``
+     - Degree 9 (S = 512): paths at bin 0 in beam 0 and bin 511 in beam 31,
+       a peak that saturates the store and must be clipped. Then a degree-6
+       sweep with two paths that must stop at the threshold well under a
+       MAX_PATHS of 24.
+     - R4
+   * - ``table``
+     - An idle table load, then a sweep (degree 8, 24 paths, REFINE 3)
+       during whose extraction a full load is sent back to back. Frames
+       surely inside the extraction must come back not accepted (at least
+       100 must), the rest follow the model. The whole table is read back,
+       loaded again while idle and read back again. STATUS is read in the
+       capture and the extraction, and ITER_MAX after.
+     - R5
+   * - ``beam_delays``
+     - A different ``beam_ready`` delay for every beam (0 to 60 cycles, one
+       beam ready ahead of its request), SETTLE 5 and valid on 85% of the
+       cycles. Exact against the model, and every path within a bin of its
+       delay.
+     - R6
+   * - ``full_scale``
+     - Two overlapping paths near full scale two bins apart and a weaker
+       one, with two refinement sweeps. Exact against the model.
+     - M3
+   * - ``requests``
+     - Served frames unchanged, hop counts 1, 5, 63 and 7 decremented,
+       unmapped addresses and out-of-range writes refused, a write to ID
+       leaving it unchanged. A configuration write, a CENTRE write and a
+       start during a capture are refused, CONTROL bit 0 clear is accepted.
+       ``path_ready`` is held low across the next capture, which must run
+       while the first sweep's words wait. Samples arrive while no capture
+       runs and on 70% of the cycles during one.
+     - "Where requests meet"
+   * - ``resets``
+     - ``rst_n`` alone during a capture with frames streaming (frames come
+       back served and not accepted, valid outputs low, registers at their
+       reset values, the table kept), ``ring_rst_n`` alone during a capture
+       with frames streaming (frames inside never leave, the sweep goes on
+       exact), and each reset alone and both together at 8 ring cycles. An
+       access follows each reset in the first cycle after it ends.
+     - Resets, M4
+   * - ``reset_offsets``
+     - ``rst_n`` asserted at each of 96 clk cycles after the last frame of
+       a table word, and ``ring_rst_n`` at each of 12 ring cycles after a
+       CENTRE write. A write seen accepted must have taken effect, any other
+       leaves the old or the new value, and sending the frames again as
+       "Resets" tells must leave the new value.
+     - Resets, M4
+
+Other checks
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - target
+     - what it runs
+   * - ``make sim``
+     - every run in the project's simulator, four states
+   * - ``make sim-verilator``
+     - every run in the simulator that sign-off uses, with the time of each
+   * - ``make sim-lanes80``
+     - every run with LANES at 80 (top ``cse_tb_lanes80``), which does not
+       divide 512. The bench reads LANES over the ring and fails unless it
+       reads 80 (R3).
+   * - ``make sim-random``
+     - every run from random start states of the engine, in both simulators,
+       for seeds 1 and 2
+   * - ``make sim-xcheck``
+     - ``cse_xcheck_tb``, a short four-state run that fails if
+       ``beam_valid``, ``path_valid`` or ``ring_out_valid`` (or the data
+       beside a high valid) is unknown after the resets end, and if the node
+       or the beam port does not answer
+
+Each target prints a line ``N passed, M failed`` and fails if any run fails.
+The SRAM model in ``tb/models/fakeram_256x128.sv`` replaces the whole word
+on a write and returns unknown data after an edge without ``ce_in``. The
+kit's standard-cell models are read from the kit at run time.
+
+Readings the bench makes
+------------------------
+
+A few points are not fixed by the interface, and the bench takes the
+reading below. It never fails a design for the choices that these leave
+open.
+
+* The path word carries no beam. The check that no two paths share beam
+  and bin uses the model's beam of each word, which is exact because the
+  words are compared bit for bit.
+* An extraction is taken to run until at most 100 clk cycles before its
+  first path word appears. From then until the last word is taken, table
+  frames may be accepted or refused.
+* A write to a read-only register may be accepted or refused, and must not
+  change the register.
+* STATUS bit 3 is checked only while no table word is partly collected,
+  bits 23:16 only when every started sweep has delivered its words, and
+  ITER_MAX only for its unused bits, except after a reset before any sweep.
+* A frame that meets a ``rst_n`` reset and comes back not accepted may
+  still have written, as the section "Resets" allows for table loads.
+* "Never leaves" for a frame inside the node when ``ring_rst_n`` falls
+  allows three ring edges of synchronizer delay after the fall.
+* After a ring reset, the ring master starts no new frame until 4 ring edges
+  after the release, except for the one frame that a run sends in the
+  first cycle. A frame split by the release cannot be framed again, because
+  the interface gives the node no way to tell a header from a data word.
+* A refinement peak at the edge of its search window can give an offset
+  outside -32 to 32. The model computes the formula as written and prints a
+  note when this happens.
