@@ -15,12 +15,14 @@ and the cancel port. Dump writes from the capture side use the fourth.
 Store
 -----
 
-The store registers every request once before it spreads over the field. A
-bank then serves one request a cycle, in this order of priority: the
+The store registers every request and every dump word once before they
+spread over the field. A bank then serves one request a cycle, in this order of priority: the
 write-back of a cancel, a cancel read, a search read, a bin read, a dump
 write. The extractor never issues two requests that meet in one bank, so
 the order only matters for a design fault. The capture never dumps a word
-at or above S, and the store does not check it again.
+at or above S, and the store does not check it again. Each channel keeps
+its own copy of the request flags of its two banks, so the select of the
+shared logic comes from a flop beside it.
 
 A search read addresses the eight banks of one beam parity at one address,
 so it covers bins 32 *g* to 32 *g* + 31 (group *g*) of one beam. The bank
@@ -35,8 +37,11 @@ position}, channel *s* at bits 20 *s* + 19 to 20 *s*).
 A cancel request names one beam and up to two words, an even one and an odd
 one, because consecutive words lie in banks of opposite index parity. The
 deltas follow three cycles after the request, 18 bits for I and then 18 bits
-for Q in each of the four slots of a word, and the bank writes
-sat16(old + delta) three cycles after its read. Three cycles is odd, so the
+for Q in each of the four slots of a word, and each channel registers them.
+The channel adds them in the cycle after the read word arrives and keeps
+the overflow of each 16-bit field, and the bank saturates the fields on
+their way into the memory as it writes sat16(old + delta), three cycles
+after its read. Three cycles is odd, so the
 write-back never meets the read of the next beam of the same parity when
 one beam is issued each cycle. A dump word is taken into the word register
 of every bank, and only the addressed bank writes it.
@@ -49,7 +54,7 @@ of every bank, and only the addressed bank writes it.
      - latency
      - result
    * - search read
-     - 7
+     - 8
      - ``search_result_*`` and ``search_candidates``
    * - bin read
      - 5
@@ -245,20 +250,20 @@ is not an iteration. The unit testbench measured these lengths.
      - cancel
      - total
    * - first pass, S = 512
-     - 526
+     - 527
      - 137
      - 37
-     - 700
+     - 701
    * - first pass, S = 510, wrapping cancel
-     - 526
+     - 527
      - 137
      - 69
-     - 732
+     - 733
    * - refinement, two groups a beam
-     - 19
+     - 20
      - 137
      - 69
-     - 225
+     - 226
 
 The search column runs from the first search read to the first bin read,
 and the estimate column from there to the first cancel request.

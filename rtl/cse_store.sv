@@ -44,7 +44,7 @@ module cse_store (
   output logic         cancel_last_written
 );
 
-  localparam int SEARCH_LATENCY = 6;
+  localparam int SEARCH_LATENCY = 7;
   localparam int BIN_LATENCY = 4;
   localparam int CANCEL_LATENCY = 4;
 
@@ -67,16 +67,15 @@ module cse_store (
   logic         request_odd_valid;
   logic [6:0]   request_odd_word;
   logic         request_cancel_last;
-  logic [143:0] even_delta;
-  logic [143:0] odd_delta;
+  logic         request_dump;
+  logic [4:0]   request_dump_beam;
+  logic [6:0]   request_dump_word;
+  logic [127:0] request_dump_data;
   logic [127:0] bank_word [16];
-  logic [15:0]  bank_search;
-  logic [15:0]  bank_bin;
-  logic [15:0]  bank_cancel;
-  logic [1:0]   bank_slot [16];
   logic [127:0] updated_word [8];
+  logic [7:0]   saturate [8];
+  logic [7:0]   saturate_sign [8];
   logic [31:0]  channel_bin [8];
-  logic [31:0]  bin_merged;
   logic [31:0]  bin_mask;
   logic signed [10:0] span_left;
   logic signed [10:0] low_left;
@@ -90,17 +89,26 @@ module cse_store (
   logic [2:0]                bin_tag_line [BIN_LATENCY-1];
   logic [CANCEL_LATENCY-1:0] cancel_last_line;
 
-  // Register the requests once, ahead of their spread over the field
+  // Register the requests and the dump words once, ahead of their spread
+  // over the field
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_search <= 1'b0;
       request_bin <= 1'b0;
       request_cancel <= 1'b0;
+      request_dump <= 1'b0;
     end else begin
       request_search <= search_read;
       request_bin <= bin_read;
       request_cancel <= cancel_read;
+      request_dump <= dump_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    request_dump_beam <= dump_beam;
+    request_dump_word <= dump_word;
+    request_dump_data <= dump_data;
   end
 
   always_ff @(posedge clk) begin
@@ -122,12 +130,6 @@ module cse_store (
     request_cancel_last <= cancel_last;
   end
 
-  // Register the deltas, which arrive three cycles after their read
-  always_ff @(posedge clk) begin
-    even_delta <= cancel_even_delta;
-    odd_delta <= cancel_odd_delta;
-  end
-
   // Build the banks
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
     cse_store_bank #(
@@ -136,49 +138,52 @@ module cse_store (
       .clk               (clk),
       .rst_n             (rst_n),
       .scan_enable       (scan_enable),
-      .dump_valid        (dump_valid),
-      .dump_beam         (dump_beam),
-      .dump_word         (dump_word),
-      .dump_data         (dump_data),
+      .dump_valid        (request_dump),
+      .dump_beam         (request_dump_beam),
+      .dump_word         (request_dump_word),
+      .dump_data         (request_dump_data),
       .search_read       (request_search),
       .search_beam       (request_search_beam),
       .search_group      (request_search_group),
       .bin_read          (request_bin),
       .bin_beam          (request_bin_beam),
-      .bin_index         (request_bin_index),
+      .bin_word          (request_bin_index[8:2]),
       .cancel_read       (request_cancel),
       .cancel_beam       (request_cancel_beam),
       .cancel_word_valid ((bank % 2) == 0 ? request_even_valid : request_odd_valid),
       .cancel_word       ((bank % 2) == 0 ? request_even_word : request_odd_word),
       .updated_word      (updated_word[bank % 8]),
-      .word              (bank_word[bank]),
-      .word_search       (bank_search[bank]),
-      .word_bin          (bank_bin[bank]),
-      .word_cancel       (bank_cancel[bank]),
-      .word_slot         (bank_slot[bank])
+      .saturate          (saturate[bank % 8]),
+      .saturate_sign     (saturate_sign[bank % 8]),
+      .word              (bank_word[bank])
     );
   end
 
   // Share the arithmetic of the two banks that face each other across a channel
   for (genvar slot = 0; slot < 8; slot++) begin : g_channel
-    cse_store_channel u_channel (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .even_word    (bank_word[slot]),
-      .even_search  (bank_search[slot]),
-      .even_bin     (bank_bin[slot]),
-      .even_cancel  (bank_cancel[slot]),
-      .even_slot    (bank_slot[slot]),
-      .odd_word     (bank_word[slot+8]),
-      .odd_search   (bank_search[slot+8]),
-      .odd_bin      (bank_bin[slot+8]),
-      .odd_cancel   (bank_cancel[slot+8]),
-      .odd_slot     (bank_slot[slot+8]),
-      .search_mask  (bin_mask[4*slot +: 4]),
-      .cancel_delta ((slot % 2) == 0 ? even_delta : odd_delta),
-      .updated_word (updated_word[slot]),
-      .candidate    (search_candidates[20*slot +: 20]),
-      .bin_data     (channel_bin[slot])
+    cse_store_channel #(
+      .SLOT (slot)
+    ) u_channel (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .search_read       (request_search),
+      .search_odd        (request_search_beam[0]),
+      .bin_read          (request_bin),
+      .bin_odd           (request_bin_beam[0]),
+      .bin_bits          (request_bin_index[4:0]),
+      .cancel_read       (request_cancel),
+      .cancel_odd        (request_cancel_beam[0]),
+      .cancel_word_valid ((slot % 2) == 0 ? request_even_valid : request_odd_valid),
+      .cancel_slot       ((slot % 2) == 0 ? request_even_word[2:0] : request_odd_word[2:0]),
+      .even_word         (bank_word[slot]),
+      .odd_word          (bank_word[slot+8]),
+      .search_mask       (bin_mask[4*slot +: 4]),
+      .cancel_delta      ((slot % 2) == 0 ? cancel_even_delta : cancel_odd_delta),
+      .updated_word      (updated_word[slot]),
+      .saturate          (saturate[slot]),
+      .saturate_sign     (saturate_sign[slot]),
+      .candidate         (search_candidates[20*slot +: 20]),
+      .bin_data          (channel_bin[slot])
     );
   end
 
@@ -187,7 +192,7 @@ module cse_store (
   // through a search, so one mask serves both parities.
   always_ff @(posedge clk) begin
     logic [9:0] base;
-    base = {1'b0, search_group_line[1], 5'd0};
+    base = {1'b0, search_group_line[2], 5'd0};
     span_left <= 11'(signed'({1'b0, cfg_span})) - 11'(signed'({1'b0, base}));
     low_left <= 11'(signed'({2'b00, request_low})) - 11'(signed'({1'b0, base}));
     high_left <= 11'(signed'({2'b00, request_high})) - 11'(signed'({1'b0, base}));
@@ -211,10 +216,11 @@ module cse_store (
     end
   end
 
+  // Merge the registered bins of the channels
   always_comb begin
-    bin_merged = '0;
+    bin_result_data = '0;
     for (int slot = 0; slot < 8; slot++) begin
-      bin_merged = bin_merged | channel_bin[slot];
+      bin_result_data = bin_result_data | channel_bin[slot];
     end
   end
 
@@ -246,7 +252,6 @@ module cse_store (
       bin_tag_line[stage] <= bin_tag_line[stage-1];
     end
     bin_result_tag <= bin_tag_line[BIN_LATENCY-2];
-    bin_result_data <= bin_merged;
   end
 
   assign search_result_valid = search_valid_line[SEARCH_LATENCY-1];

@@ -18,19 +18,17 @@ module cse_store_bank #(
 
   input  logic         bin_read,
   input  logic [4:0]   bin_beam,
-  input  logic [8:0]   bin_index,
+  input  logic [6:0]   bin_word,
 
   input  logic         cancel_read,
   input  logic [4:0]   cancel_beam,
   input  logic         cancel_word_valid,
   input  logic [6:0]   cancel_word,
   input  logic [127:0] updated_word,
+  input  logic [7:0]   saturate,
+  input  logic [7:0]   saturate_sign,
 
-  output logic [127:0] word,
-  output logic         word_search,
-  output logic         word_bin,
-  output logic         word_cancel,
-  output logic [1:0]   word_slot
+  output logic [127:0] word
 );
 
   localparam logic       SET = 1'(BANK / 8);
@@ -52,15 +50,16 @@ module cse_store_bank #(
   logic         bin_2;
   logic         cancel_1;
   logic         cancel_2;
-  logic [1:0]   slot_1;
-  logic [1:0]   slot_2;
+  logic         word_cancel;
+  logic         writing_back;
+  logic [127:0] write_word;
   logic [7:0]   address_2;
   logic [7:0]   address_3;
 
   // Decode requests
   assign cancel_hit = cancel_read && cancel_word_valid && cancel_beam[0] == SET && cancel_word[2:0] == SLOT;
   assign search_hit = search_read && search_beam[0] == SET;
-  assign bin_hit = bin_read && bin_beam[0] == SET && bin_index[4:2] == SLOT;
+  assign bin_hit = bin_read && bin_beam[0] == SET && bin_word[2:0] == SLOT;
   assign dump_hit = dump_valid && dump_beam[0] == SET && dump_word[2:0] == SLOT;
 
   // Register the memory inputs, a cancel write-back first
@@ -82,7 +81,7 @@ module cse_store_bank #(
     end else if (search_hit) begin
       sram_addr <= {search_beam[4:1], search_group};
     end else if (bin_hit) begin
-      sram_addr <= {bin_beam[4:1], bin_index[8:5]};
+      sram_addr <= {bin_beam[4:1], bin_word[6:3]};
     end else if (dump_hit) begin
       sram_addr <= {dump_beam[4:1], dump_word[6:3]};
     end
@@ -101,13 +100,26 @@ module cse_store_bank #(
     end
   end
 
+  // Saturate a cancel write-back on its way into the memory
+  // The channel adds in the cycle before and keeps the overflow of each
+  // 16-bit field, so the write word holds the low bits of the sums.
+  always_comb begin
+    for (int field = 0; field < 8; field++) begin
+      if (writing_back && saturate[field]) begin
+        write_word[16*field +: 16] = {saturate_sign[field], {15{!saturate_sign[field]}}};
+      end else begin
+        write_word[16*field +: 16] = word[16*field +: 16];
+      end
+    end
+  end
+
   cse_sram u_sram (
     .clk     (clk),
     .test_en (scan_enable),
     .ce      (sram_ce),
     .we      (sram_we),
     .addr    (sram_addr),
-    .wdata   (word),
+    .wdata   (write_word),
     .rdata   (sram_rdata)
   );
 
@@ -116,30 +128,25 @@ module cse_store_bank #(
     if (!rst_n) begin
       search_1 <= 1'b0;
       search_2 <= 1'b0;
-      word_search <= 1'b0;
       bin_1 <= 1'b0;
       bin_2 <= 1'b0;
-      word_bin <= 1'b0;
       cancel_1 <= 1'b0;
       cancel_2 <= 1'b0;
       word_cancel <= 1'b0;
+      writing_back <= 1'b0;
     end else begin
       search_1 <= search_hit && !word_cancel && !cancel_hit;
       search_2 <= search_1;
-      word_search <= search_2;
       bin_1 <= bin_hit && !word_cancel && !cancel_hit && !search_hit;
       bin_2 <= bin_1;
-      word_bin <= bin_2;
       cancel_1 <= cancel_hit && !word_cancel;
       cancel_2 <= cancel_1;
       word_cancel <= cancel_2;
+      writing_back <= word_cancel;
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_1 <= bin_index[1:0];
-    slot_2 <= slot_1;
-    word_slot <= slot_2;
     address_2 <= sram_addr;
     address_3 <= address_2;
   end
