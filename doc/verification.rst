@@ -112,7 +112,8 @@ time at the default LANES.
      - R2, cancel over three words
    * - ``edges``
      - Degree 9 (S = 512): paths at bin 0 in beam 0 and bin 511 in beam 31,
-       a peak that saturates the store and must be clipped. Then a degree-6
+       two peaks that saturate the store, one at each sign, and at least one
+       path must be clipped. Then a degree-6
        sweep with two paths that must stop at the threshold well under a
        MAX_PATHS of 24.
      - R4
@@ -173,7 +174,7 @@ Other checks
    * - ``make sim-verilator``
      - every run in the simulator that sign-off uses, with the time of each
    * - ``make sim-lanes80``
-     - every run with LANES at 80 (top ``cse_tb_lanes80``), which does not
+     - every run with LANES at 80 (top ``cse_tb_lanes80``, in the project's simulator), which does not
        divide 512. The bench reads LANES over the ring and fails unless it
        reads 80 (R3).
    * - ``make sim-random``

@@ -1141,7 +1141,8 @@ module cse_tb;
     real b;
     source_edge = out_edge - 8;
     if (!sent_frame.exists(source_edge)) begin
-      if (valid === 1'b1)
+      // Judge nothing while the node is held in reset, whose own check follows
+      if (valid === 1'b1 && ring_rst_n === 1'b1)
         fail($sformatf("ring word %h at ring edge %0d, nothing was sent 8 edges before", data, out_edge));
       if (valid === 1'bx && ring_low_last == 0 && out_edge > ring_release_edge + 4)
         fail("ring_out_valid unknown");
@@ -1711,6 +1712,7 @@ module cse_tb;
     add_path(0.0, 4, 300.0, 120.0);
     add_path(511.0, 252, -250.0, 260.0);
     add_path(300.2, 124, 1700.0, 0.0);
+    add_path(400.4, 188, -1700.0, 0.0);
     add_path(170.7, 68, 260.0, -200.0);
     run_sweep(600000);
     slot = slot_of_last_sweep();
@@ -1793,7 +1795,7 @@ module cse_tb;
     beam_delay[5] = 0;
     beam_delay[17] = 60;
     load_table_ok(0);
-    configure(7, maximal_taps(7), 1, 4, 1500, 8, 1);
+    configure(7, maximal_taps(7), 1, 4, 4000, 8, 1);
     write_ok(ADDR_SETTLE, 5);
     channel.delete();
     add_path(33.4, 20, 500.0, 150.0);

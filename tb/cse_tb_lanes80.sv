@@ -6,6 +6,6 @@ module cse_tb_lanes80;
 
   cse_tb bench ();
 
-  defparam bench.dut.LANES = 80;
+  defparam cse_tb_lanes80.bench.dut.LANES = 80;
 
 endmodule
