@@ -49,10 +49,6 @@ $(SIM_DIR)/verilator/cse_tb: $(SIM_SOURCES)
 	@mkdir -p $(dir $@)
 	$(VERILATOR) -f tb/cse_tb.f --top-module cse_tb --Mdir $(SIM_DIR)/verilator -o cse_tb > $(SIM_DIR)/verilator.build.log 2>&1 || (tail -n 30 $(SIM_DIR)/verilator.build.log; exit 1)
 
-$(SIM_DIR)/lanes80/cse_tb: $(SIM_SOURCES)
-	@mkdir -p $(dir $@)
-	$(VERILATOR) -f tb/cse_tb.f tb/cse_tb_lanes80.sv --top-module cse_tb_lanes80 --Mdir $(SIM_DIR)/lanes80 -o cse_tb > $(SIM_DIR)/lanes80.build.log 2>&1 || (tail -n 30 $(SIM_DIR)/lanes80.build.log; exit 1)
-
 sim:
 	@echo "Running $(words $(SIM_TESTS)) runs in Poppy"
 	@for test in $(SIM_TESTS); do \
@@ -70,13 +66,16 @@ sim-verilator: $(SIM_DIR)/verilator/cse_tb
 	@cat $(foreach test,$(SIM_TESTS),$(SIM_DIR)/verilator-runs/$(test).log.seconds) | paste -sd+ | bc | sed 's/^/total run time in seconds: /'
 	$(call sim_summary,$(foreach test,$(SIM_TESTS),$(SIM_DIR)/verilator-runs/$(test).log))
 
-sim-lanes80: $(SIM_DIR)/lanes80/cse_tb
-	@echo "Running $(words $(SIM_TESTS)) runs at LANES 80 in Verilator"
+# Poppy takes the wrapper's defparam by its full path, which Verilator
+# refuses, so this target runs in Poppy alone
+sim-lanes80:
+	@echo "Running $(words $(SIM_TESTS)) runs at LANES 80 in Poppy"
 	@for test in $(SIM_TESTS); do \
-	  cmd="$(SIM_DIR)/lanes80/cse_tb +test=$$test +expect_lanes=80"; log=$(SIM_DIR)/lanes80-runs/$$test.log; \
+	  cmd="$(POPPY) -f tb/cse_tb.f tb/cse_tb_lanes80.sv --top cse_tb_lanes80 +test=$$test +expect_lanes=80"; \
+	  log=$(SIM_DIR)/lanes80/$$test.log; \
 	  $(sim_run); \
 	done
-	$(call sim_summary,$(foreach test,$(SIM_TESTS),$(SIM_DIR)/lanes80-runs/$(test).log))
+	$(call sim_summary,$(foreach test,$(SIM_TESTS),$(SIM_DIR)/lanes80/$(test).log))
 
 # Random start states: the engine in two states in Poppy, and every
 # unknown drawn at random in Verilator
