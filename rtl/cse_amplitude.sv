@@ -57,6 +57,8 @@ module cse_amplitude (
   logic [38:0]         divisor;
   logic [25:0]         numerator_magnitude;
   logic                negative;
+  logic                compare_start;
+  logic                too_large;
   logic                saturate;
   logic                divide_start;
   logic                divide_done;
@@ -263,15 +265,21 @@ module cse_amplitude (
     end
   end
 
+  // Compare against twice the divisor a cycle before the divider starts
+  // The compare is registered to keep it off the divider's start and count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      compare_start <= 1'b0;
       divide_start <= 1'b0;
+      saturate <= 1'b0;
     end else begin
-      divide_start <= state == DECIDE && divisor_signed != '0;
+      compare_start <= state == DECIDE && divisor_signed != '0;
+      divide_start <= compare_start && !too_large;
+      saturate <= compare_start && too_large;
     end
   end
 
-  assign saturate = divide_start && {14'd0, numerator_magnitude} >= {divisor, 1'b0};
+  assign too_large = {14'd0, numerator_magnitude} >= {divisor, 1'b0};
 
   cse_divider #(
     .DIVIDEND_WIDTH (40),
@@ -280,7 +288,7 @@ module cse_amplitude (
   ) u_divider (
     .clk      (clk),
     .rst_n    (rst_n),
-    .start    (divide_start && !saturate),
+    .start    (divide_start),
     .dividend ({numerator_magnitude, 14'd0}),
     .divisor  (divisor),
     .done     (divide_done),

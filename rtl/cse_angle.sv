@@ -47,6 +47,8 @@ module cse_angle (
   logic [8:0]   bin;
   logic [3:0]   exists;
   logic [1:0]   read_index;
+  logic         absolute_step;
+  logic         magnitude_step;
   logic [2:0]   arrived;
   logic [15:0]  magnitude_i [3];
   logic [15:0]  magnitude_q [3];
@@ -156,9 +158,22 @@ module cse_angle (
     end
   end
 
+  // Flag the two fixed steps from flops of their own
+  // The magnitude and weight registers are wide, so their enables come from
+  // these copies of the sequence and not from a decode of the state.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      absolute_step <= 1'b0;
+      magnitude_step <= 1'b0;
+    end else begin
+      absolute_step <= state == COLLECT && arrived == exists[2:0];
+      magnitude_step <= absolute_step;
+    end
+  end
+
   // Weigh each beam by its bin magnitude
   always_ff @(posedge clk) begin
-    if (state == ABSOLUTE) begin
+    if (absolute_step) begin
       for (int j = 0; j < 3; j++) begin
         logic [15:0] value_i;
         logic [15:0] value_q;
@@ -168,7 +183,7 @@ module cse_angle (
         magnitude_q[j] <= value_q[15] ? 16'(~value_q + 16'd1) : value_q;
       end
     end
-    if (state == MAGNITUDE) begin
+    if (magnitude_step) begin
       for (int j = 0; j < 3; j++) begin
         if (magnitude_i[j] >= magnitude_q[j]) begin
           weight[j] <= {magnitude_i[j], 1'b0} + {1'b0, magnitude_q[j]};
@@ -183,7 +198,7 @@ module cse_angle (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_angle <= '0;
-    end else if (state == MAGNITUDE) begin
+    end else if (magnitude_step) begin
       table_angle <= centre < 8'd16 ? 8'd0 : centre - 8'd16;
     end else if (state == SWEEP) begin
       table_angle <= table_angle + 8'd1;

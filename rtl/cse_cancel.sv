@@ -85,10 +85,12 @@ module cse_cancel (
   logic [23:0]         product_qi;
   logic signed [24:0]  projection_i;
   logic signed [24:0]  projection_q;
-  logic [24:0]         held_i [2];
-  logic [24:0]         held_q [2];
-  logic [25:0]         triple_i;
-  logic [25:0]         triple_q;
+  logic [24:0]         held_i;
+  logic [24:0]         held_q;
+  logic [31:0]         term_i [4];
+  logic [31:0]         term_q [4];
+  logic [3:0]          invert_i;
+  logic [3:0]          invert_q;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [34:0]         scaled_i;
   logic [34:0]         scaled_q;
@@ -322,14 +324,50 @@ module cse_cancel (
   cse_multiplier #(.A_WIDTH(25), .B_WIDTH(10)) u_scaled_i (.clk(clk), .a(projection_i), .b(offset_short), .product(scaled_i));
   cse_multiplier #(.A_WIDTH(25), .B_WIDTH(10)) u_scaled_q (.clk(clk), .a(projection_q), .b(offset_short), .product(scaled_q));
 
-  // Hold P beside the product, and form 3 P for the weight 192
+  // Hold P beside the product
   always_ff @(posedge clk) begin
-    held_i[0] <= projection_i;
-    held_i[1] <= held_i[0];
-    held_q[0] <= projection_q;
-    held_q[1] <= held_q[0];
-    triple_i <= 26'(signed'(held_i[0])) + {held_i[0], 1'b0};
-    triple_q <= 26'(signed'(held_q[0])) + {held_q[0], 1'b0};
+    held_i <= projection_i;
+    held_q <= projection_q;
+  end
+
+  // Weigh P for each position a cycle ahead of the sum, 3 P for the weight 192
+  // The terms are inverted here for a cancel, so that the sum below starts
+  // from flops.
+  always_ff @(posedge clk) begin
+    logic [25:0] triple_i;
+    logic [25:0] triple_q;
+    triple_i = 26'(signed'(held_i)) + {held_i, 1'b0};
+    triple_q = 26'(signed'(held_q)) + {held_q, 1'b0};
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] weighted_i;
+      logic [31:0] weighted_q;
+      case (multiple[p])
+        3'd1: begin
+          weighted_i = {held_i[24], held_i, 6'd0};
+          weighted_q = {held_q[24], held_q, 6'd0};
+        end
+        3'd2: begin
+          weighted_i = {held_i, 7'd0};
+          weighted_q = {held_q, 7'd0};
+        end
+        3'd3: begin
+          weighted_i = {triple_i, 6'd0};
+          weighted_q = {triple_q, 6'd0};
+        end
+        3'd4: begin
+          weighted_i = {held_i[23:0], 8'd0};
+          weighted_q = {held_q[23:0], 8'd0};
+        end
+        default: begin
+          weighted_i = '0;
+          weighted_q = '0;
+        end
+      endcase
+      term_i[p] <= weighted_i ^ {32{!adding}};
+      term_q[p] <= weighted_q ^ {32{!adding}};
+      invert_i[p] <= adding ^ rising[p];
+      invert_q[p] <= adding ^ rising[p];
+    end
   end
 
   // Sum the weighted terms with the rounding, negated for a cancel
@@ -341,34 +379,8 @@ module cse_cancel (
       logic [31:0] sum_i;
       logic [31:0] sum_q;
       /* verilator lint_on UNUSEDSIGNAL */
-      logic        invert_product;
-      logic [31:0] term_i;
-      logic [31:0] term_q;
-      invert_product = adding ^ rising[p];
-      case (multiple[p])
-        3'd1: begin
-          term_i = {held_i[1][24], held_i[1], 6'd0};
-          term_q = {held_q[1][24], held_q[1], 6'd0};
-        end
-        3'd2: begin
-          term_i = {held_i[1], 7'd0};
-          term_q = {held_q[1], 7'd0};
-        end
-        3'd3: begin
-          term_i = {triple_i, 6'd0};
-          term_q = {triple_q, 6'd0};
-        end
-        3'd4: begin
-          term_i = {held_i[1][23:0], 8'd0};
-          term_q = {held_q[1][23:0], 8'd0};
-        end
-        default: begin
-          term_i = '0;
-          term_q = '0;
-        end
-      endcase
-      sum_i = (term_i ^ {32{!adding}}) + (scaled_i[31:0] ^ {32{invert_product}}) + 32'd8192 + 32'(invert_product);
-      sum_q = (term_q ^ {32{!adding}}) + (scaled_q[31:0] ^ {32{invert_product}}) + 32'd8192 + 32'(invert_product);
+      sum_i = term_i[p] + (scaled_i[31:0] ^ {32{invert_i[p]}}) + 32'd8192 + 32'(invert_i[p]);
+      sum_q = term_q[p] + (scaled_q[31:0] ^ {32{invert_q[p]}}) + 32'd8192 + 32'(invert_q[p]);
       delta[p] <= active[p] ? {sum_i[31:14], sum_q[31:14]} : 36'd0;
     end
   end

@@ -135,6 +135,7 @@ module cse_extractor (
 
   logic [4:0]          angle_window_beam;
   logic [4:0]          cancel_window_beam;
+  logic                window_cancel;
   logic [4:0]          window_beam;
   logic [47:0]         table_window;
   logic                table_write;
@@ -459,7 +460,13 @@ module cse_extractor (
   // Shift out beams b - 1 to b + 1 of each table word, zeros past either end
   // One shifter serves the angle search and the cancel, which never read the
   // table in the same cycle.
-  assign window_beam = state == READD || state == CANCEL ? cancel_window_beam : angle_window_beam;
+  // Register the choice of unit, which the table reads of either unit trail
+  // by several cycles, to keep the state decode off the shifter select.
+  always_ff @(posedge clk) begin
+    window_cancel <= state == READD || state == CANCEL;
+  end
+
+  assign window_beam = window_cancel ? cancel_window_beam : angle_window_beam;
 
   always_ff @(posedge clk) begin
     logic [543:0] padded;

@@ -44,6 +44,9 @@ module cse_interp (
   logic               plus_exists;
   logic [2:0]         arrived;
   logic [31:0]        value [3];
+  logic               absolute_step;
+  logic               magnitude_step;
+  logic               denominator_step;
   logic [15:0]        magnitude_i [3];
   logic [15:0]        magnitude_q [3];
   logic [16:0]        magnitude [3];
@@ -162,6 +165,21 @@ module cse_interp (
   end
 
   // Collect the values
+  // Flag the fixed steps from flops of their own
+  // The magnitude registers are wide, so their enables come from these
+  // copies of the sequence and not from a decode of the state.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      absolute_step <= 1'b0;
+      magnitude_step <= 1'b0;
+      denominator_step <= 1'b0;
+    end else begin
+      absolute_step <= state == COLLECT && arrived == {plus_exists, 1'b1, minus_exists};
+      magnitude_step <= absolute_step;
+      denominator_step <= magnitude_step;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == READ_MINUS) begin
       arrived <= '0;
@@ -173,13 +191,13 @@ module cse_interp (
 
   // Form magnitudes and saturation flags
   always_ff @(posedge clk) begin
-    if (state == ABSOLUTE) begin
+    if (absolute_step) begin
       for (int i = 0; i < 3; i++) begin
         magnitude_i[i] <= value[i][31] ? 16'(~value[i][31:16] + 16'd1) : value[i][31:16];
         magnitude_q[i] <= value[i][15] ? 16'(~value[i][15:0] + 16'd1) : value[i][15:0];
       end
     end
-    if (state == MAGNITUDE) begin
+    if (magnitude_step) begin
       for (int i = 0; i < 3; i++) begin
         if (magnitude_i[i] >= magnitude_q[i]) begin
           magnitude[i] <= {magnitude_i[i], 1'b0} + {1'b0, magnitude_q[i]};
@@ -189,7 +207,7 @@ module cse_interp (
         saturated[i] <= magnitude_i[i] >= 16'd16383 || magnitude_q[i] >= 16'd16383;
       end
     end
-    if (state == DENOMINATOR) begin
+    if (denominator_step) begin
       denominator <= 21'({magnitude[1], 2'b00}) - 21'({magnitude[0], 1'b0}) - 21'({magnitude[2], 1'b0});
       difference <= 18'(magnitude[2]) - 18'(magnitude[0]);
     end

@@ -12,37 +12,46 @@ module cse_multiplier #(
   output logic [A_WIDTH+B_WIDTH-1:0] product
 );
 
-  localparam int LOW = B_WIDTH / 2;
-  localparam int HIGH = B_WIDTH - LOW;
-  localparam int LOW_PRODUCT = A_WIDTH + LOW + 1;
-  localparam int HIGH_PRODUCT = A_WIDTH + HIGH;
+  // The first stage multiplies by slices of three bits of b, so that each
+  // partial product is a short sum, and the second stage adds the slices.
+  localparam int SLICE = 3;
+  localparam int SLICES = (B_WIDTH + SLICE - 1) / SLICE;
+  localparam int PARTIAL_WIDTH = A_WIDTH + SLICE + 2;
   localparam int SUM_WIDTH = A_WIDTH + B_WIDTH;
+  localparam int B_EXTENDED = SLICES * SLICE;
 
-  logic signed [A_WIDTH:0]        a_extended;
-  logic signed [LOW:0]            low_extended;
-  logic signed [HIGH:0]           high_extended;
-  logic signed [LOW_PRODUCT-1:0]  low_partial;
-  logic signed [HIGH_PRODUCT-1:0] high_partial;
-  logic signed [SUM_WIDTH-1:0]    low_term;
-  logic signed [SUM_WIDTH-1:0]    high_term;
+  logic signed [A_WIDTH:0]          a_extended;
+  logic [B_EXTENDED-1:0]            b_extended;
+  logic signed [PARTIAL_WIDTH-1:0]  partial [SLICES];
+  logic [SUM_WIDTH-1:0]             total;
 
   // Extend operands to signed
   assign a_extended = {A_SIGNED & a[A_WIDTH-1], a};
-  assign low_extended = {1'b0, b[LOW-1:0]};
-  assign high_extended = {B_SIGNED & b[B_WIDTH-1], b[B_WIDTH-1:LOW]};
+  assign b_extended = B_EXTENDED'({{SLICE{B_SIGNED & b[B_WIDTH-1]}}, b});
 
-  // Form partial products, the upper one modulo its width
+  // Form partial products, the top slice signed and the others unsigned
   always_ff @(posedge clk) begin
-    low_partial <= a_extended * low_extended;
-    high_partial <= a_extended * high_extended;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic signed [SLICE:0] digit;
+      if (slice == SLICES - 1) begin
+        digit = {B_SIGNED & b_extended[SLICE*slice+SLICE-1], b_extended[SLICE*slice +: SLICE]};
+      end else begin
+        digit = {1'b0, b_extended[SLICE*slice +: SLICE]};
+      end
+      partial[slice] <= PARTIAL_WIDTH'(a_extended * digit);
+    end
   end
 
-  // Add the halves
-  assign low_term = {{(SUM_WIDTH-LOW_PRODUCT){low_partial[LOW_PRODUCT-1]}}, low_partial};
-  assign high_term = {high_partial, {LOW{1'b0}}};
+  // Add the slices modulo the product width
+  always_comb begin
+    total = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      total = total + (SUM_WIDTH'(partial[slice]) << (SLICE * slice));
+    end
+  end
 
   always_ff @(posedge clk) begin
-    product <= high_term + low_term;
+    product <= total;
   end
 
 endmodule
