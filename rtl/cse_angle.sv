@@ -40,7 +40,7 @@ module cse_angle (
     REREAD
   } state_t;
 
-  localparam int DRAIN_CYCLES = 8;
+  localparam int DRAIN_CYCLES = 9;
 
   state_t       state;
   logic [4:0]   beam;
@@ -65,9 +65,11 @@ module cse_angle (
   logic         response_valid;
   logic [7:0]   response_angle;
   logic [8:0]   response_magnitude [3];
-  logic [2:0]   product_valid;
-  logic [7:0]   product_angle [3];
+  logic [3:0]   product_valid;
+  logic [7:0]   product_angle [4];
   logic [25:0]  product [3];
+  logic [26:0]  pair_score;
+  logic [25:0]  last_product;
   logic [27:0]  score;
   logic         best_found;
   logic [27:0]  best_score;
@@ -238,7 +240,7 @@ module cse_angle (
       request_valid <= {request_valid[0], table_read};
       select_valid <= request_valid[1] && table_data_valid;
       response_valid <= select_valid && state != REREAD;
-      product_valid <= {product_valid[1:0], response_valid};
+      product_valid <= {product_valid[2:0], response_valid};
     end
   end
 
@@ -250,6 +252,7 @@ module cse_angle (
     product_angle[0] <= response_angle;
     product_angle[1] <= product_angle[0];
     product_angle[2] <= product_angle[1];
+    product_angle[3] <= product_angle[2];
   end
 
   // Take the three beams around the peak, zero where a beam does not exist
@@ -301,8 +304,11 @@ module cse_angle (
     );
   end
 
+  // Sum the three products in two steps
   always_ff @(posedge clk) begin
-    score <= 28'(product[0]) + 28'(product[1]) + 28'(product[2]);
+    pair_score <= 27'(product[0]) + 27'(product[1]);
+    last_product <= product[2];
+    score <= 28'(pair_score) + 28'(last_product);
   end
 
   // Keep the best score, lowest angle on ties
@@ -311,15 +317,15 @@ module cse_angle (
       best_found <= 1'b0;
     end else if (start) begin
       best_found <= 1'b0;
-    end else if (product_valid[2]) begin
+    end else if (product_valid[3]) begin
       best_found <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid[2] && (!best_found || score > best_score)) begin
+    if (product_valid[3] && (!best_found || score > best_score)) begin
       best_score <= score;
-      angle <= product_angle[2];
+      angle <= product_angle[3];
     end
   end
 
