@@ -35,7 +35,8 @@ module cse_store_channel #(
   logic         cancel_hit;
   logic [2:0]   search_line;
   logic [2:0]   bin_line;
-  logic [2:0]   odd_line;
+  logic [1:0]   odd_line;
+  logic [7:0]   odd_field;
   logic [1:0]   slot_line [3];
   logic         search_4;
   logic         search_5;
@@ -45,8 +46,11 @@ module cse_store_channel #(
   logic [7:0]   overflow;
   logic [7:0]   overflow_sign;
   logic [127:0] word;
-  logic [16:0]  larger [4];
-  logic [16:0]  smaller [4];
+  logic [15:0]  absolute_i [4];
+  logic [15:0]  absolute_q [4];
+  logic [16:0]  magnitude_i_larger [4];
+  logic [16:0]  magnitude_q_larger [4];
+  logic [3:0]   i_larger;
   logic [16:0]  magnitude [4];
   logic [16:0]  pair_magnitude [2];
   logic [1:0]   pair_position [2];
@@ -72,7 +76,8 @@ module cse_store_channel #(
   always_ff @(posedge clk) begin
     logic odd;
     odd = cancel_hit ? cancel_odd : (search_hit ? search_odd : bin_odd);
-    odd_line <= {odd_line[1:0], odd};
+    odd_line <= {odd_line[0], odd};
+    odd_field <= {8{odd_line[1]}};
     slot_line[0] <= bin_bits[1:0];
     slot_line[1] <= slot_line[0];
     slot_line[2] <= slot_line[1];
@@ -80,8 +85,13 @@ module cse_store_channel #(
 
   // Take the word of the bank in use
   // The two banks hold opposite beam parities, and the extractor never has
-  // both in use in one cycle.
-  assign word = odd_line[2] ? odd_word : even_word;
+  // both in use in one cycle. The select is kept in one flop for each field
+  // to keep its fanout off the adders.
+  always_comb begin
+    for (int field = 0; field < 8; field++) begin
+      word[16*field +: 16] = odd_field[field] ? odd_word[16*field +: 16] : even_word[16*field +: 16];
+    end
+  end
 
   // Register the deltas, which arrive three cycles after their read
   always_ff @(posedge clk) begin
@@ -89,13 +99,25 @@ module cse_store_channel #(
   end
 
   // Add the deltas, keeping the overflow of each field for the write
+  // Each sum selects its upper eleven bits by the carry out of the lower
+  // eight, so no carry runs through all 19 bits.
   always_comb begin
     for (int field = 0; field < 8; field++) begin
-      logic [18:0] sum;
-      sum = 19'(signed'(word[16*field +: 16])) + 19'(signed'(delta[18*field +: 18]));
-      updated_word[16*field +: 16] = sum[15:0];
-      overflow[field] = sum[18:15] != 4'b0000 && sum[18:15] != 4'b1111;
-      overflow_sign[field] = sum[18];
+      logic [15:0] value;
+      logic [17:0] step;
+      logic [8:0]  low;
+      logic [10:0] high_without;
+      logic [10:0] high_with;
+      logic [10:0] high;
+      value = word[16*field +: 16];
+      step = delta[18*field +: 18];
+      low = {1'b0, value[7:0]} + {1'b0, step[7:0]};
+      high_without = {{3{value[15]}}, value[15:8]} + step[17:8] + {step[17], 10'd0};
+      high_with = high_without + 11'd1;
+      high = low[8] ? high_with : high_without;
+      updated_word[16*field +: 16] = {high[7:0], low[7:0]};
+      overflow[field] = high[10:7] != 4'b0000 && high[10:7] != 4'b1111;
+      overflow_sign[field] = high[10];
     end
   end
 
@@ -115,29 +137,16 @@ module cse_store_channel #(
     end
   end
 
-  // Order the absolute values of each bin
-  // Each value is kept as its ones' complement magnitude with the sign
-  // below it, {|x| - s, s}, so no increment is needed in this stage. The
-  // key orders exactly as |x| does, and its sign is added back in the
-  // magnitude.
+  // Keep the absolute values of each bin
   always_ff @(posedge clk) begin
     if (search_line[2]) begin
       for (int i = 0; i < 4; i++) begin
         logic [15:0] value_i;
         logic [15:0] value_q;
-        logic [16:0] key_i;
-        logic [16:0] key_q;
         value_i = word[32*i+16 +: 16];
         value_q = word[32*i +: 16];
-        key_i = {value_i ^ {16{value_i[15]}}, value_i[15]};
-        key_q = {value_q ^ {16{value_q[15]}}, value_q[15]};
-        if (key_i >= key_q) begin
-          larger[i] <= key_i;
-          smaller[i] <= key_q;
-        end else begin
-          larger[i] <= key_q;
-          smaller[i] <= key_i;
-        end
+        absolute_i[i] <= value_i[15] ? 16'(~value_i + 16'd1) : value_i;
+        absolute_q[i] <= value_q[15] ? 16'(~value_q + 16'd1) : value_q;
       end
     end
   end
@@ -155,11 +164,20 @@ module cse_store_channel #(
   end
 
   // Form the magnitudes
-  // The ordered values only change on a search read, so these stages need
-  // no enable.
+  // Sum both orders beside the compare that picks one, and pick in the
+  // pair stage. The absolute values only change on a search read, so these
+  // stages need no enable.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      magnitude[i] <= {larger[i][16:1], 1'b0} + {15'd0, larger[i][0], 1'b0} + {1'b0, smaller[i][16:1]} + 17'(smaller[i][0]);
+      magnitude_i_larger[i] <= {absolute_i[i], 1'b0} + {1'b0, absolute_q[i]};
+      magnitude_q_larger[i] <= {absolute_q[i], 1'b0} + {1'b0, absolute_i[i]};
+      i_larger[i] <= absolute_i[i] >= absolute_q[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      magnitude[i] = i_larger[i] ? magnitude_i_larger[i] : magnitude_q_larger[i];
     end
   end
 
