@@ -251,19 +251,19 @@ is not an iteration. The unit testbench measured these lengths.
      - total
    * - first pass, S = 512
      - 527
-     - 137
+     - 140
      - 37
-     - 701
+     - 704
    * - first pass, S = 510, wrapping cancel
      - 527
-     - 137
+     - 140
      - 69
-     - 733
+     - 736
    * - refinement, two groups a beam
      - 20
-     - 137
+     - 140
      - 69
-     - 226
+     - 229
 
 The search column runs from the first search read to the first bin read,
 and the estimate column from there to the first cancel request.
