@@ -13,7 +13,7 @@ global_connect
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $layout_dir/final.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set summary [open [report_file finish summary.rpt] w]
 foreach mode $modes {
   foreach corner $corners {
