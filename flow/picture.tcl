@@ -8,10 +8,12 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
-# Hide the supply mesh so the cells stay visible
-set options {{Nets/Power false} {Nets/Ground false} {{Heat Maps/Placement Density} true}}
-if {[info exists ::env(PICTURE_ROUTING)] && !$::env(PICTURE_ROUTING)} {
-  lappend options {Nets/Signal false} {Nets/Clock false}
+# Show the placement density before routing and the clock wires after it
+set options {{Nets/Power false} {Nets/Ground false}}
+if {$::env(PICTURE_ROUTING)} {
+  lappend options {Nets/Signal false} {Nets/Clock true}
+} else {
+  lappend options {Nets/Signal false} {Nets/Clock false} {{Heat Maps/Placement Density} true}
 }
 set arguments {}
 foreach option $options {

@@ -3,10 +3,12 @@ Runs
 
 Every layout run that decided something has a record beside this table.
 Timing is at the slow corner (SS, 0.63 V, 100 C) in the functional mode,
-with scan flops, clock gates, derates and uncertainty in, on wires estimated
-from the placement. Hold is the worst hold slack before hold repair. The
-overflow is the last density overflow of global placement, and area is the
-cell and memory area that the placer reports.
+with scan flops, clock gates, derates and uncertainty in. A run that stops
+at placement is timed on wires estimated from the placement, before hold
+repair. A routed run is timed on extracted wires, and its hold figure is the
+worst over both modes at the slow and fast corners. The overflow is the
+last density overflow of global placement, DRC counts the router's
+violations, and area is the cell and memory area without fill.
 
 .. list-table::
    :header-rows: 1
@@ -27,3 +29,11 @@ cell and memory area that the placer reports.
      - 0.094
      - not routed
      - 45,958
+   * - `layout_route_1 <layout_route_1.rst>`_
+     - GDS
+     - -155.0
+     - -152.3
+     - +2.3
+     - 0.093
+     - 0
+     - 45,136
