@@ -67,15 +67,17 @@ saturation in the store banks and channels, the lanes' accumulators and the
 extractor's products, each with wire across the memory field in front. The
 fixes asked of the RTL in that record still stand.
 
-A first version of the routed-repair stage repaired setup on estimated wires
-after the incremental route had dropped the extraction. It resized 46,871
-cells and left hold misses of up to 69 ps. The stage now repairs hold only,
-on the extracted wires read back from SPEF.
+A first version of the routed-repair stage also repaired setup, on wires
+estimated from the placement, because the incremental route had dropped the
+extraction. It resized 46,871 cells in one pass, which a routed database
+should not see, so the stage now repairs hold only, on the extracted wires
+read back from SPEF.
 
-The first routed figures were also read without wires, because extraction
-reached the timer only through a SPEF file. They showed setup at -91 ps and
-hold misses of up to 91 ps. With extraction handed to the timer at once, the
-figures above are those of the extracted wires.
+The routed figures of those first versions were read without wires, because
+extraction reached the timer only through a SPEF file. They showed setup at
+-91 ps and hold misses of up to 91 ps, which the extracted wires do not
+have. With extraction handed to the timer at once, the figures above are
+those of the extracted wires.
 
 Not checked
 -----------
