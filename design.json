@@ -73,7 +73,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=shift_power"
+      "+test=shift_power",
+      "+test=wrap",
+      "+test=edges",
+      "+test=table",
+      "+test=beam_delays",
+      "+test=full_scale",
+      "+test=requests",
+      "+test=resets",
+      "+test=reset_offsets"
     ]
   },
   "spec": "doc/specification.rst",

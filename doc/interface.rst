@@ -445,9 +445,11 @@ synchronizers and the far side of the bridge in both domains.
      - both of the above
 
 A frame that was in the node when ``ring_rst_n`` fell never leaves it. A
-write whose data word had arrived may still take effect. The ring master
-must therefore send again every frame that it has not seen return served and
-accepted.
+write whose data word had arrived may still take effect. Likewise, a write
+that meets a ``rst_n`` reset can take effect and still return not accepted,
+because the answer is lost with the reset. The ring master must therefore
+send again every frame that it has not seen return served and accepted.
+Every write can be repeated without harm.
 
 After a ``rst_n`` reset during a table load, TABLE_ADDR is 0 and the partly
 collected word is lost, while every table word written before is kept. The
