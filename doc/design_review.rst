@@ -34,14 +34,14 @@ check has not been run yet.
      - serious
      - Span S = min(512, 2N), ceil(S / LANES) windows a beam, search and
        cancel below S only, circular neighbours and cancel modulo 2N.
-     - PN degree 6, 7 and 8 runs with a path next to the wrap
+     - ``+test=wrap`` (degrees 6, 7 and 8, each path reported once)
    * - R3
      - At LANES 80, seven windows reach lag 559 and overwrite bins 0 to 47
        of beam 0.
      - serious
      - Lags at or above S are never written. Any multiple of 16 from 16 to
        128 works.
-     - the LANES 80 simulation target
+     - ``make sim-lanes80`` (all ten runs at LANES 80)
    * - R4
      - A clipped peak gives a zero interpolation denominator, an empty
        residual divides 0 by 0, and edge bins and beams wrap into other
@@ -50,8 +50,8 @@ check has not been run yet.
      - Stop threshold, zero offset and the clipped flag for a flat or
        saturated peak, clipped reads at bins 0 and 511, beams 0 and 31 and
        angles 0 and 255.
-     - edge run: bins 0 and 511, beams 0 and 31, a saturated peak, fewer
-       paths than the limit
+     - ``+test=edges`` (bins 0 and 511, beams 0 and 31, saturated peaks of
+       both signs, a threshold stop)
    * - R5
      - A request/acknowledge bridge frees after 24 to 32 ns while frames
        arrive every 16 ns, and a read's data word leaves before any clk
@@ -60,7 +60,7 @@ check has not been run yet.
      - Requests cross without a per-frame acknowledge, the node has a fixed
        latency of 8 ring cycles that covers a read's round trip, and four
        data words are collected into each 128-bit table write.
-     - table run: back-to-back load, read-back and status reads
+     - ``+test=table`` (back-to-back loads, read-back, status reads)
    * - R6
      - If the reference starts with each beam, bin k means a different delay
        in each beam once the beam handshakes take different times.
@@ -68,7 +68,7 @@ check has not been run yet.
      - The reference runs from the sweep start on every valid pair, and each
        beam's first window starts on a period boundary after the settle
        time.
-     - beam delay run with a different ``beam_ready`` delay for every beam
+     - ``+test=beam_delays``
    * - R7
      - One scan enable cannot meet the 4.0 ns budget against four phases.
      - serious
@@ -106,20 +106,22 @@ check has not been run yet.
        re-add does not undo its cancel.
      - minor
      - Lanes saturate at plus or minus 16,383.
-     - full-scale run through a refinement sweep
+     - ``+test=full_scale`` (two refinement sweeps)
    * - M4
      - After a clk reset in mid table load, the ring master cannot tell
        which words to send again.
      - minor
      - The interface states it: write TABLE_ADDR again and resend every
        table word whose last frame did not return accepted.
-     - reset run with a reset in each cycle of a bridge transfer
+     - ``+test=reset_offsets`` (``rst_n`` at 96 offsets of a table write,
+       ``ring_rst_n`` at 12 offsets of a register write)
    * - M5
      - A 34-cycle cancel needs deltas for two words a cycle, and the angle
        search needs each beam's centre.
      - minor
      - Two-word deltas and a CENTRE register for each beam.
-     - ``FIGURE iteration_cycles`` of the workload
+     - ``FIGURE iteration_cycles`` of ``+test=workload`` (445) and ITER_MAX
+       in ``+test=table`` (701 at a 510-bin span)
    * - S1
      - At N = 63 (S = 126) a path at delay 124.6 touches bins 123, 124, 125
        and 0, which lie in words 30, 31 and 0, while the plan cancels at most
@@ -127,7 +129,7 @@ check has not been run yet.
      - serious
      - A cancel or re-add that wraps inside its bins handles the third word
        too. The iteration budget allows for three words a beam.
-     - wrapping cancel case at S = 126
+     - ``+test=wrap`` (a path at 124.6 bins at S = 126)
    * - S2
      - A table write between a path's cancel and its refinement makes the
        re-add differ from the cancel, and an angle search can read a mix of
@@ -135,7 +137,8 @@ check has not been run yet.
      - serious
      - Table frames are not accepted during an extraction, and no extraction
        starts while a table write is pending.
-     - table run: a load sent during an extraction returns not accepted
+     - ``+test=table`` (a load sent during an extraction returns refused
+       and leaves the table unchanged)
    * - S3
      - In capture the ring flops are clocked by clk through their muxes, but
        the functional mode times them on ring_clk only and the shift mode
@@ -153,4 +156,4 @@ check has not been run yet.
      - serious
      - The header carries served and accepted bits, and a served frame is
        forwarded unchanged.
-     - ring run with a served frame and with non-zero hop counts
+     - ``+test=requests`` (served frames and non-zero hop counts)
