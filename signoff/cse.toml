@@ -77,14 +77,7 @@ reason = "the chains are stitched and every scan enable pin is connected to its 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset enters its own two-flop synchronizer, and the test bypass is held off"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in test mode the port reset bypasses its synchronizer, and the tester holds it steady around every clock pulse"
+reason = "each reset enters its own two-flop synchronizer; the test bypass is held off in functional use, and shift moves only the chains"
 
 [[crossing]]
 scheme = "static"
@@ -98,13 +91,18 @@ reason = "ring words are sampled on ring_clk; clk reaches the same flops through
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_bridge.request_toggle*", "*u_bridge.answer_toggle*"]
+from = ["*u_bridge.request_toggle", "*u_bridge.answer_toggle"]
 reason = "request and answer toggles of the bridge, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_bridge.request_write*", "*u_bridge.request_address*", "*u_bridge.request_data*", "*u_bridge.slot_accepted*", "*u_bridge.slot_data*"]
-reason = "request fields and answer slots are held while the synchronized toggle announces them"
+from = ["*u_bridge.request_write", "*u_bridge.request_address", "*u_bridge.request_data"]
+reason = "the request fields are held while the synchronized request toggle loads them into clk"
+
+[[crossing]]
+scheme = "other"
+from = ["*u_bridge.slot_accepted", "*u_bridge.slot_data"]
+reason = "an answer slot is written on the clk edge that flips the answer toggle and is not written again until the ring has taken it, so it is stable two ring_clk edges before the synchronized toggle flags it valid; the ring side reads the slot of its own tag"
 
 [power]
 mode = "$mode"
