@@ -1,0 +1,81 @@
+# Shift clock spread in each scan group
+
+# Inputs: SPREAD_DEF, SPREAD_CORNER (SS or FF), and optionally SPREAD_SPEF
+set def_file [expr {[info exists ::env(SPREAD_DEF)] ? $::env(SPREAD_DEF) : ""}]
+set corner [expr {[info exists ::env(SPREAD_CORNER)] ? $::env(SPREAD_CORNER) : ""}]
+set spef_file [expr {[info exists ::env(SPREAD_SPEF)] ? $::env(SPREAD_SPEF) : ""}]
+set limit_ps 60.0
+if {$def_file eq "" || $corner ni {SS FF}} {
+  puts "spread: FAIL set SPREAD_DEF and SPREAD_CORNER (SS or FF), and SPREAD_SPEF if extracted"
+  exit 1
+}
+if {![file exists $def_file]} {
+  puts "spread: FAIL missing DEF $def_file"
+  exit 1
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Read the kit's views at the corner
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+foreach flavour {RVT LVT SLVT} {
+  foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_*.lib*] {
+    if {![string match *FAKE* $file]} {
+      read_liberty $file
+    }
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_def $def_file
+
+# Read the shift constraints as sign-off does, with the tree built
+set ::clock_tree_built 1
+source constraints/shift.sdc
+set_propagated_clock [all_clocks]
+
+# Take the parasitics
+if {$spef_file ne ""} {
+  read_spef $spef_file
+  puts "spread: parasitics from $spef_file"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  puts "spread: parasitics estimated from placement"
+}
+
+# Measure each group's flops
+# The late rising arrival at every flop's clock pin counts, derates included,
+# so early and late variation are not added on top of the spread.
+set failed 0
+foreach group {0 1 2 3} {
+  set arrivals {}
+  foreach pin [all_registers -clock shift_clk$group -clock_pins] {
+    set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]
+    if {![string match {*DFF*} $master] && ![string match {SDF*} $master]} {
+      continue
+    }
+    lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  }
+  if {![llength $arrivals]} {
+    puts "spread: FAIL group $group has no flop on shift_clk$group"
+    set failed 1
+    continue
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest first
+  lassign [lindex $arrivals end] latest last
+  set spread [expr {$latest - $earliest}]
+  puts [format "spread: %s group %d, %d flops, %.1f to %.1f ps, spread %.1f ps" \
+    $corner $group [llength $arrivals] $earliest $latest $spread]
+  if {$spread > $limit_ps} {
+    puts "spread: FAIL group $group spreads $spread ps, between $first and $last"
+    set failed 1
+  }
+}
+if {$failed} {
+  exit 1
+}
+puts "spread: PASS at $corner, every group within $limit_ps ps"

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Project checks on their bad inputs
+set -u
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+
+# Expect a check to fail on its bad input and to name the fault
+expect_fail() {
+    local label=$1 says=$2
+    shift 2
+    echo "cases: $label"
+    local output status
+    output=$("$@" 2>&1)
+    status=$?
+    if [ "$status" -ne 0 ] && grep -q -- "$says" <<<"$output"; then
+        echo "cases: $label fails as it should"
+        passed=$((passed + 1))
+    else
+        echo "$output" | tail -n 5
+        echo "cases: $label did not fail with '$says' (exit $status)"
+        failed=$((failed + 1))
+    fi
+}
+
+expect_fail "SLVT share" "SLVT share 50.0% is over 28%" \
+    python3 scripts/check_vt.py tests/cases/vt_slvt_heavy.def
+expect_fail "scan groups" "holds f1, clocked by group 1" \
+    python3 scripts/check_scan.py tests/cases/scan_group_crossing.def
+expect_fail "utilization" "FAIL over the target" \
+    python3 scripts/utilization.py tests/cases/utilization_over.def
+expect_fail "floorplan" "not MY and R0 facing" \
+    python3 scripts/check_floorplan.py tests/cases/floorplan_sram_orientation.def
+expect_fail "bumps" "no M9 strap of VDD" \
+    python3 scripts/bumps.py tests/cases/utilization_over.def /tmp/cse_bumps_case.toml
+expect_fail "shift spread" "FAIL group 0 spreads" \
+    env SPREAD_DEF=tests/cases/spread_late_flop.def SPREAD_CORNER=FF openroad -no_init -exit scripts/check_spread.tcl
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
