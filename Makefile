@@ -1,6 +1,6 @@
 # Karaganda-CSE build
 
-LANES ?= 32
+LANES ?= 16
 THREADS ?= 4
 BUILD ?= build
 SIGNOFF_OUT ?= $(BUILD)/signoff

@@ -1,7 +1,7 @@
 // Karaganda-CSE engine top
 
 module cse_top #(
-  parameter int LANES = 32,
+  parameter int LANES = 16,
   parameter int SCAN_CHAINS = 48
 ) (
   input  logic                   clk,

@@ -29,7 +29,27 @@ counts, from the RTL of the first complete version.
      - 40,095
      - -520
 
-The LANES 64 row comes from an earlier state of the store, before its two
+Those rows were made before synthesis aimed its period at the clock. With
+the final synthesis settings (a free period aimed at 740.7 ps, SLVT only
+where LVT misses) the engine gave the counts below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells
+   * - 16
+     - 85,218
+   * - 32
+     - 92,196
+   * - 64
+     - 109,811
+
+LANES 16 now comes nearest the planned 85,000 cells, so the top's default
+moved from 32 to 16 before the outline was frozen. All ten testbench runs
+pass at 16 (26 s in total in Verilator).
+
+The LANES 64 row of the first table comes from an earlier state of the store, before its two
 banks of a channel shared one arithmetic path, so it overstates the lanes'
 share. The two later rows give about 510 cells a lane and about 71,800 cells
 for the rest of the engine. LANES 32 comes nearest the planned 85,000 cells
