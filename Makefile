@@ -25,23 +25,50 @@ include tools/sim.mk
 clean:
 	rm -rf $(BUILD)/*
 
-# CI checks
-# Each prints its own verdict; .ci/run counts them.
+# Project checks
+# Each prints its own verdict; .ci/run and make signoff count them.
 CI_OUT := $(BUILD)/ci
 SIGNOFF_CONFIG := signoff/cse.toml
+PLACED_DEF := $(LAYOUT_DIR)/place/place.def
 
-.PHONY: ci-function ci-flow ci-early ci-floorplan ci-equiv
+.PHONY: ci-function ci-flow ci-early ci-floorplan ci-cases ci-equiv checks-final
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
 
-ci-flow: $(LAYOUT_DIR)/route/route.odb
-	python3 scripts/flow_check.py $(LAYOUT_DIR) signoff/pending
+ci-flow: $(LAYOUT_DIR)/final.gds
+	python3 scripts/check_flow.py $(LAYOUT_DIR)/finish/summary.rpt $(LAYOUT_DIR)/route/drc.rpt signoff/pending
 
-ci-early: $(LAYOUT_DIR)/place/place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place/place.def --out $(CI_OUT)/early
+ci-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
 
-ci-floorplan: $(LAYOUT_DIR)/place/place.def
-	python3 scripts/floorplan_check.py $(LAYOUT_DIR)/place/place.def
+ci-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+	python3 scripts/check_scan.py $(PLACED_DEF)
 
-ci-equiv: $(LAYOUT_DIR)/route/route.v
-	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/route/route.v
+ci-cases:
+	bash tests/run_check_cases.sh
+
+ci-equiv: $(LAYOUT_DIR)/final.gds
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v
+
+# Targets that the sign-off command does not measure, on the final layout
+checks-final: $(LAYOUT_DIR)/final.gds
+	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.def
+	python3 scripts/check_scan.py $(LAYOUT_DIR)/final.def
+	python3 scripts/utilization.py $(LAYOUT_DIR)/final.def
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/final.def
+	python3 scripts/check_flow.py $(LAYOUT_DIR)/finish/summary.rpt $(LAYOUT_DIR)/route/drc.rpt signoff/pending
+	for corner in SS FF; do \
+		SPREAD_DEF=$(LAYOUT_DIR)/final.def SPREAD_CORNER=$$corner \
+		SPREAD_SPEF=$(SIGNOFF_OUT)/cse/parasitics/$$( [ $$corner = SS ] && echo slow || echo fast ).spef \
+		openroad -no_init -exit scripts/check_spread.tcl || exit 1; \
+	done
+
+# Whole sign-off: both power modes, then the project's own checks
+.PHONY: signoff
+signoff: $(LAYOUT_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cse
+	signoff run $(SIGNOFF_CONFIG) -D mode=shift -D run=test=shift_power --only power,ir --out $(SIGNOFF_OUT)/cse-shift
+	$(MAKE) checks-final
+	$(MAKE) sim-chains
+	$(MAKE) sim-xcheck

@@ -15,6 +15,7 @@
     "rtl/cse_lane_array.sv",
     "rtl/cse_bus_stage.sv",
     "rtl/cse_store_bank.sv",
+    "rtl/cse_store_channel.sv",
     "rtl/cse_store.sv",
     "rtl/cse_multiplier.sv",
     "rtl/cse_divider.sv",

@@ -53,7 +53,7 @@ The LANES 64 row of the first table comes from an earlier state of the store, be
 banks of a channel shared one arithmetic path, so it overstates the lanes'
 share. The two later rows give about 510 cells a lane and about 71,800 cells
 for the rest of the engine. LANES 32 comes nearest the planned 85,000 cells
-(88,088), against about 80,000 at LANES 16, so the top's default is 32. A
+(88,088), against about 80,000 at LANES 16, so the top's default was first set to 32. A
 sweep then needs 16 windows a beam at a span of 512 bins, which affects the
 capture time and not the iteration budget.
 

@@ -36,5 +36,8 @@ expect_fail "bumps" "no M9 strap of VDD" \
 expect_fail "shift spread" "FAIL group 0 spreads" \
     env SPREAD_DEF=tests/cases/spread_late_flop.def SPREAD_CORNER=FF openroad -no_init -exit scripts/check_spread.tcl
 
+expect_fail "flow slack" "hold -3.2 ps in func_fast, not in the pending list" \
+    python3 scripts/check_flow.py tests/cases/flow_negative_hold/summary.rpt tests/cases/flow_negative_hold/drc.rpt signoff/pending
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
