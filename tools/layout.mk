@@ -66,3 +66,8 @@ $(eval $(call layout_picture,place,0))
 $(eval $(call layout_picture,finish,1))
 
 layout-pictures: $(LAYOUT_DIR)/place/picture.png $(LAYOUT_DIR)/finish/picture.png
+
+# Placed DEF for the early sign-off run and the floorplan check
+$(LAYOUT_DIR)/place/place.def: $(LAYOUT_DIR)/place/place.odb
+	echo 'read_db $<; write_def $@' > $(LAYOUT_DIR)/place/write_def.tcl
+	laypnr -exit $(LAYOUT_DIR)/place/write_def.tcl > $(LAYOUT_DIR)/place/write_def.log 2>&1
