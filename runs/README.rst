@@ -37,3 +37,19 @@ violations, and area is the cell and memory area without fill.
      - 0.093
      - 0
      - 45,136
+   * - `layout_route_2 <layout_route_2.rst>`_
+     - GDS
+     - +10.4
+     - 0.0
+     - +1.2
+     - none
+     - 0
+     - 45,059
+   * - `layout_route_3 <layout_route_3.rst>`_
+     - GDS
+     - +10.8
+     - 0.0
+     - +6.2
+     - none
+     - 0
+     - 43,337
