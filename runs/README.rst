@@ -42,7 +42,7 @@ violations, and area is the cell and memory area without fill.
      - +10.4
      - 0.0
      - +1.2
-     - none
+     - 0.092
      - 0
      - 45,059
    * - `layout_route_3 <layout_route_3.rst>`_
@@ -50,6 +50,6 @@ violations, and area is the cell and memory area without fill.
      - +10.8
      - 0.0
      - +6.2
-     - none
+     - 0.097
      - 0
      - 43,337
