@@ -1,0 +1,348 @@
+// Scan chain testbench of the routed engine
+
+`timescale 1ns/1ps
+
+module cse_chain_tb;
+
+  localparam int CHAINS = 48;
+  localparam int GROUPS = 4;
+  localparam int CHAINS_PER_GROUP = CHAINS / GROUPS;
+  localparam int MARGIN = 24;
+  localparam int MAX_SHIFTS = 1024;
+  localparam realtime TEST_HALF = 1.25ns;
+  localparam realtime CLK_HALF = 0.37ns;
+
+  logic         clk = 0;
+  logic         ring_clk = 0;
+  logic         test_clk = 0;
+  logic         rst_n = 0;
+  logic         ring_rst_n = 0;
+  logic         smp_valid = 0;
+  logic [47:0]  smp_data = '0;
+  logic [519:0] bus_in = '0;
+  logic [519:0] bus_out;
+  logic         path_valid;
+  logic         path_ready = 0;
+  logic [63:0]  path_data;
+  logic         beam_valid;
+  logic         beam_ready = 0;
+  logic [4:0]   beam_index;
+  logic         ring_in_valid = 0;
+  logic [31:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+  logic         test_mode = 0;
+  logic [3:0]   scan_en = '0;
+  logic [47:0]  scan_in = '0;
+  logic [47:0]  scan_out;
+
+  cse_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .smp_valid      (smp_valid),
+    .smp_data       (smp_data),
+    .bus_in         (bus_in),
+    .bus_out        (bus_out),
+    .path_valid     (path_valid),
+    .path_ready     (path_ready),
+    .path_data      (path_data),
+    .beam_valid     (beam_valid),
+    .beam_ready     (beam_ready),
+    .beam_index     (beam_index),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .test_clk       (test_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  int unsigned chain_length [CHAINS];
+  int          shifts;
+  int          phase;
+  int          errors;
+  int          reported;
+  bit          enable_while_high;
+  int          report_limit;
+
+  // Bit i is driven on scan_in before shift i, and seen[c][j] is scan_out
+  // after j shifts of the sequence
+  logic        pattern  [CHAINS][MAX_SHIFTS];
+  logic        previous [CHAINS][MAX_SHIFTS];
+  logic        seen     [CHAINS][MAX_SHIFTS + 1];
+  bit          memory_register [CHAINS][MAX_SHIFTS];
+
+  // Report one mismatch, the first few in full
+  function automatic void mismatch(string check, int chain, int bit_index, logic expected, logic actual);
+    errors++;
+    if (reported < report_limit) begin
+      $display("MISMATCH %s chain %0d group %0d bit %0d: expected %b, got %b",
+               check, chain, chain / CHAINS_PER_GROUP, bit_index, expected, actual);
+      reported++;
+    end
+  endfunction
+
+  // Draw a pattern for every chain and keep the last one
+  task automatic draw_pattern();
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int i = 0; i < shifts; i++) begin
+        previous[c][i] = pattern[c][i];
+        pattern[c][i] = 1'($urandom);
+      end
+    end
+  endtask
+
+  // Run one test_clk cycle and track the divider
+  task automatic test_clk_cycle();
+    test_clk = 1;
+    #(TEST_HALF);
+    test_clk = 0;
+    #(TEST_HALF);
+    phase = (phase + 1) % GROUPS;
+  endtask
+
+  // Shift every chain on its own phase, drive the pattern and record scan_out
+  task automatic shift_all(string name);
+    int done [GROUPS];
+    int group;
+
+    for (int g = 0; g < GROUPS; g++)
+      done[g] = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      scan_in[c] = pattern[c][0];
+      seen[c][0] = scan_out[c];
+    end
+
+    while (done[0] < shifts || done[1] < shifts || done[2] < shifts || done[3] < shifts) begin
+      group = phase;
+      test_clk = 1;
+      #(TEST_HALF);
+      test_clk = 0;
+
+      // Sample and drive only the group whose phase just pulsed, 8.75 ns
+      // ahead of its next edge
+      if (done[group] < shifts) begin
+        done[group]++;
+        for (int c = group * CHAINS_PER_GROUP; c < (group + 1) * CHAINS_PER_GROUP; c++) begin
+          seen[c][done[group]] = scan_out[c];
+          if (done[group] < shifts)
+            scan_in[c] = pattern[c][done[group]];
+        end
+      end
+      #(TEST_HALF);
+      phase = (phase + 1) % GROUPS;
+
+      if (group == GROUPS - 1 && done[group] % 128 == 0 && done[group] < shifts)
+        $display("%s: %0d of %0d shifts at %0t", name, done[group], shifts, $time);
+    end
+    $display("%s: %0d shifts done at %0t", name, shifts, $time);
+  endtask
+
+  // Compare the tail of scan_out with the pattern shifted in
+  task automatic check_flush(string name);
+    int errors_at_start;
+    logic expected;
+
+    errors_at_start = errors;
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int j = chain_length[c]; j <= shifts; j++) begin
+        expected = pattern[c][j - chain_length[c]] ^ chain_length[c][0];
+        if (seen[c][j] !== expected)
+          mismatch(name, c, j - chain_length[c], expected, seen[c][j]);
+      end
+    end
+    $display("%s: flush of %0d chains checked, %0d mismatches", name, CHAINS, errors - errors_at_start);
+  endtask
+
+  // Check that the chains kept the last pattern across the enable changes
+  task automatic check_hold(string name);
+    int errors_at_start;
+    logic expected;
+
+    errors_at_start = errors;
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int j = 0; j < chain_length[c]; j++) begin
+        expected = previous[c][shifts - chain_length[c] + j] ^ chain_length[c][0];
+        if (seen[c][j] !== expected)
+          mismatch(name, c, chain_length[c] - 1 - j, expected, seen[c][j]);
+      end
+    end
+    $display("%s: contents of %0d chains kept across the enable changes, %0d mismatches",
+             name, CHAINS, errors - errors_at_start);
+  endtask
+
+  // Check that the captured contents unload without unknowns, apart from
+  // the registers that load SRAM read data
+  task automatic check_defined(string name);
+    int errors_at_start;
+    int ones;
+    int memory_unknowns;
+    int position;
+
+    errors_at_start = errors;
+    ones = 0;
+    memory_unknowns = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int j = 0; j < chain_length[c]; j++) begin
+        position = chain_length[c] - 1 - j;
+        if (!$isunknown(seen[c][j]))
+          ones += seen[c][j];
+        else if (memory_register[c][position])
+          memory_unknowns++;
+        else
+          mismatch(name, c, position, 1'b0, seen[c][j]);
+      end
+    end
+    $display("%s: captured contents of %0d chains unloaded, %0d ones, %0d unknown bits, %0d more unknown in memory read registers",
+             name, CHAINS, ones, errors - errors_at_start, memory_unknowns);
+  endtask
+
+  initial begin
+    string table_file;
+    string memory_file;
+    int unsigned longest;
+    int seed;
+
+    // Read the chain lengths
+    if (!$value$plusargs("chain_table=%s", table_file)) begin
+      $display("no +chain_table given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    for (int c = 0; c < CHAINS; c++)
+      chain_length[c] = 0;
+    $readmemh(table_file, chain_length);
+    longest = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      if (chain_length[c] == 0 || chain_length[c] + MARGIN > MAX_SHIFTS) begin
+        $display("chain %0d has length %0d in %s", c, chain_length[c], table_file);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (chain_length[c] > longest)
+        longest = chain_length[c];
+    end
+    // Mark the memory read registers
+    if ($value$plusargs("memory_registers=%s", memory_file)) begin
+      int file;
+      int chain;
+      int position;
+      int count;
+
+      file = $fopen(memory_file, "r");
+      if (file == 0) begin
+        $display("cannot open %s", memory_file);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      count = 0;
+      while ($fscanf(file, "%d %d", chain, position) == 2) begin
+        if (chain < 0 || chain >= CHAINS || position < 0 || position >= MAX_SHIFTS) begin
+          $display("memory read register out of range in %s: chain %0d position %0d", memory_file, chain, position);
+          $display("BENCH FAIL");
+          $finish;
+        end
+        memory_register[chain][position] = 1;
+        count++;
+      end
+      $fclose(file);
+      $display("chains: %0d memory read registers from %s", count, memory_file);
+    end
+
+    if (!$value$plusargs("chain_length=%d", shifts))
+      shifts = longest + MARGIN;
+    if (shifts < longest + 1 || shifts > MAX_SHIFTS) begin
+      $display("shift count %0d does not cover the longest chain of %0d", shifts, longest);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    enable_while_high = $test$plusargs("enable_while_high");
+    if (!$value$plusargs("report_limit=%d", report_limit))
+      report_limit = 40;
+    $timeformat(-9, 1, " ns", 0);
+    $display("chains: longest %0d, %0d shifts a pattern, seed %0d", longest, shifts, seed);
+
+    // Clear the divider with test_mode low
+    errors = 0;
+    reported = 0;
+    phase = 0;
+    repeat (4)
+      test_clk_cycle();
+    phase = 0;
+    rst_n = 1;
+    ring_rst_n = 1;
+    test_mode = 1;
+    #10ns;
+
+    // Load the first pattern
+    scan_en = 4'hf;
+    #5ns;
+    draw_pattern();
+    shift_all("load");
+    check_flush("load");
+
+    // Drop and raise the enables with no capture between. The negative
+    // run raises them with test_clk high, which gives the group on that
+    // phase one extra edge.
+    #5ns;
+    scan_en = 4'h0;
+    #10ns;
+    if (enable_while_high) begin
+      test_clk = 1;
+      #(TEST_HALF);
+      scan_en = 4'hf;
+      #(TEST_HALF);
+      test_clk = 0;
+      #(TEST_HALF);
+      phase = (phase + 1) % GROUPS;
+      $display("hold: scan enables raised while test_clk was high");
+    end else begin
+      scan_en = 4'hf;
+    end
+    #5ns;
+
+    // Unload the first pattern while the second goes in
+    draw_pattern();
+    shift_all("hold");
+    check_hold("hold");
+    check_flush("hold");
+
+    // Capture with the clocks stopped around every enable change
+    #5ns;
+    scan_en = 4'h0;
+    #5ns;
+    clk = 1;
+    #(CLK_HALF);
+    clk = 0;
+    #5ns;
+    $display("capture: one clk pulse at %0t", $time);
+    scan_en = 4'hf;
+    #5ns;
+
+    // Unload the capture while the third pattern goes in
+    draw_pattern();
+    shift_all("unload");
+    check_defined("unload");
+    check_flush("unload");
+
+    scan_en = 4'h0;
+    #5ns;
+    if (errors == 0) begin
+      $display("all %0d chains shifted with their own length and polarity", CHAINS);
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
