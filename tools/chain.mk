@@ -1,0 +1,63 @@
+# Scan chain simulation of the routed netlist in Poppy
+
+BUILD ?= build
+CHAIN_DIR := $(BUILD)/chains
+CHAIN_NETLIST ?= $(BUILD)/layout/final.v
+CHAIN_LIST ?= $(BUILD)/layout/scan/chains.txt
+CHAIN_SEEDS ?= 1 2
+CHAIN_THREADS ?= 4
+CHAIN_BAD_LIST ?= tests/cases/chains_length_off.txt
+CHAIN_BAD_CHAIN ?= 17
+CHAIN_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHAIN_MODELS := $(CHAIN_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(CHAIN_KIT)/asap7sc7p5t_AO_RVT_TT_201020.v \
+	$(CHAIN_KIT)/asap7sc7p5t_OA_RVT_TT_201020.v \
+	$(CHAIN_KIT)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	$(CHAIN_KIT)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
+# The kit's models hold only RVT names, so the LVT and SLVT cells of the
+# netlist run on generated wrappers over the RVT models
+CHAIN_POPPY = poppy sim -nospecify --threads $(CHAIN_THREADS) --cache $(CHAIN_DIR)/poppy-cache \
+	$(CHAIN_MODELS) $(CHAIN_DIR)/wrappers.v tb/models/fakeram_256x128.sv $(CHAIN_NETLIST) \
+	tb/cse_chain_tb.sv --top cse_chain_tb +memory_registers=$(CHAIN_DIR)/memory_registers.txt
+
+.PHONY: sim-chains sim-chains-negative chain-inputs
+
+# Write the length table, the memory read registers and the cell wrappers
+chain-inputs:
+	@mkdir -p $(CHAIN_DIR)
+	python3 scripts/chain_table.py $(CHAIN_LIST) -o $(CHAIN_DIR)/lengths.hex \
+		--netlist $(CHAIN_NETLIST) --memory-output $(CHAIN_DIR)/memory_registers.txt
+	python3 scripts/cell_wrappers.py $(CHAIN_NETLIST) $(CHAIN_MODELS) -o $(CHAIN_DIR)/wrappers.v
+
+# Run one seed a run and pass a run only on BENCH PASS as its last line
+sim-chains: chain-inputs
+	@echo "Running the chain bench on $(CHAIN_NETLIST), seeds $(CHAIN_SEEDS)"
+	@pass=0; fail=0; \
+	for seed in $(CHAIN_SEEDS); do \
+	  log=$(CHAIN_DIR)/seed$$seed.log; \
+	  start=$$(date +%s); \
+	  $(CHAIN_POPPY) +chain_table=$(CHAIN_DIR)/lengths.hex +seed=$$seed > $$log 2>&1; rc=$$?; \
+	  echo "seed $$seed: $$(tail -n 1 $$log) in $$(( $$(date +%s) - start )) s, log $$log"; \
+	  if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]
+
+# Expect BENCH FAIL from a length off by one and from enables raised with
+# test_clk high, each run naming the fault it was given
+sim-chains-negative: chain-inputs
+	@mkdir -p $(CHAIN_DIR)/negative
+	python3 scripts/chain_table.py $(CHAIN_BAD_LIST) -o $(CHAIN_DIR)/negative/lengths.hex
+	@pass=0; fail=0; \
+	log=$(CHAIN_DIR)/negative/length_off.log; \
+	$(CHAIN_POPPY) +chain_table=$(CHAIN_DIR)/negative/lengths.hex +seed=1 > $$log 2>&1; \
+	bad=$$(grep '^MISMATCH' $$log | awk '{print $$4}' | sort -u | tr '\n' ' '); \
+	echo "length off by one: $$(tail -n 1 $$log), mismatches on chains $$bad"; \
+	if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && [ "$$bad" = "$(CHAIN_BAD_CHAIN) " ]; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	log=$(CHAIN_DIR)/negative/enable_while_high.log; \
+	$(CHAIN_POPPY) +chain_table=$(CHAIN_DIR)/lengths.hex +seed=1 +enable_while_high > $$log 2>&1; \
+	echo "enables raised with test_clk high: $$(tail -n 1 $$log), $$(grep -c '^MISMATCH hold' $$log) hold mismatches reported"; \
+	if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && grep -q '^MISMATCH hold' $$log; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	echo "$$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]
