@@ -220,3 +220,61 @@ open.
 * A refinement peak at the edge of its search window can give an offset
   outside -32 to 32. The model computes the formula as written and prints a
   note when this happens.
+
+Scan chain simulation
+---------------------
+
+``make sim-chains`` runs ``tb/cse_chain_tb.sv`` on the routed netlist
+(``CHAIN_NETLIST``, by default ``build/layout/final.v``) with the chain list
+that the layout writes (``CHAIN_LIST``, by default
+``build/layout/scan/chains.txt``). It runs in the project's simulator in four
+states, once for each seed in ``CHAIN_SEEDS`` (1 and 2), and a run takes a
+few seconds. ``scripts/chain_table.py`` turns the chain list into the length
+table that the bench reads, and fails on a missing file, a line it cannot
+parse, a chain in the wrong group or a chain that is not listed.
+
+The bench holds ``test_mode`` high and both resets released, and shifts all
+48 chains at once on the four staggered phases of ``test_clk``. Every scan
+enable changes only while ``clk`` and ``test_clk`` are stopped low. Each
+pattern is the longest chain plus 24 shifts long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - step
+     - check
+   * - load
+     - The random pattern on ``scan_in[c]`` appears on ``scan_out[c]`` after
+       exactly the length that the chain list gives, inverted when that
+       length is odd, because every scan flop inverts.
+   * - hold
+     - The enables drop and rise again with no capture between. The unload
+       must return the loaded pattern bit for bit, and the next pattern must
+       flush as in the load.
+   * - capture
+     - The enables drop, one ``clk`` pulse is given, and the enables rise.
+       The unload must hold no unknown bit, and the next pattern must flush
+       as in the load.
+
+The captured values are not predicted, so a wrong capture path is not
+found here. Unknowns are allowed only in the registers that load SRAM read
+data (``word`` of each store bank and ``table_data``), because the SRAM model
+returns unknown data after a clock edge without ``ce_in`` and the memories
+are clocked during shift. The script finds these registers by tracing the
+chains through the netlist, and the bench prints how many were unknown.
+
+A mismatch prints the step, the chain, its group and the bit, counted from
+``scan_in``, and the run ends with ``BENCH FAIL``. ``make
+sim-chains-negative`` shows that the bench fails in two cases: with
+``tests/cases/chains_length_off.txt``, the chain list of the 16-lane layout
+with the length of chain 17 raised by one, and with ``+enable_while_high``,
+which raises the enables while ``test_clk`` is high. The second run gives the
+group whose phase is high one extra edge, and the hold step finds every
+chain of that group shifted by one bit.
+
+The simulation runs without timing, so it does not show hold races on the
+scan paths or the spread of the shift clocks. These are covered by the
+sign-off run in the shift mode and by the spread measurement. A chain flop
+clocked from another group's phase still shifts once a period, so this
+bench cannot see it either.
