@@ -21,6 +21,7 @@ endef
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/chain.mk
 
 clean:
 	rm -rf $(BUILD)/*
