@@ -53,3 +53,11 @@ violations, and area is the cell and memory area without fill.
      - 0.097
      - 0
      - 43,337
+   * - `signoff_1 <signoff_1.rst>`_
+     - sign-off
+     - -3.3
+     - -0.003
+     - +6.2
+     - 0.097
+     - 0
+     - 43,976

@@ -107,3 +107,6 @@ reason = "an answer slot is written on the clk edge that flips the answer toggle
 [power]
 mode = "$mode"
 workload = "$run"
+# Both memories are this master, so every SRAM is counted at the profile
+# macro's 3 mW, which overstates the four table macros by 8 mW in all.
+macro_mw.fakeram_256x128 = 3.0
