@@ -470,3 +470,11 @@ of each other. The SRAMs and the ring-domain flops join the group of their
 stripe. The two divider flops on ``test_clk`` are not scanned because they
 make the shift clocks. Chains never cross a group, so no lockup latch is
 needed. There are 48 chains, 12 a group, none longer than 450 flops.
+
+RTL freeze
+----------
+
+The RTL is frozen at LANES 16. The outline that 62% utilization gave on the
+first full pass is fixed: die 334.80 x 224.64 um, core 330.48 x 220.32 um
+(72,811 um2), 1.5:1 with west and east the short edges. Later RTL changes
+need a reason from a report, a review or a failing test.
