@@ -15,6 +15,11 @@ top_supply_layer = "M9"
 figure = "bench_iteration_cycles"
 max = 800
 
+# Outline fixed at RTL freeze: die 334.80 x 224.64 um (1.5:1, 62% utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 75210
+
 # Main clock, functional and capture
 [[timing.clock]]
 name = "clk"
