@@ -12,7 +12,7 @@ LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
 	LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) \
 	LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) LAYOUT_SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC))
 
-.PHONY: layout gds layout-pictures $(addprefix layout-,$(LAYOUT_STAGES))
+.PHONY: layout gds layout-pictures layout-unit-picture $(addprefix layout-,$(LAYOUT_STAGES))
 
 layout: $(LAYOUT_DIR)/finish/finish.odb
 gds: $(LAYOUT_DIR)/final.gds
@@ -66,6 +66,27 @@ $(eval $(call layout_picture,place,0))
 $(eval $(call layout_picture,finish,1))
 
 layout-pictures: $(LAYOUT_DIR)/place/picture.png $(LAYOUT_DIR)/finish/picture.png
+
+# Cells coloured by unit
+# laypnr writes each cell's owner and box from the database that
+# UNIT_PICTURE_DB names, by default the finish stage's. The stamp follows the
+# content of that database, so naming another one redraws the picture.
+UNIT_PICTURE_DB ?= $(LAYOUT_DIR)/finish/finish.odb
+UNIT_PICTURE_DIR := $(LAYOUT_DIR)/finish
+
+$(UNIT_PICTURE_DIR)/units.sha: $(UNIT_PICTURE_DB) flow/unit_map.tcl flow/setup.tcl FORCE
+	$(content_stamp)
+
+$(UNIT_PICTURE_DIR)/units.csv: $(UNIT_PICTURE_DIR)/units.sha
+	UNIT_MAP_DB=$(abspath $(UNIT_PICTURE_DB)) UNIT_MAP_CSV=$(abspath $@) $(LAYOUT_ENV) \
+		laypnr -exit flow/unit_map.tcl > $(UNIT_PICTURE_DIR)/units.log 2>&1 || \
+		{ tail -20 $(UNIT_PICTURE_DIR)/units.log; rm -f $@; exit 1; }
+	@grep "^unit map:" $(UNIT_PICTURE_DIR)/units.log
+
+$(UNIT_PICTURE_DIR)/units.png: $(UNIT_PICTURE_DIR)/units.csv flow/unit_picture.py
+	$(PYTHON_EXE) flow/unit_picture.py $< $@
+
+layout-unit-picture: $(UNIT_PICTURE_DIR)/units.png
 
 # Placed DEF for the early sign-off run and the floorplan check
 $(LAYOUT_DIR)/place/place.def: $(LAYOUT_DIR)/place/place.odb
