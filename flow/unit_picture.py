@@ -190,7 +190,11 @@ def main():
             x = die.left
             y -= swatch + 1.5
         box = db.DBox(x, y, x + swatch, y + swatch)
-        top.shapes(index).insert(box if filled else frame(box, 0.7))
+        if filled:
+            top.shapes(index).insert(box)
+            top.shapes(port_layer).insert(frame(box, 0.2))
+        else:
+            top.shapes(index).insert(frame(box, 0.7))
         offset = db.DTrans(x + swatch + 1.0, y + (swatch - TEXT_HEIGHT) / 2)
         top.shapes(text_layer).insert(text.transformed(offset.to_itype(0.001)))
         x += width
