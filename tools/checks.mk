@@ -1,0 +1,29 @@
+# Project checks that need the tools: which are installed, and the shift
+# clock spread and hold on the final layout in laypnr's timer
+
+SPREAD_DEF ?= $(BUILD)/layout/final.def
+SPREAD_SPEF_DIR ?= $(BUILD)/signoff/cse/parasitics
+SPREAD_OUT ?= $(BUILD)/checks
+
+.PHONY: check-tools check-spread spread-final
+
+check-tools:
+	@for tool in signoff gatesyn laypnr poppy eqcheck openroad verilator klayout python3 make; do \
+		command -v $$tool >/dev/null || { echo "tools: missing $$tool"; exit 1; }; \
+	done
+	@echo "tools: every tool found"
+
+# One corner a session, with that corner's extracted parasitics if given
+check-spread:
+	FLOW_HOME=$(FLOW_HOME) SPREAD_DEF=$(SPREAD_DEF) SPREAD_CORNER=$(SPREAD_CORNER) \
+		SPREAD_SPEF=$(SPREAD_SPEF) laypnr -exit scripts/check_spread.tcl
+
+spread-final:
+	@mkdir -p $(SPREAD_OUT)
+	for corner in SS FF; do \
+		$(MAKE) --no-print-directory check-spread SPREAD_CORNER=$$corner \
+			SPREAD_SPEF=$(SPREAD_SPEF_DIR)/$$corner.spef > $(SPREAD_OUT)/spread_$$corner.txt 2>&1; \
+		status=$$?; \
+		grep -h "^\(spread\|shift hold\)" $(SPREAD_OUT)/spread_$$corner.txt; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
