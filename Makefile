@@ -22,6 +22,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/chain.mk
+include tools/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -59,11 +60,7 @@ checks-final: $(LAYOUT_DIR)/final.gds
 	python3 scripts/utilization.py $(LAYOUT_DIR)/final.def
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/final.def
 	python3 scripts/check_flow.py $(LAYOUT_DIR)/finish/summary.rpt $(LAYOUT_DIR)/route/drc.rpt signoff/pending
-	for corner in SS FF; do \
-		SPREAD_DEF=$(LAYOUT_DIR)/final.def SPREAD_CORNER=$$corner \
-		SPREAD_SPEF=$(SIGNOFF_OUT)/cse/parasitics/$$( [ $$corner = SS ] && echo slow || echo fast ).spef \
-		openroad -no_init -exit scripts/check_spread.tcl || exit 1; \
-	done
+	$(MAKE) spread-final
 
 # Whole sign-off: both power modes, then the project's own checks
 .PHONY: signoff

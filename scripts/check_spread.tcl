@@ -1,4 +1,4 @@
-# Shift clock spread in each scan group
+# Shift clock spread and hold in each scan group
 
 # Inputs: SPREAD_DEF, SPREAD_CORNER (SS or FF), and optionally SPREAD_SPEF
 set def_file [expr {[info exists ::env(SPREAD_DEF)] ? $::env(SPREAD_DEF) : ""}]
@@ -75,7 +75,29 @@ foreach group {0 1 2 3} {
     set failed 1
   }
 }
+
+# Report shift hold within each group and across its boundaries
+# Each pair of phases gets its worst hold path, the four boundaries (0 to 1,
+# 1 to 2, 2 to 3 and 3 to 0) and the groups themselves first.
+set pairs {{0 0} {1 1} {2 2} {3 3} {0 1} {1 2} {2 3} {3 0} {1 0} {2 1} {3 2} {0 3} {0 2} {2 0} {1 3} {3 1}}
+foreach pair $pairs {
+  lassign $pair from to
+  set paths [find_timing_paths -path_delay min -from [get_clocks shift_clk$from] \
+    -to [get_clocks shift_clk$to] -group_path_count 1]
+  if {![llength $paths]} {
+    puts [format "shift hold: %s group %d to %d, no path" $corner $from $to]
+    continue
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  puts [format "shift hold: %s group %d to %d, slack %.1f ps, %s to %s" $corner $from $to $slack \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {$slack < 0} {
+    puts "spread: FAIL hold in shift from group $from to group $to misses by [expr {-$slack}] ps"
+    set failed 1
+  }
+}
 if {$failed} {
   exit 1
 }
-puts "spread: PASS at $corner, every group within $limit_ps ps"
+puts "spread: PASS at $corner, every group within $limit_ps ps and shift hold met"

@@ -34,7 +34,7 @@ expect_fail "floorplan" "not MY and R0 facing" \
 expect_fail "bumps" "no M9 strap of VDD" \
     python3 scripts/bumps.py tests/cases/utilization_over.def /tmp/cse_bumps_case.toml
 expect_fail "shift spread" "FAIL group 0 spreads" \
-    env SPREAD_DEF=tests/cases/spread_late_flop.def SPREAD_CORNER=FF openroad -no_init -exit scripts/check_spread.tcl
+    make --no-print-directory check-spread SPREAD_DEF=tests/cases/spread_late_flop.def SPREAD_CORNER=FF SPREAD_SPEF=
 
 expect_fail "flow slack" "hold -3.2 ps in func_fast, not in the pending list" \
     python3 scripts/check_flow.py tests/cases/flow_negative_hold/summary.rpt tests/cases/flow_negative_hold/drc.rpt signoff/pending
