@@ -156,7 +156,13 @@ module cse_angle (
       peak_values <= '0;
     end else if (bin_result_valid && bin_result_tag[2] && bin_result_tag[1:0] != 2'd3) begin
       arrived[bin_result_tag[1:0]] <= 1'b1;
-      peak_values[32*bin_result_tag[1:0] +: 32] <= bin_result_data;
+      // Write each beam's field at a constant offset, because a variable
+      // offset on the left reads back wrongly from the mutant reader's output.
+      for (int j = 0; j < 3; j++) begin
+        if (bin_result_tag[1:0] == 2'(j)) begin
+          peak_values[32*j +: 32] <= bin_result_data;
+        end
+      end
     end
   end
 

@@ -216,7 +216,13 @@ module cse_regs #(
       end
     end else if (decode_valid && decode_write && write_accepted) begin
       if (decode_centre) begin
-        cfg_centre[8 * write_centre_index +: 8] <= decode_data[7:0];
+        // Write each beam's field at a constant offset, because a variable
+        // offset on the left reads back wrongly from the mutant reader's output.
+        for (int b = 0; b < 32; b++) begin
+          if (write_centre_index == 5'(b)) begin
+            cfg_centre[8 * b +: 8] <= decode_data[7:0];
+          end
+        end
       end else begin
         case (decode_address)
           ADDR_CONTROL: sweep_continuous <= decode_data[1];

@@ -86,7 +86,14 @@ module cse_table (
           ring_op_valid <= 1'b1;
         end
         if (table_access_write && address_word != 2'd3) begin
-          word_hold[32 * address_word +: 32] <= table_access_wdata;
+          // Write each held word at a constant offset, because a variable
+          // offset on the left reads back wrongly from the mutant reader's
+          // output.
+          for (int w = 0; w < 3; w++) begin
+            if (address_word == 2'(w)) begin
+              word_hold[32 * w +: 32] <= table_access_wdata;
+            end
+          end
         end
       end
     end
