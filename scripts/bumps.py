@@ -53,6 +53,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("toml_file")
+    parser.add_argument("--pins", help="also write the strap pieces under each pad, one a line")
     args = parser.parse_args()
 
     units, rows, straps = read_def(args.def_file)
@@ -70,6 +71,7 @@ def main():
 
     # Place a feed point on every strap under each pad
     sources = {"VDD": [], "VSS": []}
+    pads = []
     missing = []
     i = 0
     while core_x + OFFSET + PITCH * i <= core_right:
@@ -79,10 +81,19 @@ def main():
             centre_y = core_y + OFFSET + PITCH * j
             name = "VDD" if (i + j) % 2 == 0 else "VSS"
             found = 0
-            for x0, y0, x1, y1, _ in straps[name]:
+            for x0, y0, x1, y1, width in straps[name]:
                 low_x, high_x = sorted((x0 / units, x1 / units))
                 low_y, high_y = sorted((y0 / units, y1 / units))
                 upright = high_y - low_y > high_x - low_x
+                half = width / units / 2
+                if upright:
+                    piece = (max(low_x - half, centre_x - PAD / 2), max(low_y, centre_y - PAD / 2),
+                             min(low_x + half, centre_x + PAD / 2), min(high_y, centre_y + PAD / 2))
+                else:
+                    piece = (max(low_x, centre_x - PAD / 2), max(low_y - half, centre_y - PAD / 2),
+                             min(high_x, centre_x + PAD / 2), min(low_y + half, centre_y + PAD / 2))
+                if piece[0] < piece[2] and piece[1] < piece[3]:
+                    pads.append((name, piece))
                 for step in (-PAD / 2 + 2, 0.0, PAD / 2 - 2):
                     if upright:
                         x, y = low_x, centre_y + step
@@ -113,6 +124,13 @@ def main():
     for name in ("VDD", "VSS"):
         print(f"bumps: {len(sources[name])} feed points on {name}")
     print(f"bumps: wrote {args.toml_file}")
+
+    # Pad pieces for the supply pins of the block abstract
+    if args.pins:
+        with open(args.pins, "w") as out:
+            for name, (x0, y0, x1, y1) in pads:
+                out.write(f"{name} {LAYER} {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}\n")
+        print(f"bumps: wrote {len(pads)} pad pieces to {args.pins}")
 
 
 if __name__ == "__main__":

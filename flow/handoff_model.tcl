@@ -1,0 +1,62 @@
+# Timing model of one mode at one corner
+
+source [file join [file dirname [info script]] setup.tcl]
+set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+foreach lib [liberty_files $corner] {
+  read_liberty $lib
+}
+read_db $::env(HANDOFF_ODB)
+read_spef $::env(HANDOFF_SPEF)
+
+# Read the mode's constraints with the tree built
+# The copy has no driving cell, which the model would otherwise count into
+# every arc from a clock port.
+set ::clock_tree_built 1
+source $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name cse_top_${mode}_$corner -cell_name cse_top $::env(HANDOFF_LIB)
+
+# Report the sample ports that the model check compares
+# Each port is paired with the clock that it is sampled against, because
+# the model leaves out the ring's bounded crossings into clk.
+if {$mode eq "func"} {
+  set inputs {smp_valid clk smp_data[47] clk bus_in[0] clk bus_in[519] clk path_ready clk
+    beam_ready clk ring_in_valid ring_clk ring_in_data[31] ring_clk scan_in[0] clk}
+  set outputs {path_valid clk path_data[0] clk bus_out[0] clk bus_out[519] clk beam_valid clk
+    beam_index[4] clk ring_out_valid ring_clk ring_out_data[0] ring_clk scan_out[47] clk}
+} else {
+  set inputs {scan_in[0] shift_clk0 scan_in[12] shift_clk1 scan_in[24] shift_clk2 scan_in[36] shift_clk3
+    scan_in[47] shift_clk3}
+  set outputs {scan_out[0] shift_clk0 scan_out[12] shift_clk1 scan_out[24] shift_clk2 scan_out[36] shift_clk3
+    scan_out[47] shift_clk3}
+}
+set report $::env(HANDOFF_REPORT)
+file delete $report
+foreach {port clock} $inputs {
+  foreach side {max min} {
+    report_checks -from [get_ports $port] -to [get_clocks $clock] -path_delay $side -format full -digits 3 >> $report
+  }
+}
+
+# Give the launch register's early and late clock arrival beside each output path
+# The arrival counts from the clock's own edge, as the path's latency does.
+foreach {port clock} $outputs {
+  foreach side {max min} {
+    report_checks -from [get_clocks $clock] -to [get_ports $port] -path_delay $side -format full -digits 3 >> $report
+    set path [lindex [find_timing_paths -from [get_clocks $clock] -to [get_ports $port] -path_delay $side] 0]
+    set register [get_cells -of_objects [get_property $path startpoint]]
+    set clock_pin [get_pins [get_full_name $register]/CLK]
+    with_output_to_variable text {report_arrival -digits 3 $clock_pin}
+    if {![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock] $text -> early late]} {
+      puts "handoff: no rising arrival of $clock at [get_full_name $clock_pin]"
+      exit 1
+    }
+    set edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+    set lines [open $report a]
+    puts $lines [format "launch %s %s %s early %.3f late %.3f" $port $side [get_full_name $clock_pin] \
+      [expr {$early - $edge}] [expr {$late - $edge}]]
+    close $lines
+  }
+}
