@@ -22,6 +22,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/chain.mk
+include tools/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -73,3 +74,102 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(MAKE) checks-final
 	$(MAKE) sim-chains
 	$(MAKE) sim-xcheck
+
+# Hand-off to chip integration
+# The views come from the final database and the sign-off run's parasitics
+# and reports, so run make gds and make signoff first. Nothing here rebuilds
+# the layout.
+HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
+HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_DIR)/cse_top.gds $(HANDOFF_DIR)/cse.limits.toml $(HANDOFF_DIR)/scan_chains.txt \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/cse_top_$(mode).sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cse_top_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(addprefix $(HANDOFF_REPORTS)/timing/$(mode)/$(corner)/,setup.rpt hold.rpt clock_arrival.rpt))) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/timing/shift/$(corner)/group_hold.rpt) \
+	$(HANDOFF_REPORTS)/timing/shift/SS/spread.rpt $(HANDOFF_REPORTS)/timing/shift/FF/spread.rpt \
+	$(HANDOFF_REPORTS)/ir/summary.txt
+
+handoff: $(HANDOFF_FILES)
+	python3 scripts/check_handoff.py all $(HANDOFF_DIR) --work $(HANDOFF_WORK) --def $(LAYOUT_DIR)/final.def \
+		--bumps signoff/cse.bumps.toml --limits signoff/cse.limits.toml > $(HANDOFF_WORK)/check.log 2>&1; \
+		status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status
+
+# Copy a file that another step made, and fail if it is missing
+define handoff_copy
+	@test -s $(1) || { echo "handoff: missing $(1)"; exit 1; }
+	@mkdir -p $(dir $@)
+	cp $(1) $@
+endef
+
+$(HANDOFF_DIR)/cse_top.gds: $(HANDOFF_ODB)
+	$(call handoff_copy,$(LAYOUT_DIR)/final.gds)
+
+$(HANDOFF_DIR)/cse.limits.toml: signoff/cse.limits.toml
+	$(call handoff_copy,$<)
+
+$(HANDOFF_DIR)/cse_top_%.spef: $(HANDOFF_PARASITICS)/%.spef
+	$(call handoff_copy,$<)
+
+$(HANDOFF_DIR)/scan_chains.txt: $(LAYOUT_DIR)/scan/chains.txt
+	$(call handoff_copy,$<)
+
+# Constraints for the model without the outside driver
+$(HANDOFF_WORK)/model/environment.sdc: constraints/environment.sdc
+	@mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' $< > $@
+	@! grep -q set_driving_cell $@
+
+$(HANDOFF_WORK)/model/%.sdc: constraints/%.sdc $(HANDOFF_WORK)/model/environment.sdc
+	sed 's|^source constraints/environment.sdc$$|source $(abspath $(HANDOFF_WORK))/model/environment.sdc|' $< > $@
+	@grep -q '^source $(abspath $(HANDOFF_WORK))/model/environment.sdc$$' $@
+
+# Standalone SDC of each mode, counting from the same registers at every corner
+define handoff_mode_sdc
+$(HANDOFF_DIR)/cse_top_$(1).sdc: constraints/$(1).sdc constraints/environment.sdc scripts/handoff_sdc.py \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing/$(1)_$(corner)/clock_pins.txt)
+	python3 scripts/handoff_sdc.py constraints/$(1).sdc constraints/environment.sdc $$@ \
+		--pins $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/timing/$(1)_$(corner)/clock_pins.txt)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_sdc,$(mode))))
+
+# Supply pin shapes under the bumps
+$(HANDOFF_WORK)/supply_pins.txt: $(LAYOUT_DIR)/final.def scripts/bumps.py
+	@mkdir -p $(dir $@)
+	python3 scripts/bumps.py $< $(HANDOFF_WORK)/bumps.toml --pins $@
+
+# Reports of each mode and corner
+$(HANDOFF_REPORTS)/timing/%/setup.rpt: $(SIGNOFF_OUT)/cse/timing/%/setup.rpt
+	$(call handoff_copy,$<)
+
+$(HANDOFF_REPORTS)/timing/%/hold.rpt: $(SIGNOFF_OUT)/cse/timing/%/hold.rpt
+	$(call handoff_copy,$<)
+
+define handoff_block_reports
+$(HANDOFF_REPORTS)/timing/$(1)/$(2)/clock_arrival.rpt: $(HANDOFF_WORK)/timing/$(1)_$(2)/clock_arrival.rpt
+	$$(call handoff_copy,$$<)
+
+$(HANDOFF_REPORTS)/timing/$(1)/$(2)/group_hold.rpt: $(HANDOFF_WORK)/timing/$(1)_$(2)/group_hold.rpt
+	$$(call handoff_copy,$$<)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_block_reports,$(mode),$(corner)))))
+
+# Shift clock spread
+# The script exits 1 when a group is over its limit. Its figures are kept
+# all the same, because the hand-off reports the layout as it stands.
+$(HANDOFF_REPORTS)/timing/shift/%/spread.rpt: $(LAYOUT_DIR)/final.def $(HANDOFF_PARASITICS)/%.spef scripts/check_spread.tcl
+	@mkdir -p $(dir $@) $(HANDOFF_WORK)
+	-SPREAD_DEF=$(LAYOUT_DIR)/final.def SPREAD_CORNER=$* SPREAD_SPEF=$(HANDOFF_PARASITICS)/$*.spef \
+		openroad -no_init -threads $(THREADS) -exit scripts/check_spread.tcl > $(HANDOFF_WORK)/spread_$*.log 2>&1
+	grep '^spread:' $(HANDOFF_WORK)/spread_$*.log > $@
+
+# IR drop of both power modes
+HANDOFF_IR := $(foreach mode,func shift,$(foreach net,VDD VSS,$(HANDOFF_REPORTS)/ir/$(mode)/$(net).log))
+$(HANDOFF_REPORTS)/ir/func/%.log: $(SIGNOFF_OUT)/cse/ir/%.log
+	$(call handoff_copy,$<)
+
+$(HANDOFF_REPORTS)/ir/shift/%.log: $(SIGNOFF_OUT)/cse-shift/ir/%.log
+	$(call handoff_copy,$<)
+
+$(HANDOFF_REPORTS)/ir/summary.txt: $(HANDOFF_IR) scripts/ir_summary.py
+	python3 scripts/ir_summary.py $(foreach mode,func shift,$(mode)=$(HANDOFF_REPORTS)/ir/$(mode)) -o $@

@@ -35,6 +35,9 @@ expect_fail "bumps" "no M9 strap of VDD" \
     python3 scripts/bumps.py tests/cases/utilization_over.def /tmp/cse_bumps_case.toml
 expect_fail "shift spread" "FAIL group 0 spreads" \
     env SPREAD_DEF=tests/cases/spread_late_flop.def SPREAD_CORNER=FF openroad -no_init -exit scripts/check_spread.tcl
+expect_fail "hand-off abstract" "LEF size 12.000 x 7.500 um is not the die 12.000 x 8.000 um" \
+    python3 scripts/check_handoff.py lef tests/cases/handoff_lef_size/cse_top.lef tests/cases/handoff_lef_size/die.def \
+    tests/cases/handoff_lef_size/cse_top.v tests/cases/handoff_lef_size/bumps.toml
 
 expect_fail "flow slack" "hold -3.2 ps in func_fast, not in the pending list" \
     python3 scripts/check_flow.py tests/cases/flow_negative_hold/summary.rpt tests/cases/flow_negative_hold/drc.rpt signoff/pending
