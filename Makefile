@@ -62,7 +62,7 @@ checks-final: $(LAYOUT_DIR)/final.gds
 	python3 scripts/check_flow.py $(LAYOUT_DIR)/finish/summary.rpt $(LAYOUT_DIR)/route/drc.rpt signoff/pending
 	for corner in SS FF; do \
 		SPREAD_DEF=$(LAYOUT_DIR)/final.def SPREAD_CORNER=$$corner \
-		SPREAD_SPEF=$(SIGNOFF_OUT)/cse/parasitics/$$( [ $$corner = SS ] && echo slow || echo fast ).spef \
+		SPREAD_SPEF=$(SIGNOFF_OUT)/cse/parasitics/$$corner.spef \
 		openroad -no_init -exit scripts/check_spread.tcl || exit 1; \
 	done
 
