@@ -1,0 +1,550 @@
+Karaganda-CSE integration
+=========================
+
+The baseband ASIC carries two Karaganda-CSE engines, one for each receive
+array. Both are instances of the one hardened block ``cse_top`` (die 334.80 x
+224.64 um), with one GDS, one abstract and one set of timing models. The block
+has no parameter, strap or port that tells one copy from the other, so the
+two differ only in where you put them on the register ring. This guide tells
+you what the top level must provide for the engines to work and to be
+tested, and what the block was closed against.
+
+Every figure below that comes from a layout is from the development layout,
+layout run 3 (``runs/layout_route_3.rst``), which sign-off run 1 judged. It
+was measured by ``make handoff`` unless its table names another run. Take the
+figures again from the final layout's hand-off before you close the top.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the final
+database and the sign-off run's parasitics and reports, and then reads them
+back with ``scripts/check_handoff.py``. It does not rebuild the layout, so
+run ``make gds`` and ``make signoff`` first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - content
+   * - ``cse_top.gds``
+     - the merged layout; the SRAMs keep their abstract, as the kit has no
+       drawn memory
+   * - ``cse_top.lef``
+     - abstract at the die outline, signal pins as placed, ``VDD`` and
+       ``VSS`` on M9 under the bumps, every layer from M1 to M9 obstructed
+   * - ``cse_top.v``, ``cse_top_physical.v``
+     - netlist without fill, decap and tap cells, and with them and their
+       supply connections
+   * - ``cse_top_func_SS.lib`` (and ``TT``, ``FF``)
+     - timing model of the functional mode and of capture
+   * - ``cse_top_shift_SS.lib`` (and ``TT``, ``FF``)
+     - timing model of scan shift
+   * - ``cse_top_SS.spef`` (and ``TT``, ``FF``)
+     - the sign-off extraction; ASAP7 has one set of rules, so the three
+       files are equal
+   * - ``cse_top_func.sdc``, ``cse_top_shift.sdc``
+     - the constraints of each mode, standing alone
+   * - ``scan_chains.txt``
+     - every chain with its group, length and end flops
+   * - ``cse.limits.toml``
+     - the limits the block is signed off against
+   * - ``reports/timing/MODE/CORNER/``
+     - sign-off's worst setup and hold paths, the clock arrival at the
+       registers, and in shift the worst hold path into each group and the
+       spread of each group's shift clock
+   * - ``reports/ir/``
+     - the IR report of each rail in each power mode and their summary
+
+Each model is the cell ``cse_top`` in a library named after its mode and
+corner (``cse_top_func_SS``), so load one model a session. The models were
+written with the block's own derates (5% on cells and nets, 10% on the
+SRAMs), so leave the two instances out of the derates that you set at the
+top. Each corner's model was written in a session that held that corner
+alone.
+
+Two engines on one ASIC
+-----------------------
+
+The chip's top level names the two instances. This guide calls them engine 0
+and engine 1 in ring order, engine 0 being the first of the two after the
+ring master. Place each copy so that its supply pins lie under the chip's
+bumps of the same net (see "Power").
+
+Register ring
+~~~~~~~~~~~~~
+
+Each engine is one node of the chip's daisy-chained register ring. Connect
+``ring_out_valid`` and ``ring_out_data`` of each node to ``ring_in_valid``
+and ``ring_in_data`` of the next, and clock every node from the one
+``ring_clk``. An engine forwards every word exactly 8 ``ring_clk`` edges after
+it arrived, so each engine adds 64 ns to the ring's round trip at 125 MHz.
+
+A node takes an unserved frame whose hop count (header bits 31:26) is 0, and
+forwards every other unserved frame with the hop count decreased by one. An
+engine's ring address is therefore its position: the hop count of a frame
+for it is the number of ring nodes between the ring master and that engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ring order
+     - hop count of a frame for the engine
+   * - engine 0 straight after the master
+     - 0
+   * - engine 1 straight after engine 0
+     - 1
+   * - any engine with *n* nodes between it and the master
+     - *n*
+
+Both engines answer the same register map (see :doc:`interface`). The node
+that takes a frame marks it served, and a served frame passes every later
+node unchanged, so engine 1 never acts on a frame that engine 0 has
+answered. Read ID (0x00, 0x43534531) and LANES (0x0F) through each hop count
+after a reset to confirm the order.
+
+Resets and the ring master
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each engine has its own ``rst_n`` and ``ring_rst_n``, both active low and
+synchronized inside. Keep ``clk`` and ``ring_clk`` running while a reset is
+low, because both act synchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - reset
+     - minimum low
+     - what a reset of this domain alone does
+   * - ``rst_n``
+     - 8 ``ring_clk`` cycles (64 ns)
+     - resets the engine, the configuration and status registers,
+       TABLE_ADDR and a partly collected table word, and keeps the table;
+       ``beam_valid`` and ``path_valid`` are low; the ring keeps forwarding,
+       and frames for this engine leave served and not accepted
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles (64 ns)
+     - clears the node's forwarding pipeline and holds ``ring_out_valid``
+       low; the engine keeps running with its configuration
+
+The ring master must do the following around a reset.
+
+* Send again every frame that it has not seen return served and accepted.
+  Every write can be repeated without harm.
+* After a ``rst_n`` reset during a table load, write TABLE_ADDR with word
+  field 0 again, and send again all four TABLE_DATA frames of every table
+  word whose last frame it has not seen accepted.
+* After a ``ring_rst_n`` reset, start no frame that reaches the engine
+  sooner than 4 ``ring_clk`` edges after the release. The engine takes the
+  first valid word after the release as a header, so a frame split by the
+  release cannot be framed again.
+
+A ring reset of engine 0 also drops every word on its way to engine 1 and
+back to the master, because engine 0 forwards nothing while it is reset.
+Drive both engines' ``ring_rst_n`` from one source, or have the master send
+again what the reset took.
+
+Clocks
+------
+
+Each clock enters at one pin. ``clk`` and the four shift phases reach the
+registers through the same four group trees, each behind its group's root
+mux, and ``ring_clk`` has a tree of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 16 38
+
+   * - clock
+     - pin
+     - period
+     - use
+   * - ``clk``
+     - south edge, x = 167.4 um, M7
+     - 0.7407 ns
+     - every functional register, and capture in test
+   * - ``ring_clk``
+     - north edge, x = 6.4 um, M5
+     - 8.0 ns
+     - the ring node, asynchronous to ``clk``
+   * - ``test_clk``
+     - north edge, x = 167.2 um, M7
+     - 2.5 ns
+     - the shift phases, in test only
+
+The tables below give the arrival at the register clock pins, counted from
+the clock's edge at the input of the ``BUFx4_ASAP7_75t_R`` that drives the pin
+in the block's constraints. Each register's arrival is taken midway between
+its early and late arrival, as the port budgets count it, and the spread is
+the latest less the earliest. ``scripts/clock_arrival.tcl`` measured them,
+one corner a session, in ``make handoff``. The mean is within 1 ps of
+sign-off's own ``clock_arrival`` figure for every clock. The SRAM clock pins,
+which hang behind their own gates, are given apart.
+
+.. list-table:: Functional mode, development layout (ps)
+   :header-rows: 1
+   :widths: 22 10 12 12 12 12 12 12
+
+   * - sinks
+     - count
+     - SS min
+     - SS max
+     - SS mean
+     - FF min
+     - FF max
+     - FF mean
+   * - ``clk`` registers
+     - 19,836
+     - 397.7
+     - 436.1
+     - 415.0
+     - 247.2
+     - 274.0
+     - 258.4
+   * - ``clk`` SRAMs
+     - 20
+     - 405.1
+     - 429.1
+     - 419.5
+     - 253.4
+     - 269.9
+     - 260.5
+   * - ``ring_clk`` registers
+     - 354
+     - 153.5
+     - 162.9
+     - 157.7
+     - 86.9
+     - 94.9
+     - 90.2
+   * - ``test_clk`` divider
+     - 2
+     - 373.2
+     - 373.2
+     - 373.2
+     - 215.6
+     - 215.6
+     - 215.6
+
+The spread of ``clk`` is 38.4 ps at SS and 26.8 ps at FF. The models carry
+the same trees from the pin itself, without the outside buffer, as their
+clock tree paths: 378.1 to 434.2 ps for ``clk`` at SS.
+
+Your top must clock the registers that talk to an engine so that their
+clock edge lines up with the engine's mean arrival, because every port
+budget counts from that mean (see "Port budgets"). A top register clocked
+earlier or later than the mean moves the whole difference into its setup or
+hold margin at that port.
+
+Shift phases
+~~~~~~~~~~~~
+
+In test mode a two-bit counter on ``test_clk`` steps through four states, and
+each of four clock gates passes one ``test_clk`` pulse in its own state. Group
+*g* therefore shifts on ``shift_clk``\ *g*, one pulse every 10 ns, 2.5 ns after
+group *g* - 1. The counter is held at 0 while ``test_mode`` is low, so after
+``test_mode`` rises group 0 shifts on the first ``test_clk`` pulse, group 1 on
+the second, and so on. Every phase is low while ``test_clk`` is stopped low.
+
+.. list-table:: Shift clocks, development layout (ps)
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - clock
+     - SS min
+     - SS max
+     - SS mean
+     - FF min
+     - FF max
+     - FF mean
+     - spread SS / FF
+   * - ``shift_clk0``
+     - 321.9
+     - 352.6
+     - 335.5
+     - 196.0
+     - 216.0
+     - 205.5
+     - 34.7 / 22.1
+   * - ``shift_clk1``
+     - 348.7
+     - 373.9
+     - 357.5
+     - 211.1
+     - 228.1
+     - 216.8
+     - 27.3 / 18.7
+   * - ``shift_clk2``
+     - 358.0
+     - 379.6
+     - 366.9
+     - 210.7
+     - 226.4
+     - 218.7
+     - 24.2 / 16.5
+   * - ``shift_clk3``
+     - 335.1
+     - 354.0
+     - 340.1
+     - 199.8
+     - 213.9
+     - 204.9
+     - 20.9 / 16.3
+
+Each arrival counts from the ``test_clk`` edge that makes the phase. The last
+column is the spread check's own figure (``scripts/check_spread.tcl``), which
+takes each flop's late arrival and must stay within 60 ps in every group.
+
+Test
+----
+
+The block has full scan on ``SDFH`` flops, which have only an inverted
+output, so each chain inverts once for every flop. The flops form four groups,
+one for each shift phase, and each group is a vertical stripe of the core.
+The SRAMs and the ring-node flops belong to the group of their stripe. The
+two divider flops are not scanned, because they make the shift clocks. No
+chain crosses a group, so there is no lockup latch.
+
+.. list-table:: Scan groups, development layout
+   :header-rows: 1
+   :widths: 9 22 13 13 12 31
+
+   * - group
+     - stripe (x, um)
+     - chains
+     - enable
+     - flops
+     - ports on the north edge (x, um)
+   * - 0
+     - core edge to 51.09
+     - 0 to 11
+     - ``scan_en[0]``
+     - 4,959
+     - enable 43.5, in 44.0 to 49.3, out 49.8 to 55.1
+   * - 1
+     - 51.09 to 161.70
+     - 12 to 23
+     - ``scan_en[1]``
+     - 4,959
+     - enable 100.6, in 101.1 to 106.4, out 106.9 to 112.1
+   * - 2
+     - 161.70 to 271.37
+     - 24 to 35
+     - ``scan_en[2]``
+     - 4,959
+     - enable 210.8, in 211.3 to 216.5, out 217.0 to 222.3
+   * - 3
+     - 271.37 to core edge
+     - 36 to 47
+     - ``scan_en[3]``
+     - 4,959
+     - enable 296.3, in 296.7 to 302.0, out 302.5 to 307.8
+
+Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]``. On the development
+layout every fourth chain (3, 7, ... 47) holds 414 flops and the others 413.
+``scan_chains.txt`` gives each chain's length and its first and last flop.
+Because the length is odd or even chain by chain, a bit shifted in comes out
+inverted exactly when its chain's length is odd.
+
+``test_mode`` is 0 in functional use and 1 for the whole of a test, and it
+may change only while every clock is stopped. While it is 1 the reset
+synchronizers are bypassed, so the ``rst_n`` and ``ring_rst_n`` pins act on the
+flops directly, and the ring-node flops take their group's clock instead of
+``ring_clk``. ``scan_en[g]`` selects shift for group *g*: its root clock mux
+then passes ``shift_clk``\ *g* in place of ``clk``, its flops load from their
+scan input, and its SRAMs see no access. The clock muxes are not glitch-free,
+so a scan enable may change only while ``clk`` and ``test_clk`` are both
+stopped low.
+
+A test runs as follows.
+
+1. With every clock stopped low and both resets high, set ``test_mode`` to 1.
+2. Raise ``scan_en[3:0]``.
+3. Give ``test_clk`` four pulses for every flop of the longest chain (1,656
+   on the development layout) at up to 400 MHz, loading each group's chains
+   on its own phase. Keep the count a multiple of four so that group 0 shifts
+   first again in the next load.
+4. Stop ``test_clk`` low and lower ``scan_en[3:0]``.
+5. Give one ``clk`` pulse. Every group captures on the main clock, through
+   its root mux, as in functional use.
+6. Stop ``clk`` low, raise ``scan_en[3:0]`` and shift the result out while
+   the next pattern shifts in.
+
+Capture is timed by the functional constraints, which leave ``test_mode``
+free so that ``clk`` also reaches the ring-node flops. Shift is timed by the
+shift constraints, in which every path between groups keeps its real phase
+relation. The worst shift hold slack into each group, with the committed
+shift constraints, is as follows.
+
+.. list-table:: Shift hold by group, development layout (ps)
+   :header-rows: 1
+
+   * - corner
+     - group 0
+     - group 1
+     - group 2
+     - group 3
+   * - SS
+     - +20.1
+     - +20.6
+     - +21.1
+     - +22.3
+   * - TT
+     - +12.0
+     - +11.4
+     - +12.6
+     - +13.3
+   * - FF
+     - +7.3
+     - +6.3
+     - +7.4
+     - +6.2
+
+The shift model relates every scan port to a rising edge of ``test_clk``,
+the one that makes its group's phase. A top that times the model with the
+2.5 ns ``test_clk`` therefore checks each scan port against every
+``test_clk`` edge. Give the scan ports of group *g* a multicycle of 4 (hold
+3) from the tester's launch, or time them with the generated clocks of
+``cse_top_shift.sdc`` on the flat netlist. The scan enables are
+held constant in both modes, so neither model has an arc for them.
+``test_mode`` has arcs only in the functional model, where it is bounded as a
+static input.
+
+Port budgets
+------------
+
+The block was closed against the budgets below. Each is counted from the
+mean clock arrival at the block's registers, which the hand-off SDC names as
+a reference pin (on the development layout, register clock pins within
+0.4 ps of the mean at SS, TT and FF). An input budget is the time that the
+outside may take after that edge before the data reaches the pin, and an
+output budget is the time that the outside needs from the pin to the next
+such edge. Every minimum delay is 0, so an input may change no earlier than
+that edge, and an output must need no hold time outside. The block assumed a
+``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output.
+
+.. list-table:: Functional mode and capture
+   :header-rows: 1
+   :widths: 26 16 12 14 14
+
+   * - ports
+     - edge
+     - clock
+     - input (ps)
+     - output (ps)
+   * - ``smp_valid``, ``smp_data``
+     - west
+     - ``clk``
+     - 300
+     -
+   * - ``bus_in``, ``bus_out``
+     - west, east
+     - ``clk``
+     - 335
+     - 335
+   * - ``path_valid``, ``path_ready``, ``path_data``
+     - east
+     - ``clk``
+     - 400
+     - 400
+   * - ``beam_valid``, ``beam_ready``, ``beam_index``
+     - south
+     - ``clk``
+     - 370
+     - 370
+   * - ``ring_in_*``, ``ring_out_*``
+     - north
+     - ``ring_clk``
+     - 3,200
+     - 3,200
+   * - ``scan_in``, ``scan_out``
+     - north
+     - ``clk``
+     - 370
+     - 370
+
+.. list-table:: Shift mode
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - ports
+     - clock
+     - input (ps)
+     - output (ps)
+   * - ``scan_en[g]``, ``scan_in``, ``scan_out`` of group *g*
+     - ``shift_clk``\ *g*
+     - 4,000
+     - 4,000
+   * - every functional port
+     - ``test_clk``
+     - 1,000
+     - 1,000
+
+The resets and ``test_mode`` have no budget. Each reset enters only its
+two-flop synchronizer, and its wire to the first stage is bounded by one
+period of its clock (740.7 ps for ``rst_n``, 8 ns for ``ring_rst_n``) with no
+hold check. ``test_mode`` is bounded by 2.5 ns where it reaches the divider
+and the phase gates. Paths between ``clk`` and ``ring_clk`` are bounded by
+8 ns without a hold check, and the bridge's crossings, through two-flop
+synchronizers, by one ``clk`` period. ``cse_top_func.sdc`` and
+``cse_top_shift.sdc`` carry every exception with the reason for it.
+
+The SDCs are the committed ones made to stand alone. The board settings are
+written in, and the sign-off helper that finds the mean arrival is replaced
+by a table of reference pins, one a clock. ``make handoff`` reads each back
+at SS and checks that it gives the same constraints as the committed SDC,
+reference pins apart.
+
+Outside the block you must meet the following.
+
+* Meet each budget with the top's own logic and wires, with the clock at the
+  top register lined up with the engine's mean arrival.
+* Drive each input no slower than the ``BUFx4_ASAP7_75t_R`` and load each
+  output with no more than the model's ``max_capacitance``.
+* Time the path from one engine's ``ring_out`` to the other's ``ring_in``
+  with the models. Both budgets are 3.2 ns, so each engine may take up to
+  4.8 ns on its side of the pin, more than one ring cycle in all. The ring
+  outputs are registered and leave about 0.35 ns after ``ring_clk`` at the
+  pin, at SS.
+* The functional model also has arcs of the ring ports against ``clk``,
+  which are capture paths through the ring-node clock muxes. The model
+  leaves out the block's bound on them, so give them the same 8 ns bound
+  with no hold check at the top.
+* Change ``test_mode`` and the scan enables only while the clocks are
+  stopped, as "Test" says.
+
+Power
+-----
+
+The block has no supply pin on its edge. The top's bumps feed the M9 mesh
+directly, on a 50 um grid whose centres lie at (25 + 50 *i*, 25 + 50 *j*) um
+from the core origin (2.16, 2.16) um, ``VDD`` where *i* + *j* is even and
+``VSS`` where it is odd. Each bump lands a 20 um pad on two M9 straps of its
+net, and the LEF gives those strap pieces as the supply pins: 24 shapes for
+each of ``VDD`` and ``VSS``. The IR analysis takes these points as the only
+sources, so the top must place a bump on every one of them.
+
+.. list-table:: Worst static IR drop, development layout
+   :header-rows: 1
+
+   * - power mode
+     - ``VDD`` (mV)
+     - ``VSS`` (mV)
+     - worst (%)
+     - run
+   * - functional peak
+     - 11.6
+     - 15.1
+     - 2.16
+     - sign-off run 1, without the SRAMs' specified power
+   * - shift peak
+     - 8.1
+     - 10.4
+     - 1.49
+     - the shift-mode power and IR run (``build/signoff/cse-shift``), with
+       3 mW for each SRAM
+
+The limit is 2.4% of the supply at each mode's peak.
