@@ -38,6 +38,9 @@ expect_fail "shift spread" "FAIL group 0 spreads" \
 expect_fail "hand-off abstract" "LEF size 12.000 x 7.500 um is not the die 12.000 x 8.000 um" \
     python3 scripts/check_handoff.py lef tests/cases/handoff_lef_size/cse_top.lef tests/cases/handoff_lef_size/die.def \
     tests/cases/handoff_lef_size/cse_top.v tests/cases/handoff_lef_size/bumps.toml
+expect_fail "hand-off model" "smp_valid max: model -140.00 ps, block -160.00 ps" \
+    python3 scripts/check_handoff.py model tests/cases/handoff_model_off/cse_top_func_SS.lib \
+    tests/cases/handoff_model_off/paths.rpt tests/cases/handoff_model_off/effective.sdc func SS
 
 expect_fail "flow slack" "hold -3.2 ps in func_fast, not in the pending list" \
     python3 scripts/check_flow.py tests/cases/flow_negative_hold/summary.rpt tests/cases/flow_negative_hold/drc.rpt signoff/pending
