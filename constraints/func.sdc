@@ -98,8 +98,10 @@ set_max_delay 740.7 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_
 set_max_delay 740.7 -ignore_clock_latency -from $core_flops -to [get_clocks ring_clk]
 
 # Scan ports
-# The chains matter only in shift. In functional use and capture the scan
-# ports get half of the clk cycle.
+# No data moves on these ports in functional use or capture: the chip holds
+# scan_in low and reads scan_out only after a shift edge. They are timed as
+# ports of the chip's own clk logic, with half of the cycle outside, so that
+# every path through them stays constrained.
 set_input_delay {*}[at_mean_arrival clk] -max 370 [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}[at_mean_arrival clk] -max 370 [get_ports {scan_out[*]}]

@@ -471,6 +471,25 @@ stripe. The two divider flops on ``test_clk`` are not scanned because they
 make the shift clocks. Chains never cross a group, so no lockup latch is
 needed. There are 48 chains, 12 a group, none longer than 450 flops.
 
+Each group's stripe is cut into 12 columns of equal flop count, one a
+chain. A chain runs down the west half of its column and back up the east
+half, so that its first and last flops stand below the north edge, where its
+``scan_in`` and ``scan_out`` ports are placed above them. No chain begins or
+ends on a register of a clock-domain crossing (a synchronizer stage or a
+bridge request, answer or slot register, or any register on the ring
+clock), because the scan port would then
+see the crossing with no qualifier.
+
+In functional use the chip's test controller holds ``scan_in`` and the scan
+enables low and does not read ``scan_out``. In capture the scan enables are
+low, so ``scan_in`` is not loaded and ``scan_out`` shows the last flop of its
+chain, which the tester reads only after the next shift edge. Neither port
+carries data on ``clk``. They are still timed in the functional mode as
+ports of clk-domain logic at the chip top, with half of the cycle (370 ps)
+outside, so that every path through them stays constrained. The
+head and tail flops next to the ports are what lets the paths meet this
+budget.
+
 RTL freeze
 ----------
 

@@ -300,9 +300,9 @@ dict for {group flops} $members {
 }
 
 # Stitch the chains
-# Each group is cut into horizontal bands of equal count, one a chain, and
-# each band is walked in x, alternating direction. A chain never ends on a
-# synchronizer's first stage, whose output would reach the scan-out port.
+# Each group is cut into columns of equal count, one a chain, west to east.
+# A chain runs down the west half of its column and back up the east half,
+# so both of its ends lie under the north edge, beside its scan ports.
 set chain_count [llength [get_ports scan_in*]]
 set per_group [expr {$chain_count / 4}]
 set longest 0
@@ -314,32 +314,61 @@ proc qn_net {inst} {
   }
   return [$qn getNet]
 }
-dict for {group flops} $members {
-  set by_height {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    lappend by_height [list $y $x $inst]
+
+# Keep crossing registers off the chain ends
+# A ring-domain register, a synchronizer stage or a bridge request or answer
+# register at either end would carry a clock-domain crossing to or from a
+# scan port, which is timed on clk, so the nearest other register takes its
+# place at the end.
+set ring_domain [dict create]
+foreach inst $ring_flops {
+  dict set ring_domain [$inst getName] 1
+}
+proc crosses {inst} {
+  if {[dict exists $::ring_domain [$inst getName]]} {
+    return 1
   }
-  set by_height [lsort -real -index 0 $by_height]
-  set count [llength $by_height]
+  return [regexp {u_bridge\.(request_|answer_|slot_|u_request_sync|u_answer_sync)|u_(ring_)?reset_sync\.} [plain_name $inst]]
+}
+proc clear_ends {order} {
+  set head 0
+  while {[crosses [lindex $order $head]]} {
+    incr head
+  }
+  if {$head > 0} {
+    set order [linsert [lreplace $order $head $head] 0 [lindex $order $head]]
+  }
+  set tail [expr {[llength $order] - 1}]
+  while {[crosses [lindex $order $tail]]} {
+    incr tail -1
+  }
+  if {$tail < [llength $order] - 1} {
+    set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+  }
+  return $order
+}
+
+set port_x [dict create]
+dict for {group flops} $members {
+  set by_x {}
+  foreach inst $flops {
+    lappend by_x [list [centre_x $inst] [um [lindex [$inst getLocation] 1]] $inst]
+  }
+  set by_x [lsort -real -index 0 $by_x]
+  set count [llength $by_x]
+  set stripe_x0 [lindex $by_x 0 0]
+  set stripe_x1 [lindex $by_x end 0]
+  dict set port_x "scan_en\[$group\]" [expr {($stripe_x0 + $stripe_x1) / 2.0}]
   for {set chain 0} {$chain < $per_group} {incr chain} {
-    set first [expr {$chain * $count / $per_group}]
-    set last [expr {($chain + 1) * $count / $per_group - 1}]
-    set band [lsort -real -index 1 [lrange $by_height $first $last]]
-    if {$chain % 2} {
-      set band [lreverse $band]
-    }
+    set column [lrange $by_x [expr {$chain * $count / $per_group}] [expr {($chain + 1) * $count / $per_group - 1}]]
+    set half [expr {[llength $column] / 2}]
+    set down [lsort -real -decreasing -index 1 [lrange $column 0 [expr {$half - 1}]]]
+    set up [lsort -real -increasing -index 1 [lrange $column $half end]]
     set order {}
-    foreach entry $band {
+    foreach entry [concat $down $up] {
       lappend order [lindex $entry 2]
     }
-    set end [expr {[llength $order] - 1}]
-    while {$end > 0 && [regexp {\.meta(\[|\$|$)} [plain_name [lindex $order $end]]]} {
-      incr end -1
-    }
-    if {$end != [llength $order] - 1} {
-      set order [concat [lrange $order 0 $end-1] [lrange $order $end+1 end] [list [lindex $order $end]]]
-    }
+    set order [clear_ends $order]
     set index [expr {$group * $per_group + $chain}]
     set scan_in [[block] findBTerm "scan_in\[$index\]"]
     set scan_out [[block] findBTerm "scan_out\[$index\]"]
@@ -358,8 +387,14 @@ dict for {group flops} $members {
     }
     $scan_out disconnect
     $scan_out connect $net
+    dict set port_x "scan_in\[$index\]" [centre_x [lindex $order 0]]
+    dict set port_x "scan_out\[$index\]" [centre_x [lindex $order end]]
     set longest [expr {max($longest, [llength $order])}]
-    puts $chain_report "chain $index group $group length [llength $order] first [plain_name [lindex $order 0]] last [plain_name [lindex $order end]]"
+    set head [lindex $order 0]
+    set tail [lindex $order end]
+    puts $chain_report [format "chain %d group %d length %d first %s at %.1f %.1f last %s at %.1f %.1f" \
+      $index $group [llength $order] [plain_name $head] [centre_x $head] [um [lindex [$head getLocation] 1]] \
+      [plain_name $tail] [centre_x $tail] [um [lindex [$tail getLocation] 1]]]
   }
 }
 close $chain_report
@@ -390,28 +425,43 @@ puts "removed $removed drivers left without load"
 # Connect the supply pins of the new copies
 global_connect
 
-# Move the scan ports above their stripes
-# Rows stay clear of the ring ports, the test ports and each other, and
-# move east where a stripe is narrower than its row.
-set middle_x [expr {($core_x0 + $core_x1) / 2.0}]
-set busy [list [list $core_x0 [expr {$core_x0 + 8.0 + [llength [get_ports ring_*]] * 0.48}]] \
-  [list [expr {$middle_x - 1.0}] [expr {$middle_x + 1.0}]]]
-set stripe_edges [concat $core_x0 $boundaries $core_x1]
-set free_x $core_x0
-for {set group 0} {$group < 4} {incr group} {
-  set low [expr {$group * $per_group}]
-  set names [concat "scan_en\[$group\]" [bus_bits scan_in $per_group $low] [bus_bits scan_out $per_group $low]]
-  set half [expr {[llength $names] * 0.48 / 2.0}]
-  set centre [expr {([lindex $stripe_edges $group] + [lindex $stripe_edges [expr {$group + 1}]]) / 2.0}]
-  set centre [expr {max($centre, $free_x + $half)}]
-  foreach interval $busy {
-    lassign $interval low_x high_x
-    if {$centre - $half < $high_x && $centre + $half > $low_x} {
-      set centre [expr {$high_x + $half + 0.5}]
+# Move the scan ports above their chain ends
+# Each port goes to the x of the register it meets, and is pushed east only
+# as far as it must to keep 0.48 um from its neighbours and from the ring
+# and test ports already on the north edge.
+set die [[block] getDieArea]
+set top [um [$die yMax]]
+set taken {}
+foreach bterm [[block] getBTerms] {
+  set box [$bterm getBBox]
+  if {![string match scan_* [$bterm getName]] && [um [$box yMax]] >= $top - 0.01} {
+    lappend taken [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+}
+set wanted {}
+dict for {name x} $port_x {
+  lappend wanted [list $x $name]
+}
+set x [um [$die xMin]]
+set index 0
+foreach entry [lsort -real -index 0 $wanted] {
+  lassign $entry target name
+  set x [expr {max($target, $x + 0.48)}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach other $taken {
+      if {abs($x - $other) < 0.479} {
+        set x [expr {$other + 0.48}]
+        set moved 1
+      }
     }
   }
-  place_pin_row $names north $centre 0.48 {M5 M7}
-  set free_x [expr {$centre + $half + 0.5}]
+  if {$x > $core_x1} {
+    error "no room for $name on the north edge"
+  }
+  place_pin_row [list $name] north $x 0.48 [lindex {M5 M7} [expr {$index % 2}]]
+  incr index
 }
 
 # Report the groups
