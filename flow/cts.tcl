@@ -18,10 +18,15 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Repair slew and load on the tree's timing
+repair_design -slew_margin 20 -cap_margin 10
+
 # Repair setup, then hold in both modes at both corners
-# Hold in shift covers every group boundary, where one phase launches and
-# the next captures.
+# Setup repair strings new buffers on long wires, so slew and load are
+# repaired again before hold. Hold in shift covers every group boundary,
+# where one phase launches and the next captures.
 repair_timing -setup -setup_margin 5
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose -report_file_name [report_file cts check.rpt]

@@ -21,21 +21,34 @@ proc report_scenes {file} {
       }
     }
   }
+  set slew [sta::max_slew_violation_count]
+  set load [sta::max_capacitance_violation_count]
+  puts $report "slew misses $slew, load misses $load"
   close $report
   puts [exec cat $file]
-  return $misses
+  return [expr {$misses + $slew + $load}]
+}
+
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [[block] getInsts] {
+    dict set names [$inst getName] [[$inst getMaster] getName]
+  }
+  return $names
 }
 
 # Time the extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set before [report_scenes [report_file eco before.rpt]]
+set cells_before [cell_names]
 
-# Repair the hold misses that extraction shows
+# Repair what extraction shows
 # Setup misses come from the logic and are left to the RTL: a setup repair
 # here resized tens of thousands of cells on estimated wires and broke hold
-# on the extracted ones. The incremental route drops the extracted
-# parasitics, so they are written out and read back for the repair, which
-# otherwise sees global routes that read up to 70 ps kinder to hold.
+# on the extracted ones. Slew, load and hold are repaired on the extracted
+# wires. The incremental route drops the extracted parasitics, so they are
+# written out and read back for the repair, which otherwise sees global
+# routes that read up to 70 ps kinder to hold.
 if {$before > 0} {
   write_spef [report_file eco routed.spef]
   foreach inst [[block] getInsts] {
@@ -45,6 +58,7 @@ if {$before > 0} {
   }
   global_route -start_incremental
   read_spef [report_file eco routed.spef]
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin 5
   detailed_placement
   global_route -end_incremental
@@ -55,5 +69,33 @@ if {$before > 0} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   report_scenes [report_file eco after.rpt]
 }
+
+# List what the repair changed
+set cells_after [cell_names]
+set changes [open [report_file eco changes.rpt] w]
+set added 0
+set resized 0
+set removed 0
+dict for {name master} $cells_after {
+  if {[regexp {^(FILLER|DECAP)} $master]} {
+    continue
+  }
+  if {![dict exists $cells_before $name]} {
+    puts $changes "added   $name $master"
+    incr added
+  } elseif {[dict get $cells_before $name] ne $master} {
+    puts $changes "resized $name [dict get $cells_before $name] -> $master"
+    incr resized
+  }
+}
+dict for {name master} $cells_before {
+  if {![regexp {^(FILLER|DECAP)} $master] && ![dict exists $cells_after $name]} {
+    puts $changes "removed $name $master"
+    incr removed
+  }
+}
+puts $changes "added $added, resized $resized, removed $removed"
+close $changes
+puts "eco: added $added, resized $resized, removed $removed cells"
 
 save_stage eco

@@ -12,16 +12,65 @@ foreach blockage [[block] getBlockages] {
   }
 }
 
+# Buffer every data and control port
+# Each port then meets one buffer at its pin. The scan enables are held by
+# case analysis in this mode, which the port buffering skips, so each gets
+# its buffer by hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+foreach port [get_ports {scan_en[*]}] {
+  set name [get_full_name $port]
+  set bterm [[block] findBTerm $name]
+  set box [$bterm getBBox]
+  set group [string trim [string range $name 7 end] {[]}]
+  insert_buffer -net [$bterm getNet] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name scan_enable_buffer$group -net_name scan_enable$group \
+    -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {[um [$box yMin]] - 1.0}]]
+}
+detailed_placement
+
 # Repair slew, load and fanout
-# This also gives every group's scan enable its own buffer tree, because all
-# of its loads now stand in the group's stripe.
+# A fifth of each slew limit and a tenth of each load limit are kept in
+# hand for the routed wires. The scan enables are constant in both modes,
+# so timing sees no transition on their trees and the repairs would skip or
+# rework them. They are freed here, so that each group's enable gets a
+# buffer tree over its own stripe, and held again after it.
+unset_case_analysis [get_ports {scan_en[*]}]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en[*]}]
+
+# Keep the scan-enable trees as built
+# Later repairs see them as constants and would restring them with weak
+# inverters on long wires.
+set kept 0
+foreach port [get_ports {scan_en[*]}] {
+  set nets [list [[[block] findBTerm [get_full_name $port]] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      $inst setDoNotTouch 1
+      incr kept
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+puts "scan-enable trees: $kept buffers kept"
 
 # Repair setup on the placement
 # Repair rebuilds the ripple adders that synthesis left on the long paths
 # and swaps threshold flavours, so the placed figure is judged after it.
 repair_timing -setup -setup_margin 0
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 improve_placement
 check_placement -verbose -report_file_name [report_file place check.rpt]

@@ -14,12 +14,14 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Route globally and judge the overflow
 global_route -congestion_report_file [report_file route congestion.rpt]
 
-# Repair timing on the global routes
+# Repair slew, load and timing on the global routes
 estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 
 # Fill the rows before the detailed route
