@@ -4,6 +4,7 @@ LANES ?= 16
 THREADS ?= 4
 BUILD ?= build
 SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 
 RTL_FILES := $(shell sed -n 's/^\(rtl\/[^ ]*\.sv\)$$/\1/p' rtl/files.f 2>/dev/null)
 
@@ -66,8 +67,11 @@ checks-final: $(LAYOUT_DIR)/final.gds
 # Whole sign-off: both power modes, then the project's own checks
 .PHONY: signoff
 signoff: $(LAYOUT_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cse
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cse
 	signoff run $(SIGNOFF_CONFIG) -D mode=shift -D run=test=shift_power --only power,ir --out $(SIGNOFF_OUT)/cse-shift
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/drop_map.py $(SIGNOFF_OUT)/cse/ir $(BUILD)/checks/drop_func.png --supply 0.7
+	python3 scripts/drop_map.py $(SIGNOFF_OUT)/cse-shift/ir $(BUILD)/checks/drop_shift.png --supply 0.7
 	$(MAKE) checks-final
 	$(MAKE) sim-chains
 	$(MAKE) sim-xcheck
