@@ -16,7 +16,7 @@ proc report_scenes {file} {
       set hold [worst_slack -min -scene $scene]
       puts $report [format "%-12s setup WNS %8.1f TNS %10.1f   hold WNS %8.1f TNS %10.1f" $scene \
         $setup [total_negative_slack -max -scene $scene] $hold [total_negative_slack -min -scene $scene]]
-      if {$hold < 0} {
+      if {$hold < 0 || $setup < 0} {
         incr misses
       }
     }
@@ -43,12 +43,10 @@ set before [report_scenes [report_file eco before.rpt]]
 set cells_before [cell_names]
 
 # Repair what extraction shows
-# Setup misses come from the logic and are left to the RTL: a setup repair
-# here resized tens of thousands of cells on estimated wires and broke hold
-# on the extracted ones. Slew, load and hold are repaired on the extracted
-# wires. The incremental route drops the extracted parasitics, so they are
-# written out and read back for the repair, which otherwise sees global
-# routes that read up to 70 ps kinder to hold.
+# Slew, load, setup and hold are repaired on the extracted wires. The
+# incremental route drops the extracted parasitics, so they are written out
+# and read back for the repair, which otherwise sees global routes that read
+# up to 70 ps kinder to hold and a few ps kinder to setup.
 if {$before > 0} {
   write_spef [report_file eco routed.spef]
   foreach inst [[block] getInsts] {
@@ -59,6 +57,7 @@ if {$before > 0} {
   global_route -start_incremental
   read_spef [report_file eco routed.spef]
   repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 3
   repair_timing -hold -hold_margin 5
   detailed_placement
   global_route -end_incremental
