@@ -38,6 +38,7 @@ proc cell_names {} {
 }
 
 # Time the extracted wires
+file delete [report_file eco after.rpt] [report_file eco drc.rpt] [report_file eco routed.spef]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set before [report_scenes [report_file eco before.rpt]]
 set cells_before [cell_names]

@@ -318,8 +318,8 @@ proc qn_net {inst} {
 # Keep crossing registers off the chain ends
 # A ring-domain register, a synchronizer stage or a bridge request or answer
 # register at either end would carry a clock-domain crossing to or from a
-# scan port, which is timed on clk, so the nearest other register takes its
-# place at the end.
+# scan port, which is timed on clk. The register of that half of the chain
+# that stands nearest the north edge and crosses nothing takes its place.
 set ring_domain [dict create]
 foreach inst $ring_flops {
   dict set ring_domain [$inst getName] 1
@@ -331,21 +331,39 @@ proc crosses {inst} {
   return [regexp {u_bridge\.(request_|answer_|slot_|u_request_sync|u_answer_sync)|u_(ring_)?reset_sync\.} [plain_name $inst]]
 }
 proc clear_ends {order} {
-  set head 0
-  while {[crosses [lindex $order $head]]} {
-    incr head
+  set half [expr {[llength $order] / 2}]
+  set last [expr {[llength $order] - 1}]
+  if {[crosses [lindex $order 0]]} {
+    set best [highest $order 0 $half]
+    if {$best < 0} {
+      set best [highest $order 0 $last]
+    }
+    set order [linsert [lreplace $order $best $best] 0 [lindex $order $best]]
   }
-  if {$head > 0} {
-    set order [linsert [lreplace $order $head $head] 0 [lindex $order $head]]
-  }
-  set tail [expr {[llength $order] - 1}]
-  while {[crosses [lindex $order $tail]]} {
-    incr tail -1
-  }
-  if {$tail < [llength $order] - 1} {
-    set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+  if {[crosses [lindex $order end]]} {
+    set best [highest $order $half $last]
+    if {$best < 0} {
+      set best [highest $order 1 $last]
+    }
+    set order [concat [lreplace $order $best $best] [list [lindex $order $best]]]
   }
   return $order
+}
+
+# Find the register nearest the north edge among those of a stretch of the
+# chain that cross no domain
+proc highest {order first last} {
+  set best -1
+  set best_y 0
+  for {set index $first} {$index <= $last} {incr index} {
+    set inst [lindex $order $index]
+    set y [lindex [$inst getLocation] 1]
+    if {![crosses $inst] && ($best < 0 || $y > $best_y)} {
+      set best $index
+      set best_y $y
+    }
+  }
+  return $best
 }
 
 set port_x [dict create]
