@@ -391,6 +391,15 @@ Registers
 
 Unused bits read as 0 and are ignored on a write.
 
+ITER_MAX is written when an extraction ends, before its first path word is
+sent. During an extraction it still reads the figure of the extraction
+before, and after a ``rst_n`` reset it reads 0 until an extraction has ended.
+An iteration is counted from the cycle its search starts to the cycle its
+last cancel word is written, so the re-add ahead of a refinement search is
+not part of it. A refinement iteration searches only near its path and is
+always shorter than a first-pass iteration, so on the same samples REFINE
+does not change ITER_MAX.
+
 Rules
 ~~~~~
 

@@ -93,8 +93,9 @@ time at the default LANES.
    * - ``workload``
      - Three continuous sweeps (degree 7) of a six-path channel with
        samples every cycle, the bus toggling and ``path_ready`` high. Every
-       path word is exact. ITER_MAX is read during and after the sweeps and
-       must lie from 1 to 800. Prints ``FIGURE iteration_cycles``,
+       path word is exact. ITER_MAX is read during and after the sweeps, must
+       repeat the previous extraction's figure and must lie from 1 to 800.
+       Prints ``FIGURE iteration_cycles``,
        ``capture_start_ns``, ``capture_end_ns`` and ``cycles``.
      - iteration budget, power window
    * - ``shift_power``
@@ -206,9 +207,14 @@ open.
   frames may be accepted or refused.
 * A write to a read-only register may be accepted or refused, and must not
   change the register.
-* STATUS bit 3 is checked only while no table word is partly collected,
-  bits 23:16 only when every started sweep has delivered its words, and
-  ITER_MAX only for its unused bits, except after a reset before any sweep.
+* STATUS bit 3 is checked only while no table word is partly collected, and
+  bits 23:16 only when every started sweep has delivered its words.
+* ITER_MAX is taken to change only when an extraction ends, within the 100
+  clk cycles before its first path word, or for a sweep without paths at any
+  time from its capture end until the model retires it. A read that may have
+  reached the clk domain in such a window is checked only for its unused
+  bits. The first read after it gives the bench the new figure, which every
+  later read must repeat until the next change.
 * A frame that meets a ``rst_n`` reset and comes back not accepted may
   still have written, as the section "Resets" allows for table loads.
 * "Never leaves" for a frame inside the node when ``ring_rst_n`` falls

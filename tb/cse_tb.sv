@@ -302,6 +302,11 @@ module cse_tb;
   bit  continuous_on;
   real continuous_off_time;
 
+  // ITER_MAX: the value since the last extraction that the bench knows to
+  // have ended, and the windows in which a later one may have ended
+  int  iter_value;
+  change_t iter_changes [$];
+
   // Figures
   real first_capture_start;
   real last_capture_end;
@@ -328,6 +333,8 @@ module cse_tb;
     table_address_unknown = 0;
     for (int w = 0; w < 4; w++)
       collect_known[w] = 0;
+    iter_value = 0;
+    iter_changes.delete();
   endfunction
 
   function automatic config_t register_config();
@@ -527,7 +534,24 @@ module cse_tb;
       history_push(extract_history, t, t + 300.0, 1);
       slot_extract_pushed[slot] = 1;
     end
+
+    // A sweep without a path ends its extraction with no word to show it
+    if (raw_peak(slot) < slot_config[slot].threshold)
+      history_push(iter_changes, t, FOREVER, 1);
     $display("[%0t] capture of sweep %0d ended", $time, sweeps_started - 1);
+  endfunction
+
+  function automatic int raw_peak(int slot);
+    int peak;
+    int m;
+    peak = 0;
+    for (int b = 0; b < BEAMS; b++)
+      for (int k = 0; k < span; k++) begin
+        m = magnitude(raw_i[slot][b][k], raw_q[slot][b][k]);
+        if (m > peak)
+          peak = m;
+      end
+    return peak;
   endfunction
 
   function automatic void start_capture(real t);
@@ -625,6 +649,7 @@ module cse_tb;
       history_push(extract_history, slot_capture_end[slot], t, 0);
       history_push(full_history, slot_capture_end[slot], t, 0);
       history_push(busy_history, slot_capture_end[slot], t, 0);
+      history_close(iter_changes, t);
     end else begin
       history_push(waiting_history, t, t + 50.0, 0);
       history_close(extract_history, t + 50.0);
@@ -665,6 +690,7 @@ module cse_tb;
           history_push(full_history, slot_capture_end[slot], now, 0);
           history_push(waiting_history, now - 100.0, now, 1);
           history_push(extract_history, now - 75.0, FOREVER, 0);
+          history_push(iter_changes, now - 75.0, now, 1);
         end else begin
           slot_computed[slot] = 0;
         end
@@ -990,6 +1016,33 @@ module cse_tb;
       mask = 0;
   endfunction
 
+  // Last ITER_MAX change surely before a: -1 if none, -2 if one may fall
+  // inside [a, b]
+  function automatic int iter_changes_before(real a, real b);
+    int last;
+    last = -1;
+    foreach (iter_changes[i]) begin
+      if (iter_changes[i].high < a)
+        last = i;
+      else if (iter_changes[i].low <= b)
+        return -2;
+    end
+    return last;
+  endfunction
+
+  // Take the value of a read that follows extractions the bench saw end
+  function automatic void iter_learn(real a, real b, logic [31:0] data);
+    int last;
+    if (history_query(reset_history, a, b) != 0)
+      return;
+    last = iter_changes_before(a, b);
+    if (last < 0)
+      return;
+    iter_value = data[15:0];
+    for (int i = 0; i <= last; i++)
+      void'(iter_changes.pop_front());
+  endfunction
+
   // Value a read returns, with a mask of the bits to check
   function automatic void predict_read(int address, real a, real b, output logic [31:0] value, output logic [31:0] mask);
     int index;
@@ -1002,9 +1055,9 @@ module cse_tb;
     case (address)
       ADDR_STATUS: predict_status(a, b, value, mask);
       ADDR_ITER_MAX: begin
-        value = 0;
+        value = iter_value;
         mask = 32'hFFFF_0000;
-        if (sweeps_completed == 0 && !capturing && sweep_head == sweeps_started && history_query(reset_history, a, b) == 0)
+        if (history_query(reset_history, a, b) == 0 && iter_changes_before(a, b) == -1)
           mask = 32'hFFFF_FFFF;
       end
       ADDR_LANES: begin
@@ -1209,6 +1262,8 @@ module cse_tb;
       if (((data ^ value) & mask) != 0)
         fail($sformatf("read of address %h returned %h, expected %h (checked bits %h)", frames[id].header[7:0],
                        data, value, mask));
+      if (frames[id].header[7:0] == ADDR_ITER_MAX)
+        iter_learn(a, b, data);
       if (frames[id].header[7:0] == ADDR_LANES && lanes_known == 0)
         lanes_known = 1;
       if (reg_unknown[frames[id].header[7:0]] && frames[id].header[7:0] != ADDR_STATUS) begin
