@@ -82,7 +82,8 @@
       "+test=full_scale",
       "+test=requests",
       "+test=resets",
-      "+test=reset_offsets"
+      "+test=reset_offsets",
+      "+test=refinement"
     ]
   },
   "spec": "doc/specification.rst",

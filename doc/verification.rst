@@ -80,7 +80,7 @@ cleanly, so the runs that count reported paths place their paths there.
 Runs
 ----
 
-Each run is one ``+test`` value. All ten together take about 24 s of run
+Each run is one ``+test`` value. All eleven together take about 34 s of run
 time at the default LANES.
 
 .. list-table::
@@ -160,6 +160,17 @@ time at the default LANES.
        leaves the old or the new value, and sending the frames again as
        "Resets" tells must leave the new value.
      - Resets, M4
+   * - ``refinement``
+     - Two degree-6 sweeps of the same noise-free samples, whose first pass
+       ends at MAX_PATHS, with REFINE 0 and then 1. ITER_MAX is read over
+       each extraction and must hold the figure of the one before (0 after
+       the reset), and both sweeps must give the same figure. In a third
+       sweep CENTRE[15] lies over beam 10's lobe, so the cancel of path 1
+       leaves a value around bin 58 in beams 9 to 11 that is larger than
+       path 0 at bin 66, just below path 0's refinement window. Path 0 must
+       stay at bin 66, and the model must count a search that a bin 5 to 8
+       bins away would have won.
+     - ITER_MAX, refinement window
 
 Other checks
 ------------

@@ -54,6 +54,7 @@ package cse_model_pkg;
   path_t paths [PATH_LIMIT];
   int path_count;
   int odd_offsets;
+  int outside_larger;
 
   function automatic int abs_value(int value);
     return (value < 0) ? -value : value;
@@ -326,6 +327,7 @@ package cse_model_pkg;
     int high_beam;
     int candidate;
     int candidates [$];
+    bit outside;
     path_t path;
     path_count = 0;
 
@@ -376,6 +378,18 @@ package cse_model_pkg;
               best_bin = candidates[c];
             end
           end
+
+        // Count searches that a bin 5 to 8 bins away would have won
+        outside = 0;
+        for (int b = low_beam; b <= high_beam; b++)
+          for (int t = -8; t <= 8; t++) begin
+            candidate = bin_step(paths[p].bin, t);
+            if ((t < -4 || t > 4) && candidate >= 0 && magnitude(store_i[b][candidate], store_q[b][candidate]) > best)
+              outside = 1;
+          end
+        if (outside)
+          outside_larger++;
+
         path = estimate(best_beam, best_bin, cfg);
         path.refined = 1;
         apply_path(path, -1);

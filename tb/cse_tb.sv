@@ -847,6 +847,7 @@ module cse_tb;
     int predicted;
     logic [31:0] read_value;
     bit check_read;
+    real t_done;
     bit must_vanish;
     bit may_vanish;
     bit want_accept;
@@ -1254,6 +1255,7 @@ module cse_tb;
 
     // Data
     frames[id].out_data = data;
+    frames[id].t_done = $realtime;
     expected = frames[id].data;
     a = frames[id].t_sent;
     b = $realtime;
@@ -1262,6 +1264,7 @@ module cse_tb;
       if (((data ^ value) & mask) != 0)
         fail($sformatf("read of address %h returned %h, expected %h (checked bits %h)", frames[id].header[7:0],
                        data, value, mask));
+      frames[id].check_read = (mask == 32'hFFFF_FFFF);
       if (frames[id].header[7:0] == ADDR_ITER_MAX)
         iter_learn(a, b, data);
       if (frames[id].header[7:0] == ADDR_LANES && lanes_known == 0)
@@ -2176,6 +2179,104 @@ module cse_tb;
     check_idle();
   endtask
 
+  // Start a sweep and read ITER_MAX from its capture end to its first path
+  // word, every read checked against the value of the extraction before
+  task automatic sweep_reading_iter_max(int limit_cycles);
+    int started;
+    int slot;
+    int id;
+    int checked;
+    int certain;
+    started = sweeps_started;
+    write_ok(ADDR_CONTROL, 1);
+    wait (sweeps_started == started + 1 && !capturing);
+    slot = started % SLOTS;
+    checked = 0;
+    certain = 0;
+    for (int reads = 0; !slot_valid_seen[slot] && sweep_head == started; reads++) begin
+      if (reads >= 200)
+        fail("no path word after 200 ITER_MAX reads");
+      id = new_frame(0, 0, 0, ADDR_ITER_MAX, 0);
+      frames[id].want_accept = 1;
+      wait_frames();
+      if (!frames[id].accepted)
+        fail("ITER_MAX read not accepted");
+      if (frames[id].check_read)
+        checked++;
+      if (frames[id].check_read && history_query(extract_history, frames[id].t_sent, frames[id].t_done) == 1)
+        certain++;
+    end
+    $display("[%0t] ITER_MAX read %0d times exactly as %0d in the extraction, %0d of them surely inside it", $time,
+             checked, iter_value, certain);
+    if (certain < 3)
+      fail("fewer than three ITER_MAX reads fell surely inside the extraction");
+    wait_sweeps(limit_cycles);
+  endtask
+
+  // Read ITER_MAX at idle after an extraction that found paths
+  task automatic read_iteration_figure(output int figure);
+    logic [31:0] value;
+    read_ok(ADDR_ITER_MAX, value);
+    figure = value[15:0];
+    $display("[%0t] ITER_MAX %0d", $time, figure);
+    if (figure == 0 || figure > 800)
+      fail($sformatf("ITER_MAX %0d outside 1 to 800", figure));
+  endtask
+
+  // ITER_MAX through extractions, and a refinement window next to a leftover
+  task automatic run_refinement();
+    int figure_plain;
+    int figure_refined;
+    int first_slot;
+    int slot;
+    int hits;
+    $display("[%0t] refinement: ITER_MAX in and after extractions, a leftover just outside a window", $time);
+    load_table_ok(0);
+
+    // The same samples twice, the first pass ending at MAX_PATHS, without
+    // and with refinement
+    noise_amplitude = 0;
+    configure(6, maximal_taps(6), 1, 3, 1000, 3, 0);
+    channel.delete();
+    add_path(20.4, 36, 450.0, 200.0);
+    add_path(75.7, 132, -380.0, 260.0);
+    add_path(101.2, 220, 300.0, -330.0);
+    add_path(44.9, 180, 250.0, 250.0);
+    sweep_reading_iter_max(200000);
+    first_slot = slot_of_last_sweep();
+    if (slot_count[first_slot] != 3)
+      fail($sformatf("%0d paths where MAX_PATHS 3 should end the first pass", slot_count[first_slot]));
+    read_iteration_figure(figure_plain);
+    write_ok(ADDR_REFINE, 1);
+    sweep_reading_iter_max(200000);
+    slot = slot_of_last_sweep();
+    for (int b = 0; b < BEAMS; b++)
+      for (int k = 0; k < span; k++)
+        if (raw_i[slot][b][k] != raw_i[first_slot][b][k] || raw_q[slot][b][k] != raw_q[first_slot][b][k])
+          fail($sformatf("the two sweeps differ at beam %0d bin %0d", b, k));
+    read_iteration_figure(figure_refined);
+    if (figure_refined != figure_plain)
+      fail($sformatf("ITER_MAX %0d with REFINE 1 but %0d with REFINE 0 on the same samples", figure_refined,
+                     figure_plain));
+    $display("[%0t] covered: REFINE leaves ITER_MAX at the first pass's %0d cycles", $time, figure_plain);
+
+    // Path 1 is searched with CENTRE[15] over beam 10's lobe, so its cancel
+    // leaves a large value around bin 58 in beams 9 to 11, just below the
+    // refinement window of path 0 at bin 66
+    noise_amplitude = 2;
+    configure(6, maximal_taps(6), 1, 3, 1000, 2, 1);
+    write_ok(ADDR_CENTRE + 15, 72);
+    channel.delete();
+    add_path(66.0, 84, 300.0, 100.0);
+    add_path(58.0, 124, 120.0, -60.0);
+    hits = outside_larger;
+    run_sweep(200000);
+    expect_peak(10, 66, "path 0 refined at bin 66 beside a larger value below its window");
+    if (outside_larger == hits)
+      fail("no refinement search had a larger bin just outside its window");
+    check_idle();
+  endtask
+
   initial begin
     rst_n = 0;
     ring_rst_n = 0;
@@ -2239,6 +2340,7 @@ module cse_tb;
       "requests": run_requests();
       "resets": run_resets();
       "reset_offsets": run_reset_offsets();
+      "refinement": run_refinement();
       default: fail({"unknown test ", test_name});
     endcase
 
