@@ -466,6 +466,18 @@ ring master must write TABLE_ADDR again with the word field 0 and send again
 all four TABLE_DATA frames of every table word whose last frame it has not
 seen return accepted.
 
+Test mode
+~~~~~~~~~
+
+While ``test_mode`` is high, both resets bypass their synchronizers so that
+scan capture controls them. With ``scan_en`` low the clk domain runs on
+``clk``, and ``rst_n`` sampled low at a single clk edge resets everything that
+``rst_n`` alone resets in the table above. In test mode the ring_clk domain
+runs on its scan group's clock, which is ``clk`` while ``scan_en`` is low, so
+the ring can be used only once ``test_mode`` is low again. Change
+``test_mode`` only while ``clk``, ``ring_clk`` and ``test_clk`` are low,
+because the clock muxes are not glitch-free.
+
 Where requests meet
 -------------------
 

@@ -151,8 +151,11 @@ time at the default LANES.
        reset values, the table kept), ``ring_rst_n`` alone during a capture
        with frames streaming (frames inside never leave, the sweep goes on
        exact), and each reset alone and both together at 8 ring cycles. An
-       access follows each reset in the first cycle after it ends.
-     - Resets, M4
+       access follows each reset in the first cycle after it ends. Last, in
+       test mode with the scan enables low, ``rst_n`` low across a single clk
+       edge must reset the clk domain: a CENTRE value, THRESHOLD and ITER_MAX
+       read back at their reset values in functional mode.
+     - Resets, M4, test mode
    * - ``reset_offsets``
      - ``rst_n`` asserted at each of 96 clk cycles after the last frame of
        a table word, and ``ring_rst_n`` at each of 12 ring cycles after a

@@ -2073,6 +2073,46 @@ module cse_tb;
     configure(6, maximal_taps(6), 1, 3, 1000, 4, 1);
     run_sweep(200000);
     check_idle();
+
+    // The reset bypass of test mode
+    test_mode_reset();
+  endtask
+
+  // Change test_mode with clk stopped low and ring_clk low, so that no
+  // clock mux switches while one of its inputs is high
+  task automatic set_test_mode(bit value);
+    @(negedge clk);
+    clk_running = 0;
+    @(negedge ring_clk);
+    #(1.0);
+    test_mode = value;
+    #(1.0);
+    clk_running = 1;
+  endtask
+
+  // rst_n low across a single clk edge in test mode with the scan enables low
+  task automatic test_mode_reset();
+    logic [31:0] value;
+    write_ok(ADDR_CENTRE + 6, 8'hA5);
+    write_ok(ADDR_THRESHOLD, 777);
+    read_ok(ADDR_ITER_MAX, value);
+    wait_frames();
+    repeat (4) @(posedge ring_clk);
+    set_test_mode(1);
+    wait_clk(8);
+    @(negedge clk);
+    rst_n = 0;
+    @(negedge clk);
+    rst_n = 1;
+    wait_clk(8);
+    set_test_mode(0);
+    wait_clk(150);
+    $display("[%0t] rst_n pulsed across one clk edge in test mode", $time);
+    read_ok(ADDR_CENTRE + 6, value);
+    read_ok(ADDR_THRESHOLD, value);
+    read_ok(ADDR_ITER_MAX, value);
+    read_ok(ADDR_STATUS, value);
+    $display("[%0t] covered: test-mode rst_n bypass resets the clk domain in one edge", $time);
   endtask
 
   // Read four words of one table entry
