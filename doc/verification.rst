@@ -293,6 +293,12 @@ which raises the enables while ``test_clk`` is high. The second run gives the
 group whose phase is high one extra edge, and the hold step finds every
 chain of that group shifted by one bit.
 
+The engine bench cannot show that shift phase 0 pulses. In the RTL the
+clk-domain registers take their D input on each phase-0 pulse, while in the
+netlists the same registers shift their chains, so no check at the ports
+holds for both. The load step here covers it on the routed netlist, because
+a group whose phase never pulsed would not shift its chains.
+
 The simulation runs without timing, so it does not show hold races on the
 scan paths or the spread of the shift clocks. These are covered by the
 sign-off run in the shift mode and by the spread measurement. A chain flop
