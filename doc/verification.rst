@@ -80,7 +80,7 @@ cleanly, so the runs that count reported paths place their paths there.
 Runs
 ----
 
-Each run is one ``+test`` value. All eleven together take about 34 s of run
+Each run is one ``+test`` value. All eleven together take about 24 s of run
 time at the default LANES.
 
 .. list-table::
