@@ -391,6 +391,15 @@ Registers
 
 Unused bits read as 0 and are ignored on a write.
 
+ITER_MAX is written when an extraction ends, before its first path word is
+sent. During an extraction it still reads the figure of the extraction
+before, and after a ``rst_n`` reset it reads 0 until an extraction has ended.
+An iteration is counted from the cycle its search starts to the cycle its
+last cancel word is written, so the re-add ahead of a refinement search is
+not part of it. A refinement iteration searches only near its path and is
+always shorter than a first-pass iteration, so on the same samples REFINE
+does not change ITER_MAX.
+
 Rules
 ~~~~~
 
@@ -456,6 +465,18 @@ collected word is lost, while every table word written before is kept. The
 ring master must write TABLE_ADDR again with the word field 0 and send again
 all four TABLE_DATA frames of every table word whose last frame it has not
 seen return accepted.
+
+Test mode
+~~~~~~~~~
+
+While ``test_mode`` is high, both resets bypass their synchronizers so that
+scan capture controls them. With ``scan_en`` low the clk domain runs on
+``clk``, and ``rst_n`` sampled low at a single clk edge resets everything that
+``rst_n`` alone resets in the table above. In test mode the ring_clk domain
+runs on its scan group's clock, which is ``clk`` while ``scan_en`` is low, so
+the ring can be used only once ``test_mode`` is low again. Change
+``test_mode`` only while ``clk``, ``ring_clk`` and ``test_clk`` are low,
+because the clock muxes are not glitch-free.
 
 Where requests meet
 -------------------

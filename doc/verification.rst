@@ -80,7 +80,7 @@ cleanly, so the runs that count reported paths place their paths there.
 Runs
 ----
 
-Each run is one ``+test`` value. All ten together take about 24 s of run
+Each run is one ``+test`` value. All eleven together take about 24 s of run
 time at the default LANES.
 
 .. list-table::
@@ -93,8 +93,9 @@ time at the default LANES.
    * - ``workload``
      - Three continuous sweeps (degree 7) of a six-path channel with
        samples every cycle, the bus toggling and ``path_ready`` high. Every
-       path word is exact. ITER_MAX is read during and after the sweeps and
-       must lie from 1 to 800. Prints ``FIGURE iteration_cycles``,
+       path word is exact. ITER_MAX is read during and after the sweeps, must
+       repeat the previous extraction's figure and must lie from 1 to 800.
+       Prints ``FIGURE iteration_cycles``,
        ``capture_start_ns``, ``capture_end_ns`` and ``cycles``.
      - iteration budget, power window
    * - ``shift_power``
@@ -150,8 +151,11 @@ time at the default LANES.
        reset values, the table kept), ``ring_rst_n`` alone during a capture
        with frames streaming (frames inside never leave, the sweep goes on
        exact), and each reset alone and both together at 8 ring cycles. An
-       access follows each reset in the first cycle after it ends.
-     - Resets, M4
+       access follows each reset in the first cycle after it ends. Last, in
+       test mode with the scan enables low, ``rst_n`` low across a single clk
+       edge must reset the clk domain: a CENTRE value, THRESHOLD and ITER_MAX
+       read back at their reset values in functional mode.
+     - Resets, M4, test mode
    * - ``reset_offsets``
      - ``rst_n`` asserted at each of 96 clk cycles after the last frame of
        a table word, and ``ring_rst_n`` at each of 12 ring cycles after a
@@ -159,6 +163,17 @@ time at the default LANES.
        leaves the old or the new value, and sending the frames again as
        "Resets" tells must leave the new value.
      - Resets, M4
+   * - ``refinement``
+     - Two degree-6 sweeps of the same noise-free samples, whose first pass
+       ends at MAX_PATHS, with REFINE 0 and then 1. ITER_MAX is read over
+       each extraction and must hold the figure of the one before (0 after
+       the reset), and both sweeps must give the same figure. In a third
+       sweep CENTRE[15] lies over beam 10's lobe, so the cancel of path 1
+       leaves a value around bin 58 in beams 9 to 11 that is larger than
+       path 0 at bin 66, just below path 0's refinement window. Path 0 must
+       stay at bin 66, and the model must count a search that a bin 5 to 8
+       bins away would have won.
+     - ITER_MAX, refinement window
 
 Other checks
 ------------
@@ -206,9 +221,14 @@ open.
   frames may be accepted or refused.
 * A write to a read-only register may be accepted or refused, and must not
   change the register.
-* STATUS bit 3 is checked only while no table word is partly collected,
-  bits 23:16 only when every started sweep has delivered its words, and
-  ITER_MAX only for its unused bits, except after a reset before any sweep.
+* STATUS bit 3 is checked only while no table word is partly collected, and
+  bits 23:16 only when every started sweep has delivered its words.
+* ITER_MAX is taken to change only when an extraction ends, within the 100
+  clk cycles before its first path word, or for a sweep without paths at any
+  time from its capture end until the model retires it. A read that may have
+  reached the clk domain in such a window is checked only for its unused
+  bits. The first read after it gives the bench the new figure, which every
+  later read must repeat until the next change.
 * A frame that meets a ``rst_n`` reset and comes back not accepted may
   still have written, as the section "Resets" allows for table loads.
 * "Never leaves" for a frame inside the node when ``ring_rst_n`` falls
@@ -272,6 +292,12 @@ with the length of chain 17 raised by one, and with ``+enable_while_high``,
 which raises the enables while ``test_clk`` is high. The second run gives the
 group whose phase is high one extra edge, and the hold step finds every
 chain of that group shifted by one bit.
+
+The engine bench cannot show that shift phase 0 pulses. In the RTL the
+clk-domain registers take their D input on each phase-0 pulse, while in the
+netlists the same registers shift their chains, so no check at the ports
+holds for both. The load step here covers it on the routed netlist, because
+a group whose phase never pulsed would not shift its chains.
 
 The simulation runs without timing, so it does not show hold races on the
 scan paths or the spread of the shift clocks. These are covered by the

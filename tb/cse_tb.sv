@@ -302,6 +302,11 @@ module cse_tb;
   bit  continuous_on;
   real continuous_off_time;
 
+  // ITER_MAX: the value since the last extraction that the bench knows to
+  // have ended, and the windows in which a later one may have ended
+  int  iter_value;
+  change_t iter_changes [$];
+
   // Figures
   real first_capture_start;
   real last_capture_end;
@@ -328,6 +333,8 @@ module cse_tb;
     table_address_unknown = 0;
     for (int w = 0; w < 4; w++)
       collect_known[w] = 0;
+    iter_value = 0;
+    iter_changes.delete();
   endfunction
 
   function automatic config_t register_config();
@@ -527,7 +534,24 @@ module cse_tb;
       history_push(extract_history, t, t + 300.0, 1);
       slot_extract_pushed[slot] = 1;
     end
+
+    // A sweep without a path ends its extraction with no word to show it
+    if (raw_peak(slot) < slot_config[slot].threshold)
+      history_push(iter_changes, t, FOREVER, 1);
     $display("[%0t] capture of sweep %0d ended", $time, sweeps_started - 1);
+  endfunction
+
+  function automatic int raw_peak(int slot);
+    int peak;
+    int m;
+    peak = 0;
+    for (int b = 0; b < BEAMS; b++)
+      for (int k = 0; k < span; k++) begin
+        m = magnitude(raw_i[slot][b][k], raw_q[slot][b][k]);
+        if (m > peak)
+          peak = m;
+      end
+    return peak;
   endfunction
 
   function automatic void start_capture(real t);
@@ -625,6 +649,7 @@ module cse_tb;
       history_push(extract_history, slot_capture_end[slot], t, 0);
       history_push(full_history, slot_capture_end[slot], t, 0);
       history_push(busy_history, slot_capture_end[slot], t, 0);
+      history_close(iter_changes, t);
     end else begin
       history_push(waiting_history, t, t + 50.0, 0);
       history_close(extract_history, t + 50.0);
@@ -665,6 +690,7 @@ module cse_tb;
           history_push(full_history, slot_capture_end[slot], now, 0);
           history_push(waiting_history, now - 100.0, now, 1);
           history_push(extract_history, now - 75.0, FOREVER, 0);
+          history_push(iter_changes, now - 75.0, now, 1);
         end else begin
           slot_computed[slot] = 0;
         end
@@ -821,6 +847,7 @@ module cse_tb;
     int predicted;
     logic [31:0] read_value;
     bit check_read;
+    real t_done;
     bit must_vanish;
     bit may_vanish;
     bit want_accept;
@@ -990,6 +1017,33 @@ module cse_tb;
       mask = 0;
   endfunction
 
+  // Last ITER_MAX change surely before a: -1 if none, -2 if one may fall
+  // inside [a, b]
+  function automatic int iter_changes_before(real a, real b);
+    int last;
+    last = -1;
+    foreach (iter_changes[i]) begin
+      if (iter_changes[i].high < a)
+        last = i;
+      else if (iter_changes[i].low <= b)
+        return -2;
+    end
+    return last;
+  endfunction
+
+  // Take the value of a read that follows extractions the bench saw end
+  function automatic void iter_learn(real a, real b, logic [31:0] data);
+    int last;
+    if (history_query(reset_history, a, b) != 0)
+      return;
+    last = iter_changes_before(a, b);
+    if (last < 0)
+      return;
+    iter_value = data[15:0];
+    for (int i = 0; i <= last; i++)
+      void'(iter_changes.pop_front());
+  endfunction
+
   // Value a read returns, with a mask of the bits to check
   function automatic void predict_read(int address, real a, real b, output logic [31:0] value, output logic [31:0] mask);
     int index;
@@ -1002,9 +1056,9 @@ module cse_tb;
     case (address)
       ADDR_STATUS: predict_status(a, b, value, mask);
       ADDR_ITER_MAX: begin
-        value = 0;
+        value = iter_value;
         mask = 32'hFFFF_0000;
-        if (sweeps_completed == 0 && !capturing && sweep_head == sweeps_started && history_query(reset_history, a, b) == 0)
+        if (history_query(reset_history, a, b) == 0 && iter_changes_before(a, b) == -1)
           mask = 32'hFFFF_FFFF;
       end
       ADDR_LANES: begin
@@ -1201,6 +1255,7 @@ module cse_tb;
 
     // Data
     frames[id].out_data = data;
+    frames[id].t_done = $realtime;
     expected = frames[id].data;
     a = frames[id].t_sent;
     b = $realtime;
@@ -1209,6 +1264,9 @@ module cse_tb;
       if (((data ^ value) & mask) != 0)
         fail($sformatf("read of address %h returned %h, expected %h (checked bits %h)", frames[id].header[7:0],
                        data, value, mask));
+      frames[id].check_read = (mask == 32'hFFFF_FFFF);
+      if (frames[id].header[7:0] == ADDR_ITER_MAX)
+        iter_learn(a, b, data);
       if (frames[id].header[7:0] == ADDR_LANES && lanes_known == 0)
         lanes_known = 1;
       if (reg_unknown[frames[id].header[7:0]] && frames[id].header[7:0] != ADDR_STATUS) begin
@@ -2015,6 +2073,46 @@ module cse_tb;
     configure(6, maximal_taps(6), 1, 3, 1000, 4, 1);
     run_sweep(200000);
     check_idle();
+
+    // The reset bypass of test mode
+    test_mode_reset();
+  endtask
+
+  // Change test_mode with clk stopped low and ring_clk low, so that no
+  // clock mux switches while one of its inputs is high
+  task automatic set_test_mode(bit value);
+    @(negedge clk);
+    clk_running = 0;
+    @(negedge ring_clk);
+    #(1.0);
+    test_mode = value;
+    #(1.0);
+    clk_running = 1;
+  endtask
+
+  // rst_n low across a single clk edge in test mode with the scan enables low
+  task automatic test_mode_reset();
+    logic [31:0] value;
+    write_ok(ADDR_CENTRE + 6, 8'hA5);
+    write_ok(ADDR_THRESHOLD, 777);
+    read_ok(ADDR_ITER_MAX, value);
+    wait_frames();
+    repeat (4) @(posedge ring_clk);
+    set_test_mode(1);
+    wait_clk(8);
+    @(negedge clk);
+    rst_n = 0;
+    @(negedge clk);
+    rst_n = 1;
+    wait_clk(8);
+    set_test_mode(0);
+    wait_clk(150);
+    $display("[%0t] rst_n pulsed across one clk edge in test mode", $time);
+    read_ok(ADDR_CENTRE + 6, value);
+    read_ok(ADDR_THRESHOLD, value);
+    read_ok(ADDR_ITER_MAX, value);
+    read_ok(ADDR_STATUS, value);
+    $display("[%0t] covered: test-mode rst_n bypass resets the clk domain in one edge", $time);
   endtask
 
   // Read four words of one table entry
@@ -2121,6 +2219,104 @@ module cse_tb;
     check_idle();
   endtask
 
+  // Start a sweep and read ITER_MAX from its capture end to its first path
+  // word, every read checked against the value of the extraction before
+  task automatic sweep_reading_iter_max(int limit_cycles);
+    int started;
+    int slot;
+    int id;
+    int checked;
+    int certain;
+    started = sweeps_started;
+    write_ok(ADDR_CONTROL, 1);
+    wait (sweeps_started == started + 1 && !capturing);
+    slot = started % SLOTS;
+    checked = 0;
+    certain = 0;
+    for (int reads = 0; !slot_valid_seen[slot] && sweep_head == started; reads++) begin
+      if (reads >= 200)
+        fail("no path word after 200 ITER_MAX reads");
+      id = new_frame(0, 0, 0, ADDR_ITER_MAX, 0);
+      frames[id].want_accept = 1;
+      wait_frames();
+      if (!frames[id].accepted)
+        fail("ITER_MAX read not accepted");
+      if (frames[id].check_read)
+        checked++;
+      if (frames[id].check_read && history_query(extract_history, frames[id].t_sent, frames[id].t_done) == 1)
+        certain++;
+    end
+    $display("[%0t] ITER_MAX read %0d times exactly as %0d in the extraction, %0d of them surely inside it", $time,
+             checked, iter_value, certain);
+    if (certain < 3)
+      fail("fewer than three ITER_MAX reads fell surely inside the extraction");
+    wait_sweeps(limit_cycles);
+  endtask
+
+  // Read ITER_MAX at idle after an extraction that found paths
+  task automatic read_iteration_figure(output int figure);
+    logic [31:0] value;
+    read_ok(ADDR_ITER_MAX, value);
+    figure = value[15:0];
+    $display("[%0t] ITER_MAX %0d", $time, figure);
+    if (figure == 0 || figure > 800)
+      fail($sformatf("ITER_MAX %0d outside 1 to 800", figure));
+  endtask
+
+  // ITER_MAX through extractions, and a refinement window next to a leftover
+  task automatic run_refinement();
+    int figure_plain;
+    int figure_refined;
+    int first_slot;
+    int slot;
+    int hits;
+    $display("[%0t] refinement: ITER_MAX in and after extractions, a leftover just outside a window", $time);
+    load_table_ok(0);
+
+    // The same samples twice, the first pass ending at MAX_PATHS, without
+    // and with refinement
+    noise_amplitude = 0;
+    configure(6, maximal_taps(6), 1, 3, 1000, 3, 0);
+    channel.delete();
+    add_path(20.4, 36, 450.0, 200.0);
+    add_path(75.7, 132, -380.0, 260.0);
+    add_path(101.2, 220, 300.0, -330.0);
+    add_path(44.9, 180, 250.0, 250.0);
+    sweep_reading_iter_max(200000);
+    first_slot = slot_of_last_sweep();
+    if (slot_count[first_slot] != 3)
+      fail($sformatf("%0d paths where MAX_PATHS 3 should end the first pass", slot_count[first_slot]));
+    read_iteration_figure(figure_plain);
+    write_ok(ADDR_REFINE, 1);
+    sweep_reading_iter_max(200000);
+    slot = slot_of_last_sweep();
+    for (int b = 0; b < BEAMS; b++)
+      for (int k = 0; k < span; k++)
+        if (raw_i[slot][b][k] != raw_i[first_slot][b][k] || raw_q[slot][b][k] != raw_q[first_slot][b][k])
+          fail($sformatf("the two sweeps differ at beam %0d bin %0d", b, k));
+    read_iteration_figure(figure_refined);
+    if (figure_refined != figure_plain)
+      fail($sformatf("ITER_MAX %0d with REFINE 1 but %0d with REFINE 0 on the same samples", figure_refined,
+                     figure_plain));
+    $display("[%0t] covered: REFINE leaves ITER_MAX at the first pass's %0d cycles", $time, figure_plain);
+
+    // Path 1 is searched with CENTRE[15] over beam 10's lobe, so its cancel
+    // leaves a large value around bin 58 in beams 9 to 11, just below the
+    // refinement window of path 0 at bin 66
+    noise_amplitude = 2;
+    configure(6, maximal_taps(6), 1, 3, 1000, 2, 1);
+    write_ok(ADDR_CENTRE + 15, 72);
+    channel.delete();
+    add_path(66.0, 84, 300.0, 100.0);
+    add_path(58.0, 124, 120.0, -60.0);
+    hits = outside_larger;
+    run_sweep(200000);
+    expect_peak(10, 66, "path 0 refined at bin 66 beside a larger value below its window");
+    if (outside_larger == hits)
+      fail("no refinement search had a larger bin just outside its window");
+    check_idle();
+  endtask
+
   initial begin
     rst_n = 0;
     ring_rst_n = 0;
@@ -2184,6 +2380,7 @@ module cse_tb;
       "requests": run_requests();
       "resets": run_resets();
       "reset_offsets": run_reset_offsets();
+      "refinement": run_refinement();
       default: fail({"unknown test ", test_name});
     endcase
 
