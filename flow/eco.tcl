@@ -6,6 +6,11 @@ set modes {func shift}
 set ::clock_tree_built 1
 load_stage route
 
+# Setup to keep in hand
+# Sign-off's extraction and port references read up to 11 ps harsher than
+# this flow's on some port paths, so the routed repair aims at 15 ps.
+set setup_target 15.0
+
 proc report_scenes {file} {
   set misses 0
   set report [open $file w]
@@ -16,7 +21,7 @@ proc report_scenes {file} {
       set hold [worst_slack -min -scene $scene]
       puts $report [format "%-12s setup WNS %8.1f TNS %10.1f   hold WNS %8.1f TNS %10.1f" $scene \
         $setup [total_negative_slack -max -scene $scene] $hold [total_negative_slack -min -scene $scene]]
-      if {$hold < 0 || $setup < 0} {
+      if {$hold < 0 || $setup < $::setup_target} {
         incr misses
       }
     }
@@ -58,7 +63,7 @@ if {$before > 0} {
   global_route -start_incremental
   read_spef [report_file eco routed.spef]
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 3
+  repair_timing -setup -setup_margin $setup_target
   repair_timing -hold -hold_margin 5
   detailed_placement
   global_route -end_incremental
