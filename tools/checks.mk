@@ -27,3 +27,19 @@ spread-final:
 		grep -h "^\(spread\|shift hold\)" $(SPREAD_OUT)/spread_$$corner.txt; \
 		[ $$status -eq 0 ] || exit 1; \
 	done
+
+# Slack of the through-bus stages and the search's running maximum
+.PHONY: report-paths paths-final
+report-paths:
+	FLOW_HOME=$(FLOW_HOME) PATHS_DEF=$(PATHS_DEF) PATHS_CORNER=$(PATHS_CORNER) \
+		PATHS_SPEF=$(PATHS_SPEF) laypnr -exit scripts/report_paths.tcl
+
+paths-final:
+	@mkdir -p $(SPREAD_OUT)
+	for corner in SS FF; do \
+		$(MAKE) --no-print-directory report-paths PATHS_DEF=$(SPREAD_DEF) PATHS_CORNER=$$corner \
+			PATHS_SPEF=$(SPREAD_SPEF_DIR)/$$corner.spef > $(SPREAD_OUT)/paths_$$corner.txt 2>&1; \
+		status=$$?; \
+		grep -h "^paths:" $(SPREAD_OUT)/paths_$$corner.txt; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
