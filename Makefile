@@ -63,6 +63,7 @@ checks-final: $(LAYOUT_DIR)/final.gds
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/final.def
 	python3 scripts/check_flow.py $(LAYOUT_DIR)/finish/summary.rpt $(LAYOUT_DIR)/route/drc.rpt signoff/pending
 	$(MAKE) spread-final
+	$(MAKE) paths-final
 
 # Whole sign-off: both power modes, then the project's own checks
 .PHONY: signoff

@@ -35,6 +35,8 @@ expect_fail "bumps" "no M9 strap of VDD" \
     python3 scripts/bumps.py tests/cases/utilization_over.def /tmp/cse_bumps_case.toml
 expect_fail "shift spread" "FAIL group 0 spreads" \
     make --no-print-directory check-spread SPREAD_DEF=tests/cases/spread_late_flop.def SPREAD_CORNER=FF SPREAD_SPEF=
+expect_fail "stage paths" "paths: FAIL missing tests/cases/no_such.spef" \
+    make --no-print-directory report-paths PATHS_DEF=tests/cases/spread_late_flop.def PATHS_CORNER=FF PATHS_SPEF=tests/cases/no_such.spef
 expect_fail "hand-off abstract" "LEF size 12.000 x 7.500 um is not the die 12.000 x 8.000 um" \
     python3 scripts/check_handoff.py lef tests/cases/handoff_lef_size/cse_top.lef tests/cases/handoff_lef_size/die.def \
     tests/cases/handoff_lef_size/cse_top.v tests/cases/handoff_lef_size/bumps.toml
