@@ -67,9 +67,9 @@ alone.
 Two engines on one ASIC
 -----------------------
 
-The chip's top level names the two instances. This guide calls them engine 0
-and engine 1 in ring order, engine 0 being the first of the two after the
-ring master. Place each copy so that its supply pins lie under the chip's
+Name the two instances ``u_cse0`` and ``u_cse1``, for receive arrays 0 and
+1, and put ``u_cse0`` first after the ring master. This guide calls them
+engine 0 and engine 1 in ring order. Place each copy so that its supply pins lie under the chip's
 bumps of the same net (see "Power").
 
 Register ring

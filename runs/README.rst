@@ -61,12 +61,28 @@ violations, and area is the cell and memory area without fill.
      - 0.097
      - 0
      - 43,976
+   * - `layout_route_4 <layout_route_4.rst>`_
+     - GDS
+     - +15.6
+     - 0.0
+     - +7.5
+     - 0.097
+     - 0
+     - 44,340
+   * - `signoff_2 <signoff_2.rst>`_
+     - sign-off
+     - +2.2
+     - 0.0
+     - +5.1
+     - 0.097
+     - 0
+     - 44,343
 
-``layout_units_dev.png`` shows the routed LANES 16 layout with its
-standard cells coloured by unit, drawn by ``make layout-unit-picture``
-from that layout's database. The capture logic stands in the west strip,
-the store logic between and beside the store macros, the extractor beside
-the table macros in the east, and the ring node and registers in the west
-third of the middle channel. Of its 101,750 standard cells (fill, decap and
-taps left out), 18,070 are clock-tree and repair buffers, which are not
-traced to a unit, and none is left unassigned.
+``layout_units.png`` shows the release layout (layout run 4, the layout of
+signoff_3) with its standard cells coloured by unit, drawn by
+``make layout-unit-picture`` from the final database. The capture logic
+stands in the west strip, the store logic between and beside the store
+macros, the extractor beside the table macros in the east, and the ring
+node and registers in the west third of the middle channel. The three
+through-bus stages stand along the west edge, in the middle channel and
+along the east edge.
