@@ -6,6 +6,9 @@ stage to the GDS with 8 threads, about 10 minutes each, and were judged by
 ``signoff run --only slack,electrical,crossings,clocks``. They closed four
 classes that the whole run signoff_1 had failed.
 
+.. image:: layout_units.png
+   :width: 560
+
 Scan ports and chain ends
 -------------------------
 
