@@ -7,7 +7,8 @@ import sys
 
 CHAINS = 48
 CHAINS_PER_GROUP = 12
-LINE = re.compile(r"^chain\s+(\d+)\s+group\s+(\d+)\s+length\s+(\d+)\s+first\s+(\S+)\s+last\s+(\S+)\s*$")
+LINE = re.compile(r"^chain\s+(\d+)\s+group\s+(\d+)\s+length\s+(\d+)\s+first\s+(\S+)(?:\s+at\s+\S+\s+\S+)?"
+                  r"\s+last\s+(\S+)(?:\s+at\s+\S+\s+\S+)?\s*$")
 CELL = re.compile(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
