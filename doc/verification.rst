@@ -279,9 +279,13 @@ pattern is the longest chain plus 24 shifts long.
 
 The captured values are not predicted, so a wrong capture path is not
 found here. Unknowns are allowed only in the registers that load SRAM read
-data (``word`` of each store bank and ``table_data``), because the SRAM model
-returns unknown data after a clock edge without ``ce_in`` and the memories
-are clocked during shift. The script finds these registers by tracing the
+data (``word`` of each store bank, ``table_data`` and the table's ring read
+answer ``table_access_rdata``), because the SRAM model returns unknown data
+after a clock edge without ``ce_in`` and the memories are clocked during
+shift. ``table_access_rdata`` loads the table memory's read data in the
+capture cycle only where the shifted-in pattern sets the ring read return
+flag, so its unknowns depend on the seed: seed 2 on the 16-lane layout
+captured 32 of them, which the first version of the list lacked. The script finds these registers by tracing the
 chains through the netlist, and the bench prints how many were unknown.
 
 A mismatch prints the step, the chain, its group and the bit, counted from

@@ -14,8 +14,12 @@ PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 # Registers loaded from SRAM read data. The memory model returns unknown
 # data after a clock edge without an access, and the memories are clocked
-# during shift, so these capture unknowns.
-MEMORY_REGISTERS = re.compile(r"^\\?(u_store\.g_bank\[\d+\]\.u_bank\.word|u_table\.table_data)\[\d+\]")
+# during shift, so these capture unknowns. u_table.table_access_rdata loads
+# the table memory's read data in the capture cycle whenever the shifted-in
+# state has the ring read return flag set (rtl/cse_table.sv), so it depends
+# on the seed.
+MEMORY_REGISTERS = re.compile(
+    r"^\\?(u_store\.g_bank\[\d+\]\.u_bank\.word|u_table\.table_data|u_table\.table_access_rdata)\[\d+\]")
 
 
 def fail(message):
