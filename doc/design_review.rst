@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan. Each finding below has a failing case, the fix
+The plan was reviewed before any design work, from the requirements and
+the plan alone (Design review of the engine architecture). Each finding below has a failing case, the fix
 that the specification now carries, and the test or run that covers it. A
 second reading of the plan added the cases S1 to S4. The last column names
-the testbench run (``+test=...``) or the flow step, and says where that
-check has not been run yet.
+the testbench run (``+test=...``) or the flow step. The layout figures
+come from the release layout, in sign-off run 3 (``runs/signoff_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +26,10 @@ check has not been run yet.
        one divider state, so all phases are low while ``test_clk`` is
        stopped low. The tester stops ``clk`` and ``test_clk`` while a scan
        enable changes. Ring muxes select on the static ``test_mode``.
-     - chain simulation on the final netlist with the four phases and scan
-       enables changing between load, capture and unload (not run yet)
+     - ``make sim-chains``: the chain simulation on the routed netlist with
+       the four phases and the scan enables changing between load, capture
+       and unload while the clocks are stopped (seeds 1 and 2 pass in
+       sign-off run 3)
    * - R2
      - At N = 63 the correlation repeats every 126 bins, so one path is
        found four times.
@@ -73,27 +75,31 @@ check has not been run yet.
      - One scan enable cannot meet the 4.0 ns budget against four phases.
      - serious
      - Four ports ``scan_en[3:0]``, each timed against its own phase.
-     - sign-off timing in the shift mode (not run yet)
+     - sign-off timing in the shift mode, with each ``scan_en[g]`` timed
+       against its own phase (sign-off run 3: setup +411.9 ps at SS, hold
+       +7.5 ps at FF)
    * - R8
      - The SRAMs' own Liberty charges 1.3 pJ every clock edge, which more
        than doubles the macro power in the IR analysis.
      - serious
      - Each SRAM has its own test-enabled clock gate, enabled only in a
        cycle with an access.
-     - sign-off power and IR in the functional mode (not run yet)
+     - sign-off power and IR in the functional mode with each memory's
+       clock gated (sign-off run 3: 128.0 mW, worst rail 1.93%)
    * - R9
      - A separate ring_clk mux and tree in a group lands 100 ps or more off
        the group's clk subtree in shift.
      - serious
      - In test mode the ring flops take their clock from a branch of their
        group's tree below the group mux.
-     - the spread measurement over every flop of each group at SS and FF
-       (not run yet)
+     - ``make spread-final``, the spread over every flop of each group at
+       SS and FF (sign-off run 3: worst 42.6 ps, group 0 at SS)
    * - M1
      - Core corners lie 80 to 100 um from one rail's nearest bump.
      - minor
      - The M8 and M9 mesh is sized from the worst corner.
-     - worst-drop location of the IR run in both modes (not run yet)
+     - the drop maps of both modes in sign-off run 3
+       (``runs/signoff_3_drop_func.png``, ``runs/signoff_3_drop_shift.png``)
    * - M2
      - At 62% overall, the strips sit near 62% while the channels sit near
        12%.
@@ -149,7 +155,8 @@ check has not been run yet.
        hold on every path, and give the clk-clocked ring paths a written
        setup exception (ring logic is observed only in single-pulse
        captures).
-     - sign-off timing in the functional mode (not run yet)
+     - sign-off timing in the functional mode (sign-off run 3: setup
+       +5.7 ps at SS, hold +7.5 ps at FF)
    * - S4
      - A frame that one engine has answered reaches the second engine with
        hop count zero and is taken again.

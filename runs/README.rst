@@ -77,6 +77,14 @@ violations, and area is the cell and memory area without fill.
      - 0.097
      - 0
      - 44,343
+   * - `signoff_3 <signoff_3.rst>`_
+     - sign-off, recorded
+     - +5.7
+     - 0.0
+     - +7.5
+     - 0.097
+     - 0
+     - 44,340
 
 ``layout_units.png`` shows the release layout (layout run 4, the layout of
 signoff_3) with its standard cells coloured by unit, drawn by
