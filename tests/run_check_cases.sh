@@ -43,6 +43,9 @@ expect_fail "hand-off abstract" "LEF size 12.000 x 7.500 um is not the die 12.00
 expect_fail "hand-off model" "smp_valid max: model -140.00 ps, block -160.00 ps" \
     python3 scripts/check_handoff.py model tests/cases/handoff_model_off/cse_top_func_SS.lib \
     tests/cases/handoff_model_off/paths.rpt tests/cases/handoff_model_off/effective.sdc func SS
+expect_fail "hand-off output" "+6.00 ps is over 3.35 ps" \
+    python3 scripts/check_handoff.py model tests/cases/handoff_output_off/cse_top_func_SS.lib \
+    tests/cases/handoff_output_off/paths.rpt tests/cases/handoff_output_off/effective.sdc func SS
 
 expect_fail "flow slack" "hold -3.2 ps in func_fast, not in the pending list" \
     python3 scripts/check_flow.py tests/cases/flow_negative_hold/summary.rpt tests/cases/flow_negative_hold/drc.rpt signoff/pending
