@@ -9,10 +9,11 @@ two differ only in where you put them on the register ring. This guide tells
 you what the top level must provide for the engines to work and to be
 tested, and what the block was closed against.
 
-Every figure below that comes from a layout is from the development layout,
-layout run 3 (``runs/layout_route_3.rst``), which sign-off run 1 judged. It
-was measured by ``make handoff`` unless its table names another run. Take the
-figures again from the final layout's hand-off before you close the top.
+Every figure below that comes from a layout is from the release layout
+(layout run 4, judged by sign-off run 3 in ``runs/signoff_3.rst`` and by the
+release run in ``runs/release_1.rst``). It was measured by ``make handoff`` on
+that layout unless its table names another run. Power and IR figures rest on
+the memories' typical-only model and are estimates.
 
 Hand-off views
 --------------
@@ -147,6 +148,75 @@ back to the master, because engine 0 forwards nothing while it is reset.
 Drive both engines' ``ring_rst_n`` from one source, or have the master send
 again what the reset took.
 
+Pins and keep-out
+-----------------
+
+Every signal pin sits on the die edge, 0.48 um long, on the layer given
+below. The bus, sample and path pins alternate between M4 and M6 bit by bit,
+and the north and south pins between M5 and M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 16 32
+
+   * - edge
+     - ports
+     - layers
+     - place (um from the die origin)
+   * - west
+     - ``bus_in[519:0]``
+     - M4, M6
+     - y = 5.34 to 93.33 (bits 0 to 259) and 131.34 to 219.28 (bits 260
+       to 519), 0.29 to 0.41 um apart
+   * - west
+     - ``smp_valid``, ``smp_data[47:0]``
+     - M4, M6
+     - y = 100.81 to 123.85
+   * - east
+     - ``bus_out[519:0]``
+     - M4, M6
+     - each ``bus_out[i]`` at the height and on the layer of ``bus_in[i]``
+   * - east
+     - ``path_valid``, ``path_ready``, ``path_data[63:0]``
+     - M4, M6
+     - y = 96.73 to 127.95
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[31:0]``
+     - M5, M7
+     - x = 6.40 to 22.72
+   * - north
+     - ``ring_out_valid``, ``ring_out_data[31:0]``
+     - M5, M7
+     - x = 23.18 to 38.54
+   * - north
+     - ``scan_in[47:0]``, ``scan_out[47:0]``, ``scan_en[3:0]``
+     - M5, M7
+     - x = 39.0 to 327.8, above each chain's ends (see "Test")
+   * - north
+     - ``test_clk``, ``test_mode``
+     - M7, M5
+     - x = 167.18, 167.63
+   * - south
+     - ``beam_valid``, ``beam_ready``, ``beam_index[4:0]``
+     - M5, M7
+     - x = 12.73 to 15.61
+   * - south
+     - ``clk``, ``rst_n``
+     - M7, M5
+     - x = 167.38, 169.40
+
+Because ``bus_out[i]`` stands level with ``bus_in[i]`` on the same layer,
+the through-bus runs straight across the block, and a bus from the west
+reaches ``bus_in`` and leaves ``bus_out`` eastwards without a jog. The 520
+bits need 260 tracks of each of M4 and M6 on each side.
+
+The abstract obstructs every layer from M1 to M9 over the whole die, so no
+top wire may cross the block; M8 and M9 over it are the block's mesh, which
+the top's bumps land on directly. Keep top-level cells out of a 5 um band
+around the die, so that the pin wires of the west and east edges, which
+stand as close as 0.29 um, can leave on their own layers before they turn.
+The block's own rows end 2.16 um inside the die edge.
+
 Clocks
 ------
 
@@ -184,7 +254,7 @@ one corner a session, in ``make handoff``. The mean is within 1 ps of
 sign-off's own ``clock_arrival`` figure for every clock. The SRAM clock pins,
 which hang behind their own gates, are given apart.
 
-.. list-table:: Functional mode, development layout (ps)
+.. list-table:: Functional mode (ps)
    :header-rows: 1
    :widths: 22 10 12 12 12 12 12 12
 
@@ -198,40 +268,41 @@ which hang behind their own gates, are given apart.
      - FF mean
    * - ``clk`` registers
      - 19,836
-     - 397.7
-     - 436.1
-     - 415.0
-     - 247.2
-     - 274.0
-     - 258.4
+     - 403.8
+     - 446.4
+     - 424.1
+     - 251.2
+     - 277.7
+     - 263.1
    * - ``clk`` SRAMs
      - 20
-     - 405.1
-     - 429.1
-     - 419.5
-     - 253.4
-     - 269.9
-     - 260.5
+     - 421.8
+     - 452.4
+     - 439.5
+     - 258.6
+     - 278.7
+     - 270.1
    * - ``ring_clk`` registers
      - 354
-     - 153.5
-     - 162.9
-     - 157.7
-     - 86.9
-     - 94.9
-     - 90.2
+     - 165.8
+     - 180.4
+     - 173.2
+     - 93.7
+     - 106.7
+     - 99.7
    * - ``test_clk`` divider
      - 2
-     - 373.2
-     - 373.2
-     - 373.2
-     - 215.6
-     - 215.6
-     - 215.6
+     - 374.6
+     - 374.6
+     - 374.6
+     - 216.6
+     - 216.6
+     - 216.6
 
-The spread of ``clk`` is 38.4 ps at SS and 26.8 ps at FF. The models carry
+The spread of ``clk`` is 42.6 ps at SS and 26.5 ps at FF. The models carry
 the same trees from the pin itself, without the outside buffer, as their
-clock tree paths: 378.1 to 434.2 ps for ``clk`` at SS.
+clock tree paths: 384.5 to 450.3 ps for a rising ``clk`` at SS with a sharp
+edge at the pin.
 
 Your top must clock the registers that talk to an engine so that their
 clock edge lines up with the engine's mean arrival, because every port
@@ -249,7 +320,7 @@ group *g* - 1. The counter is held at 0 while ``test_mode`` is low, so after
 ``test_mode`` rises group 0 shifts on the first ``test_clk`` pulse, group 1 on
 the second, and so on. Every phase is low while ``test_clk`` is stopped low.
 
-.. list-table:: Shift clocks, development layout (ps)
+.. list-table:: Shift clocks, registers of each group (ps)
    :header-rows: 1
    :widths: 16 12 12 12 12 12 12 12
 
@@ -262,37 +333,37 @@ the second, and so on. Every phase is low while ``test_clk`` is stopped low.
      - FF mean
      - spread SS / FF
    * - ``shift_clk0``
-     - 321.9
-     - 352.6
-     - 335.5
-     - 196.0
-     - 216.0
-     - 205.5
-     - 34.7 / 22.1
+     - 324.3
+     - 364.6
+     - 340.0
+     - 194.9
+     - 219.0
+     - 206.7
+     - 42.6 / 25.8
    * - ``shift_clk1``
-     - 348.7
-     - 373.9
-     - 357.5
-     - 211.1
-     - 228.1
-     - 216.8
-     - 27.3 / 18.7
+     - 345.5
+     - 376.6
+     - 359.8
+     - 207.4
+     - 226.9
+     - 216.6
+     - 32.3 / 20.5
    * - ``shift_clk2``
-     - 358.0
-     - 379.6
-     - 366.9
-     - 210.7
-     - 226.4
-     - 218.7
-     - 24.2 / 16.5
+     - 337.0
+     - 368.3
+     - 351.4
+     - 202.9
+     - 223.7
+     - 209.4
+     - 33.6 / 22.4
    * - ``shift_clk3``
-     - 335.1
-     - 354.0
-     - 340.1
-     - 199.8
-     - 213.9
-     - 204.9
-     - 20.9 / 16.3
+     - 330.7
+     - 359.9
+     - 345.0
+     - 200.8
+     - 218.1
+     - 208.6
+     - 32.0 / 18.8
 
 Each arrival counts from the ``test_clk`` edge that makes the phase. The last
 column is the spread check's own figure (``scripts/check_spread.tcl``), which
@@ -308,7 +379,7 @@ The SRAMs and the ring-node flops belong to the group of their stripe. The
 two divider flops are not scanned, because they make the shift clocks. No
 chain crosses a group, so there is no lockup latch.
 
-.. list-table:: Scan groups, development layout
+.. list-table:: Scan groups
    :header-rows: 1
    :widths: 9 22 13 13 12 31
 
@@ -323,29 +394,34 @@ chain crosses a group, so there is no lockup latch.
      - 0 to 11
      - ``scan_en[0]``
      - 4,959
-     - enable 43.5, in 44.0 to 49.3, out 49.8 to 55.1
+     - enable 49.1; scan ports 39.0 to 50.6
    * - 1
      - 51.09 to 161.70
      - 12 to 23
      - ``scan_en[1]``
      - 4,959
-     - enable 100.6, in 101.1 to 106.4, out 106.9 to 112.1
+     - enable 106.4; scan ports 51.2 to 160.3
    * - 2
      - 161.70 to 271.37
      - 24 to 35
      - ``scan_en[2]``
      - 4,959
-     - enable 210.8, in 211.3 to 216.5, out 217.0 to 222.3
+     - enable 216.5; scan ports 162.1 to 270.3
    * - 3
      - 271.37 to core edge
      - 36 to 47
      - ``scan_en[3]``
      - 4,959
-     - enable 296.3, in 296.7 to 302.0, out 302.5 to 307.8
+     - enable 300.0; scan ports 271.5 to 327.8
 
-Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]``. On the development
-layout every fourth chain (3, 7, ... 47) holds 414 flops and the others 413.
-``scan_chains.txt`` gives each chain's length and its first and last flop.
+Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]``. Each group's stripe
+is cut into 12 columns, one a chain: a chain runs down the west half of its
+column and back up the east half, and its two scan ports stand on the north
+edge above its first and last flop, so the ports of a group are spread over
+its stripe. No chain starts or ends on a register of a clock-domain
+crossing. Every fourth chain (3, 7, ... 47) holds 414 flops and the others
+413. ``scan_chains.txt`` gives each chain's length and its first and last
+flop with their places.
 Because the length is odd or even chain by chain, a bit shifted in comes out
 inverted exactly when its chain's length is odd.
 
@@ -363,8 +439,8 @@ A test runs as follows.
 
 1. With every clock stopped low and both resets high, set ``test_mode`` to 1.
 2. Raise ``scan_en[3:0]``.
-3. Give ``test_clk`` four pulses for every flop of the longest chain (1,656
-   on the development layout) at up to 400 MHz, loading each group's chains
+3. Give ``test_clk`` four pulses for every flop of the longest chain (1,656)
+   at up to 400 MHz, loading each group's chains
    on its own phase. Keep the count a multiple of four so that group 0 shifts
    first again in the next load.
 4. Stop ``test_clk`` low and lower ``scan_en[3:0]``.
@@ -379,7 +455,7 @@ shift constraints, in which every path between groups keeps its real phase
 relation. The worst shift hold slack into each group, with the committed
 shift constraints, is as follows.
 
-.. list-table:: Shift hold by group, development layout (ps)
+.. list-table:: Shift hold by group (ps)
    :header-rows: 1
 
    * - corner
@@ -388,20 +464,25 @@ shift constraints, is as follows.
      - group 2
      - group 3
    * - SS
-     - +20.1
-     - +20.6
-     - +21.1
-     - +22.3
+     - +22.9
+     - +26.1
+     - +24.6
+     - +23.1
    * - TT
-     - +12.0
-     - +11.4
+     - +15.6
+     - +15.6
+     - +15.6
      - +12.6
-     - +13.3
    * - FF
-     - +7.3
-     - +6.3
-     - +7.4
-     - +6.2
+     - +7.5
+     - +9.2
+     - +8.3
+     - +7.6
+
+Every path from one group into the next has at least +7,512 ps of hold
+slack at FF, and every path into the group before it at least +2,515 ps,
+because the phases are 2.5 ns apart (``runs/signoff_3.rst`` gives each
+boundary).
 
 The shift model relates every scan port to a rising edge of ``test_clk``,
 the one that makes its group's phase. A top that times the model with the
@@ -418,8 +499,8 @@ Port budgets
 
 The block was closed against the budgets below. Each is counted from the
 mean clock arrival at the block's registers, which the hand-off SDC names as
-a reference pin (on the development layout, register clock pins within
-0.4 ps of the mean at SS, TT and FF). An input budget is the time that the
+a reference pin (register clock pins within 0.1 ps of the mean at SS, TT
+and FF). An input budget is the time that the
 outside may take after that edge before the data reaches the pin, and an
 output budget is the time that the outside needs from the pin to the next
 such edge. Every minimum delay is 0, so an input may change no earlier than
@@ -507,8 +588,11 @@ Outside the block you must meet the following.
 * Time the path from one engine's ``ring_out`` to the other's ``ring_in``
   with the models. Both budgets are 3.2 ns, so each engine may take up to
   4.8 ns on its side of the pin, more than one ring cycle in all. The ring
-  outputs are registered and leave about 0.35 ns after ``ring_clk`` at the
-  pin, at SS.
+  outputs are registered and leave about 0.41 to 0.48 ns after ``ring_clk``
+  at the pin, at SS. Their model arcs are up to 10.3 ps optimistic at SS
+  against the block's own derated timing (the early and late times lie
+  closer together than the block's); keep that much of the ring budget in
+  hand.
 * The functional model also has arcs of the ring ports against ``clk``,
   which are capture paths through the ring-node clock muxes. The model
   leaves out the block's bound on them, so give them the same 8 ns bound
@@ -527,24 +611,42 @@ net, and the LEF gives those strap pieces as the supply pins: 24 shapes for
 each of ``VDD`` and ``VSS``. The IR analysis takes these points as the only
 sources, so the top must place a bump on every one of them.
 
-.. list-table:: Worst static IR drop, development layout
+The 24 bumps over the block are 12 of each net. Each of them feeds six
+points of its straps, 72 a net, which the IR analysis takes as ideal
+sources.
+
+.. list-table:: Worst static IR drop and peak current at TT (0.70 V), estimates
    :header-rows: 1
 
    * - power mode
-     - ``VDD`` (mV)
-     - ``VSS`` (mV)
-     - worst (%)
-     - run
+     - power (mW)
+     - current (mA)
+     - ``VDD`` (mV, %)
+     - ``VSS`` (mV, %)
    * - functional peak
-     - 11.6
-     - 15.1
-     - 2.16
-     - sign-off run 1, without the SRAMs' specified power
+     - 128.0
+     - 183
+     - 12.3, 1.76
+     - 13.5, 1.93
    * - shift peak
-     - 8.1
-     - 10.4
-     - 1.49
-     - the shift-mode power and IR run (``build/signoff/cse-shift``), with
-       3 mW for each SRAM
+     - 103.1
+     - 147
+     - 7.9, 1.12
+     - 8.7, 1.24
 
-The limit is 2.4% of the supply at each mode's peak.
+The figures come from sign-off run 3 (``runs/signoff_3.rst``), the
+functional peak being a capture at full rate with the through-bus toggling
+50%, and the shift peak every scan flop shifting on its staggered phase. The
+memory power is the specified 3 mW for each of the 20 memories (the four
+table memories are specified at 1 mW, so the figures overstate the table by
+8 mW), and the current is the power over 0.70 V. The worst drop of both
+rails in both modes lies at the row ends of the middle channel below the
+north memory row, near (94.5, 138) um.
+
+The block's share of the ASIC's IR budget is 3% of the supply on each rail
+at 1.25 times each mode's peak, from the bump to the cell, which is 2.4% at
+the peak itself: plan 229 mA (functional) and 184 mA (shift) a block at 1.25
+times the peak. The drop in the package, the bumps and the top's own mesh
+comes on top of it and is the top's. Where both engines shift from one
+``test_clk``, their groups switch on the same four phases, and their shift
+currents add edge by edge.
