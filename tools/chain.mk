@@ -44,8 +44,12 @@ sim-chains: chain-inputs
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
-# Expect BENCH FAIL from a length off by one and from enables raised with
-# test_clk high, each run naming the fault it was given
+# Expect BENCH FAIL from a length off by one, from enables raised with
+# test_clk high, and from a copy of the netlist whose phase-0 clock gate has
+# its enable tied to 0, each run naming the fault it was given. The third is
+# the fault of the two mutants that the engine bench cannot see (a phase-0
+# compare or gate enable stuck at 0): the load must fail on exactly the
+# chains of group 0 (0 to 11), which never shift.
 sim-chains-negative: chain-inputs
 	@mkdir -p $(CHAIN_DIR)/negative
 	python3 scripts/chain_table.py $(CHAIN_BAD_LIST) -o $(CHAIN_DIR)/negative/lengths.hex
@@ -59,5 +63,13 @@ sim-chains-negative: chain-inputs
 	$(CHAIN_POPPY) +chain_table=$(CHAIN_DIR)/lengths.hex +seed=1 +enable_while_high > $$log 2>&1; \
 	echo "enables raised with test_clk high: $$(tail -n 1 $$log), $$(grep -c '^MISMATCH hold' $$log) hold mismatches reported"; \
 	if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && grep -q '^MISMATCH hold' $$log; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	log=$(CHAIN_DIR)/negative/phase0_off.log; \
+	if python3 scripts/tie_pin.py $(CHAIN_NETLIST) 'u_clock_ctrl.u_phase_gate[0].u_icg' ENA 0 \
+	    -o $(CHAIN_DIR)/negative/phase0_off.v > $$log 2>&1 \
+	  && $(subst $(CHAIN_NETLIST),$(CHAIN_DIR)/negative/phase0_off.v,$(CHAIN_POPPY)) \
+	    +chain_table=$(CHAIN_DIR)/lengths.hex +seed=1 +report_limit=100000 >> $$log 2>&1; then :; fi; \
+	bad=$$(grep '^MISMATCH load' $$log | awk '{print $$4}' | sort -un | tr '\n' ' '); \
+	echo "phase-0 gate enable tied to 0: $$(tail -n 1 $$log), load mismatches on chains $$bad"; \
+	if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && [ "$$bad" = "0 1 2 3 4 5 6 7 8 9 10 11 " ]; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
