@@ -75,6 +75,7 @@ signoff: $(LAYOUT_DIR)/final.gds
 	python3 scripts/drop_map.py $(SIGNOFF_OUT)/cse-shift/ir $(BUILD)/checks/drop_shift.png --supply 0.7
 	$(MAKE) checks-final
 	$(MAKE) sim-chains
+	$(MAKE) sim-chains-negative
 	$(MAKE) sim-xcheck
 
 # Hand-off to chip integration

@@ -290,7 +290,8 @@ chains through the netlist, and the bench prints how many were unknown.
 
 A mismatch prints the step, the chain, its group and the bit, counted from
 ``scan_in``, and the run ends with ``BENCH FAIL``. ``make
-sim-chains-negative`` shows that the bench fails in two cases: with
+sim-chains-negative`` shows that the bench fails in three cases, the third
+given below: with
 ``tests/cases/chains_length_off.txt``, the chain list of the 16-lane layout
 with the length of chain 17 raised by one, and with ``+enable_while_high``,
 which raises the enables while ``test_clk`` is high. The second run gives the
@@ -300,8 +301,16 @@ chain of that group shifted by one bit.
 The engine bench cannot show that shift phase 0 pulses. In the RTL the
 clk-domain registers take their D input on each phase-0 pulse, while in the
 netlists the same registers shift their chains, so no check at the ports
-holds for both. The load step here covers it on the routed netlist, because
-a group whose phase never pulsed would not shift its chains.
+holds for both. Sign-off's mutants 23 (the phase-0 compare of the divider
+stuck at 0) and 24 (the enable of the phase-0 clock gate stuck at 0)
+survive the engine bench for this reason. Both leave the phase-0 gate
+enable at 0. ``make sim-chains-negative`` plants that fault in a copy of
+the routed netlist (``scripts/tie_pin.py`` ties the enable pin of
+``u_clock_ctrl.u_phase_gate[0].u_icg`` to 0) and must see the load fail on
+exactly chains 0 to 11, the chains of group 0. On the release netlist it
+did (sign-off run 3's layout, ``runs/release_1.rst``), so this bench
+catches the fault of both survivors on the netlist. It does not run the two
+RTL mutants themselves through synthesis and layout.
 
 The simulation runs without timing, so it does not show hold races on the
 scan paths or the spread of the shift clocks. These are covered by the
