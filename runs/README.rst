@@ -85,6 +85,14 @@ violations, and area is the cell and memory area without fill.
      - 0.097
      - 0
      - 44,340
+   * - `release_1 <release_1.rst>`_
+     - release
+     - +5.7
+     - 0.0
+     - +7.5
+     - 0.097
+     - 0
+     - 44,340
 
 ``layout_units.png`` shows the release layout (layout run 4, the layout of
 signoff_3) with its standard cells coloured by unit, drawn by
