@@ -93,3 +93,25 @@ pessimistic than sign-off on setup::
 The router left no violation, utilization is 60.9% and the SLVT share
 10.2%. IR drop, DRC, LVS and the bench were not judged in these runs. The
 whole run on the quick2 layout is recorded in signoff_2.rst.
+
+Runs quick3 and quick4: setup in hand for sign-off
+--------------------------------------------------
+
+In run quick3 the whole-run check ``signoff run --only slack`` read -7.7 ps
+of setup at SS on a ``beam_ready`` port path, which the flow's own timing
+had placed 11 ps better: sign-off's extraction and its port reference read
+harsher than the flow on some port paths. Commit 3b86f55 therefore aims the
+routed setup repair of the ECO stage (``flow/eco.tcl``) at +15 ps instead of
+0. Run quick4, the release layout, is that commit's flow.
+
+The ECO stage of the release layout, rebuilt in sign-off run 3, took the
+routed database from the flow figures in its ``before.rpt`` to those in
+``after.rpt`` and wrote the changes to ``changes.rpt``::
+
+  before  func_slow  setup WNS   3.7   hold WNS 21.8   func_fast hold WNS 6.6
+  after   func_slow  setup WNS  15.6   hold WNS 22.8   func_fast hold WNS 7.5
+  changes added 991 (982 BUFx2 and 9 BUFx4, hold buffers), resized 62, removed 0
+
+Sign-off then read +5.7 ps of setup at SS and +7.5 ps of hold at FF
+(``signoff_3.rst``), so 9.9 ps of the 15 ps was taken by the difference
+between the two timers on the worst path.
