@@ -97,7 +97,7 @@ whole run on the quick2 layout is recorded in signoff_2.rst.
 Runs quick3 and quick4: setup in hand for sign-off
 --------------------------------------------------
 
-In run quick3 the whole-run check ``signoff run --only slack`` read -7.7 ps
+In run quick3 sign-off's slack check read -7.7 ps
 of setup at SS on a ``beam_ready`` port path, which the flow's own timing
 had placed 11 ps better: sign-off's extraction and its port reference read
 harsher than the flow on some port paths. Commit 3b86f55 therefore aims the
