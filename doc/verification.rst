@@ -309,8 +309,14 @@ the routed netlist (``scripts/tie_pin.py`` ties the enable pin of
 ``u_clock_ctrl.u_phase_gate[0].u_icg`` to 0) and must see the load fail on
 exactly chains 0 to 11, the chains of group 0. On the release netlist it
 did (sign-off run 3's layout, ``runs/release_1.rst``), so this bench
-catches the fault of both survivors on the netlist. It does not run the two
-RTL mutants themselves through synthesis and layout.
+catches the fault of both survivors on the netlist. Mutant 23 itself was
+also taken through synthesis and every layout stage in a scratch clone
+(the RTL edit ``(g == 0) ? 1'b0 : (phase_count == 2'(g))`` was not
+committed), and ``make sim-chains`` on that netlist failed at both seeds,
+with the load failing from chain 0 of group 0 and 4,959 mismatches in the
+hold step, one for each flop of group 0. Mutant 24 was not taken through
+the flow, because it ties the same gate's enable that the planted fault
+ties.
 
 The simulation runs without timing, so it does not show hold races on the
 scan paths or the spread of the shift clocks. These are covered by the
