@@ -69,7 +69,7 @@ checks-final: $(LAYOUT_DIR)/final.gds
 .PHONY: signoff
 signoff: $(LAYOUT_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cse
-	signoff run $(SIGNOFF_CONFIG) -D mode=shift -D run=test=shift_power --only power,ir --out $(SIGNOFF_OUT)/cse-shift
+	signoff run $(SIGNOFF_CONFIG) -D mode=shift -D run=test=shift_power -D from=shift_start_ns -D to=shift_end_ns --only power,ir --out $(SIGNOFF_OUT)/cse-shift
 	@mkdir -p $(BUILD)/checks
 	python3 scripts/drop_map.py $(SIGNOFF_OUT)/cse/ir $(BUILD)/checks/drop_func.png --supply 0.7
 	python3 scripts/drop_map.py $(SIGNOFF_OUT)/cse-shift/ir $(BUILD)/checks/drop_shift.png --supply 0.7

@@ -1,11 +1,16 @@
 include = ["signoff/cse.limits.toml", "signoff/cse.bumps.toml"]
 design = "design.json"
 
-# Power mode and run: the functional peak by default, the shift peak with
-# -D mode=shift -D run=test=shift_power
+# Power mode, run and window: the functional peak by default, the shift
+# peak with -D mode=shift -D run=test=shift_power -D from=shift_start_ns
+# -D to=shift_end_ns. Each window is the stretch of its run that the bench
+# brackets with two figures: full-rate correlation in the workload, and the
+# shifting in the shift run.
 [vars]
 mode = "func"
 run = "test=workload"
+from = "capture_start_ns"
+to = "capture_end_ns"
 
 [files]
 synth = "build/synth/cse_top.v"
@@ -107,6 +112,8 @@ reason = "an answer slot is written on the clk edge that flips the answer toggle
 [power]
 mode = "$mode"
 workload = "$run"
+from_ns = "$from"
+to_ns = "$to"
 # Both memories are this master, so every SRAM is counted at the profile
 # macro's 3 mW, which overstates the four table macros by 8 mW in all.
 macro_mw.fakeram_256x128 = 3.0
