@@ -490,6 +490,63 @@ outside, so that every path through them stays constrained. The
 head and tail flops next to the ports are what lets the paths meet this
 budget.
 
+Clock gating
+------------
+
+Every register bank that holds its value for more than a few cycles is
+clocked through its own test-enabled clock gate, ``cse_clock_gate`` around
+the kit's ``ICGx1``. The gate's enable is the bank's load enable, with the
+unit's synchronous reset added wherever the reset clears the bank, and its
+test enable is the scan enable. In functional use and in capture a bank is
+clocked only in a cycle that loads it. In shift every gate passes its group's
+phase, so every flop shifts.
+
+The gates are instantiated in the RTL, one for each bank, named
+``u_BANK_gate`` with the output ``BANK_clk``, rather than inferred by
+synthesis from the enables. An instantiated gate arrives in the netlist with
+its test enable on the unit's ``scan_enable`` input, keeps its name for the
+layout and the chain testbench, and is the same kit cell on both sides of
+the equivalence checks. A gated clock drives flip-flops only: no SRAM, latch,
+mux or second gate.
+
+Banks are gated where they have about 16 flops or more. Load enables that the
+RTL already has are used wherever possible. A few enables are added where a
+whole unit idles: the extractor and its path table between extractions, the
+lanes between dumps, the table and the registers between ring accesses, and
+each store channel outside its search and dump. These registers stay on
+``clk`` with no gate:
+
+- the through-bus stages and the broadcast pipeline, whose data moves every
+  cycle
+- the lane accumulators and sample registers, which load while a sample is
+  valid
+- the sweep controller's window registers, whose enable carries
+  ``beam_ready`` (the worst setup path of release 1.0)
+- the search's running maximum, loaded on its 18-bit compare
+- the ring-domain flops and every synchronizer
+
+A gate's clock reaches it one stage of the tree earlier than its flops, so
+its enable has less than a cycle. Enables come from a register or a shallow
+decode, and a bank whose enable is a deep function stays ungated.
+
+In the RTL every gate hangs on group 0's clock like every other register. The
+layout's scan stage moves each gate and its flops to the group of the stripe
+that the flops stand in, and gives a gate whose flops straddle a group
+boundary one copy in each group, so a gate and all of its flops always share
+one group, one phase and one scan enable. Each gate is then placed at the
+centre of its flops. The clock tree puts every gate at one depth of its
+group's tree, builds a sub-tree below each gate, and balances the free
+branches (the ungated registers) to the same insertion delay, so that the
+spread within a group stays within 60 ps at SS and FF.
+
+The static timer passes no rising edge through a gate whose enable or test
+enable is held at 1. The shift constraints therefore hold the scan enables at
+1 at the group mux selects and at the flops' ``SE`` pins only, and leave the
+gates' test enables to follow the ``scan_en`` ports, so that every gated flop
+stays in shift timing and in the spread and hold script. That script also
+fails when its count of flops in a group differs from the stitched chain
+list.
+
 RTL freeze
 ----------
 
