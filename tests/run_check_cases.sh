@@ -47,6 +47,9 @@ expect_fail "hand-off output" "+6.00 ps is over 3.35 ps" \
     python3 scripts/check_handoff.py model tests/cases/handoff_output_off/cse_top_func_SS.lib \
     tests/cases/handoff_output_off/paths.rpt tests/cases/handoff_output_off/effective.sdc func SS
 
+expect_fail "unit power" "line 3 has 4 fields" \
+    python3 scripts/power_units.py tests/cases/power_units_short_line/instances.tsv tests/cases/power_units_short_line/cse_top.v
+
 expect_fail "flow slack" "hold -3.2 ps in func_fast, not in the pending list" \
     python3 scripts/check_flow.py tests/cases/flow_negative_hold/summary.rpt tests/cases/flow_negative_hold/drc.rpt signoff/pending
 
