@@ -94,6 +94,10 @@ violations, and area is the cell and memory area without fill.
      - 0
      - 44,340
 
+``power_peak_1.rst`` records power and IR of the release 1.0 layout taken
+at each mode's peak, the window that the bench's figures bracket. It is no
+layout run, so it has no row above.
+
 ``layout_units.png`` shows the release layout (layout run 4, the layout of
 signoff_3) with its standard cells coloured by unit, drawn by
 ``make layout-unit-picture`` from the final database. The capture logic
