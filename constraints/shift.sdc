@@ -16,9 +16,30 @@ foreach group {0 1 2 3} {
 set_clock_uncertainty -setup 250 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Hold test mode and every scan enable high
+# Hold test mode high
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports {scan_en[*]}]
+
+# Stop where a query of the flat netlist finds nothing
+proc required {what objects} {
+  if {![llength $objects]} {
+    error "shift.sdc: no $what found in the netlist"
+  }
+  return $objects
+}
+
+# Find the group mux selects and the scan flops' enables
+set mux_selects [required "group mux select" \
+  [get_pins -hierarchical {*u_clock_ctrl.u_group_mux*.u_mux/A2 *u_clock_ctrl.u_group_mux*.u_select_inv/A}]]
+if {[llength $mux_selects] != 8} {
+  error "shift.sdc: found [llength $mux_selects] group mux select pins, expected 8"
+}
+set scan_flops [required "scan flop" [get_cells -hierarchical * -filter "ref_name =~ SDFH*"]]
+set flop_enables [required "scan flop SE pin" [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]]
+
+# Hold the scan enables high at the group muxes and the scan flops only
+# The timer passes no rising edge through a clock gate whose SE is held at 1,
+# so a constant at the ports would leave every gated flop and memory untimed.
+set_case_analysis 1 [concat $mux_selects $flop_enables]
 
 source constraints/environment.sdc
 source /opt/signoff/sdc.tcl

@@ -132,7 +132,7 @@ ROW ROW_126 asap7sc7p5t 2160 36180 N DO 2200 BY 1 STEP 54 0 ;
 ROW ROW_127 asap7sc7p5t 2160 36450 N DO 2200 BY 1 STEP 54 0 ;
 ROW ROW_128 asap7sc7p5t 2160 36720 N DO 2200 BY 1 STEP 54 0 ;
 ROW ROW_129 asap7sc7p5t 2160 36990 N DO 2200 BY 1 STEP 54 0 ;
-COMPONENTS 24 ;
+COMPONENTS 28 ;
     - u_clock_ctrl.u_phase_gate\[0\].u_icg ICGx1_ASAP7_75t_R + PLACED ( 2160 2160 ) N ;
     - u_clock_ctrl.u_group_mux\[0\].u_mux AO22x2_ASAP7_75t_R + PLACED ( 4160 2160 ) N ;
     - early_0 SDFHx1_ASAP7_75t_R + PLACED ( 6160 2160 ) N ;
@@ -157,6 +157,10 @@ COMPONENTS 24 ;
     - u_clock_ctrl.u_group_mux\[3\].u_mux AO22x2_ASAP7_75t_R + PLACED ( 44160 2160 ) N ;
     - early_3 SDFHx1_ASAP7_75t_R + PLACED ( 46160 2160 ) N ;
     - late_3 SDFHx1_ASAP7_75t_R + PLACED ( 48160 2160 ) N ;
+    - u_clock_ctrl.u_group_mux\[0\].u_select_inv INVx1_ASAP7_75t_R + PLACED ( 4160 2430 ) N ;
+    - u_clock_ctrl.u_group_mux\[1\].u_select_inv INVx1_ASAP7_75t_R + PLACED ( 28160 2430 ) N ;
+    - u_clock_ctrl.u_group_mux\[2\].u_select_inv INVx1_ASAP7_75t_R + PLACED ( 36160 2430 ) N ;
+    - u_clock_ctrl.u_group_mux\[3\].u_select_inv INVx1_ASAP7_75t_R + PLACED ( 44160 2430 ) N ;
 END COMPONENTS
 PINS 15 ;
     - test_clk + NET test_clk + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -240 ) ( 12 240 ) + FIXED ( 3000 39760 ) N ;
@@ -175,9 +179,10 @@ PINS 15 ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL + LAYER M5 ( -12 -240 ) ( 12 240 ) + FIXED ( 22500 39760 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL + LAYER M5 ( -12 -240 ) ( 12 240 ) + FIXED ( 24000 39760 ) N ;
 END PINS
-NETS 34 ;
+NETS 38 ;
     - shift_0 ( u_clock_ctrl.u_phase_gate\[0\].u_icg GCLK ) ( u_clock_ctrl.u_group_mux\[0\].u_mux A1 ) + USE CLOCK ;
-    - scan_en[0] ( PIN scan_en[0] ) ( u_clock_ctrl.u_group_mux\[0\].u_mux A2 ) + USE SIGNAL ;
+    - scan_en[0] ( PIN scan_en[0] ) ( u_clock_ctrl.u_group_mux\[0\].u_mux A2 ) ( u_clock_ctrl.u_group_mux\[0\].u_select_inv A ) + USE SIGNAL ;
+    - select_n_0 ( u_clock_ctrl.u_group_mux\[0\].u_select_inv Y ) ( u_clock_ctrl.u_group_mux\[0\].u_mux B2 ) + USE SIGNAL ;
     - gclk_0 ( u_clock_ctrl.u_group_mux\[0\].u_mux Y ) ( early_0 CLK ) ( delay_0_0 A ) + USE CLOCK ;
     - dchain_0_1 ( delay_0_0 Y ) ( delay_0_1 A ) + USE CLOCK ;
     - dchain_0_2 ( delay_0_1 Y ) ( delay_0_2 A ) + USE CLOCK ;
@@ -191,19 +196,22 @@ NETS 34 ;
     - link_0 ( early_0 QN ) ( late_0 SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( late_0 QN ) + USE SIGNAL ;
     - shift_1 ( u_clock_ctrl.u_phase_gate\[1\].u_icg GCLK ) ( u_clock_ctrl.u_group_mux\[1\].u_mux A1 ) + USE CLOCK ;
-    - scan_en[1] ( PIN scan_en[1] ) ( u_clock_ctrl.u_group_mux\[1\].u_mux A2 ) + USE SIGNAL ;
+    - scan_en[1] ( PIN scan_en[1] ) ( u_clock_ctrl.u_group_mux\[1\].u_mux A2 ) ( u_clock_ctrl.u_group_mux\[1\].u_select_inv A ) + USE SIGNAL ;
+    - select_n_1 ( u_clock_ctrl.u_group_mux\[1\].u_select_inv Y ) ( u_clock_ctrl.u_group_mux\[1\].u_mux B2 ) + USE SIGNAL ;
     - gclk_1 ( u_clock_ctrl.u_group_mux\[1\].u_mux Y ) ( early_1 CLK ) ( late_1 CLK ) + USE CLOCK ;
     - scan_in[1] ( PIN scan_in[1] ) ( early_1 SI ) + USE SIGNAL ;
     - link_1 ( early_1 QN ) ( late_1 SI ) + USE SIGNAL ;
     - scan_out[1] ( PIN scan_out[1] ) ( late_1 QN ) + USE SIGNAL ;
     - shift_2 ( u_clock_ctrl.u_phase_gate\[2\].u_icg GCLK ) ( u_clock_ctrl.u_group_mux\[2\].u_mux A1 ) + USE CLOCK ;
-    - scan_en[2] ( PIN scan_en[2] ) ( u_clock_ctrl.u_group_mux\[2\].u_mux A2 ) + USE SIGNAL ;
+    - scan_en[2] ( PIN scan_en[2] ) ( u_clock_ctrl.u_group_mux\[2\].u_mux A2 ) ( u_clock_ctrl.u_group_mux\[2\].u_select_inv A ) + USE SIGNAL ;
+    - select_n_2 ( u_clock_ctrl.u_group_mux\[2\].u_select_inv Y ) ( u_clock_ctrl.u_group_mux\[2\].u_mux B2 ) + USE SIGNAL ;
     - gclk_2 ( u_clock_ctrl.u_group_mux\[2\].u_mux Y ) ( early_2 CLK ) ( late_2 CLK ) + USE CLOCK ;
     - scan_in[2] ( PIN scan_in[2] ) ( early_2 SI ) + USE SIGNAL ;
     - link_2 ( early_2 QN ) ( late_2 SI ) + USE SIGNAL ;
     - scan_out[2] ( PIN scan_out[2] ) ( late_2 QN ) + USE SIGNAL ;
     - shift_3 ( u_clock_ctrl.u_phase_gate\[3\].u_icg GCLK ) ( u_clock_ctrl.u_group_mux\[3\].u_mux A1 ) + USE CLOCK ;
-    - scan_en[3] ( PIN scan_en[3] ) ( u_clock_ctrl.u_group_mux\[3\].u_mux A2 ) + USE SIGNAL ;
+    - scan_en[3] ( PIN scan_en[3] ) ( u_clock_ctrl.u_group_mux\[3\].u_mux A2 ) ( u_clock_ctrl.u_group_mux\[3\].u_select_inv A ) + USE SIGNAL ;
+    - select_n_3 ( u_clock_ctrl.u_group_mux\[3\].u_select_inv Y ) ( u_clock_ctrl.u_group_mux\[3\].u_mux B2 ) + USE SIGNAL ;
     - gclk_3 ( u_clock_ctrl.u_group_mux\[3\].u_mux Y ) ( early_3 CLK ) ( late_3 CLK ) + USE CLOCK ;
     - scan_in[3] ( PIN scan_in[3] ) ( early_3 SI ) + USE SIGNAL ;
     - link_3 ( early_3 QN ) ( late_3 SI ) + USE SIGNAL ;
