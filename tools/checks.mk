@@ -2,6 +2,7 @@
 # clock spread and hold on the final layout in laypnr's timer
 
 SPREAD_DEF ?= $(BUILD)/layout/final.def
+SPREAD_CHAINS ?= $(BUILD)/layout/scan/chains.txt
 SPREAD_SPEF_DIR ?= $(BUILD)/signoff/cse/parasitics
 SPREAD_OUT ?= $(BUILD)/checks
 
@@ -13,10 +14,11 @@ check-tools:
 	done
 	@echo "tools: every tool found"
 
-# One corner a session, with that corner's extracted parasitics if given
+# One corner a session, with that corner's extracted parasitics if given,
+# and each group's flop count held against the stitched chain list
 check-spread:
 	FLOW_HOME=$(FLOW_HOME) SPREAD_DEF=$(SPREAD_DEF) SPREAD_CORNER=$(SPREAD_CORNER) \
-		SPREAD_SPEF=$(SPREAD_SPEF) laypnr -exit scripts/check_spread.tcl
+		SPREAD_CHAINS=$(SPREAD_CHAINS) SPREAD_SPEF=$(SPREAD_SPEF) laypnr -exit scripts/check_spread.tcl
 
 spread-final:
 	@mkdir -p $(SPREAD_OUT)
