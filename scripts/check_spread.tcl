@@ -1,18 +1,43 @@
 # Shift clock spread and hold in each scan group
 
-# Inputs: SPREAD_DEF, SPREAD_CORNER (SS or FF), and optionally SPREAD_SPEF
+# Inputs: SPREAD_DEF, SPREAD_CORNER (SS or FF), SPREAD_CHAINS, and optionally SPREAD_SPEF
 set def_file [expr {[info exists ::env(SPREAD_DEF)] ? $::env(SPREAD_DEF) : ""}]
 set corner [expr {[info exists ::env(SPREAD_CORNER)] ? $::env(SPREAD_CORNER) : ""}]
+set chain_file [expr {[info exists ::env(SPREAD_CHAINS)] ? $::env(SPREAD_CHAINS) : ""}]
 set spef_file [expr {[info exists ::env(SPREAD_SPEF)] ? $::env(SPREAD_SPEF) : ""}]
 set limit_ps 60.0
-if {$def_file eq "" || $corner ni {SS FF}} {
-  puts "spread: FAIL set SPREAD_DEF and SPREAD_CORNER (SS or FF), and SPREAD_SPEF if extracted"
+if {$def_file eq "" || $corner ni {SS FF} || $chain_file eq ""} {
+  puts "spread: FAIL set SPREAD_DEF, SPREAD_CORNER (SS or FF) and SPREAD_CHAINS, and SPREAD_SPEF if extracted"
   exit 1
 }
-if {![file exists $def_file]} {
-  puts "spread: FAIL missing DEF $def_file"
+foreach {label file} [list DEF $def_file "chain list" $chain_file] {
+  if {![file exists $file]} {
+    puts "spread: FAIL missing $label $file"
+    exit 1
+  }
+}
+
+# Add up the stitched chain lengths of each group
+set stitched [dict create 0 0 1 0 2 0 3 0]
+set chain_lines 0
+set chains [open $chain_file]
+while {[gets $chains line] >= 0} {
+  if {![regexp {^chain \d+ group (\d+) length (\d+)} $line -> group length]} {
+    continue
+  }
+  if {![dict exists $stitched $group]} {
+    puts "spread: FAIL chain list $chain_file names group $group"
+    exit 1
+  }
+  dict incr stitched $group $length
+  incr chain_lines
+}
+close $chains
+if {!$chain_lines} {
+  puts "spread: FAIL no chain line in $chain_file"
   exit 1
 }
+puts "spread: $chain_lines chains in $chain_file"
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Read the kit's views at the corner
@@ -48,7 +73,9 @@ if {$spef_file ne ""} {
 
 # Measure each group's flops
 # The late rising arrival at every flop's clock pin counts, derates included,
-# so early and late variation are not added on top of the spread.
+# so early and late variation are not added on top of the spread. A flop that
+# no rising edge of its phase reaches is left out of the count, so the chain
+# list shows it.
 set failed 0
 foreach group {0 1 2 3} {
   set arrivals {}
@@ -57,12 +84,20 @@ foreach group {0 1 2 3} {
     if {![string match {*DFF*} $master] && ![string match {SDF*} $master]} {
       continue
     }
-    lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+      continue
+    }
+    lappend arrivals [list $arrival [get_full_name $pin]]
   }
   if {![llength $arrivals]} {
     puts "spread: FAIL group $group has no flop on shift_clk$group"
     set failed 1
     continue
+  }
+  if {[llength $arrivals] != [dict get $stitched $group]} {
+    puts "spread: FAIL group $group has [llength $arrivals] flops on shift_clk$group, the chain list stitches [dict get $stitched $group]"
+    set failed 1
   }
   set arrivals [lsort -real -index 0 $arrivals]
   lassign [lindex $arrivals 0] earliest first
@@ -100,4 +135,4 @@ foreach pair $pairs {
 if {$failed} {
   exit 1
 }
-puts "spread: PASS at $corner, every group within $limit_ps ps and shift hold met"
+puts "spread: PASS at $corner, every group within $limit_ps ps, its flop count that of the chain list, and shift hold met"

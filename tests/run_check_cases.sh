@@ -34,7 +34,11 @@ expect_fail "floorplan" "not MY and R0 facing" \
 expect_fail "bumps" "no M9 strap of VDD" \
     python3 scripts/bumps.py tests/cases/utilization_over.def /tmp/cse_bumps_case.toml
 expect_fail "shift spread" "FAIL group 0 spreads" \
-    make --no-print-directory check-spread SPREAD_DEF=tests/cases/spread_late_flop.def SPREAD_CORNER=FF SPREAD_SPEF=
+    make --no-print-directory check-spread SPREAD_DEF=tests/cases/spread_late_flop.def SPREAD_CORNER=FF SPREAD_SPEF= \
+    SPREAD_CHAINS=tests/cases/spread_chains.txt
+expect_fail "shift flop count" "FAIL group 2 has 2 flops on shift_clk2, the chain list stitches 1" \
+    make --no-print-directory check-spread SPREAD_DEF=tests/cases/spread_even.def SPREAD_CORNER=FF SPREAD_SPEF= \
+    SPREAD_CHAINS=tests/cases/spread_chains_short.txt
 expect_fail "stage paths" "paths: FAIL missing tests/cases/no_such.spef" \
     make --no-print-directory report-paths PATHS_DEF=tests/cases/spread_late_flop.def PATHS_CORNER=FF PATHS_SPEF=tests/cases/no_such.spef
 expect_fail "hand-off abstract" "LEF size 12.000 x 7.500 um is not the die 12.000 x 8.000 um" \
