@@ -12,6 +12,58 @@ foreach blockage [[block] getBlockages] {
   }
 }
 
+# Put each register bank's clock gate at the centre of its registers
+# The global placement weighs a gate's enable logic as much as its bank, and
+# the scan stage moves part of a bank to a copy of its gate, so a gate can
+# stand well away from the registers it clocks. A memory's gate stays where
+# the placer put it, because at the memory's clock pin it lengthened the
+# tree by 8 ps.
+set moved_gates {}
+foreach inst [[block] getInsts] {
+  if {![regexp {^ICGx} [[$inst getMaster] getName]] || [string match {u_clock_ctrl.*} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set count 0
+      break
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+    }
+    incr x $pin_x
+    incr y $pin_y
+    incr count
+  }
+  if {!$count} {
+    continue
+  }
+  set box [$inst getBBox]
+  set target_x [expr {$x / $count - [$box getDX] / 2}]
+  set target_y [expr {$y / $count - [$box getDY] / 2}]
+  lassign [$inst getLocation] old_x old_y
+  lappend moved_gates [um [expr {abs($target_x - $old_x) + abs($target_y - $old_y)}]]
+  $inst setLocation $target_x $target_y
+}
+if {[llength $moved_gates]} {
+  puts [format "clock gates: %d moved to the centre of their registers, %.1f um on average, %.1f um at most" \
+    [llength $moved_gates] [expr {[tcl::mathop::+ {*}$moved_gates] / [llength $moved_gates]}] \
+    [tcl::mathfunc::max {*}$moved_gates]]
+} else {
+  puts "clock gates: none in front of registers"
+}
+
 # Buffer every data and control port
 # Each port then meets one buffer at its pin. The scan enables are held by
 # case analysis in this mode, which the port buffering skips, so each gets
