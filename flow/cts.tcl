@@ -18,6 +18,38 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Size each clock gate to its branch
+# The tree builder leaves a gate driving up to a whole sink cluster. A gate
+# whose loads see more than 50 ps of slew at the slow corner moves up one
+# size, up to ICGx5, so that the clock pins keep sign-off's 60 ps at the
+# typical corner after routing.
+set gate_slew_limit 50.0
+set gate_sizes {1 2 3 4 5}
+for {set round 0} {$round < [llength $gate_sizes]} {incr round} {
+  set resized 0
+  foreach cell [get_cells -hierarchical * -filter "ref_name =~ ICGx*"] {
+    if {![regexp {^ICGx(\d)_(ASAP7_75t_\w+)$} [get_property $cell ref_name] -> size flavour]
+        || [string match {u_clock_ctrl.*} [get_full_name $cell]]} {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    set next [lsearch -exact $gate_sizes $size]
+    if {$worst > $gate_slew_limit && $next >= 0 && $next + 1 < [llength $gate_sizes]} {
+      replace_cell $cell ICGx[lindex $gate_sizes [expr {$next + 1}]]_$flavour
+      incr resized
+    }
+  }
+  puts "clock gates: $resized resized in round [expr {$round + 1}]"
+  if {!$resized} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 # Repair slew and load on the tree's timing
 repair_design -slew_margin 20 -cap_margin 10
 
@@ -49,5 +81,160 @@ foreach scene {func_slow shift_fast} {
 }
 report_clock_skew > [report_file cts skew.rpt]
 puts [exec cat [report_file cts summary.rpt]]
+
+# Report the shift clock spread and the port register skew
+# Estimated wires only, so that the tree can be judged before routing. Each
+# flop is traced up its tree to tell gated from free branches, and the depth
+# of each gate counts the tree's cells above it.
+
+# Read a pin's rising arrival in one scene, from the clock's own edge
+proc rising_arrival {scene pin clock} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock] $text -> early late]} {
+    return {}
+  }
+  set edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+  return [list [expr {$early - $edge}] [expr {$late - $edge}]]
+}
+
+# Trace a clock pin up to its group mux
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  return [$net getFirstOutput]
+}
+
+proc branch_of {iterm} {
+  set depth 0
+  set gate ""
+  while {[set driver [driver_of $iterm]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match {*u_group_mux*} [$inst getName]]} {
+      break
+    } elseif {[string match ICG* $master]} {
+      set gate [$inst getName]
+      set depth 0
+      set iterm [$inst findITerm CLK]
+    } elseif {[string match {*u_ring_mux*} [$inst getName]]} {
+      set iterm [$inst findITerm A1]
+    } elseif {[set iterm [$inst findITerm A]] ne "NULL"} {
+      incr depth
+    } else {
+      break
+    }
+  }
+  return [list $gate $depth]
+}
+
+# Measure each group's shift clock at its flops
+set spread_limit 60.0
+set port_limit 30.0
+set clock_report [open [report_file cts clock_spread.rpt] w]
+puts $clock_report [format "%-11s %5s %6s %6s %5s %6s %9s %9s %9s %9s %9s" \
+  scene group flops gated gates depth earliest latest spread free gated]
+set_mode shift
+set_propagated_clock [all_clocks]
+foreach scene {shift_slow shift_fast} {
+  foreach group {0 1 2 3} {
+    set gates [dict create]
+    set arrivals {}
+    set free_sum 0.0
+    set free_count 0
+    set gated_sum 0.0
+    set gated_count 0
+    foreach pin [all_registers -clock shift_clk$group -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set arrival [rising_arrival $scene $pin shift_clk$group]
+      if {$arrival eq ""} {
+        continue
+      }
+      set late [lindex $arrival 1]
+      lappend arrivals $late
+      lassign [branch_of [$inst findITerm CLK]] gate
+      if {$gate eq ""} {
+        set free_sum [expr {$free_sum + $late}]
+        incr free_count
+      } else {
+        if {![dict exists $gates $gate]} {
+          set gate_inst [[block] findInst $gate]
+          dict set gates $gate [lindex [branch_of [$gate_inst findITerm CLK]] 1]
+        }
+        set gated_sum [expr {$gated_sum + $late}]
+        incr gated_count
+      }
+    }
+    if {![llength $arrivals]} {
+      puts $clock_report [format "%-11s %5d no flop reached by a rising edge of shift_clk%d" $scene $group $group]
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set depths [lsort -integer -unique [dict values $gates]]
+    puts $clock_report [format "%-11s %5d %6d %6d %5d %6s %9.1f %9.1f %9.1f %9s %9s" $scene $group \
+      [llength $arrivals] $gated_count [dict size $gates] \
+      [expr {[llength $depths] ? "[lindex $depths 0]-[lindex $depths end]" : "-"}] \
+      $earliest $latest [expr {$latest - $earliest}] \
+      [expr {$free_count ? [format %.1f [expr {$free_sum / $free_count}]] : "-"}] \
+      [expr {$gated_count ? [format %.1f [expr {$gated_sum / $gated_count}]] : "-"}]]
+    if {$latest - $earliest > $spread_limit} {
+      puts "MISS: $scene group $group shift clock spread [format %.1f [expr {$latest - $earliest}]] ps, over $spread_limit ps"
+    }
+  }
+}
+
+# Find the registers on the clk ports' paths
+set_mode func
+set_propagated_clock [all_clocks]
+set port_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk|ring_.*|test_.*|rst_n|scan_en\[.*)$} [get_full_name $port]]} {
+    lappend port_inputs $port
+  }
+}
+set port_outputs {}
+foreach port [all_outputs] {
+  if {![string match ring_* [get_full_name $port]]} {
+    lappend port_outputs $port
+  }
+}
+set port_registers [dict create]
+foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] \
+    [get_fanin -to $port_outputs -startpoints_only -only_cells]] {
+  if {[get_full_name $cell] ne "" && [regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} {
+    dict set port_registers [get_full_name $cell] [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  }
+}
+# Measure their clk arrival against its mean
+# Each arrival is midway between early and late, as the port budgets count it.
+puts $clock_report ""
+puts $clock_report [format "%-11s %9s %9s %9s %9s %9s" scene registers mean below above limit]
+foreach scene {func_slow func_fast} {
+  set arrivals {}
+  dict for {name pin} $port_registers {
+    set arrival [rising_arrival $scene $pin clk]
+    if {$arrival ne ""} {
+      lappend arrivals [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
+    }
+  }
+  if {![llength $arrivals]} {
+    puts $clock_report [format "%-11s no port register reached by clk" $scene]
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set below [expr {$mean - [tcl::mathfunc::min {*}$arrivals]}]
+  set above [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+  puts $clock_report [format "%-11s %9d %9.1f %9.1f %9.1f %9.1f" $scene [llength $arrivals] $mean $below $above $port_limit]
+  if {max($below, $above) > $port_limit} {
+    puts "MISS: $scene port registers lie up to [format %.1f [expr {max($below, $above)}]] ps from their mean, over $port_limit ps"
+  }
+}
+close $clock_report
+puts [exec cat [report_file cts clock_spread.rpt]]
 
 save_stage cts
