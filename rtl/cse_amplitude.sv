@@ -3,6 +3,8 @@
 module cse_amplitude (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_enable,
+  input  logic               extracting,
 
   input  logic               start,
   input  logic signed [22:0] offset,
@@ -64,6 +66,11 @@ module cse_amplitude (
   logic                divide_done;
   logic [14:0]         quotient;
   logic [15:0]         result;
+
+  logic                datapath_clk;
+  logic                sums_clk;
+  logic                decide_clk;
+  logic                result_clk;
 
   // Step through the estimate
   always_ff @(posedge clk) begin
@@ -196,7 +203,15 @@ module cse_amplitude (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the products and the triangle factor only during an extraction
+  cse_clock_gate u_datapath_gate (
+    .clk       (clk),
+    .enable    (extracting),
+    .test_en   (scan_enable),
+    .gated_clk (datapath_clk)
+  );
+
+  always_ff @(posedge datapath_clk) begin
     operand_a <= factor_a;
     operand_b <= factor_b;
     route_line[0] <= route;
@@ -208,14 +223,21 @@ module cse_amplitude (
     .A_WIDTH (16),
     .B_WIDTH (18)
   ) u_multiplier (
-    .clk     (clk),
+    .clk     (datapath_clk),
     .a       (operand_a),
     .b       (operand_b),
     .product (product)
   );
 
   // Sum over the beams
-  always_ff @(posedge clk) begin
+  cse_clock_gate u_sums_gate (
+    .clk       (clk),
+    .enable    (start || route_line[2] != 3'd0),
+    .test_en   (scan_enable),
+    .gated_clk (sums_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
     if (start) begin
       numerator_i <= '0;
       numerator_q <= '0;
@@ -247,7 +269,7 @@ module cse_amplitude (
   end
 
   // Scale the denominator by the triangle loss
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     offset_magnitude <= offset[22] ? 23'(-offset) : offset;
     triangle <= 24'sd128 - 24'(signed'({1'b0, offset_magnitude}));
   end
@@ -255,14 +277,19 @@ module cse_amplitude (
   // Settle sign and saturation, then divide, I first
   // A numerator of at least twice the divisor gives a quotient of 32,768 or
   // more, which saturates, so the divider needs only 15 steps.
-  always_ff @(posedge clk) begin
-    if (state == DECIDE) begin
-      logic signed [26:0] numerator;
-      numerator = second ? numerator_q : numerator_i;
-      divisor <= divisor_signed[40] ? 39'(-divisor_signed) : divisor_signed[38:0];
-      numerator_magnitude <= numerator[26] ? 26'(-numerator) : numerator[25:0];
-      negative <= numerator[26] ^ divisor_signed[40];
-    end
+  cse_clock_gate u_decide_gate (
+    .clk       (clk),
+    .enable    (state == DECIDE),
+    .test_en   (scan_enable),
+    .gated_clk (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk) begin
+    logic signed [26:0] numerator;
+    numerator = second ? numerator_q : numerator_i;
+    divisor <= divisor_signed[40] ? 39'(-divisor_signed) : divisor_signed[38:0];
+    numerator_magnitude <= numerator[26] ? 26'(-numerator) : numerator[25:0];
+    negative <= numerator[26] ^ divisor_signed[40];
   end
 
   // Compare against twice the divisor a cycle before the divider starts
@@ -286,13 +313,14 @@ module cse_amplitude (
     .DIVISOR_WIDTH  (39),
     .QUOTIENT_WIDTH (15)
   ) u_divider (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (divide_start),
-    .dividend ({numerator_magnitude, 14'd0}),
-    .divisor  (divisor),
-    .done     (divide_done),
-    .quotient (quotient)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_enable (scan_enable),
+    .start       (divide_start),
+    .dividend    ({numerator_magnitude, 14'd0}),
+    .divisor     (divisor),
+    .done        (divide_done),
+    .quotient    (quotient)
   );
 
   // Apply sign and saturation
@@ -304,7 +332,16 @@ module cse_amplitude (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Open the gate for the decision and the ends of the divisions, because
+  // the zero test of the divisor is too deep for a gate enable.
+  cse_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (!rst_n || state == DECIDE || saturate || divide_done),
+    .test_en   (scan_enable),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       amplitude_i <= '0;
       amplitude_q <= '0;

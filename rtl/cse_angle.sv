@@ -3,6 +3,8 @@
 module cse_angle (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,
+  input  logic         extracting,
 
   input  logic         start,
   input  logic [4:0]   peak_beam,
@@ -74,6 +76,15 @@ module cse_angle (
   logic         best_found;
   logic [27:0]  best_score;
 
+  logic         value_arrives;
+  logic         peak_clk;
+  logic         values_clk;
+  logic         absolute_clk;
+  logic         weight_clk;
+  logic         response_clk;
+  logic         datapath_clk;
+  logic         best_clk;
+
   // Step through the search
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,13 +138,18 @@ module cse_angle (
   end
 
   // Latch the peak
-  always_ff @(posedge clk) begin
-    if (start) begin
-      beam <= peak_beam;
-      bin <= peak_bin;
-      exists <= {1'b0, peak_beam != 5'd31, 1'b1, peak_beam != 5'd0};
-      last_angle <= centre > 8'd240 ? 8'd255 : centre + 8'd15;
-    end
+  cse_clock_gate u_peak_gate (
+    .clk       (clk),
+    .enable    (start),
+    .test_en   (scan_enable),
+    .gated_clk (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    beam <= peak_beam;
+    bin <= peak_bin;
+    exists <= {1'b0, peak_beam != 5'd31, 1'b1, peak_beam != 5'd0};
+    last_angle <= centre > 8'd240 ? 8'd255 : centre + 8'd15;
   end
 
   // Read bin k of the three beams
@@ -150,11 +166,20 @@ module cse_angle (
   assign bin_index = bin;
   assign bin_tag = {1'b1, read_index};
 
-  always_ff @(posedge clk) begin
+  assign value_arrives = bin_result_valid && bin_result_tag[2] && bin_result_tag[1:0] != 2'd3;
+
+  cse_clock_gate u_values_gate (
+    .clk       (clk),
+    .enable    ((state == READ && read_index == 2'd0) || value_arrives),
+    .test_en   (scan_enable),
+    .gated_clk (values_clk)
+  );
+
+  always_ff @(posedge values_clk) begin
     if (state == READ && read_index == 2'd0) begin
       arrived <= '0;
       peak_values <= '0;
-    end else if (bin_result_valid && bin_result_tag[2] && bin_result_tag[1:0] != 2'd3) begin
+    end else begin
       arrived[bin_result_tag[1:0]] <= 1'b1;
       // Write each beam's field at a constant offset, because a variable
       // offset on the left reads back wrongly from the mutant reader's output.
@@ -180,24 +205,37 @@ module cse_angle (
   end
 
   // Weigh each beam by its bin magnitude
-  always_ff @(posedge clk) begin
-    if (absolute_step) begin
-      for (int j = 0; j < 3; j++) begin
-        logic [15:0] value_i;
-        logic [15:0] value_q;
-        value_i = peak_values[32*j+16 +: 16];
-        value_q = peak_values[32*j +: 16];
-        magnitude_i[j] <= value_i[15] ? 16'(~value_i + 16'd1) : value_i;
-        magnitude_q[j] <= value_q[15] ? 16'(~value_q + 16'd1) : value_q;
-      end
+  cse_clock_gate u_absolute_gate (
+    .clk       (clk),
+    .enable    (absolute_step),
+    .test_en   (scan_enable),
+    .gated_clk (absolute_clk)
+  );
+
+  always_ff @(posedge absolute_clk) begin
+    for (int j = 0; j < 3; j++) begin
+      logic [15:0] value_i;
+      logic [15:0] value_q;
+      value_i = peak_values[32*j+16 +: 16];
+      value_q = peak_values[32*j +: 16];
+      magnitude_i[j] <= value_i[15] ? 16'(~value_i + 16'd1) : value_i;
+      magnitude_q[j] <= value_q[15] ? 16'(~value_q + 16'd1) : value_q;
     end
-    if (magnitude_step) begin
-      for (int j = 0; j < 3; j++) begin
-        if (magnitude_i[j] >= magnitude_q[j]) begin
-          weight[j] <= {magnitude_i[j], 1'b0} + {1'b0, magnitude_q[j]};
-        end else begin
-          weight[j] <= {magnitude_q[j], 1'b0} + {1'b0, magnitude_i[j]};
-        end
+  end
+
+  cse_clock_gate u_weight_gate (
+    .clk       (clk),
+    .enable    (magnitude_step),
+    .test_en   (scan_enable),
+    .gated_clk (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    for (int j = 0; j < 3; j++) begin
+      if (magnitude_i[j] >= magnitude_q[j]) begin
+        weight[j] <= {magnitude_i[j], 1'b0} + {1'b0, magnitude_q[j]};
+      end else begin
+        weight[j] <= {magnitude_q[j], 1'b0} + {1'b0, magnitude_i[j]};
       end
     end
   end
@@ -250,7 +288,15 @@ module cse_angle (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the score pipeline only during an extraction
+  cse_clock_gate u_datapath_gate (
+    .clk       (clk),
+    .enable    (extracting),
+    .test_en   (scan_enable),
+    .gated_clk (datapath_clk)
+  );
+
+  always_ff @(posedge datapath_clk) begin
     request_angle[0] <= table_angle;
     request_angle[1] <= request_angle[0];
     select_angle <= request_angle[1];
@@ -270,14 +316,19 @@ module cse_angle (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == REREAD && select_valid) begin
-      table_values <= {response[2], response[1], response[0]};
-    end
+  cse_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (state == REREAD && select_valid),
+    .test_en   (scan_enable),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    table_values <= {response[2], response[1], response[0]};
   end
 
   // Form the table magnitudes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     for (int j = 0; j < 3; j++) begin
       logic [7:0] value_i;
       logic [7:0] value_q;
@@ -303,7 +354,7 @@ module cse_angle (
       .A_SIGNED (1'b0),
       .B_SIGNED (1'b0)
     ) u_multiplier (
-      .clk     (clk),
+      .clk     (datapath_clk),
       .a       (weight[j]),
       .b       (response_magnitude[j]),
       .product (product[j])
@@ -311,7 +362,7 @@ module cse_angle (
   end
 
   // Sum the three products in two steps
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     pair_score <= 27'(product[0]) + 27'(product[1]);
     last_product <= product[2];
     score <= 28'(pair_score) + 28'(last_product);
@@ -328,8 +379,17 @@ module cse_angle (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid[3] && (!best_found || score > best_score)) begin
+  // Open the gate for every score and leave the compare to the register,
+  // because the 28-bit compare is too deep for a gate enable.
+  cse_clock_gate u_best_gate (
+    .clk       (clk),
+    .enable    (product_valid[3]),
+    .test_en   (scan_enable),
+    .gated_clk (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    if (!best_found || score > best_score) begin
       best_score <= score;
       angle <= product_angle[3];
     end

@@ -3,6 +3,8 @@
 module cse_cancel (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_enable,
+  input  logic               extracting,
   input  logic [9:0]         cfg_span,
   input  logic               cfg_circular,
 
@@ -97,6 +99,13 @@ module cse_cancel (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [35:0]         delta [4];
 
+  logic                path_clk;
+  logic                offsets_clk;
+  logic                weights_clk;
+  logic                words_clk;
+  logic                slots_clk;
+  logic                datapath_clk;
+
   // Step through the cancel
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,46 +158,61 @@ module cse_cancel (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      adding <= add;
-      centre_bin <= path_bin;
-      offset <= path_offset;
-      amplitude_i <= path_amplitude_i;
-      amplitude_q <= path_amplitude_q;
-    end
+  cse_clock_gate u_path_gate (
+    .clk       (clk),
+    .enable    (start),
+    .test_en   (scan_enable),
+    .gated_clk (path_clk)
+  );
+
+  always_ff @(posedge path_clk) begin
+    adding <= add;
+    centre_bin <= path_bin;
+    offset <= path_offset;
+    amplitude_i <= path_amplitude_i;
+    amplitude_q <= path_amplitude_q;
   end
 
   // Place four bin positions around the peak, the window that holds every nonzero weight
-  always_ff @(posedge clk) begin
-    if (state == OFFSETS) begin
-      for (int p = 0; p < 4; p++) begin
-        logic signed [2:0] shift;
-        shift = 3'(p) + (offset > 0 ? -3'sd1 : -3'sd2);
-        position_shift[p] <= shift;
-        unwrapped[p] <= 11'({2'b00, centre_bin}) + 11'(shift);
-      end
+  cse_clock_gate u_offsets_gate (
+    .clk       (clk),
+    .enable    (state == OFFSETS),
+    .test_en   (scan_enable),
+    .gated_clk (offsets_clk)
+  );
+
+  always_ff @(posedge offsets_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      logic signed [2:0] shift;
+      shift = 3'(p) + (offset > 0 ? -3'sd1 : -3'sd2);
+      position_shift[p] <= shift;
+      unwrapped[p] <= 11'({2'b00, centre_bin}) + 11'(shift);
     end
   end
 
   // Wrap or drop the bins at the ends of the span
-  always_ff @(posedge clk) begin
-    if (state == WEIGHTS) begin
-      for (int p = 0; p < 4; p++) begin
-        logic signed [10:0] wide;
-        wide = unwrapped[p];
-        if (cfg_circular) begin
-          if (wide < 0) begin
-            wide = wide + 11'({1'b0, cfg_span});
-          end else if (wide >= 11'({1'b0, cfg_span})) begin
-            wide = wide - 11'({1'b0, cfg_span});
-          end
-          bin_exists[p] <= 1'b1;
-        end else begin
-          bin_exists[p] <= wide >= 0 && wide < 11'({1'b0, cfg_span});
+  cse_clock_gate u_weights_gate (
+    .clk       (clk),
+    .enable    (state == WEIGHTS),
+    .test_en   (scan_enable),
+    .gated_clk (weights_clk)
+  );
+
+  always_ff @(posedge weights_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      logic signed [10:0] wide;
+      wide = unwrapped[p];
+      if (cfg_circular) begin
+        if (wide < 0) begin
+          wide = wide + 11'({1'b0, cfg_span});
+        end else if (wide >= 11'({1'b0, cfg_span})) begin
+          wide = wide - 11'({1'b0, cfg_span});
         end
-        bin[p] <= wide[8:0];
+        bin_exists[p] <= 1'b1;
+      end else begin
+        bin_exists[p] <= wide >= 0 && wide < 11'({1'b0, cfg_span});
       end
+      bin[p] <= wide[8:0];
     end
   end
 
@@ -197,72 +221,80 @@ module cse_cancel (
   // (2 - t) 64 P + offset P where d >= 0 and (2 + t) 64 P - offset P where
   // d < 0, so one product offset P serves all four positions. A position is
   // active only where |d| < 128, and |offset| is then below 256.
-  always_ff @(posedge clk) begin
-    if (state == WEIGHTS) begin
-      for (int p = 0; p < 4; p++) begin
-        logic signed [24:0] distance;
-        logic               upward;
-        distance = 25'(position_shift[p]) * 25'sd64 - 25'(offset);
-        upward = !distance[24];
-        active[p] <= distance > -25'sd128 && distance < 25'sd128;
-        rising[p] <= upward;
-        multiple[p] <= upward ? 3'(3'sd2 - position_shift[p]) : 3'(3'sd2 + position_shift[p]);
-      end
-      offset_short <= offset[9:0];
+  always_ff @(posedge weights_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      logic signed [24:0] distance;
+      logic               upward;
+      distance = 25'(position_shift[p]) * 25'sd64 - 25'(offset);
+      upward = !distance[24];
+      active[p] <= distance > -25'sd128 && distance < 25'sd128;
+      rising[p] <= upward;
+      multiple[p] <= upward ? 3'(3'sd2 - position_shift[p]) : 3'(3'sd2 + position_shift[p]);
     end
+    offset_short <= offset[9:0];
   end
 
   // Sort the bins into at most three words
-  always_ff @(posedge clk) begin
-    if (state == WORDS) begin
-      logic       found_a;
-      logic       found_b;
-      logic       found_odd;
-      logic [6:0] word_a;
-      logic [6:0] word_b;
-      logic [6:0] word_odd;
-      found_a = 1'b0;
-      found_b = 1'b0;
-      found_odd = 1'b0;
-      word_a = '0;
-      word_b = '0;
-      word_odd = '0;
-      for (int p = 0; p < 4; p++) begin
-        if (bin_exists[p]) begin
-          if (bin[p][2]) begin
-            if (!found_odd) begin
-              found_odd = 1'b1;
-              word_odd = bin[p][8:2];
-            end
-          end else if (!found_a) begin
-            found_a = 1'b1;
-            word_a = bin[p][8:2];
-          end else if (!found_b && bin[p][8:2] != word_a) begin
-            found_b = 1'b1;
-            word_b = bin[p][8:2];
+  cse_clock_gate u_words_gate (
+    .clk       (clk),
+    .enable    (state == WORDS),
+    .test_en   (scan_enable),
+    .gated_clk (words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
+    logic       found_a;
+    logic       found_b;
+    logic       found_odd;
+    logic [6:0] word_a;
+    logic [6:0] word_b;
+    logic [6:0] word_odd;
+    found_a = 1'b0;
+    found_b = 1'b0;
+    found_odd = 1'b0;
+    word_a = '0;
+    word_b = '0;
+    word_odd = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (bin_exists[p]) begin
+        if (bin[p][2]) begin
+          if (!found_odd) begin
+            found_odd = 1'b1;
+            word_odd = bin[p][8:2];
           end
+        end else if (!found_a) begin
+          found_a = 1'b1;
+          word_a = bin[p][8:2];
+        end else if (!found_b && bin[p][8:2] != word_a) begin
+          found_b = 1'b1;
+          word_b = bin[p][8:2];
         end
       end
-      even_a_valid <= found_a;
-      even_b_valid <= found_b;
-      odd_valid <= found_odd;
-      even_a_word <= word_a;
-      even_b_word <= word_b;
-      odd_word <= word_odd;
     end
+    even_a_valid <= found_a;
+    even_b_valid <= found_b;
+    odd_valid <= found_odd;
+    even_a_word <= word_a;
+    even_b_word <= word_b;
+    odd_word <= word_odd;
   end
 
   // Map the positions onto word slots
-  always_ff @(posedge clk) begin
-    if (state == SLOTS) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        for (int p = 0; p < 4; p++) begin
-          logic hit;
-          hit = bin_exists[p] && bin[p][1:0] == 2'(slot);
-          even_a_map[slot][p] <= hit && even_a_valid && bin[p][8:2] == even_a_word;
-          even_b_map[slot][p] <= hit && even_b_valid && bin[p][8:2] == even_b_word;
-          odd_map[slot][p] <= hit && odd_valid && bin[p][8:2] == odd_word;
-        end
+  cse_clock_gate u_slots_gate (
+    .clk       (clk),
+    .enable    (state == SLOTS),
+    .test_en   (scan_enable),
+    .gated_clk (slots_clk)
+  );
+
+  always_ff @(posedge slots_clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int p = 0; p < 4; p++) begin
+        logic hit;
+        hit = bin_exists[p] && bin[p][1:0] == 2'(slot);
+        even_a_map[slot][p] <= hit && even_a_valid && bin[p][8:2] == even_a_word;
+        even_b_map[slot][p] <= hit && even_b_valid && bin[p][8:2] == even_b_word;
+        odd_map[slot][p] <= hit && odd_valid && bin[p][8:2] == odd_word;
       end
     end
   end
@@ -296,7 +328,15 @@ module cse_cancel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the job line and the delta pipeline only during an extraction
+  cse_clock_gate u_datapath_gate (
+    .clk       (clk),
+    .enable    (extracting),
+    .test_en   (scan_enable),
+    .gated_clk (datapath_clk)
+  );
+
+  always_ff @(posedge datapath_clk) begin
     job_beam[0] <= issue_beam;
     for (int stage = 1; stage <= REQUEST; stage++) begin
       job_beam[stage] <= job_beam[stage-1];
@@ -310,22 +350,22 @@ module cse_cancel (
   assign response = table_response;
 
   // Rotate the response by the amplitude
-  cse_multiplier #(.A_WIDTH(16), .B_WIDTH(8)) u_product_ii (.clk(clk), .a(amplitude_i), .b(response[15:8]), .product(product_ii));
-  cse_multiplier #(.A_WIDTH(16), .B_WIDTH(8)) u_product_qq (.clk(clk), .a(amplitude_q), .b(response[7:0]), .product(product_qq));
-  cse_multiplier #(.A_WIDTH(16), .B_WIDTH(8)) u_product_iq (.clk(clk), .a(amplitude_i), .b(response[7:0]), .product(product_iq));
-  cse_multiplier #(.A_WIDTH(16), .B_WIDTH(8)) u_product_qi (.clk(clk), .a(amplitude_q), .b(response[15:8]), .product(product_qi));
+  cse_multiplier #(.A_WIDTH(16), .B_WIDTH(8)) u_product_ii (.clk(datapath_clk), .a(amplitude_i), .b(response[15:8]), .product(product_ii));
+  cse_multiplier #(.A_WIDTH(16), .B_WIDTH(8)) u_product_qq (.clk(datapath_clk), .a(amplitude_q), .b(response[7:0]), .product(product_qq));
+  cse_multiplier #(.A_WIDTH(16), .B_WIDTH(8)) u_product_iq (.clk(datapath_clk), .a(amplitude_i), .b(response[7:0]), .product(product_iq));
+  cse_multiplier #(.A_WIDTH(16), .B_WIDTH(8)) u_product_qi (.clk(datapath_clk), .a(amplitude_q), .b(response[15:8]), .product(product_qi));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     projection_i <= 25'(signed'(product_ii)) - 25'(signed'(product_qq));
     projection_q <= 25'(signed'(product_iq)) + 25'(signed'(product_qi));
   end
 
   // Multiply the projection by the offset
-  cse_multiplier #(.A_WIDTH(25), .B_WIDTH(10)) u_scaled_i (.clk(clk), .a(projection_i), .b(offset_short), .product(scaled_i));
-  cse_multiplier #(.A_WIDTH(25), .B_WIDTH(10)) u_scaled_q (.clk(clk), .a(projection_q), .b(offset_short), .product(scaled_q));
+  cse_multiplier #(.A_WIDTH(25), .B_WIDTH(10)) u_scaled_i (.clk(datapath_clk), .a(projection_i), .b(offset_short), .product(scaled_i));
+  cse_multiplier #(.A_WIDTH(25), .B_WIDTH(10)) u_scaled_q (.clk(datapath_clk), .a(projection_q), .b(offset_short), .product(scaled_q));
 
   // Hold P beside the product
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     held_i <= projection_i;
     held_q <= projection_q;
   end
@@ -333,7 +373,7 @@ module cse_cancel (
   // Weigh P for each position a cycle ahead of the sum, 3 P for the weight 192
   // The terms are inverted here for a cancel, so that the sum below starts
   // from flops.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     logic [25:0] triple_i;
     logic [25:0] triple_q;
     triple_i = 26'(signed'(held_i)) + {held_i, 1'b0};
@@ -373,7 +413,7 @@ module cse_cancel (
   // Sum the weighted terms with the rounding, negated for a cancel
   // A cancel needs -((W + 8192) >>> 14), which equals (-W + 8191) >>> 14,
   // and -W comes from inverting both terms and adding one for each.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     for (int p = 0; p < 4; p++) begin
       /* verilator lint_off UNUSEDSIGNAL */
       logic [31:0] sum_i;

@@ -7,6 +7,7 @@ module cse_divider #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_enable,
   input  logic                      start,
   input  logic [DIVIDEND_WIDTH-1:0] dividend,
   input  logic [DIVISOR_WIDTH-1:0]  divisor,
@@ -23,19 +24,28 @@ module cse_divider #(
   logic [DIVISOR_WIDTH:0]    partial;
   logic [DIVISOR_WIDTH+1:0]  trial;
   logic                      fits;
+  logic                      division_clk;
 
   // Try one quotient bit
   assign partial = {remainder, shift[QUOTIENT_WIDTH-1]};
   assign trial = {1'b0, partial} - {2'b00, divisor};
   assign fits = ~trial[DIVISOR_WIDTH+1];
 
+  // Clock the division only from its start to its last step
+  cse_clock_gate u_division_gate (
+    .clk       (clk),
+    .enable    (start || running),
+    .test_en   (scan_enable),
+    .gated_clk (division_clk)
+  );
+
   // The caller guarantees that the quotient fits QUOTIENT_WIDTH bits, so the
   // head of the dividend is already below the divisor.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge division_clk) begin
     if (start) begin
       remainder <= DIVISOR_WIDTH'(dividend[DIVIDEND_WIDTH-1:QUOTIENT_WIDTH]);
       shift <= dividend[QUOTIENT_WIDTH-1:0];
-    end else if (running) begin
+    end else begin
       remainder <= fits ? trial[DIVISOR_WIDTH-1:0] : partial[DIVISOR_WIDTH-1:0];
       shift <= {shift[QUOTIENT_WIDTH-2:0], fits};
     end

@@ -3,6 +3,7 @@
 module cse_extractor (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,
 
   input  logic [9:0]   cfg_span,
   input  logic         cfg_circular,
@@ -145,6 +146,8 @@ module cse_extractor (
   logic [72:0]         table_entry;
   logic                out_start;
   logic [4:0]          out_index;
+  logic                active_clk;
+  logic                status_clk;
 
   // Sequence the extraction
   always_ff @(posedge clk) begin
@@ -279,8 +282,16 @@ module cse_extractor (
     end
   end
 
+  // Clock the registers that follow the units only during an extraction
+  cse_clock_gate u_active_gate (
+    .clk       (clk),
+    .enable    (extract_active),
+    .test_en   (scan_enable),
+    .gated_clk (active_clk)
+  );
+
   // Look up the centre angle of the peak beam
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     centre <= cfg_centre[8*peak_beam +: 8];
   end
 
@@ -288,6 +299,8 @@ module cse_extractor (
   cse_search u_search (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_enable         (scan_enable),
+    .extracting          (extract_active),
     .cfg_span            (span),
     .cfg_circular        (circular),
     .start               (search_start),
@@ -317,6 +330,7 @@ module cse_extractor (
   cse_interp u_interp (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_enable      (scan_enable),
     .cfg_span         (span),
     .cfg_circular     (circular),
     .start            (state == ESTIMATE && step_start),
@@ -338,6 +352,8 @@ module cse_extractor (
   cse_angle u_angle (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_enable      (scan_enable),
+    .extracting       (extract_active),
     .start            (state == ESTIMATE && step_start),
     .peak_beam        (peak_beam),
     .peak_bin         (peak_bin),
@@ -371,6 +387,8 @@ module cse_extractor (
   cse_amplitude u_amplitude (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_enable       (scan_enable),
+    .extracting        (extract_active),
     .start             (state == AMPLITUDE && step_start),
     .offset            (offset),
     .peak_values       (peak_values),
@@ -392,6 +410,7 @@ module cse_extractor (
 
   cse_path_table u_path_table (
     .clk         (clk),
+    .scan_enable (scan_enable),
     .write       (table_write),
     .write_index (refining ? path_index : path_total),
     .write_entry (new_entry),
@@ -427,6 +446,8 @@ module cse_extractor (
   cse_cancel u_cancel (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_enable         (scan_enable),
+    .extracting          (extract_active),
     .cfg_span            (span),
     .cfg_circular        (circular),
     .start               (cancel_start),
@@ -468,14 +489,14 @@ module cse_extractor (
 
   assign window_beam = window_cancel ? cancel_window_beam : angle_window_beam;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     logic [543:0] padded;
     padded = {16'd0, table_data, 16'd0};
     table_window <= padded[16*window_beam +: 48];
   end
 
   // Count the iteration from its first search read to its last cancel write
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (search_start) begin
       iteration_cycles <= 16'd1;
     end else if (iteration_cycles != 16'hffff) begin
@@ -498,9 +519,6 @@ module cse_extractor (
     if (!rst_n) begin
       store_full <= 1'b0;
       extract_active <= 1'b0;
-      path_count <= '0;
-      sweep_count <= '0;
-      iter_max <= '0;
     end else begin
       if (capture_done) begin
         store_full <= 1'b1;
@@ -512,11 +530,25 @@ module cse_extractor (
       end else if (state == FINISH) begin
         extract_active <= 1'b0;
       end
-      if (state == FINISH) begin
-        path_count <= path_total;
-        sweep_count <= sweep_count + 8'd1;
-        iter_max <= iteration_longest;
-      end
+    end
+  end
+
+  cse_clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (!rst_n || state == FINISH),
+    .test_en   (scan_enable),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (!rst_n) begin
+      path_count <= '0;
+      sweep_count <= '0;
+      iter_max <= '0;
+    end else begin
+      path_count <= path_total;
+      sweep_count <= sweep_count + 8'd1;
+      iter_max <= iteration_longest;
     end
   end
 
@@ -524,15 +556,16 @@ module cse_extractor (
   assign out_start = state == FINISH;
 
   cse_path_out u_path_out (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (out_start),
-    .count      (path_total),
-    .read_index (out_index),
-    .read_entry (table_entry),
-    .path_valid (path_valid),
-    .path_ready (path_ready),
-    .path_data  (path_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_enable (scan_enable),
+    .start       (out_start),
+    .count       (path_total),
+    .read_index  (out_index),
+    .read_entry  (table_entry),
+    .path_valid  (path_valid),
+    .path_ready  (path_ready),
+    .path_data   (path_data)
   );
 
   assign paths_waiting = path_valid;

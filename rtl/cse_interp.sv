@@ -3,6 +3,7 @@
 module cse_interp (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_enable,
   input  logic [9:0]         cfg_span,
   input  logic               cfg_circular,
 
@@ -59,26 +60,38 @@ module cse_interp (
   logic [21:0]        quotient;
   logic [9:0]         minus_wide;
   logic [9:0]         plus_wide;
+  logic               value_arrives;
+  logic               peak_clk;
+  logic               values_clk;
+  logic               absolute_clk;
+  logic               magnitude_clk;
+  logic               difference_clk;
+  logic               offset_clk;
 
   // Find the neighbours
   assign minus_wide = {1'b0, peak_bin} - 10'd1;
   assign plus_wide = {1'b0, peak_bin} + 10'd1;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      beam <= peak_beam;
-      centre_bin <= peak_bin;
-      if (cfg_circular) begin
-        minus_bin <= minus_wide[9] ? 9'(cfg_span - 10'd1) : minus_wide[8:0];
-        plus_bin <= plus_wide == cfg_span ? 9'd0 : plus_wide[8:0];
-        minus_exists <= 1'b1;
-        plus_exists <= 1'b1;
-      end else begin
-        minus_bin <= minus_wide[8:0];
-        plus_bin <= plus_wide[8:0];
-        minus_exists <= !minus_wide[9];
-        plus_exists <= plus_wide < cfg_span;
-      end
+  cse_clock_gate u_peak_gate (
+    .clk       (clk),
+    .enable    (start),
+    .test_en   (scan_enable),
+    .gated_clk (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    beam <= peak_beam;
+    centre_bin <= peak_bin;
+    if (cfg_circular) begin
+      minus_bin <= minus_wide[9] ? 9'(cfg_span - 10'd1) : minus_wide[8:0];
+      plus_bin <= plus_wide == cfg_span ? 9'd0 : plus_wide[8:0];
+      minus_exists <= 1'b1;
+      plus_exists <= 1'b1;
+    end else begin
+      minus_bin <= minus_wide[8:0];
+      plus_bin <= plus_wide[8:0];
+      minus_exists <= !minus_wide[9];
+      plus_exists <= plus_wide < cfg_span;
     end
   end
 
@@ -180,37 +193,67 @@ module cse_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign value_arrives = bin_result_valid && bin_result_tag[2] == 1'b0 && bin_result_tag[1:0] != 2'd3;
+
+  cse_clock_gate u_values_gate (
+    .clk       (clk),
+    .enable    (state == READ_MINUS || value_arrives),
+    .test_en   (scan_enable),
+    .gated_clk (values_clk)
+  );
+
+  always_ff @(posedge values_clk) begin
     if (state == READ_MINUS) begin
       arrived <= '0;
-    end else if (bin_result_valid && bin_result_tag[2] == 1'b0 && bin_result_tag[1:0] != 2'd3) begin
+    end else begin
       arrived[bin_result_tag[1:0]] <= 1'b1;
       value[bin_result_tag[1:0]] <= bin_result_data;
     end
   end
 
   // Form magnitudes and saturation flags
-  always_ff @(posedge clk) begin
-    if (absolute_step) begin
-      for (int i = 0; i < 3; i++) begin
-        magnitude_i[i] <= value[i][31] ? 16'(~value[i][31:16] + 16'd1) : value[i][31:16];
-        magnitude_q[i] <= value[i][15] ? 16'(~value[i][15:0] + 16'd1) : value[i][15:0];
+  cse_clock_gate u_absolute_gate (
+    .clk       (clk),
+    .enable    (absolute_step),
+    .test_en   (scan_enable),
+    .gated_clk (absolute_clk)
+  );
+
+  always_ff @(posedge absolute_clk) begin
+    for (int i = 0; i < 3; i++) begin
+      magnitude_i[i] <= value[i][31] ? 16'(~value[i][31:16] + 16'd1) : value[i][31:16];
+      magnitude_q[i] <= value[i][15] ? 16'(~value[i][15:0] + 16'd1) : value[i][15:0];
+    end
+  end
+
+  cse_clock_gate u_magnitude_gate (
+    .clk       (clk),
+    .enable    (magnitude_step),
+    .test_en   (scan_enable),
+    .gated_clk (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (magnitude_i[i] >= magnitude_q[i]) begin
+        magnitude[i] <= {magnitude_i[i], 1'b0} + {1'b0, magnitude_q[i]};
+      end else begin
+        magnitude[i] <= {magnitude_q[i], 1'b0} + {1'b0, magnitude_i[i]};
       end
+      saturated[i] <= magnitude_i[i] >= 16'd16383 || magnitude_q[i] >= 16'd16383;
     end
-    if (magnitude_step) begin
-      for (int i = 0; i < 3; i++) begin
-        if (magnitude_i[i] >= magnitude_q[i]) begin
-          magnitude[i] <= {magnitude_i[i], 1'b0} + {1'b0, magnitude_q[i]};
-        end else begin
-          magnitude[i] <= {magnitude_q[i], 1'b0} + {1'b0, magnitude_i[i]};
-        end
-        saturated[i] <= magnitude_i[i] >= 16'd16383 || magnitude_q[i] >= 16'd16383;
-      end
-    end
-    if (denominator_step) begin
-      denominator <= 21'({magnitude[1], 2'b00}) - 21'({magnitude[0], 1'b0}) - 21'({magnitude[2], 1'b0});
-      difference <= 18'(magnitude[2]) - 18'(magnitude[0]);
-    end
+  end
+
+  cse_clock_gate u_difference_gate (
+    .clk       (clk),
+    .enable    (denominator_step),
+    .test_en   (scan_enable),
+    .gated_clk (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
+    denominator <= 21'({magnitude[1], 2'b00}) - 21'({magnitude[0], 1'b0}) - 21'({magnitude[2], 1'b0});
+    difference <= 18'(magnitude[2]) - 18'(magnitude[0]);
   end
 
   // Decide between a division and a fixed offset
@@ -228,17 +271,28 @@ module cse_interp (
     .DIVISOR_WIDTH  (19),
     .QUOTIENT_WIDTH (22)
   ) u_divider (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (divide_start),
-    .dividend (dividend),
-    .divisor  (denominator[18:0]),
-    .done     (divide_done),
-    .quotient (quotient)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_enable (scan_enable),
+    .start       (divide_start),
+    .dividend    (dividend),
+    .divisor     (denominator[18:0]),
+    .done        (divide_done),
+    .quotient    (quotient)
   );
 
   // Hold the offset
-  always_ff @(posedge clk) begin
+  // The gate opens for the whole decision cycle and the division's last
+  // cycle, because the choice between the two needs the denominator compare,
+  // which is too deep for a gate enable.
+  cse_clock_gate u_offset_gate (
+    .clk       (clk),
+    .enable    (!rst_n || state == DECIDE || divide_done),
+    .test_en   (scan_enable),
+    .gated_clk (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
     if (!rst_n) begin
       offset <= '0;
       offset_clipped <= 1'b0;

@@ -3,6 +3,7 @@
 module cse_path_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   input  logic        start,
   input  logic [4:0]  count,
@@ -21,6 +22,7 @@ module cse_path_out (
   logic        advance;
   logic [4:0]  last_index;
   logic [63:0] word;
+  logic        data_clk;
 
   // Format the entry being read, the offset cut to its field
   assign last_index = start ? count - 5'd1 : final_index;
@@ -48,7 +50,17 @@ module cse_path_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Hold the word on a clock that runs only while words are offered
+  // The gate leaves path_ready out of its enable, because the port's input
+  // budget would leave no time before the gate's early clock.
+  cse_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (!rst_n || start || path_valid),
+    .test_en   (scan_enable),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (!rst_n) begin
       path_data <= '0;
     end else if (start || advance) begin

@@ -2,6 +2,7 @@
 
 module cse_path_table (
   input  logic        clk,
+  input  logic        scan_enable,
 
   input  logic        write,
   input  logic [4:0]  write_index,
@@ -13,11 +14,23 @@ module cse_path_table (
 
   logic [72:0] entry [24];
 
-  // Write one entry
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entry[write_index] <= write_entry;
+  // Write one entry, each on a clock of its own
+  for (genvar i = 0; i < 24; i++) begin : g_entry
+    logic        entry_clk;
+    logic [72:0] stored;
+
+    cse_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (write && write_index == 5'(i)),
+      .test_en   (scan_enable),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= write_entry;
     end
+
+    assign entry[i] = stored;
   end
 
   // Read one entry

@@ -3,6 +3,8 @@
 module cse_search (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,
+  input  logic         extracting,
   input  logic [9:0]   cfg_span,
   input  logic         cfg_circular,
 
@@ -59,6 +61,9 @@ module cse_search (
   logic [4:0]  tag_beam [4];
   logic [3:0]  tag_group [4];
 
+  logic        setup_clk;
+  logic        tree_clk;
+
   // Derive the last group and the refinement window ahead of the start
   // The centre of a refinement is held for the whole re-add before its
   // search starts, so these registers settle in time.
@@ -104,30 +109,48 @@ module cse_search (
     end
   end
 
+  // Latch the limits of the search at its start
+  cse_clock_gate u_setup_gate (
+    .clk       (clk),
+    .enable    (start),
+    .test_en   (scan_enable),
+    .gated_clk (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    full <= !window;
+    search_window <= window;
+    search_low <= window_low;
+    search_high <= window_high;
+    if (!window) begin
+      last_beam <= 5'd31;
+      first_group <= 4'd0;
+    end else begin
+      last_beam <= centre_beam == 5'd31 ? 5'd31 : centre_beam + 5'd1;
+      if (window_low <= window_high) begin
+        first_group <= window_low[8:5];
+        final_group <= window_high[8:5];
+        two_groups <= window_low[8:5] != window_high[8:5];
+      end else begin
+        first_group <= window_high[8:5];
+        final_group <= window_low[8:5];
+        two_groups <= 1'b1;
+      end
+    end
+  end
+
+  // Step the read address
   always_ff @(posedge clk) begin
     if (start) begin
-      full <= !window;
-      search_window <= window;
-      search_low <= window_low;
-      search_high <= window_high;
       if (!window) begin
         search_beam <= 5'd0;
-        last_beam <= 5'd31;
-        first_group <= 4'd0;
         search_group <= 4'd0;
       end else begin
         search_beam <= centre_beam == 5'd0 ? 5'd0 : centre_beam - 5'd1;
-        last_beam <= centre_beam == 5'd31 ? 5'd31 : centre_beam + 5'd1;
         if (window_low <= window_high) begin
-          first_group <= window_low[8:5];
           search_group <= window_low[8:5];
-          final_group <= window_high[8:5];
-          two_groups <= window_low[8:5] != window_high[8:5];
         end else begin
-          first_group <= window_high[8:5];
           search_group <= window_high[8:5];
-          final_group <= window_low[8:5];
-          two_groups <= 1'b1;
         end
       end
     end else if (issuing) begin
@@ -146,14 +169,23 @@ module cse_search (
   assign search_last = at_last_read;
 
   // Register the candidates
-  always_ff @(posedge clk) begin
+  // The tree and its tags run only during an extraction, while the running
+  // maximum below stays on the free clock.
+  cse_clock_gate u_tree_gate (
+    .clk       (clk),
+    .enable    (extracting),
+    .test_en   (scan_enable),
+    .gated_clk (tree_clk)
+  );
+
+  always_ff @(posedge tree_clk) begin
     for (int slot = 0; slot < 8; slot++) begin
       level_0[slot] <= {search_candidates[20*slot+2 +: 18], 3'(slot), search_candidates[20*slot +: 2]};
     end
   end
 
   // Reduce the tree, lower slot on ties
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tree_clk) begin
     for (int i = 0; i < 4; i++) begin
       if (level_0[2*i+1].valid && (!level_0[2*i].valid || level_0[2*i+1].magnitude > level_0[2*i].magnitude)) begin
         level_1[i] <= level_0[2*i+1];
@@ -184,7 +216,7 @@ module cse_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tree_clk) begin
     tag_last <= {tag_last[2:0], search_result_last};
     tag_beam[0] <= search_result_beam;
     tag_group[0] <= search_result_group;

@@ -373,6 +373,7 @@ module cse_top #(
   cse_extractor u_extractor (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
+    .scan_enable         (scan_en[0]),
     .cfg_span            (cfg_span),
     .cfg_circular        (cfg_circular),
     .cfg_threshold       (cfg_threshold),

@@ -7,6 +7,7 @@ module cse_amplitude_tb;
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
   logic               start = 1'b0;
+  logic               extracting = 1'b0;
   logic signed [22:0] offset;
   logic [95:0]        peak_values;
   logic [47:0]        table_values;
@@ -26,6 +27,8 @@ module cse_amplitude_tb;
   cse_amplitude u_amplitude (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_enable       (1'b0),
+    .extracting        (extracting),
     .start             (start),
     .offset            (offset),
     .peak_values       (peak_values),
@@ -125,13 +128,16 @@ module cse_amplitude_tb;
       want_clipped = 1'b0;
     end
 
-    @(negedge clk);
+    // Raise the extraction flag a few cycles ahead, as the extractor does
+    extracting = 1'b1;
+    repeat (4) @(negedge clk);
     start = 1'b1;
     begin_cycle = cycles;
     @(negedge clk);
     start = 1'b0;
     wait (done);
     @(negedge clk);
+    extracting = 1'b0;
     checks++;
     if (amplitude_i !== 16'(want_i) || amplitude_q !== 16'(want_q) || amplitude_clipped !== want_clipped) begin
       errors++;

@@ -9,6 +9,7 @@ module cse_cancel_tb;
   logic [9:0]         cfg_span;
   logic               cfg_circular;
   logic               start = 1'b0;
+  logic               extracting = 1'b0;
   logic               add;
   logic [8:0]         path_bin;
   logic signed [22:0] path_offset;
@@ -51,6 +52,8 @@ module cse_cancel_tb;
   cse_cancel u_cancel (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_enable         (1'b0),
+    .extracting          (extracting),
     .cfg_span            (cfg_span),
     .cfg_circular        (cfg_circular),
     .start               (start),
@@ -218,12 +221,14 @@ module cse_cancel_tb;
     path_amplitude_i = 16'(amplitude_i);
     path_amplitude_q = 16'(amplitude_q);
     add = adding;
-    @(negedge clk);
+    extracting = 1'b1;
+    repeat (2) @(negedge clk);
     start = 1'b1;
     @(negedge clk);
     start = 1'b0;
     wait (done);
     @(negedge clk);
+    extracting = 1'b0;
 
     // Compare every bin of every beam, and count the words written
     mismatches = 0;

@@ -144,6 +144,7 @@ module cse_extractor_tb;
   cse_extractor u_extractor (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_enable         (1'b0),
     .cfg_span            (cfg_span),
     .cfg_circular        (cfg_circular),
     .cfg_threshold       (cfg_threshold),

@@ -37,6 +37,7 @@ module cse_interp_tb;
   cse_interp u_interp (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_enable      (1'b0),
     .cfg_span         (cfg_span),
     .cfg_circular     (cfg_circular),
     .start            (start),
