@@ -5,6 +5,7 @@ module cse_regs #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,
 
   // Accesses from the ring
   input  logic         bus_request,
@@ -99,6 +100,10 @@ module cse_regs #(
   logic        start_requested;
   logic [4:0]  centre_index;
   logic [4:0]  write_centre_index;
+  logic        decode_clk;
+  logic        config_clk;
+  logic        access_clk;
+  logic        reply_clk;
 
   // Classify the address
   assign centre_address = bus_address[7:5] == 3'b001;
@@ -149,6 +154,20 @@ module cse_regs #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decode_valid <= 1'b0;
+    end else begin
+      decode_valid <= bus_request;
+    end
+  end
+
+  cse_clock_gate u_decode_gate (
+    .clk       (clk),
+    .enable    (!rst_n || bus_request),
+    .test_en   (scan_enable),
+    .gated_clk (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    if (!rst_n) begin
       decode_write <= 1'b0;
       decode_address <= '0;
       decode_data <= '0;
@@ -162,21 +181,18 @@ module cse_regs #(
       decode_sweep_busy <= 1'b0;
       decode_start_busy <= 1'b0;
     end else begin
-      decode_valid <= bus_request;
-      if (bus_request) begin
-        decode_write <= bus_write;
-        decode_address <= bus_address;
-        decode_data <= bus_write_data;
-        decode_read_value <= read_value;
-        decode_centre <= centre_address;
-        decode_config <= config_address;
-        decode_table <= (bus_address == ADDR_TABLE_ADDR) | (bus_address == ADDR_TABLE_DATA);
-        decode_read_only <= read_only_address;
-        decode_mapped <= mapped_address;
-        decode_in_range <= field_in_range;
-        decode_sweep_busy <= capture_active | store_full | extract_active | paths_waiting;
-        decode_start_busy <= capture_active | store_full;
-      end
+      decode_write <= bus_write;
+      decode_address <= bus_address;
+      decode_data <= bus_write_data;
+      decode_read_value <= read_value;
+      decode_centre <= centre_address;
+      decode_config <= config_address;
+      decode_table <= (bus_address == ADDR_TABLE_ADDR) | (bus_address == ADDR_TABLE_DATA);
+      decode_read_only <= read_only_address;
+      decode_mapped <= mapped_address;
+      decode_in_range <= field_in_range;
+      decode_sweep_busy <= capture_active | store_full | extract_active | paths_waiting;
+      decode_start_busy <= capture_active | store_full;
     end
   end
 
@@ -199,7 +215,16 @@ module cse_regs #(
   assign write_centre_index = decode_address[4:0];
 
   // Write the registers
-  always_ff @(posedge clk) begin
+  // The gate opens for every write request, and the refusal rules stay in
+  // the register enables, because write_accepted is too deep for a gate.
+  cse_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (decode_valid && decode_write)),
+    .test_en   (scan_enable),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       sweep_continuous <= 1'b0;
       cfg_pn_degree <= 4'd6;
@@ -214,7 +239,7 @@ module cse_regs #(
       for (int b = 0; b < 32; b++) begin
         cfg_centre[8 * b +: 8] <= 8'(8 * b + 4);
       end
-    end else if (decode_valid && decode_write && write_accepted) begin
+    end else if (write_accepted) begin
       if (decode_centre) begin
         // Write each beam's field at a constant offset, because a variable
         // offset on the left reads back wrongly from the mutant reader's output.
@@ -278,16 +303,10 @@ module cse_regs #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_access <= 1'b0;
-      table_access_write <= 1'b0;
-      table_access_data <= 1'b0;
-      table_access_wdata <= '0;
       table_wait <= 1'b0;
     end else begin
       table_access <= decode_valid & decode_table;
       if (decode_valid && decode_table) begin
-        table_access_write <= decode_write;
-        table_access_data <= decode_address == ADDR_TABLE_DATA;
-        table_access_wdata <= decode_data;
         table_wait <= 1'b1;
       end else if (table_access_done) begin
         table_wait <= 1'b0;
@@ -295,23 +314,56 @@ module cse_regs #(
     end
   end
 
+  cse_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (decode_valid && decode_table)),
+    .test_en   (scan_enable),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (!rst_n) begin
+      table_access_write <= 1'b0;
+      table_access_data <= 1'b0;
+      table_access_wdata <= '0;
+    end else begin
+      table_access_write <= decode_write;
+      table_access_data <= decode_address == ADDR_TABLE_DATA;
+      table_access_wdata <= decode_data;
+    end
+  end
+
   // Answer the bridge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_reply <= 1'b0;
-      bus_accepted <= 1'b0;
-      bus_read_data <= '0;
     end else begin
       bus_reply <= 1'b0;
       if (decode_valid && !decode_table) begin
         bus_reply <= 1'b1;
-        bus_accepted <= decode_write ? write_accepted : decode_mapped;
-        bus_read_data <= decode_read_value;
       end else if (table_wait && table_access_done) begin
         bus_reply <= 1'b1;
-        bus_accepted <= table_access_accepted;
-        bus_read_data <= table_access_rdata;
       end
+    end
+  end
+
+  cse_clock_gate u_reply_gate (
+    .clk       (clk),
+    .enable    (!rst_n || decode_valid || table_access_done),
+    .test_en   (scan_enable),
+    .gated_clk (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    if (!rst_n) begin
+      bus_accepted <= 1'b0;
+      bus_read_data <= '0;
+    end else if (decode_valid && !decode_table) begin
+      bus_accepted <= decode_write ? write_accepted : decode_mapped;
+      bus_read_data <= decode_read_value;
+    end else if (table_wait && table_access_done) begin
+      bus_accepted <= table_access_accepted;
+      bus_read_data <= table_access_rdata;
     end
   end
 

@@ -3,7 +3,7 @@
 module cse_table (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_en,
+  input  logic         scan_enable,
 
   // Extractor read port
   input  logic         table_read,
@@ -46,6 +46,10 @@ module cse_table (
   logic [7:0]   bank_addr;
   logic [127:0] bank_rdata [4];
   logic [127:0] ring_read_word_bits;
+  logic         immediate_answer;
+  logic         access_clk;
+  logic         data_clk;
+  logic         answer_clk;
 
   assign address_word = table_address[1:0];
   assign address_angle = table_address[9:2];
@@ -55,47 +59,55 @@ module cse_table (
   // The extractor always wins the port, so a ring access waits for a free cycle
   assign ring_op_grant = ring_op_valid & ~table_read;
 
-  // Address, collect and queue ring accesses
+  // Queue a memory access once its word is complete
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_op_valid <= 1'b0;
+    end else if (data_access && (!table_access_write || address_word == 2'd3)) begin
+      ring_op_valid <= 1'b1;
+    end else if (ring_op_grant) begin
+      ring_op_valid <= 1'b0;
+    end
+  end
+
+  // Address and collect ring accesses
+  // The registers below change only on an access that the extraction does
+  // not refuse, so their clock runs only in the cycle of such an access.
+  cse_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (table_access && !extract_active)),
+    .test_en   (scan_enable),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       table_address <= '0;
       word_hold <= '0;
-      ring_op_valid <= 1'b0;
       ring_op_write <= 1'b0;
       ring_op_bank <= '0;
       ring_op_angle <= '0;
       ring_op_word <= '0;
       ring_op_wdata <= '0;
-    end else begin
-      if (ring_op_grant) begin
-        ring_op_valid <= 1'b0;
-      end
-
-      if (table_access && !extract_active && !table_access_data && table_access_write) begin
-        table_address <= table_access_wdata[11:0];
-      end
-
-      if (data_access) begin
-        table_address <= table_address + 12'd1;
-        ring_op_bank <= address_bank;
-        ring_op_angle <= address_angle;
-        ring_op_word <= address_word;
-        ring_op_write <= table_access_write;
-        ring_op_wdata <= {table_access_wdata, word_hold};
-        if (!table_access_write || address_word == 2'd3) begin
-          ring_op_valid <= 1'b1;
-        end
-        if (table_access_write && address_word != 2'd3) begin
-          // Write each held word at a constant offset, because a variable
-          // offset on the left reads back wrongly from the mutant reader's
-          // output.
-          for (int w = 0; w < 3; w++) begin
-            if (address_word == 2'(w)) begin
-              word_hold[32 * w +: 32] <= table_access_wdata;
-            end
+    end else if (table_access_data) begin
+      table_address <= table_address + 12'd1;
+      ring_op_bank <= address_bank;
+      ring_op_angle <= address_angle;
+      ring_op_word <= address_word;
+      ring_op_write <= table_access_write;
+      ring_op_wdata <= {table_access_wdata, word_hold};
+      if (table_access_write && address_word != 2'd3) begin
+        // Write each held word at a constant offset, because a variable
+        // offset on the left reads back wrongly from the mutant reader's
+        // output.
+        for (int w = 0; w < 3; w++) begin
+          if (address_word == 2'(w)) begin
+            word_hold[32 * w +: 32] <= table_access_wdata;
           end
         end
       end
+    end else if (table_access_write) begin
+      table_address <= table_access_wdata[11:0];
     end
   end
 
@@ -108,7 +120,7 @@ module cse_table (
 
     cse_sram u_bank (
       .clk     (clk),
-      .test_en (test_en),
+      .test_en (scan_enable),
       .ce      (bank_ce[j]),
       .we      (bank_we[j]),
       .addr    (bank_addr),
@@ -128,14 +140,20 @@ module cse_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (extract_read_return) begin
-      table_data <= {bank_rdata[3], bank_rdata[2], bank_rdata[1], bank_rdata[0]};
-    end
+  cse_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (extract_read_return),
+    .test_en   (scan_enable),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    table_data <= {bank_rdata[3], bank_rdata[2], bank_rdata[1], bank_rdata[0]};
   end
 
   // Answer ring accesses
   assign ring_read_word_bits = bank_rdata[ring_read_bank];
+  assign immediate_answer = table_access && (extract_active || !table_access_data || (table_access_write && address_word != 2'd3));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,7 +162,6 @@ module cse_table (
       ring_read_word <= '0;
       table_access_done <= 1'b0;
       table_access_accepted <= 1'b0;
-      table_access_rdata <= '0;
     end else begin
       ring_read_return <= ring_op_grant & ~ring_op_write;
       if (ring_op_grant) begin
@@ -153,18 +170,33 @@ module cse_table (
       end
 
       table_access_done <= 1'b0;
-      if (table_access && (extract_active || !table_access_data || (table_access_write && address_word != 2'd3))) begin
+      if (immediate_answer) begin
         table_access_done <= 1'b1;
         table_access_accepted <= ~extract_active;
-        table_access_rdata <= {20'd0, table_address};
       end else if (ring_op_grant && ring_op_write) begin
         table_access_done <= 1'b1;
         table_access_accepted <= 1'b1;
       end else if (ring_read_return) begin
         table_access_done <= 1'b1;
         table_access_accepted <= 1'b1;
-        table_access_rdata <= ring_read_word_bits[32 * ring_read_word +: 32];
       end
+    end
+  end
+
+  cse_clock_gate u_answer_gate (
+    .clk       (clk),
+    .enable    (!rst_n || table_access || ring_read_return),
+    .test_en   (scan_enable),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (!rst_n) begin
+      table_access_rdata <= '0;
+    end else if (immediate_answer) begin
+      table_access_rdata <= {20'd0, table_address};
+    end else if (ring_read_return && !(ring_op_grant && ring_op_write)) begin
+      table_access_rdata <= ring_read_word_bits[32 * ring_read_word +: 32];
     end
   end
 

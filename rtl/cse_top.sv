@@ -141,6 +141,7 @@ module cse_top #(
   ) u_regs (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
+    .scan_enable           (scan_en[0]),
     .bus_request           (bus_request),
     .bus_write             (bus_write),
     .bus_address           (bus_address),
@@ -430,7 +431,7 @@ module cse_top #(
   cse_table u_table (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
-    .test_en               (scan_en[0]),
+    .scan_enable           (scan_en[0]),
     .table_read            (table_read),
     .table_angle           (table_angle),
     .table_data            (table_data),

@@ -108,6 +108,7 @@ module cse_ring_node_tb;
   ) u_regs (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_enable           (1'b0),
     .bus_request           (bus_request),
     .bus_write             (bus_write),
     .bus_address           (bus_address),
@@ -150,7 +151,7 @@ module cse_ring_node_tb;
   cse_table u_table (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .test_en               (1'b0),
+    .scan_enable           (1'b0),
     .table_read            (table_read),
     .table_angle           (table_angle),
     .table_data            (table_data),
