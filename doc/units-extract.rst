@@ -279,6 +279,248 @@ refinement peak on the edge of its window can have a larger neighbour, and
 the offset can then leave that range. The path word carries the low seven
 bits of the offset in that case.
 
+Clock gates
+-----------
+
+Most extractor registers hold their value between loads, and all of them
+hold it between extractions, so the banks of 24 flops or more are clocked
+through gates of their own (``cse_clock_gate``). The test enable of each
+gate is the unit's ``scan_enable`` input, which is ``scan_en[0]`` at the top,
+so the flops shift while the scan enable is high and load through the gate
+enable in capture. Where the gate enable is the
+bank's load condition, the registers have no recirculating mux. Where the
+load condition is deep (a wide compare or a zero test), the gate opens on a
+shallower condition that contains it and the registers keep the full
+condition, because a gate sees its clock earlier than its flops do. A bank
+that the reset clears has the reset in its gate enable.
+
+Pipelines that run without a load condition during an extraction (the
+search tree, the angle score, the amplitude products, the cancel job line
+and deltas, and the table window) are gated by ``extract_active``, which is
+high from the first search to the end of the last cancel. The search's
+running maximum stays on the free clock, because its 18-bit compare is on
+the extractor's tightest path. So do the state machines and the registers of
+fewer than 16 flops.
+
+The gates are named ``u_BANK_gate`` and drive ``BANK_clk``, which clocks
+flops only. The flop counts are those of the synthesized netlist.
+
+.. list-table:: ``cse_extractor``
+   :header-rows: 1
+   :widths: 24 40 26 10
+
+   * - gate
+     - bank
+     - enable
+     - flops
+   * - ``u_active_gate``
+     - ``centre``, ``table_window``, ``iteration_cycles``
+     - ``extract_active``
+     - 72
+   * - ``u_status_gate``
+     - ``path_count``, ``sweep_count``, ``iter_max``
+     - reset, state FINISH
+     - 29
+
+.. list-table:: ``cse_path_table``
+   :header-rows: 1
+   :widths: 24 40 26 10
+
+   * - gate
+     - bank
+     - enable
+     - flops
+   * - ``g_entry[i].u_entry_gate``
+     - entry *i* (``g_entry[i].stored``), 24 gates
+     - ``write`` and ``write_index`` = *i*
+     - 24 x 73
+
+.. list-table:: ``cse_search``
+   :header-rows: 1
+   :widths: 24 40 26 10
+
+   * - gate
+     - bank
+     - enable
+     - flops
+   * - ``u_setup_gate``
+     - limits of the search (``full``, ``search_window``, ``search_low``,
+       ``search_high``, ``last_beam``, ``first_group``, ``final_group``,
+       ``two_groups``)
+     - ``start``
+     - 34
+   * - ``u_tree_gate``
+     - ``level_0`` to ``level_3``, ``tag_last``, ``tag_beam``,
+       ``tag_group``
+     - ``extract_active``
+     - 385
+
+.. list-table:: ``cse_interp``
+   :header-rows: 1
+   :widths: 24 40 26 10
+
+   * - gate
+     - bank
+     - enable
+     - flops
+   * - ``u_peak_gate``
+     - peak beam and bin, neighbour bins and their flags
+     - ``start``
+     - 34
+   * - ``u_values_gate``
+     - ``arrived``, ``value``
+     - state READ_MINUS, or a bin result with tag 0 to 2
+     - 99
+   * - ``u_absolute_gate``
+     - ``magnitude_i``, ``magnitude_q``
+     - ``absolute_step``
+     - 96
+   * - ``u_magnitude_gate``
+     - ``magnitude``, ``saturated``
+     - ``magnitude_step``
+     - 54
+   * - ``u_difference_gate``
+     - ``denominator``, ``difference``
+     - ``denominator_step``
+     - 39
+   * - ``u_offset_gate``
+     - ``offset``, ``offset_clipped``
+     - reset, state DECIDE, ``divide_done``
+     - 24
+   * - ``u_divider.u_division_gate``
+     - ``remainder``, ``shift``
+     - ``start`` or ``running``
+     - 41
+
+.. list-table:: ``cse_angle``
+   :header-rows: 1
+   :widths: 24 40 26 10
+
+   * - gate
+     - bank
+     - enable
+     - flops
+   * - ``u_peak_gate``
+     - ``beam``, ``bin``, ``exists``, ``last_angle``
+     - ``start``
+     - 26
+   * - ``u_values_gate``
+     - ``arrived``, ``peak_values``
+     - first cycle of READ, or a bin result with tag 4 to 6
+     - 99
+   * - ``u_absolute_gate``
+     - ``magnitude_i``, ``magnitude_q``
+     - ``absolute_step``
+     - 96
+   * - ``u_weight_gate``
+     - ``weight``
+     - ``magnitude_step``
+     - 51
+   * - ``u_datapath_gate``
+     - angle pipeline, table magnitudes, three multipliers, score sums
+     - ``extract_active``
+     - 442
+   * - ``u_response_gate``
+     - ``table_values``
+     - state REREAD and ``select_valid``
+     - 48
+   * - ``u_best_gate``
+     - ``best_score``, ``angle``
+     - ``product_valid[3]``
+     - 36
+
+.. list-table:: ``cse_amplitude``
+   :header-rows: 1
+   :widths: 24 40 26 10
+
+   * - gate
+     - bank
+     - enable
+     - flops
+   * - ``u_datapath_gate``
+     - operands, ``route_line``, multiplier, ``offset_magnitude``,
+       ``triangle``
+     - ``extract_active``
+     - 248
+   * - ``u_sums_gate``
+     - ``numerator_i``, ``numerator_q``, ``denominator``,
+       ``divisor_signed``
+     - ``start``, or ``route_line[2]`` not 0
+     - 113
+   * - ``u_decide_gate``
+     - ``divisor``, ``numerator_magnitude``, ``negative``
+     - state DECIDE
+     - 66
+   * - ``u_result_gate``
+     - ``amplitude_i``, ``amplitude_q``, ``amplitude_clipped``
+     - reset, state DECIDE, ``saturate``, ``divide_done``
+     - 33
+   * - ``u_divider.u_division_gate``
+     - ``remainder``, ``shift``
+     - ``start`` or ``running``
+     - 54
+
+.. list-table:: ``cse_cancel``
+   :header-rows: 1
+   :widths: 24 40 26 10
+
+   * - gate
+     - bank
+     - enable
+     - flops
+   * - ``u_path_gate``
+     - ``adding``, ``centre_bin``, ``offset``, ``amplitude_i``,
+       ``amplitude_q``
+     - ``start``
+     - 65
+   * - ``u_offsets_gate``
+     - ``position_shift``, ``unwrapped``
+     - state OFFSETS
+     - 56
+   * - ``u_weights_gate``
+     - ``bin``, ``bin_exists``, ``active``, ``rising``, ``multiple``,
+       ``offset_short``
+     - state WEIGHTS
+     - 70
+   * - ``u_words_gate``
+     - word numbers and their flags
+     - state WORDS
+     - 24
+   * - ``u_slots_gate``
+     - ``even_a_map``, ``even_b_map``, ``odd_map``
+     - state SLOTS
+     - 48
+   * - ``u_datapath_gate``
+     - job line, six multipliers, ``projection``, ``held``, ``term``,
+       ``invert``, ``delta``
+     - ``extract_active``
+     - 1,169
+
+.. list-table:: ``cse_path_out``
+   :header-rows: 1
+   :widths: 24 40 26 10
+
+   * - gate
+     - bank
+     - enable
+     - flops
+   * - ``u_data_gate``
+     - ``path_data``
+     - reset, ``start``, ``path_valid``
+     - 64
+
+The 54 gates clock 5,467 of the extractor's 5,699 flops. The offset and
+amplitude results open on their whole decision cycle, because the choice
+rests on the denominator compare or the divisor's zero test. The path word
+opens while a word is offered and keeps ``path_ready`` in its register
+enable, because the port's input budget leaves no time before the gate's
+early clock. The angle's best score opens on every score and keeps its
+28-bit compare in the register enable.
+
+The units' own testbenches hold ``scan_enable`` low. The amplitude and
+cancel testbenches raise ``extracting`` a few cycles before each start and
+drop it after ``done``, as ``extract_active`` does around the units.
+
 Unit tests
 ----------
 

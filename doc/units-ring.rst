@@ -94,6 +94,41 @@ refused while ``sweep_start`` waits for the capture, while
 ``cfg_period``, ``cfg_span`` and ``cfg_circular`` are registered from
 ``cfg_pn_degree`` one cycle after it changes.
 
+The register banks change only in the cycles of a ring access, so each is
+clocked through its own ``cse_clock_gate``, with ``scan_enable``
+(``scan_en[0]``) on the test enable and the reset in every gate enable. The
+configuration gate opens on every write request, and the refusal rules stay
+in the register enables, because ``write_accepted`` is too deep a function
+for a gate enable. ``cfg_period``, ``cfg_span`` and ``cfg_circular`` (22
+flops) stay on the free clock, because they follow ``cfg_pn_degree`` one
+cycle after the write.
+
+.. list-table:: ``cse_regs``
+   :header-rows: 1
+   :widths: 24 40 26 10
+
+   * - gate
+     - bank
+     - enable
+     - flops
+   * - ``u_decode_gate``
+     - decoded request (``decode_*`` except ``decode_valid``)
+     - reset, ``bus_request``
+     - 81
+   * - ``u_config_gate``
+     - configuration, ``sweep_continuous``
+     - reset, ``decode_valid`` and ``decode_write``
+     - 332
+   * - ``u_access_gate``
+     - ``table_access_write``, ``table_access_data``,
+       ``table_access_wdata``
+     - reset, ``decode_valid`` and ``decode_table``
+     - 34
+   * - ``u_reply_gate``
+     - ``bus_accepted``, ``bus_read_data``
+     - reset, ``decode_valid``, ``table_access_done``
+     - 33
+
 Table
 -----
 
@@ -108,6 +143,36 @@ until the SRAM access of a TABLE_DATA write or read has been made. The
 extractor must decide its start on ``table_busy`` in the same cycle as it
 raises ``extract_active``, so that every ring table access is either refused
 or finished before the first table read of the extraction.
+
+The table's registers are clocked through three gates. Their test enable
+is ``scan_enable`` (``scan_en[0]``), which also forces the SRAMs' ``ce_in``
+low. The access registers clock only in the cycle of a table
+access that the extraction does not refuse, the read word only in the cycle
+its SRAM data arrives, and the ring answer only in the cycle of an access or
+of a ring read's return. The banks that the reset clears have the reset in
+their gate enable.
+
+.. list-table:: ``cse_table``
+   :header-rows: 1
+   :widths: 24 40 26 10
+
+   * - gate
+     - bank
+     - enable
+     - flops
+   * - ``u_access_gate``
+     - ``table_address``, ``word_hold``, ``ring_op_*`` except
+       ``ring_op_valid``
+     - reset, ``table_access`` and not ``extract_active``
+     - 249
+   * - ``u_data_gate``
+     - ``table_data``
+     - ``extract_read_return``
+     - 512
+   * - ``u_answer_gate``
+     - ``table_access_rdata``
+     - reset, ``table_access``, ``ring_read_return``
+     - 32
 
 Clocks
 ------
@@ -279,10 +344,11 @@ Signals
      - ``cse_regs``
      - engine
      - configuration
-   * - ``test_en``
+   * - ``scan_enable``
      - 1
      - ``scan_en[0]``
-     - ``cse_table``
-     - forces the table SRAMs' ``ce_in`` low
+     - ``cse_table``, ``cse_regs``
+     - test enable of the clock gates, forces the table SRAMs' ``ce_in``
+       low
 
 The parameter ``LANES`` of ``cse_regs`` is read back in register 0x0F.
