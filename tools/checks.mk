@@ -1,5 +1,6 @@
 # Project checks that need the tools: which are installed, and the shift
-# clock spread and hold on the final layout in laypnr's timer
+# clock spread and hold on the final layout in the open timer, which, like
+# sign-off, passes no rising edge through a gate whose enable is held high
 
 SPREAD_DEF ?= $(BUILD)/layout/final.def
 SPREAD_CHAINS ?= $(BUILD)/layout/scan/chains.txt
@@ -18,7 +19,7 @@ check-tools:
 # and each group's flop count held against the stitched chain list
 check-spread:
 	FLOW_HOME=$(FLOW_HOME) SPREAD_DEF=$(SPREAD_DEF) SPREAD_CORNER=$(SPREAD_CORNER) \
-		SPREAD_CHAINS=$(SPREAD_CHAINS) SPREAD_SPEF=$(SPREAD_SPEF) laypnr -exit scripts/check_spread.tcl
+		SPREAD_CHAINS=$(SPREAD_CHAINS) SPREAD_SPEF=$(SPREAD_SPEF) openroad -no_init -exit scripts/check_spread.tcl
 
 spread-final:
 	@mkdir -p $(SPREAD_OUT)
