@@ -5,6 +5,7 @@ module cse_ingest #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_enable,
   input  logic             smp_valid,
   input  logic [47:0]      smp_data,
   output logic             beam_valid,
@@ -54,6 +55,7 @@ module cse_ingest #(
   logic [HISTORY-1:0] chip_history;
   logic [HISTORY:0]   chip_line;
   logic [HALF:0]      chip_taps;
+  logic               chip_history_clk;
 
   // Register the sample port.
   // smp_shift is a second copy of the valid that only shifts the chip line,
@@ -120,10 +122,15 @@ module cse_ingest #(
   // Bit d of chip_line is the chip of pair n - d while pair n is in the port
   // register. The line also shifts outside a sweep, which is harmless
   // because the n0 >= 512 rule refills it before any window starts.
-  always_ff @(posedge clk) begin
-    if (smp_shift) begin
-      chip_history <= {chip_history[HISTORY-2:0], pn_chip};
-    end
+  cse_clock_gate u_chip_history_gate (
+    .clk       (clk),
+    .enable    (smp_shift),
+    .test_en   (scan_enable),
+    .gated_clk (chip_history_clk)
+  );
+
+  always_ff @(posedge chip_history_clk) begin
+    chip_history <= {chip_history[HISTORY-2:0], pn_chip};
   end
 
   assign chip_line = {chip_history, pn_chip};

@@ -196,6 +196,7 @@ module cse_top #(
   ) u_ingest (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_enable      (scan_en[0]),
     .smp_valid        (smp_valid),
     .smp_data         (smp_data),
     .beam_valid       (beam_valid),

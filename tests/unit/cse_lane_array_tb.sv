@@ -10,6 +10,7 @@ module cse_lane_array_tb;
 
   logic                      clk = 1'b0;
   logic                      rst_n = 1'b0;
+  logic                      scan_enable = 1'b0;
   logic                      smp_valid = 1'b0;
   logic [47:0]               smp_data = '0;
   logic                      beam_valid;
@@ -58,6 +59,7 @@ module cse_lane_array_tb;
   ) u_ingest (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_enable      (scan_enable),
     .smp_valid        (smp_valid),
     .smp_data         (smp_data),
     .beam_valid       (beam_valid),
