@@ -4,6 +4,8 @@ module cse_lane #(
   parameter bit ODD = 1'b1
 ) (
   input  logic        clk,
+  input  logic        scan_enable,
+  input  logic        dump_shift,
   input  logic        window_first,
   input  logic        window_last,
   input  logic        chip_early,
@@ -23,6 +25,7 @@ module cse_lane #(
   logic        first_high;
   logic        last;
   logic        dump_load;
+  logic        dump_clk;
   logic [12:0] term_i;
   logic [12:0] term_q;
   logic [13:0] low_base_i;
@@ -114,7 +117,16 @@ module cse_lane #(
   end
 
   // Hold the finished window, then shift it toward the head of the chain
-  always_ff @(posedge clk) begin
+  // Clock the chain only for its load and while the array reads it out.
+  // Whatever a short span leaves in it is overwritten by the next load.
+  cse_clock_gate u_dump_gate (
+    .clk       (clk),
+    .enable    (dump_load || dump_shift),
+    .test_en   (scan_enable),
+    .gated_clk (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk) begin
     if (dump_load) begin
       dump_out <= {high_sum_i, acc_low_i, high_sum_q, acc_low_q};
     end else begin

@@ -5,6 +5,7 @@ module cse_lane_array #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_enable,
   input  logic [3:0]                cfg_scale,
   input  logic [9:0]                cfg_span,
   input  logic [LANES/16-1:0]       bc_first,
@@ -48,6 +49,7 @@ module cse_lane_array #(
   logic [3:0]              scaled_zero;
   logic [3:0][27:0]        scaled_i;
   logic [3:0][27:0]        scaled_q;
+  logic                    shift_out_clk;
 
   // Build the lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -59,6 +61,8 @@ module cse_lane_array #(
       .ODD (lane % 2 == 1)
     ) u_lane (
       .clk          (clk),
+      .scan_enable  (scan_enable),
+      .dump_shift   (dump_active),
       .window_first (bc_first[GROUP]),
       .window_last  (bc_last[GROUP]),
       .pair_sum_i   (bc_sum_i[GROUP]),
@@ -101,7 +105,7 @@ module cse_lane_array #(
   end
 
   // Take one word of four lanes a cycle from the head of the chain, up to the span.
-  // The chain shifts on every cycle and fills with zeros behind the dump.
+  // The chain shifts only while the dump is active and fills with zeros behind it.
   assign dump_final = dump_index == INDEX_BITS'(LANE_WORDS - 1) || dump_word_next == span_last_word;
 
   always_ff @(posedge clk) begin
@@ -135,7 +139,16 @@ module cse_lane_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the scale and output stages only while a dump passes through them
+  // The dump word then holds its last value between dumps instead of zeros.
+  cse_clock_gate u_shift_out_gate (
+    .clk       (clk),
+    .enable    (dump_active || scaled_valid),
+    .test_en   (scan_enable),
+    .gated_clk (shift_out_clk)
+  );
+
+  always_ff @(posedge shift_out_clk) begin
     scaled_word <= dump_word_next;
     scaled_beam <= window_beam;
     for (int bin = 0; bin < 4; bin++) begin
@@ -170,7 +183,7 @@ module cse_lane_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shift_out_clk) begin
     dump_word <= scaled_word;
     dump_beam <= scaled_beam;
     for (int bin = 0; bin < 4; bin++) begin

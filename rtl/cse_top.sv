@@ -273,6 +273,7 @@ module cse_top #(
   ) u_lanes (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
+    .scan_enable         (scan_en[0]),
     .cfg_scale           (cfg_scale),
     .cfg_span            (cfg_span),
     .bc_first            (bc_first),

@@ -119,6 +119,7 @@ module cse_lane_array_tb;
   ) u_lanes (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_enable         (scan_enable),
     .cfg_scale           (cfg_scale),
     .cfg_span            (cfg_span),
     .bc_first            (bc_first),

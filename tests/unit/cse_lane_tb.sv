@@ -5,6 +5,8 @@
 module cse_lane_tb;
 
   logic        clk = 1'b0;
+  logic        scan_enable = 1'b0;
+  logic        dump_shift = 1'b0;
   logic        window_first = 1'b0;
   logic        window_last = 1'b0;
   logic [12:0] pair_sum_i;
@@ -20,6 +22,8 @@ module cse_lane_tb;
 
   cse_lane dut (
     .clk          (clk),
+    .scan_enable  (scan_enable),
+    .dump_shift   (dump_shift),
     .window_first (window_first),
     .window_last  (window_last),
     .pair_sum_i   (pair_sum_i),
@@ -123,6 +127,7 @@ module cse_lane_tb;
 
   initial begin
     int seed;
+    logic [55:0] held;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     idle_pair();
@@ -137,12 +142,40 @@ module cse_lane_tb;
     run_window(16 * 2047, 1, 0);
     run_window(16 * 2047, 2, 0);
 
-    // Shift the chain input through outside a load
+    // Hold the last window while the chain does not shift
+    held = dump_out;
     dump_in = 56'h12_3456_789a_bcde;
+    repeat (2) begin
+      idle_pair();
+    end
+    if (dump_out !== held) begin
+      failures++;
+      $display("FAIL  dump hold: got %h, expected %h", dump_out, held);
+    end else begin
+      $display("      dump held without a shift");
+    end
+
+    // Shift the chain input through outside a load
+    dump_shift = 1'b1;
     idle_pair();
+    dump_shift = 1'b0;
     if (dump_out !== 56'h12_3456_789a_bcde) begin
       failures++;
       $display("FAIL  dump shift: got %h", dump_out);
+    end else begin
+      $display("      dump shifted once");
+    end
+
+    // Shift on the test enable alone, as in scan shift
+    dump_in = 56'h0f_edcb_a987_6543;
+    scan_enable = 1'b1;
+    idle_pair();
+    scan_enable = 1'b0;
+    if (dump_out !== 56'h0f_edcb_a987_6543) begin
+      failures++;
+      $display("FAIL  dump shift on the test enable: got %h", dump_out);
+    end else begin
+      $display("      dump shifted on the test enable");
     end
 
     if (failures == 0) begin
