@@ -80,6 +80,7 @@ module cse_store (
   logic signed [10:0] span_left;
   logic signed [10:0] low_left;
   logic signed [10:0] high_left;
+  logic               request_dump_clk;
 
   logic [SEARCH_LATENCY-1:0] search_valid_line;
   logic [SEARCH_LATENCY-1:0] search_last_line;
@@ -105,7 +106,15 @@ module cse_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the dump word only with its valid, since the banks read it only then
+  cse_clock_gate u_request_dump_gate (
+    .clk       (clk),
+    .enable    (dump_valid),
+    .test_en   (scan_enable),
+    .gated_clk (request_dump_clk)
+  );
+
+  always_ff @(posedge request_dump_clk) begin
     request_dump_beam <= dump_beam;
     request_dump_word <= dump_word;
     request_dump_data <= dump_data;
@@ -166,6 +175,7 @@ module cse_store (
     ) u_channel (
       .clk               (clk),
       .rst_n             (rst_n),
+      .scan_enable       (scan_enable),
       .search_read       (request_search),
       .search_odd        (request_search_beam[0]),
       .bin_read          (request_bin),

@@ -55,6 +55,7 @@ module cse_store_bank #(
   logic [127:0] write_word;
   logic [7:0]   address_2;
   logic [7:0]   address_3;
+  logic         word_clk;
 
   // Decode requests
   assign cancel_hit = cancel_read && cancel_word_valid && cancel_beam[0] == SET && cancel_word[2:0] == SLOT;
@@ -89,13 +90,20 @@ module cse_store_bank #(
 
   // Hold one word: a dump word, a word read, or the read word after its cancel
   // Every bank takes each dump word, whichever bank it is for, to keep the
-  // bank decode off the enable of these 128 flops.
-  always_ff @(posedge clk) begin
+  // bank decode off the gate enable.
+  cse_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_cancel || search_2 || bin_2 || cancel_2 || dump_valid),
+    .test_en   (scan_enable),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (word_cancel) begin
       word <= updated_word;
     end else if (search_2 || bin_2 || cancel_2) begin
       word <= sram_rdata;
-    end else if (dump_valid) begin
+    end else begin
       word <= dump_data;
     end
   end

@@ -5,6 +5,7 @@ module cse_store_channel #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,
 
   input  logic         search_read,
   input  logic         search_odd,
@@ -35,6 +36,7 @@ module cse_store_channel #(
   logic         cancel_hit;
   logic [2:0]   search_line;
   logic [2:0]   bin_line;
+  logic [1:0]   cancel_line;
   logic [1:0]   odd_line;
   logic [7:0]   odd_field;
   logic [1:0]   slot_line [3];
@@ -55,6 +57,9 @@ module cse_store_channel #(
   logic [16:0]  pair_magnitude [2];
   logic [1:0]   pair_position [2];
   logic [1:0]   pair_valid;
+  logic         delta_clk;
+  logic         absolute_clk;
+  logic         magnitude_clk;
 
   // Follow the requests of both banks beside them
   // The channel keeps its own copy of the bank flags, so that the select of
@@ -67,9 +72,11 @@ module cse_store_channel #(
     if (!rst_n) begin
       search_line <= '0;
       bin_line <= '0;
+      cancel_line <= '0;
     end else begin
       search_line <= {search_line[1:0], search_hit};
       bin_line <= {bin_line[1:0], bin_hit};
+      cancel_line <= {cancel_line[0], cancel_hit};
     end
   end
 
@@ -94,7 +101,17 @@ module cse_store_channel #(
   end
 
   // Register the deltas, which arrive three cycles after their read
-  always_ff @(posedge clk) begin
+  // The gate opens two cycles after a cancel read of this channel, so that
+  // the delta is in place when the bank takes its write-back word. No sum of
+  // another cycle is used.
+  cse_clock_gate u_delta_gate (
+    .clk       (clk),
+    .enable    (cancel_line[1]),
+    .test_en   (scan_enable),
+    .gated_clk (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
     delta <= cancel_delta;
   end
 
@@ -138,16 +155,21 @@ module cse_store_channel #(
   end
 
   // Keep the absolute values of each bin
-  always_ff @(posedge clk) begin
-    if (search_line[2]) begin
-      for (int i = 0; i < 4; i++) begin
-        logic [15:0] value_i;
-        logic [15:0] value_q;
-        value_i = word[32*i+16 +: 16];
-        value_q = word[32*i +: 16];
-        absolute_i[i] <= value_i[15] ? 16'(~value_i + 16'd1) : value_i;
-        absolute_q[i] <= value_q[15] ? 16'(~value_q + 16'd1) : value_q;
-      end
+  cse_clock_gate u_absolute_gate (
+    .clk       (clk),
+    .enable    (search_line[2]),
+    .test_en   (scan_enable),
+    .gated_clk (absolute_clk)
+  );
+
+  always_ff @(posedge absolute_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      logic [15:0] value_i;
+      logic [15:0] value_q;
+      value_i = word[32*i+16 +: 16];
+      value_q = word[32*i +: 16];
+      absolute_i[i] <= value_i[15] ? 16'(~value_i + 16'd1) : value_i;
+      absolute_q[i] <= value_q[15] ? 16'(~value_q + 16'd1) : value_q;
     end
   end
 
@@ -165,9 +187,16 @@ module cse_store_channel #(
 
   // Form the magnitudes
   // Sum both orders beside the compare that picks one, and pick in the
-  // pair stage. The absolute values only change on a search read, so these
-  // stages need no enable.
-  always_ff @(posedge clk) begin
+  // pair stage. Both stages are clocked only in the two cycles after the
+  // absolute values change, since the candidate reads nothing else.
+  cse_clock_gate u_magnitude_gate (
+    .clk       (clk),
+    .enable    (search_4 || search_5),
+    .test_en   (scan_enable),
+    .gated_clk (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
     for (int i = 0; i < 4; i++) begin
       magnitude_i_larger[i] <= {absolute_i[i], 1'b0} + {1'b0, absolute_q[i]};
       magnitude_q_larger[i] <= {absolute_q[i], 1'b0} + {1'b0, absolute_i[i]};
@@ -183,7 +212,7 @@ module cse_store_channel #(
 
   // Reduce pairs, lower bin on ties
   // The store supplies the mask of this read in this cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge magnitude_clk) begin
     for (int p = 0; p < 2; p++) begin
       logic take_upper;
       take_upper = search_mask[2*p+1] && (!search_mask[2*p] || magnitude[2*p+1] > magnitude[2*p]);
