@@ -15,8 +15,8 @@ pair's term, and the high half adds the low half's carry less the term's
 sign one cycle later, so no carry chain is longer than 14 bits. The dump
 register takes the high half from its adder, which already holds the last
 pair's carry. Pairs outside a window reach the lanes as zeros, so the lanes
-have no valid input. The dump chain shifts on every cycle and fills with
-zeros behind a dump, so it needs no enable.
+have no valid input. The dump chain is clocked only for its load and while
+the array reads it out, and it fills with zeros behind a dump.
 
 Pipeline
 --------
@@ -80,6 +80,66 @@ continuous sweep cannot restart on a full store.
 ``cfg_pn_taps``, ``cfg_pn_seed``, ``cfg_pn_degree``, ``cfg_period``,
 ``cfg_average``, ``cfg_span`` and ``cfg_scale`` are registered once inside
 the units, so a change takes effect one or two cycles later. They must be stable for a whole sweep.
+
+Clock gates
+-----------
+
+The banks that hold their value between dumps or between samples run on
+gated clocks. Each gate is a ``cse_clock_gate`` instance in the RTL, not one
+inferred by synthesis, because an inferred gate arrives in the netlist with
+its test enable tied low. An instantiated gate arrives with its test enable
+on the unit's ``scan_enable`` input, which ``cse_top`` connects to
+``scan_en[0]``. It also keeps its RTL name, so the layout and the chain
+testbench can find it and the equivalence checks meet the same cell on both
+sides, and its enable stays an RTL expression that the mutant check can
+draw from. The layout moves each gate, with its flops and its test enable,
+to the scan group of the stripe that its flops stand in. In shift every gate
+is open, so every flop shifts. In capture each bank loads through its
+functional enable. None of these banks is cleared by the reset, so no gate
+enable needs the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 22 10
+
+   * - unit
+     - gate
+     - bank
+     - enable
+     - flops
+   * - ingest
+     - ``u_chip_history_gate``
+     - ``chip_history``
+     - ``smp_shift``
+     - 256
+   * - lane, one a lane
+     - ``u_dump_gate``
+     - ``dump_out``
+     - ``dump_load || dump_shift``
+     - 56
+   * - lane array
+     - ``u_shift_out_gate``
+     - ``scaled_*``, ``dump_word``, ``dump_beam``, ``dump_data``
+     - ``dump_active || scaled_valid``
+     - 380
+
+The flop counts are for LANES 16, where the 16 lane gates hold 896 flops
+and the capture units 1,532 in all. ``dump_shift`` is the array's
+``dump_active``. A span that ends before the last lane leaves data in the
+chain, which the next load overwrites in every lane. Between dumps the
+dump word holds its last value instead of returning to zeros, so you must
+qualify ``dump_data``, ``dump_word`` and ``dump_beam`` with ``dump_valid``.
+
+The following registers stay on the free-running clock:
+
+* the broadcast pipeline, the sample port and the ``cap_*`` registers,
+  whose data moves on every pair
+* the term and accumulator registers of the lanes, which change on every
+  pair of a window
+* the configuration copies in the PN generator and the array, which have
+  no load enable to take a gate from
+* the PN state (11 flops) and the array's window position (13 flops),
+  which are too small to pay for a gate
 
 Inter-unit signals
 ------------------
