@@ -197,6 +197,7 @@ module cse_top #(
   ) u_ingest (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_enable      (scan_en[0]),
     .smp_valid        (smp_valid),
     .smp_data         (smp_data),
     .beam_valid       (beam_valid),
@@ -273,6 +274,7 @@ module cse_top #(
   ) u_lanes (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
+    .scan_enable         (scan_en[0]),
     .cfg_scale           (cfg_scale),
     .cfg_span            (cfg_span),
     .bc_first            (bc_first),
