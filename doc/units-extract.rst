@@ -63,6 +63,42 @@ of every bank, and only the addressed bank writes it.
      - 5
      - ``cancel_last_written`` in the cycle the last word is written
 
+The store's held banks are clocked through gates of their own, on the load
+enables that the store already has and on two added ones: the magnitude
+and pair stages load only in the two cycles after a search line, and the
+deltas only two cycles after a cancel read of their channel, for which each
+channel keeps a two-flop cancel line. None of these banks is cleared by the
+reset.
+
+.. list-table:: Store clock gates
+   :header-rows: 1
+   :widths: 26 34 30 10
+
+   * - gate
+     - bank
+     - enable
+     - flops
+   * - ``u_word_gate``, one a bank
+     - ``word``
+     - ``word_cancel || search_2 || bin_2 || cancel_2 || dump_valid``
+     - 128
+   * - ``u_absolute_gate``, one a channel
+     - ``absolute_i``, ``absolute_q``
+     - ``search_line[2]``
+     - 128
+   * - ``u_magnitude_gate``, one a channel
+     - magnitude and pair stages
+     - ``search_4 || search_5``
+     - 180
+   * - ``u_delta_gate``, one a channel
+     - ``delta``
+     - ``cancel_line[1]``
+     - 144
+   * - ``u_request_dump_gate``
+     - ``request_dump_beam``, ``request_dump_word``, ``request_dump_data``
+     - ``dump_valid``
+     - 140
+
 Store to extractor signals
 --------------------------
 
@@ -547,6 +583,9 @@ specification and prints its progress.
    * - ``cse_interp_tb``
      - offset and clipped flag at the ends of the span, with saturated
        neighbours and flat peaks
+   * - ``cse_store_bank_tb``
+     - the word register of one bank in every cycle through dumps, search and
+       bin reads and cancels, and that it holds otherwise
 
 Run the model script first, for example
 ``python3 tests/unit/cse_extractor_model.py build/cases --cases 40 --seed 1``,
