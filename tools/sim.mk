@@ -96,3 +96,107 @@ sim-xcheck:
 	@cmd="$(POPPY) -f tb/cse_xcheck_tb.f --top cse_xcheck_tb"; log=$(SIM_DIR)/xcheck/xcheck.log; \
 	$(sim_run)
 	$(call sim_summary,$(SIM_DIR)/xcheck/xcheck.log)
+
+# Unit testbenches
+
+UNIT_DIR := $(SIM_DIR)/units
+UNIT_CASES := $(UNIT_DIR)/extractor-cases
+UNIT_CASE_COUNT := 40
+
+# Files in UNIT_RTL stand in for the rtl/ files of the same name
+UNIT_RTL ?=
+UNIT_SOURCES := $(filter-out $(addprefix rtl/,$(notdir $(UNIT_RTL))),$(RTL_FILES)) $(UNIT_RTL) \
+	$(SIM_CELLS) tb/models/fakeram_256x128.v
+UNIT_POPPY := poppy sim $(UNIT_SOURCES) --cache $(SIM_DIR)/poppy-cache --threads $(SIM_THREADS)
+
+# Bench, parameters and plusargs of each run
+UNIT_RUN_lane-seed1 := cse_lane_tb +seed=1
+UNIT_RUN_lane-seed2 := cse_lane_tb +seed=2
+UNIT_RUN_lane-array-64 := cse_lane_array_tb -G LANES=64
+UNIT_RUN_lane-array-16 := cse_lane_array_tb -G LANES=16
+UNIT_RUN_lane-array-64-sparse := cse_lane_array_tb -G LANES=64 +valid=60 +ready=50
+UNIT_RUN_lane-array-16-sparse := cse_lane_array_tb -G LANES=16 +valid=60 +ready=50
+UNIT_RUN_store-bank-11 := cse_store_bank_tb -G BANK=11
+UNIT_RUN_store-bank-0 := cse_store_bank_tb -G BANK=0
+UNIT_RUN_sweep-ctrl := cse_sweep_ctrl_tb
+UNIT_RUN_pn-gen := cse_pn_gen_tb
+UNIT_RUN_bus-stage := cse_bus_stage_tb
+UNIT_RUN_cancel := cse_cancel_tb
+UNIT_RUN_amplitude := cse_amplitude_tb
+UNIT_RUN_interp := cse_interp_tb
+UNIT_RUN_extractor := cse_extractor_tb +folder=$(UNIT_CASES) +cases=$(UNIT_CASE_COUNT)
+UNIT_RUN_ring-node := cse_ring_node_tb
+UNIT_RUN_sram := cse_sram_tb
+UNIT_RUN_reset-sync := cse_reset_sync_tb
+UNIT_RUN_clock-ctrl := cse_clock_ctrl_tb
+UNIT_ALL := lane-seed1 lane-seed2 lane-array-64 lane-array-16 lane-array-64-sparse lane-array-16-sparse \
+	store-bank-11 store-bank-0 sweep-ctrl pn-gen bus-stage cancel amplitude interp extractor \
+	ring-node sram reset-sync clock-ctrl
+UNIT_TESTS ?= $(UNIT_ALL)
+
+UNIT_BEFORE_extractor := python3 tests/unit/cse_extractor_model.py $(UNIT_CASES) --cases $(UNIT_CASE_COUNT) --seed 1
+
+# Pass line of each bench, matched as a whole line. A run's own line comes
+# first, so the lane array runs also check LANES.
+UNIT_PASS_cse_lane_tb := PASS  cse_lane_tb: [1-9][0-9]* windows
+UNIT_PASS_lane-array-64 := PASS  cse_lane_array_tb LANES 64 degree [0-9]+
+UNIT_PASS_lane-array-16 := PASS  cse_lane_array_tb LANES 16 degree [0-9]+
+UNIT_PASS_lane-array-64-sparse := $(UNIT_PASS_lane-array-64)
+UNIT_PASS_lane-array-16-sparse := $(UNIT_PASS_lane-array-16)
+UNIT_PASS_cse_store_bank_tb := PASS  cse_store_bank_tb: [1-9][0-9]* checks, [0-9]+ of them on a held word
+UNIT_PASS_cse_sweep_ctrl_tb := PASS [1-9][0-9]* checks
+UNIT_PASS_cse_pn_gen_tb := PASS  cse_pn_gen_tb: [1-9][0-9]* chips checked
+UNIT_PASS_cse_bus_stage_tb := PASS  cse_bus_stage_tb: [1-9][0-9]* cycles, three-cycle delay
+UNIT_PASS_cse_cancel_tb := PASS [1-9][0-9]* paths
+UNIT_PASS_cse_amplitude_tb := PASS [1-9][0-9]* cases
+UNIT_PASS_cse_interp_tb := PASS [1-9][0-9]* cases
+UNIT_PASS_cse_extractor_tb := PASS [1-9][0-9]* checks over $(UNIT_CASE_COUNT) cases
+UNIT_PASS_cse_ring_node_tb := [1-9][0-9]* passed, 0 failed
+UNIT_PASS_cse_sram_tb := [1-9][0-9]* passed, 0 failed
+UNIT_PASS_cse_reset_sync_tb := [1-9][0-9]* passed, 0 failed
+UNIT_PASS_cse_clock_ctrl_tb := [1-9][0-9]* passed, 0 failed
+
+# Benches in tests/unit that no run names
+UNIT_LISTED := $(sort $(foreach run,$(UNIT_ALL),$(firstword $(UNIT_RUN_$(run)))))
+UNIT_UNLISTED := $(filter-out $(UNIT_LISTED),$(basename $(notdir $(wildcard tests/unit/*_tb.sv))))
+
+# Run one unit test and count it. It passes only on exit 0 with the bench's
+# pass line last, and a missing bench or an unknown run name fails.
+define unit_run
+bench=$(firstword $(UNIT_RUN_$(1))); log=$(UNIT_DIR)/$(1).log; \
+start=$$(date +%s.%N); \
+if [ -z "$$bench" ]; then \
+  echo "no run named $(1)" > $$log; status=1; \
+elif [ ! -f tests/unit/$$bench.sv ]; then \
+  echo "missing tests/unit/$$bench.sv" > $$log; status=1; \
+else \
+  : > $$log; \
+  $(if $(UNIT_BEFORE_$(1)),$(UNIT_BEFORE_$(1)) >> $$log 2>&1 &&) \
+  $(UNIT_POPPY) tests/unit/$$bench.sv --top $$bench $(wordlist 2,99,$(UNIT_RUN_$(1))) >> $$log 2>&1; \
+  status=$$?; \
+fi; \
+end=$$(date +%s.%N); \
+seconds=$$(echo "$$end - $$start" | bc); \
+last=$$(grep -v '^- ' $$log | tail -n 1); \
+if [ $$status -eq 0 ] && printf '%s\n' "$$last" | grep -qEx '$(or $(UNIT_PASS_$(1)),$(UNIT_PASS_$(firstword $(UNIT_RUN_$(1)))),no pass line)'; then \
+  pass=$$((pass + 1)); verdict=pass; \
+else \
+  fail=$$((fail + 1)); verdict=FAIL; \
+  last=$$(grep '^FAIL' $$log | tail -n 1); \
+  [ -n "$$last" ] || last=$$(grep -v '^[- ]' $$log | tail -n 1); \
+fi; \
+printf '%-22s %-4s %6.1f s  exit %s  %s\n' $(1) $$verdict $$seconds $$status "$$last";
+endef
+
+.PHONY: sim-units
+sim-units:
+	@echo "Running $(words $(UNIT_TESTS)) unit runs in Poppy$(if $(UNIT_RTL), with $(UNIT_RTL))"
+	@rm -rf $(UNIT_DIR)
+	@mkdir -p $(UNIT_DIR)
+	@pass=0; fail=0; \
+	$(foreach run,$(UNIT_TESTS),$(call unit_run,$(run))) \
+	for bench in $(UNIT_UNLISTED); do \
+	  fail=$$((fail + 1)); echo "$$bench: no run listed in tools/sim.mk"; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]
