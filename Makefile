@@ -77,6 +77,7 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(MAKE) sim-chains
 	$(MAKE) sim-chains-negative
 	$(MAKE) sim-xcheck
+	$(MAKE) sim-units
 
 # Hand-off to chip integration
 # The views come from the final database and the sign-off run's parasitics
