@@ -200,11 +200,31 @@ Other checks
        ``beam_valid``, ``path_valid`` or ``ring_out_valid`` (or the data
        beside a high valid) is unknown after the resets end, and if the node
        or the beam port does not answer
+   * - ``make sim-units``
+     - every unit testbench in ``tests/unit`` with its seeds, parameters
+       and handshake rates, in the project's simulator, four states
 
 Each target prints a line ``N passed, M failed`` and fails if any run fails.
 The SRAM model in ``tb/models/fakeram_256x128.sv`` replaces the whole word
 on a write and returns unknown data after an edge without ``ce_in``. The
 kit's standard-cell models are read from the kit at run time.
+
+``make sim-units`` compiles each unit testbench with the RTL, the kit's cell
+models and ``tb/models/fakeram_256x128.v``. The lane testbench runs with
+seeds 1 and 2, and the store bank testbench for banks 11 and 0. The lane
+array testbench runs at LANES 64 and 16, each once with its default
+handshakes and once with samples on 60% and ``beam_ready`` on 50% of the
+cycles. Before the extractor testbench, ``cse_extractor_model.py`` writes
+40 cases with seed 1 (see :doc:`units-extract`). Every other testbench runs
+once, which makes 19 runs. A run passes only when the simulator exits 0 and
+the last line of its log is the testbench's own pass line, so a missing
+testbench or a compile error fails. A testbench in ``tests/unit`` that no
+run names also counts as a failure. The logs are kept in
+``build/sim/units/``. You can pick runs by name with ``UNIT_TESTS``, and
+``UNIT_RTL`` puts changed copies of RTL files in place of the ``rtl/`` files
+of the same name. With the word gate enable of ``cse_store_bank.sv`` tied to
+1 in such a copy, both store bank runs fail. ``make signoff`` runs
+``make sim-units`` after ``make sim-xcheck``.
 
 Readings the bench makes
 ------------------------
