@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chain length table for the chain testbench."""
+"""Scan chain tables for the chain testbench."""
 
 import argparse
 import re
@@ -7,10 +7,12 @@ import sys
 
 CHAINS = 48
 CHAINS_PER_GROUP = 12
+GROUPS = CHAINS // CHAINS_PER_GROUP
 LINE = re.compile(r"^chain\s+(\d+)\s+group\s+(\d+)\s+length\s+(\d+)\s+first\s+(\S+)(?:\s+at\s+\S+\s+\S+)?"
                   r"\s+last\s+(\S+)(?:\s+at\s+\S+\s+\S+)?\s*$")
 CELL = re.compile(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+SCAN_ENABLE = re.compile(r"^scan_en\[(\d+)\]$")
 
 # Registers loaded from SRAM read data. The memory model returns unknown
 # data after a clock edge without an access, and the memories are clocked
@@ -27,22 +29,38 @@ def fail(message):
     sys.exit(1)
 
 
-def trace_chains(path):
+def read_cells(path):
     try:
         text = open(path).read()
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
-
-    # Map buffer and inverter outputs to their inputs, and scan outputs to flops
-    driver = {}
-    scan_input = {}
-    flop_of_output = {}
+    cells = []
     for match in CELL.finditer(text):
-        cell, name = match.group(1), match.group(2)
         pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        cells.append((match.group(1), match.group(2), pins))
+    return cells
+
+
+def buffer_drivers(cells):
+    """Map each buffer and inverter output to its input, and list the inverters."""
+    driver = {}
+    inverted = set()
+    for cell, _, pins in cells:
         if cell.startswith(("BUF", "INV", "CKINV")) and "A" in pins and "Y" in pins:
             driver[pins["Y"]] = pins["A"]
-        elif cell.startswith("SDFH"):
+            if not cell.startswith("BUF"):
+                inverted.add(pins["Y"])
+    return driver, inverted
+
+
+def trace_chains(cells):
+    driver, _ = buffer_drivers(cells)
+
+    # Map scan outputs to flops
+    scan_input = {}
+    flop_of_output = {}
+    for cell, name, pins in cells:
+        if cell.startswith("SDFH"):
             scan_input[name] = pins.get("SI", "")
             flop_of_output[pins.get("QN", "")] = name
 
@@ -64,12 +82,112 @@ def trace_chains(path):
     return chains
 
 
+def trace_gates(cells, chains):
+    """Find the clock gate in front of every chain flop.
+
+    Returns the gates in name order, each as (instance, group, scan enable
+    root, positions), where positions are (chain, index from scan_in).
+    """
+    driver, inverted = buffer_drivers(cells)
+    gate_of_output = {}
+    gate_pins = {}
+    flop_clock = {}
+    for cell, name, pins in cells:
+        if cell.startswith("ICG"):
+            gate_of_output[pins.get("GCLK", "")] = name
+            gate_pins[name] = pins
+        elif cell.startswith("SDFH"):
+            flop_clock[name] = pins.get("CLK", "")
+
+    def root(net):
+        inversions = 0
+        while net in driver:
+            inversions += net in inverted
+            net = driver[net]
+        return net, inversions
+
+    # Walk each flop clock back through the tree buffers to its source
+    positions = {}
+    for chain, order in enumerate(chains):
+        for index, name in enumerate(order):
+            net, inversions = root(flop_clock.get(name, ""))
+            gate = gate_of_output.get(net)
+            if gate is None:
+                continue
+            if inversions % 2:
+                fail(f"{name} is clocked by the inverted output of {gate}")
+            positions.setdefault(gate, []).append((chain, index))
+
+    gates = []
+    for gate in sorted(positions, key=natural):
+        groups = sorted({chain // CHAINS_PER_GROUP for chain, _ in positions[gate]})
+        if len(groups) != 1:
+            fail(f"{gate} clocks flops of groups {groups}")
+        upstream, _ = root(gate_pins[gate].get("CLK", ""))
+        if upstream in gate_of_output:
+            fail(f"{gate} is clocked by another gate, {gate_of_output[upstream]}")
+
+        # A scan enable that reaches a port must be the group's own
+        enable, _ = root(gate_pins[gate].get("SE", ""))
+        port = SCAN_ENABLE.match(enable)
+        if port and int(port.group(1)) != groups[0]:
+            fail(f"{gate} of group {groups[0]} takes its scan enable from {enable}")
+        gates.append((gate, groups[0], enable, positions[gate]))
+    return gates, len(gate_pins)
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def plain(name):
+    return name.lstrip("\\")
+
+
+def reference(name, pin):
+    """Hierarchical reference to a pin of an instance of the netlist top."""
+    if name.startswith("\\"):
+        return f"dut.{name} .{pin}"
+    return f"dut.{name}.{pin}"
+
+
+def write_gates(gates, chains, table_path, probes_path, netlist):
+    gate_of = {}
+    for number, (_, _, _, positions) in enumerate(gates):
+        for position in positions:
+            gate_of[position] = number
+
+    # Table of gates and of every chain position
+    with open(table_path, "w") as handle:
+        for number, (name, group, enable, positions) in enumerate(gates):
+            handle.write(f"gate {number} group {group} flops {len(positions)} "
+                         f"se {plain(enable) or '-'} {plain(name)}\n")
+        for chain, order in enumerate(chains):
+            for index in range(len(order)):
+                handle.write(f"flop {chain} {index} {gate_of.get((chain, index), 'none')}\n")
+
+    # Probes of every gate enable and gated flop input, for the bench
+    lines = [f"// Clock gate probes of {netlist}", "", f"localparam int GATES = {len(gates)};", "",
+             "task automatic sample_gates();"]
+    for number, (name, _, _, _) in enumerate(gates):
+        lines.append(f"  gate_enable[{number}] = {reference(name, 'ENA')};")
+    for chain, order in enumerate(chains):
+        for index, name in enumerate(order):
+            if (chain, index) in gate_of:
+                lines.append(f"  flop_input[{chain}][{index}] = {reference(name, 'D')};")
+    lines += ["endtask", ""]
+    with open(probes_path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("chains", help="chains.txt of the layout")
     parser.add_argument("-o", "--output", required=True, help="length table, one hex length a line")
-    parser.add_argument("--netlist", help="routed netlist to find the memory read registers in")
+    parser.add_argument("--netlist", help="routed netlist to trace the chains and clock gates in")
     parser.add_argument("--memory-output", help="chain and position of every memory read register")
+    parser.add_argument("--gate-table", help="clock gate of every chain position, and each gate's group")
+    parser.add_argument("--gate-probes", help="bench include that samples every gate enable and gated flop input")
     args = parser.parse_args()
 
     # Read the chain list
@@ -105,9 +223,17 @@ def main():
         for chain in range(CHAINS):
             handle.write(f"{lengths[chain]:x}\n")
 
+    if not args.netlist:
+        if args.memory_output or args.gate_table or args.gate_probes:
+            fail("the memory registers and the gate table need --netlist")
+    else:
+        cells = read_cells(args.netlist)
+        chains = trace_chains(cells)
+        traced = sum(len(order) for order in chains)
+        print(f"chain_table: {traced} flops traced in {args.netlist}")
+
     # List the memory read registers by chain and position from scan_in
-    if args.netlist and args.memory_output:
-        chains = trace_chains(args.netlist)
+    if args.memory_output:
         count = 0
         with open(args.memory_output, "w") as handle:
             for chain, order in enumerate(chains):
@@ -115,10 +241,28 @@ def main():
                     if MEMORY_REGISTERS.match(name):
                         handle.write(f"{chain} {position}\n")
                         count += 1
-        traced = sum(len(order) for order in chains)
         if count == 0:
             fail(f"no memory read registers found on the chains of {args.netlist}")
-        print(f"chain_table: {traced} flops traced in {args.netlist}, {count} memory read registers written to {args.memory_output}")
+        print(f"chain_table: {count} memory read registers written to {args.memory_output}")
+
+    # Map every chain position to its clock gate
+    if args.gate_table or args.gate_probes:
+        if not (args.gate_table and args.gate_probes):
+            fail("--gate-table and --gate-probes go together")
+        for chain, order in enumerate(chains):
+            if len(order) != lengths[chain]:
+                fail(f"chain {chain} traces to {len(order)} flops in {args.netlist}, the list gives {lengths[chain]}")
+        gates, icg_count = trace_gates(cells, chains)
+        write_gates(gates, chains, args.gate_table, args.gate_probes, args.netlist)
+        gated = [0] * GROUPS
+        gate_count = [0] * GROUPS
+        for _, group, _, positions in gates:
+            gated[group] += len(positions)
+            gate_count[group] += 1
+        print(f"chain_table: {icg_count} clock gates in the netlist, {len(gates)} of them in front of scan flops, "
+              f"written to {args.gate_table} and {args.gate_probes}")
+        for group in range(GROUPS):
+            print(f"chain_table: group {group}: {gate_count[group]} gates, {gated[group]} gated flops")
 
     shortest = min(lengths.values())
     longest = max(lengths.values())
