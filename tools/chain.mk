@@ -8,6 +8,12 @@ CHAIN_SEEDS ?= 1 2
 CHAIN_THREADS ?= 4
 CHAIN_BAD_LIST ?= tests/cases/chains_length_off.txt
 CHAIN_BAD_CHAIN ?= 17
+CHAIN_GATE_GROUP ?= 1
+
+# A netlist with gated register banks sets this to 1, so that a gate table
+# without gated flops fails the runs instead of skipping the gate check
+CHAIN_REQUIRE_GATES ?= 0
+
 CHAIN_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHAIN_MODELS := $(CHAIN_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	$(CHAIN_KIT)/asap7sc7p5t_AO_RVT_TT_201020.v \
@@ -19,15 +25,18 @@ CHAIN_MODELS := $(CHAIN_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 # netlist run on generated wrappers over the RVT models
 CHAIN_POPPY = poppy sim -nospecify --threads $(CHAIN_THREADS) --cache $(CHAIN_DIR)/poppy-cache \
 	$(CHAIN_MODELS) $(CHAIN_DIR)/wrappers.v tb/models/fakeram_256x128.sv $(CHAIN_NETLIST) \
-	tb/cse_chain_tb.sv --top cse_chain_tb +memory_registers=$(CHAIN_DIR)/memory_registers.txt
+	+incdir+$(CHAIN_DIR) tb/cse_chain_tb.sv --top cse_chain_tb +memory_registers=$(CHAIN_DIR)/memory_registers.txt \
+	+gate_table=$(CHAIN_DIR)/gates.txt $(if $(filter 1,$(CHAIN_REQUIRE_GATES)),+require_gates)
 
 .PHONY: sim-chains sim-chains-negative chain-inputs
 
-# Write the length table, the memory read registers and the cell wrappers
+# Write the length table, the memory read registers, the clock gate table
+# with its probes, and the cell wrappers
 chain-inputs:
 	@mkdir -p $(CHAIN_DIR)
 	python3 scripts/chain_table.py $(CHAIN_LIST) -o $(CHAIN_DIR)/lengths.hex \
-		--netlist $(CHAIN_NETLIST) --memory-output $(CHAIN_DIR)/memory_registers.txt
+		--netlist $(CHAIN_NETLIST) --memory-output $(CHAIN_DIR)/memory_registers.txt \
+		--gate-table $(CHAIN_DIR)/gates.txt --gate-probes $(CHAIN_DIR)/gate_probes.svh
 	python3 scripts/cell_wrappers.py $(CHAIN_NETLIST) $(CHAIN_MODELS) -o $(CHAIN_DIR)/wrappers.v
 
 # Run one seed a run and pass a run only on BENCH PASS as its last line
@@ -39,17 +48,23 @@ sim-chains: chain-inputs
 	  start=$$(date +%s); \
 	  $(CHAIN_POPPY) +chain_table=$(CHAIN_DIR)/lengths.hex +seed=$$seed > $$log 2>&1; rc=$$?; \
 	  echo "seed $$seed: $$(tail -n 1 $$log) in $$(( $$(date +%s) - start )) s, log $$log"; \
+	  grep -E '^unload: (group|no clock gate|no gated)' $$log | sed 's/^unload: /  /'; \
 	  if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
 # Expect BENCH FAIL from a length off by one, from enables raised with
-# test_clk high, and from a copy of the netlist whose phase-0 clock gate has
-# its enable tied to 0, each run naming the fault it was given. The third is
-# the fault of the two mutants that the engine bench cannot see (a phase-0
+# test_clk high, from a copy of the netlist whose phase-0 clock gate has its
+# enable tied to 0, and from a copy in which one bank clock gate has its test
+# enable tied to 0, each run naming the fault it was given. The third is the
+# fault of the two mutants that the engine bench cannot see (a phase-0
 # compare or gate enable stuck at 0): the load must fail on exactly the
-# chains of group 0 (0 to 11), which never shift.
+# chains of group 0 (0 to 11), which never shift. The fourth takes the gate
+# with the most flops in group CHAIN_GATE_GROUP (the lowest number on a tie)
+# from the gate table, and the load must fail on exactly the chains that
+# hold its flops, which then shift only while the functional enable is high.
+# A netlist without such a gate fails that run, because it checks nothing.
 sim-chains-negative: chain-inputs
 	@mkdir -p $(CHAIN_DIR)/negative
 	python3 scripts/chain_table.py $(CHAIN_BAD_LIST) -o $(CHAIN_DIR)/negative/lengths.hex
@@ -71,5 +86,21 @@ sim-chains-negative: chain-inputs
 	bad=$$(grep '^MISMATCH load' $$log | awk '{print $$4}' | sort -un | tr '\n' ' '); \
 	echo "phase-0 gate enable tied to 0: $$(tail -n 1 $$log), load mismatches on chains $$bad"; \
 	if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && [ "$$bad" = "0 1 2 3 4 5 6 7 8 9 10 11 " ]; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	log=$(CHAIN_DIR)/negative/gate_test_enable_off.log; \
+	gate=$$(awk '$$1 == "gate" && $$4 == $(CHAIN_GATE_GROUP) {print $$6, $$2, $$9}' $(CHAIN_DIR)/gates.txt | sort -k1,1nr -k2,2n | head -n 1); \
+	if [ -z "$$gate" ]; then \
+	  echo "gate test enable tied to 0: no clock gate drives a scan flop of group $(CHAIN_GATE_GROUP) in $(CHAIN_NETLIST), nothing to check" | tee $$log; \
+	  fail=$$((fail + 1)); \
+	else \
+	  set -- $$gate; flops=$$1; number=$$2; instance=$$3; \
+	  expected=$$(awk -v gate=$$number '$$1 == "flop" && $$4 == gate {print $$2}' $(CHAIN_DIR)/gates.txt | sort -un | tr '\n' ' '); \
+	  if python3 scripts/tie_pin.py $(CHAIN_NETLIST) "$$instance" SE 0 \
+	      -o $(CHAIN_DIR)/negative/gate_test_enable_off.v > $$log 2>&1 \
+	    && $(subst $(CHAIN_NETLIST),$(CHAIN_DIR)/negative/gate_test_enable_off.v,$(CHAIN_POPPY)) \
+	      +chain_table=$(CHAIN_DIR)/lengths.hex +seed=1 +report_limit=100000 >> $$log 2>&1; then :; fi; \
+	  bad=$$(grep '^MISMATCH load' $$log | awk '{print $$4}' | sort -un | tr '\n' ' '); \
+	  echo "test enable of gate $$number tied to 0 ($$instance, $$flops flops): $$(tail -n 1 $$log), load mismatches on chains $$bad, expected $$expected"; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && [ -n "$$expected" ] && [ "$$bad" = "$$expected" ]; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	fi; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
