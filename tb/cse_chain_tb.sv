@@ -77,12 +77,26 @@ module cse_chain_tb;
   logic        seen     [CHAINS][MAX_SHIFTS + 1];
   bit          memory_register [CHAINS][MAX_SHIFTS];
 
+  // Clock gate of every chain position (-1 for none), and the gate enables
+  // and gated flop inputs sampled just ahead of the capture edge
+  int          flop_gate  [CHAINS][MAX_SHIFTS];
+  logic        flop_input [CHAINS][MAX_SHIFTS];
+  int          gate_group  [];
+  int          gate_flops  [];
+  string       gate_name   [];
+  logic        gate_enable [];
+  bit          require_gates;
+
+  `include "gate_probes.svh"
+
   // Report one mismatch, the first few in full
-  function automatic void mismatch(string check, int chain, int bit_index, logic expected, logic actual);
+  function automatic void mismatch(string check, int chain, int bit_index, logic expected, logic actual,
+                                   string gate = "");
     errors++;
     if (reported < report_limit) begin
-      $display("MISMATCH %s chain %0d group %0d bit %0d: expected %b, got %b",
-               check, chain, chain / CHAINS_PER_GROUP, bit_index, expected, actual);
+      $display("MISMATCH %s chain %0d group %0d bit %0d: expected %b, got %b%s",
+               check, chain, chain / CHAINS_PER_GROUP, bit_index, expected, actual,
+               gate == "" ? "" : {", behind ", gate});
       reported++;
     end
   endfunction
@@ -202,9 +216,105 @@ module cse_chain_tb;
              name, CHAINS, ones, errors - errors_at_start, memory_unknowns);
   endtask
 
+  // Check every gated flop against its gate's enable at the capture edge. A
+  // flop behind a disabled gate must unload the value it was loaded with,
+  // one behind an enabled gate the D input sampled before the edge.
+  task automatic check_gates(string name);
+    int   errors_at_start;
+    int   enabled [GROUPS];
+    int   disabled [GROUPS];
+    int   held [GROUPS];
+    int   held_judged [GROUPS];
+    int   captured [GROUPS];
+    int   captured_judged [GROUPS];
+    int   position;
+    int   gate;
+    int   group;
+    logic loaded;
+    logic input_unloaded;
+    logic expected;
+
+    if (GATES == 0) begin
+      $display("%s: no clock gate drives a scan flop, capture through gates not checked", name);
+      if (require_gates) begin
+        errors++;
+        $display("%s: gated flops were required by +require_gates", name);
+      end
+      return;
+    end
+
+    errors_at_start = errors;
+    for (int g = 0; g < GROUPS; g++) begin
+      enabled[g] = 0;
+      disabled[g] = 0;
+      held[g] = 0;
+      held_judged[g] = 0;
+      captured[g] = 0;
+      captured_judged[g] = 0;
+    end
+
+    // Count the gate enables
+    for (int k = 0; k < GATES; k++) begin
+      if (gate_enable[k] === 1'b1)
+        enabled[gate_group[k]]++;
+      else if (gate_enable[k] === 1'b0)
+        disabled[gate_group[k]]++;
+      else begin
+        errors++;
+        $display("MISMATCH gate-enable gate %0d group %0d %s: enable %b at the capture edge",
+                 k, gate_group[k], gate_name[k], gate_enable[k]);
+      end
+    end
+
+    // Compare each gated flop with what its gate let through. A flop whose
+    // input equals its loaded value cannot tell a hold from a capture, so it
+    // is left out of the judged counts.
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int j = 0; j < chain_length[c]; j++) begin
+        position = chain_length[c] - 1 - j;
+        gate = flop_gate[c][position];
+        if (gate < 0 || $isunknown(gate_enable[gate]))
+          continue;
+        group = gate_group[gate];
+        loaded = previous[c][shifts - chain_length[c] + j] ^ chain_length[c][0];
+
+        // The unload inverts once at this flop and once at each flop after it
+        input_unloaded = flop_input[c][position] ^ !j[0];
+        if (gate_enable[gate]) begin
+          expected = input_unloaded;
+          captured[group]++;
+          if (!$isunknown(input_unloaded) && input_unloaded !== loaded)
+            captured_judged[group]++;
+          if (seen[c][j] !== expected)
+            mismatch("gated-capture", c, position, expected, seen[c][j], gate_name[gate]);
+        end else begin
+          expected = loaded;
+          held[group]++;
+          if (!$isunknown(input_unloaded) && input_unloaded !== loaded)
+            held_judged[group]++;
+          if (seen[c][j] !== expected)
+            mismatch("gated-hold", c, position, expected, seen[c][j], gate_name[gate]);
+        end
+      end
+    end
+
+    // Report both cases per group, and fail if either never arose
+    for (int g = 0; g < GROUPS; g++)
+      $display("%s: group %0d: gates %0d enabled, %0d disabled; gated flops %0d captured (%0d changed), %0d held (%0d would have changed)",
+               name, g, enabled[g], disabled[g], captured[g], captured_judged[g], held[g], held_judged[g]);
+    if (captured_judged.sum() == 0 || held_judged.sum() == 0) begin
+      errors++;
+      $display("%s: no gated flop %s, so the capture through the gates was not judged",
+               name, captured_judged.sum() == 0 ? "captured a new value" : "held against a new input");
+    end
+    $display("%s: %0d gated flops checked against %0d gate enables, %0d mismatches",
+             name, captured.sum() + held.sum(), GATES, errors - errors_at_start);
+  endtask
+
   initial begin
     string table_file;
     string memory_file;
+    string gate_file;
     int unsigned longest;
     int seed;
 
@@ -254,6 +364,87 @@ module cse_chain_tb;
       $display("chains: %0d memory read registers from %s", count, memory_file);
     end
 
+    // Read the clock gate of every chain position
+    if (!$value$plusargs("gate_table=%s", gate_file)) begin
+      $display("no +gate_table given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    begin
+      int    file;
+      int    number;
+      int    group;
+      int    count;
+      int    chain;
+      int    position;
+      int    gates_read;
+      int    flops_read;
+      string kind;
+      string word;
+      string enable;
+      string name;
+      string gate_text;
+
+      file = $fopen(gate_file, "r");
+      if (file == 0) begin
+        $display("cannot open %s", gate_file);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      gate_group = new[GATES];
+      gate_flops = new[GATES];
+      gate_name = new[GATES];
+      gate_enable = new[GATES];
+      for (int c = 0; c < CHAINS; c++)
+        for (int p = 0; p < MAX_SHIFTS; p++)
+          flop_gate[c][p] = -1;
+      gates_read = 0;
+      flops_read = 0;
+      while ($fscanf(file, "%s", kind) == 1) begin
+        if (kind == "gate" && gates_read < GATES
+            && $fscanf(file, "%d %s %d %s %d %s %s %s", number, word, group, word, count, word, enable, name) == 8
+            && number == gates_read && group >= 0 && group < GROUPS) begin
+          gate_group[number] = group;
+          gate_flops[number] = count;
+          gate_name[number] = name;
+          gates_read++;
+        end else if (kind == "flop" && $fscanf(file, "%d %d %s", chain, position, gate_text) == 3
+                     && chain >= 0 && chain < CHAINS && position >= 0 && position < MAX_SHIFTS) begin
+          if (gate_text != "none") begin
+            number = gate_text.atoi();
+            if (number < 0 || number >= gates_read || gate_group[number] != chain / CHAINS_PER_GROUP) begin
+              $display("flop at chain %0d position %0d has gate %s, not a gate of its group in %s",
+                       chain, position, gate_text, gate_file);
+              $display("BENCH FAIL");
+              $finish;
+            end
+            flop_gate[chain][position] = number;
+            gate_flops[number]--;
+            flops_read++;
+          end
+        end else begin
+          $display("cannot read %s after %0d gates and %0d gated flops, or it does not match the probes of %0d gates",
+                   gate_file, gates_read, flops_read, GATES);
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end
+      $fclose(file);
+      for (int k = 0; k < gates_read; k++) begin
+        if (gate_flops[k] != 0) begin
+          $display("gate %0d of %s has a flop count %0d off its flop lines", k, gate_file, gate_flops[k]);
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end
+      if (gates_read != GATES) begin
+        $display("%s lists %0d gates, the probes %0d", gate_file, gates_read, GATES);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      $display("chains: %0d clock gates with %0d gated flops from %s", GATES, flops_read, gate_file);
+    end
+
     if (!$value$plusargs("chain_length=%d", shifts))
       shifts = longest + MARGIN;
     if (shifts < longest + 1 || shifts > MAX_SHIFTS) begin
@@ -265,6 +456,7 @@ module cse_chain_tb;
       seed = 1;
     void'($urandom(seed));
     enable_while_high = $test$plusargs("enable_while_high");
+    require_gates = $test$plusargs("require_gates");
     if (!$value$plusargs("report_limit=%d", report_limit))
       report_limit = 40;
     $timeformat(-9, 1, " ns", 0);
@@ -319,6 +511,7 @@ module cse_chain_tb;
     #5ns;
     scan_en = 4'h0;
     #5ns;
+    sample_gates();
     clk = 1;
     #(CLK_HALF);
     clk = 0;
@@ -331,6 +524,7 @@ module cse_chain_tb;
     draw_pattern();
     shift_all("unload");
     check_defined("unload");
+    check_gates("unload");
     check_flush("unload");
 
     scan_en = 4'h0;
