@@ -248,10 +248,24 @@ Scan chain simulation
 (``CHAIN_NETLIST``, by default ``build/layout/final.v``) with the chain list
 that the layout writes (``CHAIN_LIST``, by default
 ``build/layout/scan/chains.txt``). It runs in the project's simulator in four
-states, once for each seed in ``CHAIN_SEEDS`` (1 and 2), and a run takes a
-few seconds. ``scripts/chain_table.py`` turns the chain list into the length
-table that the bench reads, and fails on a missing file, a line it cannot
-parse, a chain in the wrong group or a chain that is not listed.
+states, once for each seed in ``CHAIN_SEEDS`` (1 and 2), and a run takes
+from a few seconds to half a minute. ``scripts/chain_table.py`` turns the
+chain list into the length table that the bench reads, and fails on a
+missing file, a line it cannot parse, a chain in the wrong group or a chain
+that is not listed.
+
+The script also follows the clock pin of every chain flop back through the
+buffers and inverters of the clock tree. A flop whose clock comes from the
+``GCLK`` output of a clock gate (an ``ICG`` cell) is gated by it. The script
+numbers these gates and writes two files into ``build/chains``: the gate
+table ``gates.txt``, which gives each gate's group, flop count, scan enable
+source and instance and then the gate of every chain position (or
+``none``), and ``gate_probes.svh``, which the bench includes to sample every
+gate's ``ENA`` and every gated flop's ``D`` by hierarchical reference. It
+fails on a gate whose flops lie in two groups, a gate clocked by another
+gate, an odd number of inverters after a gate, a scan enable taken from
+another group's port, and a chain whose traced length differs from the
+list.
 
 The bench holds ``test_mode`` high and both resets released, and shifts all
 48 chains at once on the four staggered phases of ``test_clk``. Every scan
@@ -273,30 +287,76 @@ pattern is the longest chain plus 24 shifts long.
        must return the loaded pattern bit for bit, and the next pattern must
        flush as in the load.
    * - capture
-     - The enables drop, one ``clk`` pulse is given, and the enables rise.
-       The unload must hold no unknown bit, and the next pattern must flush
-       as in the load.
+     - The enables drop, every gate enable and gated flop input is sampled,
+       one ``clk`` pulse is given, and the enables rise. A flop behind a
+       gate whose ``ENA`` was 0 must unload the value it was loaded with,
+       and a flop behind a gate whose ``ENA`` was 1 must unload its sampled
+       ``D``, both with the inversions of the rest of its chain. An unknown
+       ``ENA`` fails. The unload must hold no unknown bit, and the next
+       pattern must flush as in the load.
 
-The captured values are not predicted, so a wrong capture path is not
-found here. Unknowns are allowed only in the registers that load SRAM read
-data (``word`` of each store bank, ``table_data`` and the table's ring read
-answer ``table_access_rdata``), because the SRAM model returns unknown data
-after a clock edge without ``ce_in`` and the memories are clocked during
-shift. ``table_access_rdata`` loads the table memory's read data in the
-capture cycle only where the shifted-in pattern sets the ring read return
-flag, so its unknowns depend on the seed: seed 2 on the 16-lane layout
-captured 32 of them, which the first version of the list lacked. The script finds these registers by tracing the
+The shifted-in pattern drives the functional enables, so each seed gives its
+own mix of enabled and disabled gates. The bench prints for each group the
+gates it saw enabled and disabled and the gated flops that captured and
+held. In brackets it gives how many of these flops had a ``D`` that
+differed from the loaded value, because only those can tell a capture from
+a hold. A run fails if no gated flop captured a new value or none held
+against one, since the check would then have judged nothing, and ``make
+sim-chains`` prints these lines under each seed's verdict. On a netlist in
+which no gate drives a scan flop, such as release 1.0's, the bench notes
+this and skips the gate check. Set ``CHAIN_REQUIRE_GATES=1`` on a gated
+netlist to make that case fail.
+
+The captured values of ungated flops are not predicted, so a wrong capture
+path in front of them is not found here. Unknowns are allowed only in the
+registers that load SRAM read data (``word`` of each store bank,
+``table_data`` and the table's ring read answer ``table_access_rdata``),
+because the SRAM model returns unknown data after a clock edge without
+``ce_in`` and the memories are clocked during shift. ``table_access_rdata``
+loads the table memory's read data in the capture cycle only where the
+shifted-in pattern sets the ring read return flag, so its unknowns depend on
+the seed: seed 2 on the 16-lane layout captured 32 of them, which the first
+version of the list lacked. The script finds these registers by tracing the
 chains through the netlist, and the bench prints how many were unknown.
 
 A mismatch prints the step, the chain, its group and the bit, counted from
-``scan_in``, and the run ends with ``BENCH FAIL``. ``make
-sim-chains-negative`` shows that the bench fails in three cases, the third
-given below: with
-``tests/cases/chains_length_off.txt``, the chain list of the 16-lane layout
-with the length of chain 17 raised by one, and with ``+enable_while_high``,
-which raises the enables while ``test_clk`` is high. The second run gives the
-group whose phase is high one extra edge, and the hold step finds every
-chain of that group shifted by one bit.
+``scan_in``, and for a gated flop also the gate. The run then ends with
+``BENCH FAIL``. ``make sim-chains-negative`` plants four faults and passes
+each run only on ``BENCH FAIL`` with the mismatches given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - run
+     - fault
+     - must fail with
+   * - length off by one
+     - ``tests/cases/chains_length_off.txt``, the chain list of the 16-lane
+       layout with the length of chain 17 raised by one
+     - mismatches on chain 17 alone
+   * - enables raised with ``test_clk`` high
+     - ``+enable_while_high``, which gives the group whose phase is high one
+       extra edge
+     - hold mismatches
+   * - phase-0 gate enable tied to 0
+     - ``ENA`` of ``u_clock_ctrl.u_phase_gate[0].u_icg`` tied to 0 in a copy
+       of the netlist
+     - load mismatches on exactly chains 0 to 11
+   * - gate test enable tied to 0
+     - ``SE`` tied to 0 in a copy of the netlist, on the gate with the most
+       flops in group ``CHAIN_GATE_GROUP`` (1), the lowest number on a tie
+     - load mismatches on exactly the chains that hold a flop of that gate,
+       as the gate table lists them
+
+A bank gate whose test enable is stuck at 0 passes its clock in shift only
+while its functional enable happens to be high, so its flops miss shift
+edges and every chain through them loads wrongly. The run needs such a gate
+in the table. On release 1.0's netlist there is none (its gates drive the
+SRAMs and the group clock muxes, not flops), so that run prints that it has
+nothing to check and fails, and ``make sim-chains-negative`` ends with three
+runs passed and one failed. A gate of an SRAM would not serve instead,
+because no chain passes through the memories.
 
 The engine bench cannot show that shift phase 0 pulses. In the RTL the
 clk-domain registers take their D input on each phase-0 pulse, while in the
@@ -304,22 +364,22 @@ netlists the same registers shift their chains, so no check at the ports
 holds for both. Sign-off's mutants 23 (the phase-0 compare of the divider
 stuck at 0) and 24 (the enable of the phase-0 clock gate stuck at 0)
 survive the engine bench for this reason. Both leave the phase-0 gate
-enable at 0. ``make sim-chains-negative`` plants that fault in a copy of
-the routed netlist (``scripts/tie_pin.py`` ties the enable pin of
-``u_clock_ctrl.u_phase_gate[0].u_icg`` to 0) and must see the load fail on
-exactly chains 0 to 11, the chains of group 0. On the release netlist it
-did (sign-off run 3's layout, ``runs/release_1.rst``), so this bench
-catches the fault of both survivors on the netlist. Mutant 23 itself was
-also taken through synthesis and every layout stage in a scratch clone
-(the RTL edit ``(g == 0) ? 1'b0 : (phase_count == 2'(g))`` was not
-committed), and ``make sim-chains`` on that netlist failed at both seeds,
-with the load failing from chain 0 of group 0 and 4,959 mismatches in the
-hold step, one for each flop of group 0. Mutant 24 was not taken through
-the flow, because it ties the same gate's enable that the planted fault
-ties.
+enable at 0, which is the fault of the third negative run. On the release
+netlist the load failed on exactly chains 0 to 11, the chains of group 0
+(sign-off run 3's layout, ``runs/release_1.rst``), so this bench catches
+the fault of both survivors on the netlist. Mutant 23 itself was also taken
+through synthesis and every layout stage in a scratch clone (the RTL edit
+``(g == 0) ? 1'b0 : (phase_count == 2'(g))`` was not committed), and ``make
+sim-chains`` on that netlist failed at both seeds, with the load failing
+from chain 0 of group 0 and 4,959 mismatches in the hold step, one for each
+flop of group 0. Mutant 24 was not taken through the flow, because it ties
+the same gate's enable that the planted fault ties.
 
 The simulation runs without timing, so it does not show hold races on the
 scan paths or the spread of the shift clocks. These are covered by the
 sign-off run in the shift mode and by the spread measurement. A chain flop
 clocked from another group's phase still shifts once a period, so this
-bench cannot see it either.
+bench cannot see it either. Every scan enable is driven high and low
+together, so a gate whose test enable comes from another group's
+``scan_en`` is not seen in simulation. The gate table rejects it where the
+enable traces back to a port.
