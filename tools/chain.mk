@@ -6,7 +6,7 @@ CHAIN_NETLIST ?= $(BUILD)/layout/final.v
 CHAIN_LIST ?= $(BUILD)/layout/scan/chains.txt
 CHAIN_SEEDS ?= 1 2
 CHAIN_THREADS ?= 4
-CHAIN_BAD_LIST ?= tests/cases/chains_length_off.txt
+CHAIN_BAD_LIST ?= $(CHAIN_DIR)/negative/chains_length_off.txt
 CHAIN_BAD_CHAIN ?= 17
 CHAIN_GATE_GROUP ?= 1
 
@@ -57,16 +57,20 @@ sim-chains: chain-inputs
 # Expect BENCH FAIL from a length off by one, from enables raised with
 # test_clk high, from a copy of the netlist whose phase-0 clock gate has its
 # enable tied to 0, and from a copy in which one bank clock gate has its test
-# enable tied to 0, each run naming the fault it was given. The third is the
-# fault of the two mutants that the engine bench cannot see (a phase-0
-# compare or gate enable stuck at 0): the load must fail on exactly the
-# chains of group 0 (0 to 11), which never shift. The fourth takes the gate
-# with the most flops in group CHAIN_GATE_GROUP (the lowest number on a tie)
-# from the gate table, and the load must fail on exactly the chains that
-# hold its flops, which then shift only while the functional enable is high.
-# A netlist without such a gate fails that run, because it checks nothing.
+# enable tied to 0, each run naming the fault it was given. The first raises
+# chain CHAIN_BAD_CHAIN in a copy of CHAIN_LIST, so that it follows the
+# layout. The third is the fault of the two mutants that the engine bench
+# cannot see (a phase-0 compare or gate enable stuck at 0): the load must
+# fail on exactly the chains of group 0 (0 to 11), which never shift. The
+# fourth takes the gate with the most flops in group CHAIN_GATE_GROUP (the
+# lowest number on a tie) from the gate table, and the load must fail on
+# exactly the chains that hold its flops, which then shift only while the
+# functional enable is high. A netlist without such a gate fails that run,
+# because it checks nothing.
 sim-chains-negative: chain-inputs
 	@mkdir -p $(CHAIN_DIR)/negative
+	awk -v chain=$(CHAIN_BAD_CHAIN) '$$1 == "chain" && $$2 == chain {$$6 = $$6 + 1} {print}' \
+		$(CHAIN_LIST) > $(CHAIN_DIR)/negative/chains_length_off.txt
 	python3 scripts/chain_table.py $(CHAIN_BAD_LIST) -o $(CHAIN_DIR)/negative/lengths.hex
 	@pass=0; fail=0; \
 	log=$(CHAIN_DIR)/negative/length_off.log; \
