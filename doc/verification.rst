@@ -332,8 +332,8 @@ each run only on ``BENCH FAIL`` with the mismatches given below.
      - fault
      - must fail with
    * - length off by one
-     - ``tests/cases/chains_length_off.txt``, the chain list of the 16-lane
-       layout with the length of chain 17 raised by one
+     - a copy of ``CHAIN_LIST`` with the length of chain
+       ``CHAIN_BAD_CHAIN`` (17) raised by one
      - mismatches on chain 17 alone
    * - enables raised with ``test_clk`` high
      - ``+enable_while_high``, which gives the group whose phase is high one
@@ -349,14 +349,44 @@ each run only on ``BENCH FAIL`` with the mismatches given below.
      - load mismatches on exactly the chains that hold a flop of that gate,
        as the gate table lists them
 
+The length-off run once read a fixed chain list of release 1.0, whose
+lengths differ from the first gated layout's on five chains. It now
+follows the layout it is given.
+
 A bank gate whose test enable is stuck at 0 passes its clock in shift only
 while its functional enable happens to be high, so its flops miss shift
 edges and every chain through them loads wrongly. The run needs such a gate
 in the table. On release 1.0's netlist there is none (its gates drive the
 SRAMs and the group clock muxes, not flops), so that run prints that it has
-nothing to check and fails, and ``make sim-chains-negative`` ends with three
-runs passed and one failed. A gate of an SRAM would not serve instead,
+nothing to check and fails. A gate of an SRAM would not serve instead,
 because no chain passes through the memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - netlist
+     - ``make sim-chains``
+     - ``make sim-chains-negative``
+   * - release 1.0
+     - 2 passed, 0 failed. No gate drives a scan flop, so the gate check
+       was skipped.
+     - 3 passed, 1 failed. The gate test enable run had no gate to tie.
+   * - first gated layout
+     - 2 passed, 0 failed. 171 of its 195 clock gates drive 14,076 scan
+       flops. At seed 1 the groups saw 12 to 22 gates enabled and 14 to 41
+       disabled, with 434 to 1,002 captured flops changed and 541 to 812
+       held flops whose input differed from their loaded value.
+     - 4 passed, 0 failed. The gate test enable run tied
+       ``u_regs.u_config_gate.u_icg`` (332 flops) and saw load mismatches
+       on exactly chains 13 to 17.
+
+The capture check was also seen to fail. A copy of the gated netlist with
+the test enable of every bank gate tied to 1, as if it were wired to
+``test_mode``, ended seed 1 with ``BENCH FAIL`` and 3,126 ``gated-hold``
+mismatches. Of these, 2,614 are the held flops whose input differed from
+their loaded value, and the rest are memory read registers behind disabled
+gates that captured unknown data.
 
 The engine bench cannot show that shift phase 0 pulses. In the RTL the
 clk-domain registers take their D input on each phase-0 pulse, while in the
