@@ -12,7 +12,7 @@ CHAIN_GATE_GROUP ?= 1
 
 # A netlist with gated register banks sets this to 1, so that a gate table
 # without gated flops fails the runs instead of skipping the gate check
-CHAIN_REQUIRE_GATES ?= 0
+CHAIN_REQUIRE_GATES ?= 1
 
 CHAIN_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHAIN_MODELS := $(CHAIN_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
