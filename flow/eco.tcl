@@ -62,9 +62,60 @@ if {$before > 0} {
   }
   global_route -start_incremental
   read_spef [report_file eco routed.spef]
+
+  # Move stray scan-enable buffers to their loads
+  # A buffer of the scan enable tree can stand far from the registers that it
+  # drives (one stood 95 um from its lane's registers and gave 368 ps of slew
+  # at SS), and repair_design does not move it. Each buffer whose loads are
+  # all scan enable pins goes to their centre, and its wires are routed again.
+  set moved 0
+  foreach inst [[block] getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins $iterm
+      }
+    }
+    if {![llength $pins] || [llength [lsearch -all -inline -not -exact [lmap pin $pins {[$pin getMTerm] getName}] SE]]} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    lassign [$inst getLocation] inst_x inst_y
+    if {hypot($x - $inst_x, $y - $inst_y) > [dbu 20.0]} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net ne "NULL" && [$pin_net getSigType] eq "SIGNAL" && [$pin_net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$pin_net getWire]
+        }
+      }
+      incr moved
+    }
+  }
+  puts "eco: moved $moved scan-enable buffers to their loads"
+
+  # Repair with a hold margin that covers the detours of routed hold buffers
+  # (a 5 ps margin ended 1.3 ps short at FF after routing)
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_target
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 10
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
