@@ -63,30 +63,54 @@ if {$before > 0} {
   global_route -start_incremental
   read_spef [report_file eco routed.spef]
 
-  # Move stray scan-enable buffers to their loads
-  # A buffer of the scan enable tree can stand far from the registers that it
-  # drives (one stood 95 um from its lane's registers and gave 368 ps of slew
-  # at SS), and repair_design does not move it. Each buffer whose loads are
-  # all scan enable pins goes to their centre, and its wires are routed again.
-  set moved 0
-  foreach inst [[block] getInsts] {
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set pins {}
+  # Re-centre the scan enable trees
+  # Buffers of the scan enable trees can stand far from what they drive (one
+  # stood 95 um from its lane's registers and gave 368 ps of slew at SS, and
+  # one 80 um from the buffers below it), and repair_design neither moves nor
+  # splits them. Each tree buffer goes to the centre of its loads, the
+  # leaves first and then each level above them, and its wires are routed
+  # again.
+  proc signal_loads {net} {
+    set result {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend pins $iterm
+        lappend result $iterm
       }
     }
-    if {![llength $pins] || [llength [lsearch -all -inline -not -exact [lmap pin $pins {[$pin getMTerm] getName}] SE]]} {
-      continue
+    return $result
+  }
+  set tree [dict create]
+  set level 0
+  set added 1
+  while {$added} {
+    set added 0
+    foreach inst [[block] getInsts] {
+      set name [$inst getName]
+      if {[dict exists $tree $name] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set pins [signal_loads $net]
+      set inside [llength $pins]
+      foreach pin $pins {
+        if {[[$pin getMTerm] getName] eq "SE" || [dict exists $tree [[$pin getInst] getName]]} {
+          incr inside -1
+        }
+      }
+      if {[llength $pins] && $inside == 0} {
+        dict set tree $name $level
+        incr added
+      }
     }
+    incr level
+  }
+  set moved 0
+  foreach {name level} [lsort -stride 2 -index 1 -integer $tree] {
+    set inst [[block] findInst $name]
+    set pins [signal_loads [[$inst findITerm Y] getNet]]
     set x 0
     set y 0
     foreach pin $pins {
@@ -109,7 +133,7 @@ if {$before > 0} {
       incr moved
     }
   }
-  puts "eco: moved $moved scan-enable buffers to their loads"
+  puts "eco: moved $moved of [dict size $tree] scan-enable tree buffers to their loads"
 
   # Repair with a hold margin that covers the detours of routed hold buffers
   # (a 5 ps margin ended 1.3 ps short at FF after routing)

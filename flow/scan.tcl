@@ -220,7 +220,9 @@ foreach gate $gates {
     if {$group == $home} {
       continue
     }
-    set name "[plain_name $gate]_group$group"
+    # A copy extends the database name of its original, escapes included, so
+    # that the netlist, the DEF and the parasitics all name it alike
+    set name "[$gate getName]_group$group"
     set copy [odb::dbInst_create [block] [$gate getMaster] $name]
     set net [odb::dbNet_create [block] "${name}_clk"]
     [$copy findITerm CLK] connect [dict get $group_clock $group]
@@ -266,7 +268,7 @@ foreach iterm [loads [dict get $scan_enable 0]] {
     dict lappend by_group [stripe [centre_x [$load getInst]]] $load
   }
   dict for {group pins} $by_group {
-    set name "[plain_name $inst]_group$group"
+    set name "[$inst getName]_group$group"
     set copy [odb::dbInst_create [block] [$inst getMaster] $name]
     set net [odb::dbNet_create [block] "${name}_out"]
     [$copy findITerm A] connect [dict get $scan_enable $group]
