@@ -63,83 +63,69 @@ if {$before > 0} {
   global_route -start_incremental
   read_spef [report_file eco routed.spef]
 
-  # Re-centre the scan enable trees
-  # Buffers of the scan enable trees can stand far from what they drive (one
-  # stood 95 um from its lane's registers and gave 368 ps of slew at SS, and
-  # one 80 um from the buffers below it), and repair_design neither moves nor
-  # splits them. Each tree buffer goes to the centre of its loads, the
-  # leaves first and then each level above them, and its wires are routed
-  # again.
-  proc signal_loads {net} {
-    set result {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend result $iterm
-      }
-    }
-    return $result
-  }
-  set tree [dict create]
-  set level 0
-  set added 1
-  while {$added} {
-    set added 0
-    foreach inst [[block] getInsts] {
-      set name [$inst getName]
-      if {[dict exists $tree $name] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set net [[$inst findITerm Y] getNet]
-      if {$net eq "NULL"} {
-        continue
-      }
-      set pins [signal_loads $net]
-      set inside [llength $pins]
-      foreach pin $pins {
-        if {[[$pin getMTerm] getName] eq "SE" || [dict exists $tree [[$pin getInst] getName]]} {
-          incr inside -1
-        }
-      }
-      if {[llength $pins] && $inside == 0} {
-        dict set tree $name $level
-        incr added
-      }
-    }
-    incr level
-  }
-  set moved 0
-  foreach {name level} [lsort -stride 2 -index 1 -integer $tree] {
-    set inst [[block] findInst $name]
-    set pins [signal_loads [[$inst findITerm Y] getNet]]
-    set x 0
-    set y 0
-    foreach pin $pins {
-      lassign [[$pin getInst] getLocation] pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-    }
-    set x [expr {$x / [llength $pins]}]
-    set y [expr {$y / [llength $pins]}]
-    lassign [$inst getLocation] inst_x inst_y
-    if {hypot($x - $inst_x, $y - $inst_y) > [dbu 20.0]} {
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      foreach iterm [$inst getITerms] {
-        set pin_net [$iterm getNet]
-        if {$pin_net ne "NULL" && [$pin_net getSigType] eq "SIGNAL" && [$pin_net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$pin_net getWire]
-        }
-      }
-      incr moved
+  # Free the scan enable trees for one repair
+  # The placement stage built these trees with the enables freed and then
+  # marked them to be kept, since the enables are constant in both modes and
+  # later repairs would restring them. On the routed wires some still miss
+  # the slew limit (368 ps at SS on a lane's enables), so for this repair the
+  # marks and the case analysis on the enables are lifted, and the case
+  # analysis is set again after it.
+  set scan_enables [get_ports {scan_en[*]}]
+  set enable_names {}
+  foreach inst [[block] getInsts] {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+      lappend enable_names "[$inst getName]/SE"
     }
   }
-  puts "eco: moved $moved of [dict size $tree] scan-enable tree buffers to their loads"
+  set enable_pins [get_pins $enable_names]
+  foreach mode $modes {
+    set_mode $mode
+    unset_case_analysis $scan_enables
+    unset_case_analysis $enable_pins
+  }
+  set freed 0
+  foreach net [[block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+    }
+  }
+  foreach inst [[block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      incr freed
+    }
+  }
+  puts "eco: [sta::max_slew_violation_count] slew misses with the scan enable trees freed ($freed buffers)"
+  repair_design -slew_margin 10 -cap_margin 10
+  set_mode func
+  set_case_analysis 0 $scan_enables
+  set_mode shift
+  set_case_analysis 1 $enable_pins
 
   # Repair with a hold margin that covers the detours of routed hold buffers
   # (a 5 ps margin ended 1.3 ps short at FF after routing)
-  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_target
   repair_timing -hold -hold_margin 10
+
+  # Mend the hold endpoints that routing may undo
+  # One SI pin behind a sized-up launch register met the margin here and
+  # still ended 2 ps short at FF in sign-off after routing, twice. Each
+  # endpoint within 20 ps at the fast corner gets one buffer in front of its
+  # pin, where setup has 60 ps of room for it.
+  set mended 0
+  foreach scene {func_fast shift_fast} {
+    foreach path_end [find_timing_paths -scene $scene -path_delay min -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max 20.0] {
+      set pin [get_property $path_end endpoint]
+      if {[get_property $pin slack_max] < 60.0 || [get_property $path_end slack] >= 20.0} {
+        continue
+      }
+      insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name hold_mend$mended -net_name hold_mend_net$mended
+      incr mended
+    }
+  }
+  puts "eco: $mended hold endpoints mended by hand"
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
