@@ -509,11 +509,17 @@ layout and the chain testbench, and is the same kit cell on both sides of
 the equivalence checks. A gated clock drives flip-flops only: no SRAM, latch,
 mux or second gate.
 
-Banks are gated where they have about 16 flops or more. Load enables that the
-RTL already has are used wherever possible. A few enables are added where a
-whole unit idles: the extractor and its path table between extractions, the
-lanes between dumps, the table and the registers between ring accesses, and
-each store channel outside its search and dump. These registers stay on
+Banks are gated where they have about 16 flops or more. Each gate opens on
+the load enable of its own bank, the OR of every request that loads it,
+which the RTL already had for most banks. An enable that stood for a
+whole unit's idle time would miss some of the unit's users (the store's
+cancel read-modify-write, the angle search's table reads, path words that
+outlive their extraction), so none is used. A few enables are added where
+a pipeline runs without a load condition: ``extract_active`` for the
+extractor's search tree, angle score, amplitude products and cancel
+pipeline, the dump state for the lanes' dump chain and the array's output
+stages, and two cycles after a search or cancel line for a store channel's
+magnitude and delta stages. These registers stay on
 ``clk`` with no gate:
 
 - the through-bus stages and the broadcast pipeline, whose data moves every
@@ -527,17 +533,22 @@ each store channel outside its search and dump. These registers stay on
 
 A gate's clock reaches it one stage of the tree earlier than its flops, so
 its enable has less than a cycle. Enables come from a register or a shallow
-decode, and a bank whose enable is a deep function stays ungated.
+decode. Where a bank's load condition is deep (a wide compare, a zero test
+or the ``path_ready`` port), the gate opens on a shallower condition that
+contains it, and the registers keep the full condition.
 
 In the RTL every gate hangs on group 0's clock like every other register. The
 layout's scan stage moves each gate and its flops to the group of the stripe
 that the flops stand in, and gives a gate whose flops straddle a group
 boundary one copy in each group, so a gate and all of its flops always share
 one group, one phase and one scan enable. Each gate is then placed at the
-centre of its flops. The clock tree puts every gate at one depth of its
-group's tree, builds a sub-tree below each gate, and balances the free
-branches (the ungated registers) to the same insertion delay, so that the
-spread within a group stays within 60 ps at SS and FF.
+centre of its flops. The tree builder builds a sub-tree below each gate and
+balances the gated branches against the free ones (the ungated registers).
+It does not hold the gates at one depth: they stand 5 to 11 stages below
+the group mux. Balance is judged by insertion delay instead. A gate whose
+registers see over 50 ps of slew at SS is sized up, and the tree stage
+reports, before routing, the spread of each group and the mean arrival of
+its gated and free flops, which must stay within 60 ps at SS and FF.
 
 The static timer passes no rising edge through a gate whose enable or test
 enable is held at 1. The shift constraints therefore hold the scan enables at
