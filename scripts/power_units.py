@@ -31,7 +31,7 @@ def unit_of(instance):
     parts = re.split(r"\.", plain(instance))
     if not parts[0].startswith("u_"):
         return None
-    if parts[0] in SPLIT and len(parts) > 2 and parts[1].startswith(("u_", "g_")):
+    if parts[0] in SPLIT and len(parts) > 2 and parts[1].startswith(("u_", "g_")) and not parts[1].endswith("_gate"):
         name = re.sub(r"\[\d+\]", "", parts[1])
         return f"{parts[0]}.{name}"
     return parts[0]
