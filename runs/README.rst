@@ -93,13 +93,21 @@ violations, and area is the cell and memory area without fill.
      - 0.097
      - 0
      - 44,340
+   * - `layout_gated_1 <layout_gated_1.rst>`_
+     - GDS (pass 4)
+     - +10.7
+     - 0.0
+     - +8.4
+     - 0.093
+     - 0
+     - 44,413
 
 ``power_peak_1.rst`` records power and IR of the release 1.0 layout taken
 at each mode's peak, the window that the bench's figures bracket. It is no
 layout run, so it has no row above.
 
-``layout_units.png`` shows the release layout (layout run 4, the layout of
-signoff_3) with its standard cells coloured by unit, drawn by
+``layout_units.png`` shows the release 1.1 layout (pass 4 of layout_gated_1,
+the layout of signoff_4) with its standard cells coloured by unit, drawn by
 ``make layout-unit-picture`` from the final database. The capture logic
 stands in the west strip, the store logic between and beside the store
 macros, the extractor beside the table macros in the east, and the ring

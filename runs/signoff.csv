@@ -5,16 +5,16 @@ cse,bench_cycles,321922
 cse,bench_iteration_cycles,448
 cse,bench_shift_end_ns,6221.2
 cse,bench_shift_start_ns,2220.4
-cse,cell_area_um2,15937.4
+cse,cell_area_um2,16010.5
 cse,core_area_um2,72811.4
 cse,die_area_um2,75209.5
-cse,excepted_endpoints,3091
+cse,excepted_endpoints,3089
 cse,exceptions,16
-cse,hold_slack_ns,0.00747
+cse,hold_slack_ns,0.008214
 cse,max_delays_ns,11.2407
 cse,period_ns,0.7407
-cse,power_mw,127.975
-cse,setup_slack_ns,0.005661
-cse,synth_cells,84207
-cse,timed_endpoints,86136
-cse,wire_length_um,1.42363e+06
+cse,power_mw,102.193
+cse,setup_slack_ns,0.007301
+cse,synth_cells,77211
+cse,timed_endpoints,86719
+cse,wire_length_um,1.4282e+06
