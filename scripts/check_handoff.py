@@ -551,9 +551,13 @@ def check_sdc(standalone_path, original_path, resolved_path, pins_path):
         if pin not in times:
             problems.append(f"{pins_path} does not list {pin} of {clock}")
             continue
+        # The pick must be the register nearest the mean, within 0.05 ps; a
+        # clock of two registers 0.2 ps apart has none nearer than 0.1 ps
         mean = sum(times.values()) / len(times)
-        if abs(times[pin] - mean) > 0.05:
-            problems.append(f"{clock}: the committed SDC counts from {pin}, {times[pin] - mean:+.3f} ps from the measured mean")
+        nearest = min(abs(time - mean) for time in times.values())
+        if abs(times[pin] - mean) > nearest + 0.05:
+            problems.append(f"{clock}: the committed SDC counts from {pin}, {times[pin] - mean:+.3f} ps from the measured mean, "
+                            f"where the nearest register is {nearest:.3f} ps from it")
 
     used = set(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", "\n".join(resolved)))
     if used - set(table.values()):
