@@ -56,6 +56,7 @@ equiv: $(EQUIV_NETLIST)
 		|| { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@echo "equiv: netlist $(EQUIV_NETLIST) without scan_out"
 	@tclsh tools/eqcheck/drop_port.tcl $(EQUIV_NETLIST) scan_out $(EQUIV_DIR)/in/net.v
+	@python3 tools/eqcheck/merge_gate_copies.py $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/net.v
 	@if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages; else mkdir $(EQUIV_DIR)/in/stages; fi
 	@sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' \
 		-e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
