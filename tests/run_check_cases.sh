@@ -54,6 +54,9 @@ expect_fail "hand-off output" "+6.00 ps is over 3.35 ps" \
 expect_fail "unit power" "line 3 has 4 fields" \
     python3 scripts/power_units.py tests/cases/power_units_short_line/instances.tsv tests/cases/power_units_short_line/cse_top.v
 
+expect_fail "gate copies" "has another enable than u_regs.u_config_gate.u_icg" \
+    python3 tools/eqcheck/merge_gate_copies.py tests/cases/gate_copy_enable_off/cse_top.v /tmp/cse_gate_copies_case.v
+
 expect_fail "flow slack" "hold -3.2 ps in func_fast, not in the pending list" \
     python3 scripts/check_flow.py tests/cases/flow_negative_hold/summary.rpt tests/cases/flow_negative_hold/drc.rpt signoff/pending
 
