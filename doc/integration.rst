@@ -9,9 +9,9 @@ two differ only in where you put them on the register ring. This guide tells
 you what the top level must provide for the engines to work and to be
 tested, and what the block was closed against.
 
-Every figure below that comes from a layout is from the release layout
-(layout run 4, judged by sign-off run 3 in ``runs/signoff_3.rst`` and by the
-release run in ``runs/release_1.rst``). It was measured by ``make handoff`` on
+Every figure below that comes from a layout is from the release 1.1 layout
+(pass 4 of ``runs/layout_gated_1.rst``, judged by sign-off run 4 in
+``runs/signoff_4.rst`` and by the release run in ``runs/release_2.rst``). It was measured by ``make handoff`` on
 that layout unless its table names another run. Power and IR figures rest on
 the memories' typical-only model and are estimates.
 
@@ -267,42 +267,44 @@ which hang behind their own gates, are given apart.
      - FF max
      - FF mean
    * - ``clk`` registers
-     - 19,836
-     - 403.8
-     - 446.4
-     - 424.1
-     - 251.2
-     - 277.7
-     - 263.1
+     - 19,852
+     - 455.0
+     - 503.5
+     - 478.9
+     - 280.8
+     - 312.7
+     - 292.9
    * - ``clk`` SRAMs
      - 20
-     - 421.8
-     - 452.4
-     - 439.5
-     - 258.6
-     - 278.7
-     - 270.1
+     - 476.2
+     - 515.5
+     - 490.1
+     - 287.6
+     - 309.6
+     - 297.4
    * - ``ring_clk`` registers
      - 354
-     - 165.8
-     - 180.4
-     - 173.2
-     - 93.7
-     - 106.7
-     - 99.7
+     - 177.6
+     - 188.1
+     - 181.6
+     - 104.5
+     - 114.3
+     - 107.3
    * - ``test_clk`` divider
      - 2
-     - 374.6
-     - 374.6
-     - 374.6
-     - 216.6
-     - 216.6
-     - 216.6
+     - 390.8
+     - 391.0
+     - 390.9
+     - 225.2
+     - 225.4
+     - 225.3
 
-The spread of ``clk`` is 42.6 ps at SS and 26.5 ps at FF. The models carry
-the same trees from the pin itself, without the outside buffer, as their
-clock tree paths: 384.5 to 450.3 ps for a rising ``clk`` at SS with a sharp
-edge at the pin.
+The spread of ``clk`` is 48.5 ps at SS and 31.9 ps at FF. Release 1.0 had a
+mean of 424.1 ps at SS and 263.1 ps at FF, with spreads of 42.6 and 26.5 ps:
+the clock gates of release 1.1 stand in the tree, so the mean rose by 55 ps
+at SS. The models carry the same trees from the pin itself, without the
+outside buffer, as their clock tree paths: 434.8 to 515.0 ps for a rising
+``clk`` at SS with a sharp edge at the pin.
 
 Your top must clock the registers that talk to an engine so that their
 clock edge lines up with the engine's mean arrival, because every port
@@ -333,37 +335,37 @@ the second, and so on. Every phase is low while ``test_clk`` is stopped low.
      - FF mean
      - spread SS / FF
    * - ``shift_clk0``
-     - 324.3
-     - 364.6
-     - 340.0
-     - 194.9
-     - 219.0
-     - 206.7
-     - 42.6 / 25.8
+     - 357.3
+     - 405.9
+     - 381.1
+     - 218.9
+     - 249.7
+     - 232.5
+     - 53.0 / 34.6
    * - ``shift_clk1``
-     - 345.5
-     - 376.6
-     - 359.8
-     - 207.4
-     - 226.9
-     - 216.6
-     - 32.3 / 20.5
+     - 366.5
+     - 406.1
+     - 384.8
+     - 223.5
+     - 245.1
+     - 234.0
+     - 42.2 / 22.9
    * - ``shift_clk2``
-     - 337.0
-     - 368.3
-     - 351.4
-     - 202.9
-     - 223.7
-     - 209.4
-     - 33.6 / 22.4
+     - 377.4
+     - 410.8
+     - 394.5
+     - 228.5
+     - 250.6
+     - 237.3
+     - 36.9 / 24.0
    * - ``shift_clk3``
-     - 330.7
-     - 359.9
-     - 345.0
-     - 200.8
-     - 218.1
-     - 208.6
-     - 32.0 / 18.8
+     - 374.8
+     - 413.8
+     - 389.7
+     - 222.8
+     - 245.2
+     - 230.3
+     - 41.6 / 24.9
 
 Each arrival counts from the ``test_clk`` edge that makes the phase. The last
 column is the spread check's own figure (``scripts/check_spread.tcl``), which
@@ -390,37 +392,36 @@ chain crosses a group, so there is no lockup latch.
      - flops
      - ports on the north edge (x, um)
    * - 0
-     - core edge to 51.09
+     - core edge to 49.89
      - 0 to 11
      - ``scan_en[0]``
-     - 4,959
+     - 4,963
      - enable 49.1; scan ports 39.0 to 50.6
    * - 1
-     - 51.09 to 161.70
+     - 49.89 to 159.85
      - 12 to 23
      - ``scan_en[1]``
-     - 4,959
-     - enable 106.4; scan ports 51.2 to 160.3
+     - 4,963
+     - enable 104.8; scan ports 53.5 to 159.4
    * - 2
-     - 161.70 to 271.37
+     - 159.85 to 269.75
      - 24 to 35
      - ``scan_en[2]``
-     - 4,959
-     - enable 216.5; scan ports 162.1 to 270.3
+     - 4,963
+     - enable 214.8; scan ports 160.7 to 267.9
    * - 3
-     - 271.37 to core edge
+     - 269.75 to core edge
      - 36 to 47
      - ``scan_en[3]``
-     - 4,959
-     - enable 300.0; scan ports 271.5 to 327.8
+     - 4,963
+     - enable 299.3; scan ports 270.4 to 327.8
 
 Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]``. Each group's stripe
 is cut into 12 columns, one a chain: a chain runs down the west half of its
 column and back up the east half, and its two scan ports stand on the north
 edge above its first and last flop, so the ports of a group are spread over
 its stripe. No chain starts or ends on a register of a clock-domain
-crossing. Every fourth chain (3, 7, ... 47) holds 414 flops and the others
-413. ``scan_chains.txt`` gives each chain's length and its first and last
+crossing. 28 chains hold 414 flops and the other 20 hold 413. ``scan_chains.txt`` gives each chain's length and its first and last
 flop with their places.
 Because the length is odd or even chain by chain, a bit shifted in comes out
 inverted exactly when its chain's length is odd.
@@ -449,6 +450,14 @@ A test runs as follows.
 6. Stop ``clk`` low, raise ``scan_en[3:0]`` and shift the result out while
    the next pattern shifts in.
 
+Of the 19,854 flops, 14,076 are clocked through test-enabled clock gates,
+one for each register bank. Each gate's test enable is its group's
+``scan_en``, so every flop shifts in step 3. In the capture pulse of step 5
+a bank captures only when its gate's functional enable is high, and holds
+the value shifted into it otherwise, so the test generator must model the
+gates with their enable logic. ``scan_chains.txt`` lists the chains, and the
+netlist names each gate ``u_BANK_gate``.
+
 Capture is timed by the functional constraints, which leave ``test_mode``
 free so that ``clk`` also reaches the ring-node flops. Shift is timed by the
 shift constraints, in which every path between groups keeps its real phase
@@ -464,24 +473,24 @@ shift constraints, is as follows.
      - group 2
      - group 3
    * - SS
-     - +22.9
-     - +26.1
-     - +24.6
-     - +23.1
+     - +37.4
+     - +41.6
+     - +43.3
+     - +35.1
    * - TT
-     - +15.6
-     - +15.6
-     - +15.6
-     - +12.6
+     - +20.8
+     - +26.7
+     - +28.2
+     - +24.4
    * - FF
-     - +7.5
      - +9.2
-     - +8.3
-     - +7.6
+     - +17.6
+     - +16.3
+     - +14.4
 
-Every path from one group into the next has at least +7,512 ps of hold
-slack at FF, and every path into the group before it at least +2,515 ps,
-because the phases are 2.5 ns apart (``runs/signoff_3.rst`` gives each
+Every path from one group into the next has at least +7,500 ps of hold
+slack at FF, and every path into the group before it at least +2,508 ps,
+because the phases are 2.5 ns apart (``runs/signoff_4.rst`` gives each
 boundary).
 
 The shift model relates every scan port to a rising edge of ``test_clk``,
@@ -489,8 +498,12 @@ the one that makes its group's phase. A top that times the model with the
 2.5 ns ``test_clk`` therefore checks each scan port against every
 ``test_clk`` edge. Give the scan ports of group *g* a multicycle of 4 (hold
 3) from the tester's launch, or time them with the generated clocks of
-``cse_top_shift.sdc`` on the flat netlist. The scan enables are
-held constant in both modes, so neither model has an arc for them.
+``cse_top_shift.sdc`` on the flat netlist. The functional model has no arc
+for the scan enables, which it holds at 0. In the shift model each
+``scan_en[g]`` has setup and hold arcs against ``test_clk``, because it
+reaches the test enables of its group's clock gates, which the shift
+constraints leave free so that every gated flop is timed; it is held at 1
+only at the group mux and the flops' scan enable pins.
 ``test_mode`` has arcs only in the functional model, where it is bounded as a
 static input.
 
@@ -588,8 +601,8 @@ Outside the block you must meet the following.
 * Time the path from one engine's ``ring_out`` to the other's ``ring_in``
   with the models. Both budgets are 3.2 ns, so each engine may take up to
   4.8 ns on its side of the pin, more than one ring cycle in all. The ring
-  outputs are registered and leave about 0.41 to 0.48 ns after ``ring_clk``
-  at the pin, at SS. Their model arcs are up to 10.3 ps optimistic at SS
+  outputs are registered and leave about 0.39 to 0.52 ns after ``ring_clk``
+  at the pin, at SS. Their model arcs are up to 11.5 ps optimistic at SS
   against the block's own derated timing (the early and late times lie
   closer together than the block's); keep that much of the ring budget in
   hand.
@@ -624,28 +637,32 @@ sources.
      - ``VDD`` (mV, %)
      - ``VSS`` (mV, %)
    * - functional peak
-     - 128.0
-     - 183
-     - 12.3, 1.76
-     - 13.5, 1.93
+     - 102.2
+     - 146
+     - 10.1, 1.44
+     - 12.6, 1.80
    * - shift peak
-     - 103.1
-     - 147
-     - 7.9, 1.12
-     - 8.7, 1.24
+     - 82.3
+     - 118
+     - 4.6, 0.66
+     - 4.9, 0.70
 
-The figures come from sign-off run 3 (``runs/signoff_3.rst``), the
-functional peak being a capture at full rate with the through-bus toggling
-50%, and the shift peak every scan flop shifting on its staggered phase. The
+The figures come from sign-off run 4 (``runs/signoff_4.rst``), each over its
+mode's peak window: the functional peak is full-rate correlation with the
+through-bus toggling 50%, between the bench's ``capture_start_ns`` and
+``capture_end_ns``, and the shift peak is every scan flop shifting on its
+staggered phase, between ``shift_start_ns`` and ``shift_end_ns``. The
 memory power is the specified 3 mW for each of the 20 memories (the four
 table memories are specified at 1 mW, so the figures overstate the table by
-8 mW), and the current is the power over 0.70 V. The worst drop of both
-rails in both modes lies at the row ends of the middle channel below the
-north memory row, near (94.5, 138) um.
+8 mW), and the current is the power over 0.70 V. In functional use the worst
+drop lies at the row ends of the middle channel below the north memory row,
+near (94.9, 138.0) um on ``VDD`` and (166.6, 137.7) um on ``VSS``. In shift
+it lies under the test clock's tree at the north edge, near (203.2,
+220.6) um.
 
 The block's share of the ASIC's IR budget is 3% of the supply on each rail
 at 1.25 times each mode's peak, from the bump to the cell, which is 2.4% at
-the peak itself: plan 229 mA (functional) and 184 mA (shift) a block at 1.25
+the peak itself: plan 183 mA (functional) and 147 mA (shift) a block at 1.25
 times the peak. The drop in the package, the bumps and the top's own mesh
 comes on top of it and is the top's. Where both engines shift from one
 ``test_clk``, their groups switch on the same four phases, and their shift
