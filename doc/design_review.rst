@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before any design work, from the requirements and
 the plan alone (Design review of the engine architecture). Each finding below has a failing case, the fix
 that the specification now carries, and the test or run that covers it. A
-second reading of the plan added the cases S1 to S4. The last column names
+second reading of the plan added the cases S1 to S4. The clock gating of
+release 1.1 changed the clock architecture and was reviewed the same way,
+from the requirements, the plan and the gating section of the
+specification, which added the cases G1 to G7. The last column names
 the testbench run (``+test=...``) or the flow step. The layout figures
 come from the release layout, in sign-off run 3 (``runs/signoff_3.rst``).
 
@@ -164,3 +167,84 @@ come from the release layout, in sign-off run 3 (``runs/signoff_3.rst``).
      - The header carries served and accepted bits, and a served frame is
        forwarded unchanged.
      - ``+test=requests`` (served frames and non-zero hop counts)
+   * - G1
+     - An idle condition per unit misses some of its users: a store channel
+       also serves the cancel's read-modify-write, the re-add and the
+       neighbour reads; the angle search reads the table during an
+       extraction; path words outlive their extraction while
+       ``path_ready`` is low; the register unit holds status that the
+       engine writes with no ring traffic.
+     - serious
+     - No unit-wide idle enable was used. Each gate opens on the load
+       enable of its own bank (the OR of every request that loads it),
+       or on ``extract_active`` only for pipelines that run during an
+       extraction alone. The table's access gate opens on every ring access
+       and its read word on every extraction read; the path output opens on
+       ``path_valid``, so a waiting word is held and offered again.
+     - the engine bench, all 16 runs (``+test=refinement``, ``table``,
+       ``requests`` among them) on RTL and both netlists; ``make sim-units``
+       (extractor, store bank, cancel and ring node benches)
+   * - G2
+     - A gate's clock arrives one or two stages before its flops', and the
+       gate's enable setup is about 70 ps at SS against 30 ps at a flop's D,
+       so an enable loses 95 to 130 ps against the mux it replaces. An enable
+       carrying ``path_ready`` (400 ps outside) fails by that much.
+     - moderate
+     - Enables come from a register or a shallow OR of registers. Deep load
+       conditions stay in the register behind a wider gate enable. No port
+       reaches a gate enable: the path output's gate opens on ``path_valid``,
+       not on ``path_ready``. The sweep controller's window registers and the
+       search's running maximum stay on their muxes.
+     - sign-off timing, clock gating checks in both modes at SS and FF
+       (sign-off run 4: every gating check met; the worst setup, +7.3 ps at SS, runs from ``path_ready`` into the path output's data, whose full condition stays in the register)
+   * - G3
+     - With the scan enable ports held at 1, the static timer passes no rising
+       edge through any gate, so gated flops drop out of shift timing, out of
+       shift hold repair and out of the spread script, which still passes.
+       A query of every ``SE`` pin would also catch the gates' own pins.
+     - moderate
+     - The shift constraints hold the scan enable at 1 only at the group mux
+       selects and at the ``SE`` pins of ``SDFH`` cells, found by reference
+       name. The spread script runs in the open timer and fails where its
+       count of flops with a rising arrival of their phase differs from the
+       stitched chain list.
+     - ``make spread-final`` (sign-off run 4: 4,963 flops in each group, equal to the chain list, spread at most 53.0 ps at SS and 34.6 ps at FF); the case
+       ``tests/cases/spread_chains_short.txt`` fails on a short count
+   * - G4
+     - A bank whose flops straddle a group boundary gets a copy of its gate,
+       which the RTL does not have, so the equivalence checks meet a gate
+       with no name in the RTL.
+     - moderate
+     - The copies are kept, because a gate and all of its flops must share
+       one group and one phase. Each copy has the original's enable, and
+       its name extends the original's escaped name (a name with bare
+       brackets lost its parasitics in sign-off).
+     - sign-off's equiv and rtl checks on the routed netlist, and the
+       project's equivalence run (sign-off run 4: both pass; the project's run merges each copy into its original after checking its enable, clock and test enable, as ``tools/README.rst`` says, and then proves the routed netlist equal)
+   * - G5
+     - An enable stuck at 1 only clocks registers that are loaded again
+       before anything reads them, so no output changes and a mutant there
+       survives where its proof stays undecided.
+     - moderate
+     - Added enables are few (``extract_active`` on five pipelines, the lane
+       dump, the array's output stages, the store's magnitude and delta
+       stages). Project benches check the held banks cycle by cycle.
+     - the sign-off mutant check at the release bars on the gated RTL
+       (sign-off run 4: 93.3% and 85.0%); ``make sim-units`` (store bank bench: any term of the
+       word gate enable stuck at 1 fails it)
+   * - G6
+     - Gating removes the recirculating muxes, so on the frozen outline the
+       utilization falls further below the planned 62%.
+     - moderate
+     - None: the outline stays and nothing is padded. The figure and its
+       cause are reported.
+     - ``make checks-final`` (sign-off run 4: 61.0%, against 60.9% in release 1.0: synthesis gave 77,211 cells against 84,207, and the routed repair added 3,903 hold buffers against 991)
+   * - G7
+     - A gated bank beside a free register on one interface (the path data
+       and ``path_valid``) can differ in insertion delay by more than the
+       port-register skew allows.
+     - minor
+     - The clock-tree stage reports the arrival at the port registers before
+       routing, and the tree builder balances gated against free branches.
+     - the cts stage's ``clock_spread.rpt`` and sign-off's clocks check
+       (sign-off run 4: port skew 22.3 ps at SS, limit 37.0)
