@@ -425,6 +425,39 @@ from chain 0 of group 0 and 4,959 mismatches in the hold step, one for each
 flop of group 0. Mutant 24 was not taken through the flow, because it ties
 the same gate's enable that the planted fault ties.
 
+On the gated RTL of release 1.1 (sign-off run 4, ``runs/signoff_4.rst``)
+the mutant draw changed, and five mutants survive the engine bench, with
+93.3% and 85.0% caught against bars of 85% and 70%. Mutant 25 is a phase
+compare of the divider stuck at 0, the fault of the negative runs above.
+Three are caught by unit testbenches that ``make sim-units`` runs, each
+shown failing with the mutation applied to a copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - mutant
+     - change
+     - caught by
+   * - 13
+     - bit 47 of path table entry 11 stuck at 0
+     - ``cse_extractor_tb``: 5 wrong path words; the engine bench never
+       gives path 12 a negative offset
+   * - 95
+     - ``bin_2`` stuck at 1 in the word gate enable of store bank 11
+     - ``cse_store_bank_tb``, which checks the word register in every
+       cycle; the extra clock reloads a word that no output reads
+   * - 114
+     - ``state == WINDOW`` inverted in the sweep controller's period
+       counter
+     - ``cse_sweep_ctrl_tb`` at AVERAGE 3, 2 and 1: 547 errors; every
+       engine bench run uses AVERAGE 1
+
+Mutant 107 (``!search_hit`` stuck at 1 in a store bank's bin read) adds a
+read only in the cycle of a search read of the same word, and changes no
+output of the bank, so no test can show it. Sign-off counts none of the
+unit testbenches, so all five stay survivors in its score.
+
 The simulation runs without timing, so it does not show hold races on the
 scan paths or the spread of the shift clocks. These are covered by the
 sign-off run in the shift mode and by the spread measurement. A chain flop
