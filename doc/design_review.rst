@@ -240,11 +240,17 @@ come from the release layout, in sign-off run 3 (``runs/signoff_3.rst``).
        cause are reported.
      - ``make checks-final`` (sign-off run 4: 61.0%, against 60.9% in release 1.0: synthesis gave 77,211 cells against 84,207, and the routed repair added 3,903 hold buffers against 991)
    * - G7
-     - A gated bank beside a free register on one interface (the path data
-       and ``path_valid``) can differ in insertion delay by more than the
-       port-register skew allows.
+     - Gated branches stand one gate and its sub-tree deeper than the free
+       ones, so within a group the gated and free flops can drift apart by
+       more than the 60 ps spread allows, and a gated bank beside a free
+       register on one interface (the path data and ``path_valid``) by more
+       than the port-register skew allows.
      - minor
-     - The clock-tree stage reports the arrival at the port registers before
-       routing, and the tree builder balances gated against free branches.
-     - the cts stage's ``clock_spread.rpt`` and sign-off's clocks check
-       (sign-off run 4: port skew 22.3 ps at SS, limit 37.0)
+     - The tree builder balances gated against free branches by insertion
+       delay, and the clock-tree stage reports, before routing, each group's
+       spread with the mean arrival of its gated and free flops, and the
+       arrival at the port registers.
+     - the cts stage's ``clock_spread.rpt`` (gated and free means within
+       7 ps in every group), ``make spread-final`` and sign-off's clocks
+       check (sign-off run 4: spread at most 53.0 ps at SS, port skew
+       22.3 ps at SS, limit 37.0)

@@ -8,6 +8,15 @@ judged by ``signoff run --only slack,electrical,clocks`` (parasitics from
 the third on). The floorplan, the outline and the stages up to the clock
 tree did not change between them.
 
+Mutants first
+-------------
+
+The mutant check at the release bars (``signoff run --only
+design,bench,mutants``) ran on the merged gated RTL alongside the synthesis
+and layout of pass 1, and passed: 28 of 30 and 17 of 20 caught, with
+survivors 13, 25, 95, 107 and 114, the same draw that sign-off run 4
+judged (``doc/verification.rst`` answers them).
+
 Clock tree
 ----------
 
