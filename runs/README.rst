@@ -101,6 +101,22 @@ violations, and area is the cell and memory area without fill.
      - 0.093
      - 0
      - 44,413
+   * - `signoff_4 <signoff_4.rst>`_
+     - sign-off, recorded
+     - +7.3
+     - 0.0
+     - +8.2
+     - 0.093
+     - 0
+     - 44,413
+   * - `release_2 <release_2.rst>`_
+     - release
+     - +7.3
+     - 0.0
+     - +8.2
+     - 0.093
+     - 0
+     - 44,413
 
 ``power_peak_1.rst`` records power and IR of the release 1.0 layout taken
 at each mode's peak, the window that the bench's figures bracket. It is no
