@@ -1,12 +1,20 @@
 # Karaganda-CSE build
 
-LANES ?= 16
+BLOCK ?= cse
 THREADS ?= 4
-BUILD ?= build
-SIGNOFF_OUT ?= $(BUILD)/signoff
+BUILD_ROOT ?= build
+BUILD ?= $(BUILD_ROOT)/$(BLOCK)
+SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff
 SIGNOFF_FLAGS ?=
 
-RTL_FILES := $(shell sed -n 's/^\(rtl\/[^ ]*\.sv\)$$/\1/p' rtl/files.f 2>/dev/null)
+# Read the block's top, file list and configuration
+# LANES and the chain count are set in the block's own RTL, never here.
+ifeq ($(wildcard blocks/$(BLOCK).mk),)
+$(error no block file blocks/$(BLOCK).mk)
+endif
+include blocks/$(BLOCK).mk
+
+RTL_FILES := $(shell sed -n 's/^\(rtl\/[^ ]*\.sv\)$$/\1/p' $(BLOCK_RTL_LIST) 2>/dev/null)
 
 .PHONY: all ci signoff handoff clean FORCE
 all: gds
@@ -32,7 +40,7 @@ clean:
 # Project checks
 # Each prints its own verdict; .ci/run and make signoff count them.
 CI_OUT := $(BUILD)/ci
-SIGNOFF_CONFIG := signoff/cse.toml
+SIGNOFF_CONFIG := $(BLOCK_CONFIG)
 PLACED_DEF := $(LAYOUT_DIR)/place/place.def
 
 .PHONY: ci-function ci-flow ci-early ci-floorplan ci-cases ci-equiv checks-final
@@ -68,11 +76,11 @@ checks-final: $(LAYOUT_DIR)/final.gds
 # Whole sign-off: both power modes, then the project's own checks
 .PHONY: signoff
 signoff: $(LAYOUT_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cse
-	signoff run $(SIGNOFF_CONFIG) -D mode=shift -D run=test=shift_power -D from=shift_start_ns -D to=shift_end_ns --only power,ir --out $(SIGNOFF_OUT)/cse-shift
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BLOCK)
+	signoff run $(SIGNOFF_CONFIG) -D mode=shift -D run=test=shift_power -D from=shift_start_ns -D to=shift_end_ns --only power,ir --out $(SIGNOFF_OUT)/$(BLOCK)-shift
 	@mkdir -p $(BUILD)/checks
-	python3 scripts/drop_map.py $(SIGNOFF_OUT)/cse/ir $(BUILD)/checks/drop_func.png --supply 0.7
-	python3 scripts/drop_map.py $(SIGNOFF_OUT)/cse-shift/ir $(BUILD)/checks/drop_shift.png --supply 0.7
+	python3 scripts/drop_map.py $(SIGNOFF_OUT)/$(BLOCK)/ir $(BUILD)/checks/drop_func.png --supply 0.7
+	python3 scripts/drop_map.py $(SIGNOFF_OUT)/$(BLOCK)-shift/ir $(BUILD)/checks/drop_shift.png --supply 0.7
 	$(MAKE) checks-final
 	$(MAKE) sim-chains
 	$(MAKE) sim-chains-negative
@@ -84,9 +92,9 @@ signoff: $(LAYOUT_DIR)/final.gds
 # and reports, so run make gds and make signoff first. Nothing here rebuilds
 # the layout.
 HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
-HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_DIR)/cse_top.gds $(HANDOFF_DIR)/cse.limits.toml $(HANDOFF_DIR)/scan_chains.txt \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/cse_top_$(mode).sdc) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cse_top_$(corner).spef) \
+HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(BLOCK_TOP).gds $(HANDOFF_DIR)/$(BLOCK).limits.toml $(HANDOFF_DIR)/scan_chains.txt \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(BLOCK_TOP)_$(mode).sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(BLOCK_TOP)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 		$(addprefix $(HANDOFF_REPORTS)/timing/$(mode)/$(corner)/,setup.rpt hold.rpt clock_arrival.rpt))) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/timing/shift/$(corner)/group_hold.rpt) \
@@ -95,7 +103,7 @@ HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_DIR)/cse_top.gds $(HANDOFF_DIR)/cse.
 
 handoff: $(HANDOFF_FILES)
 	python3 scripts/check_handoff.py all $(HANDOFF_DIR) --work $(HANDOFF_WORK) --def $(LAYOUT_DIR)/final.def \
-		--bumps signoff/cse.bumps.toml --limits signoff/cse.limits.toml > $(HANDOFF_WORK)/check.log 2>&1; \
+		--bumps $(BLOCK_BUMPS) --limits $(BLOCK_LIMITS) > $(HANDOFF_WORK)/check.log 2>&1; \
 		status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status
 
 # Copy a file that another step made, and fail if it is missing
@@ -105,13 +113,13 @@ define handoff_copy
 	cp $(1) $@
 endef
 
-$(HANDOFF_DIR)/cse_top.gds: $(HANDOFF_ODB)
+$(HANDOFF_DIR)/$(BLOCK_TOP).gds: $(HANDOFF_ODB)
 	$(call handoff_copy,$(LAYOUT_DIR)/final.gds)
 
-$(HANDOFF_DIR)/cse.limits.toml: signoff/cse.limits.toml
+$(HANDOFF_DIR)/$(BLOCK).limits.toml: $(BLOCK_LIMITS)
 	$(call handoff_copy,$<)
 
-$(HANDOFF_DIR)/cse_top_%.spef: $(HANDOFF_PARASITICS)/%.spef
+$(HANDOFF_DIR)/$(BLOCK_TOP)_%.spef: $(HANDOFF_PARASITICS)/%.spef
 	$(call handoff_copy,$<)
 
 $(HANDOFF_DIR)/scan_chains.txt: $(LAYOUT_DIR)/scan/chains.txt
@@ -129,7 +137,7 @@ $(HANDOFF_WORK)/model/%.sdc: constraints/%.sdc $(HANDOFF_WORK)/model/environment
 
 # Standalone SDC of each mode, counting from the same registers at every corner
 define handoff_mode_sdc
-$(HANDOFF_DIR)/cse_top_$(1).sdc: constraints/$(1).sdc constraints/environment.sdc scripts/handoff_sdc.py \
+$(HANDOFF_DIR)/$(BLOCK_TOP)_$(1).sdc: constraints/$(1).sdc constraints/environment.sdc scripts/handoff_sdc.py \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing/$(1)_$(corner)/clock_pins.txt)
 	python3 scripts/handoff_sdc.py constraints/$(1).sdc constraints/environment.sdc $$@ \
 		--pins $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/timing/$(1)_$(corner)/clock_pins.txt)
@@ -142,10 +150,10 @@ $(HANDOFF_WORK)/supply_pins.txt: $(LAYOUT_DIR)/final.def scripts/bumps.py
 	python3 scripts/bumps.py $< $(HANDOFF_WORK)/bumps.toml --pins $@
 
 # Reports of each mode and corner
-$(HANDOFF_REPORTS)/timing/%/setup.rpt: $(SIGNOFF_OUT)/cse/timing/%/setup.rpt
+$(HANDOFF_REPORTS)/timing/%/setup.rpt: $(SIGNOFF_OUT)/$(BLOCK)/timing/%/setup.rpt
 	$(call handoff_copy,$<)
 
-$(HANDOFF_REPORTS)/timing/%/hold.rpt: $(SIGNOFF_OUT)/cse/timing/%/hold.rpt
+$(HANDOFF_REPORTS)/timing/%/hold.rpt: $(SIGNOFF_OUT)/$(BLOCK)/timing/%/hold.rpt
 	$(call handoff_copy,$<)
 
 define handoff_block_reports
@@ -169,10 +177,10 @@ $(HANDOFF_REPORTS)/timing/shift/%/spread.rpt: $(LAYOUT_DIR)/final.def $(HANDOFF_
 
 # IR drop of both power modes
 HANDOFF_IR := $(foreach mode,func shift,$(foreach net,VDD VSS,$(HANDOFF_REPORTS)/ir/$(mode)/$(net).log))
-$(HANDOFF_REPORTS)/ir/func/%.log: $(SIGNOFF_OUT)/cse/ir/%.log
+$(HANDOFF_REPORTS)/ir/func/%.log: $(SIGNOFF_OUT)/$(BLOCK)/ir/%.log
 	$(call handoff_copy,$<)
 
-$(HANDOFF_REPORTS)/ir/shift/%.log: $(SIGNOFF_OUT)/cse-shift/ir/%.log
+$(HANDOFF_REPORTS)/ir/shift/%.log: $(SIGNOFF_OUT)/$(BLOCK)-shift/ir/%.log
 	$(call handoff_copy,$<)
 
 $(HANDOFF_REPORTS)/ir/summary.txt: $(HANDOFF_IR) scripts/ir_summary.py

@@ -30,8 +30,8 @@ close $pieces
 puts "handoff: $count supply pin shapes"
 
 # Write the abstract with every used layer blocked
-write_abstract_lef -bloat_occupied_layers $handoff_dir/cse_top.lef
+write_abstract_lef -bloat_occupied_layers $handoff_dir/$::env(LAYOUT_TOP).lef
 
 # Write the netlist without and with the physical cells
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $handoff_dir/cse_top.v
-write_verilog -include_pwr_gnd $handoff_dir/cse_top_physical.v
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $handoff_dir/$::env(LAYOUT_TOP).v
+write_verilog -include_pwr_gnd $handoff_dir/$::env(LAYOUT_TOP)_physical.v

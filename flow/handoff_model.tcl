@@ -16,7 +16,8 @@ set ::clock_tree_built 1
 source $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name cse_top_${mode}_$corner -cell_name cse_top $::env(HANDOFF_LIB)
+set top $::env(LAYOUT_TOP)
+write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $::env(HANDOFF_LIB)
 
 # Report the sample ports that the model check compares
 # Each port is paired with the clock that it is sampled against, because

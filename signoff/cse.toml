@@ -13,9 +13,9 @@ from = "capture_start_ns"
 to = "capture_end_ns"
 
 [files]
-synth = "build/synth/cse_top.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "build/cse/synth/cse_top.v"
+def = "build/cse/layout/final.def"
+gds = "build/cse/layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,8 @@
+# Block cse: the released engine at 16 lanes
+
+BLOCK_TOP := cse_top
+BLOCK_RTL_LIST := rtl/files.f
+BLOCK_DESIGN := design.json
+BLOCK_CONFIG := signoff/cse.toml
+BLOCK_BUMPS := signoff/cse.bumps.toml
+BLOCK_LIMITS := signoff/cse.limits.toml

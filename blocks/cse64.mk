@@ -1,0 +1,8 @@
+# Block cse64: the derivative at 64 lanes
+
+BLOCK_TOP := cse64_top
+BLOCK_RTL_LIST := rtl/cse64.f
+BLOCK_DESIGN := designs/cse64.json
+BLOCK_CONFIG := signoff/cse64.toml
+BLOCK_BUMPS := signoff/cse64.bumps.toml
+BLOCK_LIMITS := signoff/cse64.limits.toml
