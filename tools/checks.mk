@@ -4,7 +4,7 @@
 
 SPREAD_DEF ?= $(BUILD)/layout/final.def
 SPREAD_CHAINS ?= $(BUILD)/layout/scan/chains.txt
-SPREAD_SPEF_DIR ?= $(BUILD)/signoff/cse/parasitics
+SPREAD_SPEF_DIR ?= $(SIGNOFF_OUT)/$(BLOCK)/parasitics
 SPREAD_OUT ?= $(BUILD)/checks
 
 .PHONY: check-tools check-spread spread-final

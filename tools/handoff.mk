@@ -3,11 +3,11 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff-work
 HANDOFF_ODB ?= $(LAYOUT_DIR)/final.odb
-HANDOFF_PARASITICS ?= $(SIGNOFF_OUT)/cse/parasitics
+HANDOFF_PARASITICS ?= $(SIGNOFF_OUT)/$(BLOCK)/parasitics
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 
-HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
+HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) LAYOUT_TOP=$(BLOCK_TOP) \
 	HANDOFF_ODB=$(abspath $(HANDOFF_ODB))
 
 # Run one laypnr session and show the end of its log if it fails
@@ -18,7 +18,7 @@ define handoff_session
 endef
 
 # Abstract and netlists
-$(HANDOFF_DIR)/cse_top.lef $(HANDOFF_DIR)/cse_top.v $(HANDOFF_DIR)/cse_top_physical.v &: \
+$(HANDOFF_DIR)/$(BLOCK_TOP).lef $(HANDOFF_DIR)/$(BLOCK_TOP).v $(HANDOFF_DIR)/$(BLOCK_TOP)_physical.v &: \
 		$(HANDOFF_ODB) $(HANDOFF_WORK)/supply_pins.txt flow/handoff_abstract.tcl flow/setup.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	$(call handoff_session,flow/handoff_abstract.tcl,$(HANDOFF_WORK)/abstract.log,\
@@ -26,13 +26,13 @@ $(HANDOFF_DIR)/cse_top.lef $(HANDOFF_DIR)/cse_top.v $(HANDOFF_DIR)/cse_top_physi
 
 # Timing model and its sample paths, one session a mode and corner
 define handoff_model
-$(HANDOFF_DIR)/cse_top_$(1)_$(2).lib $(HANDOFF_WORK)/model/$(1)_$(2).rpt &: $(HANDOFF_ODB) \
+$(HANDOFF_DIR)/$(BLOCK_TOP)_$(1)_$(2).lib $(HANDOFF_WORK)/model/$(1)_$(2).rpt &: $(HANDOFF_ODB) \
 		$(HANDOFF_PARASITICS)/$(2).spef $(HANDOFF_WORK)/model/$(1).sdc flow/handoff_model.tcl flow/setup.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	$$(call handoff_session,flow/handoff_model.tcl,$(HANDOFF_WORK)/model/$(1)_$(2).log,\
 		HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(abspath $(HANDOFF_PARASITICS)/$(2).spef) \
 		HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/model/$(1).sdc) \
-		HANDOFF_LIB=$(abspath $(HANDOFF_DIR)/cse_top_$(1)_$(2).lib) \
+		HANDOFF_LIB=$(abspath $(HANDOFF_DIR)/$(BLOCK_TOP)_$(1)_$(2).lib) \
 		HANDOFF_REPORT=$(abspath $(HANDOFF_WORK)/model/$(1)_$(2).rpt))
 endef
 
@@ -48,17 +48,17 @@ endef
 
 # Hand-off SDC as the timer reads it, at SS
 define handoff_sdc
-$(HANDOFF_WORK)/sdc/$(1)_SS.sdc: $(HANDOFF_DIR)/cse_top_$(1).sdc $(HANDOFF_ODB) $(HANDOFF_PARASITICS)/SS.spef \
+$(HANDOFF_WORK)/sdc/$(1)_SS.sdc: $(HANDOFF_DIR)/$(BLOCK_TOP)_$(1).sdc $(HANDOFF_ODB) $(HANDOFF_PARASITICS)/SS.spef \
 		flow/handoff_sdc.tcl flow/setup.tcl
 	$$(call handoff_session,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc/$(1)_SS.log,\
 		HANDOFF_CORNER=SS HANDOFF_SPEF=$(abspath $(HANDOFF_PARASITICS)/SS.spef) \
-		HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/cse_top_$(1).sdc) HANDOFF_EFFECTIVE=$(abspath $$@))
+		HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/$(BLOCK_TOP)_$(1).sdc) HANDOFF_EFFECTIVE=$(abspath $$@))
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_model,$(mode),$(corner)))$(eval $(call handoff_timing,$(mode),$(corner)))))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,cse_top.lef cse_top.v cse_top_physical.v) \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cse_top_$(mode)_$(corner).lib)) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(BLOCK_TOP).lef $(BLOCK_TOP).v $(BLOCK_TOP)_physical.v) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(BLOCK_TOP)_$(mode)_$(corner).lib)) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc/$(mode)_SS.sdc)

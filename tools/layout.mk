@@ -1,10 +1,10 @@
 # Layout with laypnr, pictures with openroad
 
 LAYOUT_DIR ?= $(BUILD)/layout
-LAYOUT_NETLIST ?= $(BUILD)/synth/cse_top.v
+LAYOUT_NETLIST ?= $(BUILD)/synth/$(BLOCK_TOP).v
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
-LAYOUT_TOP ?= cse_top
+LAYOUT_TOP ?= $(BLOCK_TOP)
 LAYOUT_STAGES := floorplan macros pins regions grid scan place cts route eco finish
 
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \

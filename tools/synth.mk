@@ -1,7 +1,7 @@
 # Synthesis and equivalence
 
 SYNTH_DIR := $(BUILD)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/cse_top.v
+SYNTH_NETLIST := $(SYNTH_DIR)/$(BLOCK_TOP).v
 SYNTH_VT ?= R L S
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
@@ -26,10 +26,10 @@ synth: $(SYNTH_NETLIST)
 # Stamp the inputs by content
 $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(dir $@)
-	@echo "LANES=$(LANES) VT=$(SYNTH_VT)" > $@.new
+	@echo "TOP=$(BLOCK_TOP) RTL=$(BLOCK_RTL_LIST) VT=$(SYNTH_VT)" > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-$(SYNTH_DIR)/rtl.stamp: rtl/files.f $(RTL_FILES) FORCE
+$(SYNTH_DIR)/rtl.stamp: $(BLOCK_RTL_LIST) $(RTL_FILES) FORCE
 	$(content_stamp)
 
 $(SYNTH_DIR)/script.stamp: tools/synth.tcl constraints/func.sdc constraints/environment.sdc $(SYNTH_DIR)/settings.txt FORCE
@@ -37,9 +37,9 @@ $(SYNTH_DIR)/script.stamp: tools/synth.tcl constraints/func.sdc constraints/envi
 
 # Synthesize at the slow corner
 $(SYNTH_NETLIST): $(SYNTH_DIR)/rtl.stamp $(SYNTH_DIR)/script.stamp
-	@echo "synth: LANES=$(LANES) VT=$(SYNTH_VT) THREADS=$(THREADS)"
+	@echo "synth: $(BLOCK_TOP) VT=$(SYNTH_VT) THREADS=$(THREADS)"
 	@rm -rf $(SYNTH_DIR)/stages
-	@gatesyn tools/synth.tcl $(LANES) $(THREADS) $(SYNTH_DIR) "$(SYNTH_VT)" > $(SYNTH_DIR)/synth.log 2>&1 \
+	@gatesyn tools/synth.tcl $(BLOCK_TOP) $(BLOCK_RTL_LIST) $(THREADS) $(SYNTH_DIR) "$(SYNTH_VT)" > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log || true
 
@@ -49,18 +49,18 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/rtl.stamp $(SYNTH_DIR)/script.stamp
 equiv: $(EQUIV_NETLIST)
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
-	@echo "equiv: reference of the RTL at LANES=$(LANES)"
-	@gatesyn ref --top cse_top -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	@echo "equiv: reference of $(BLOCK_TOP)"
+	@gatesyn ref --top $(BLOCK_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
 		--remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
 		-o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@echo "equiv: netlist $(EQUIV_NETLIST) without scan_out"
-	@tclsh tools/eqcheck/drop_port.tcl $(EQUIV_NETLIST) scan_out $(EQUIV_DIR)/in/net.v
+	@tclsh tools/eqcheck/drop_port.tcl $(EQUIV_NETLIST) scan_out $(EQUIV_DIR)/in/net.v $(BLOCK_TOP)
 	@python3 tools/eqcheck/merge_gate_copies.py $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/net.v
 	@if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages; else mkdir $(EQUIV_DIR)/in/stages; fi
 	@sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' \
 		-e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
-		tools/eqcheck/cse_top.yaml > $(EQUIV_DIR)/job.yaml
+		-e 's|@TOP@|$(BLOCK_TOP)|' tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
 	@echo "equiv: checking"
 	@cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 		tail -n 15 eqcheck.out; echo "equiv: eqcheck exit $$status"; exit $$status

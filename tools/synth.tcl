@@ -1,7 +1,8 @@
 # Engine synthesis
 
-# Words from make: LANES, threads, output folder, Vt flavours
-lassign $argv lanes threads out_dir flavours
+# Words from make: top, file list, threads, output folder, Vt flavours
+# LANES and the chain count are the top's own parameters.
+lassign $argv top file_list_path threads out_dir flavours
 if {$flavours eq ""} { set flavours {R L S} }
 set_thread_count $threads
 file mkdir $out_dir
@@ -47,7 +48,7 @@ set_tie_cells -high [list TIEHIx1_ASAP7_75t_[string map {S SL} $tie_tag] H] \
   -low [list TIELOx1_ASAP7_75t_[string map {S SL} $tie_tag] L]
 
 # Read the RTL
-set file_list [open rtl/files.f]
+set file_list [open $file_list_path]
 set rtl_files {}
 foreach line [split [read $file_list] "\n"] {
   set line [string trim $line]
@@ -56,7 +57,7 @@ foreach line [split [read $file_list] "\n"] {
   }
 }
 close $file_list
-read_rtl -top cse_top -parameter LANES=$lanes -no_guesses $rtl_files
+read_rtl -top $top -no_guesses $rtl_files
 
 # Keep registers for the register-by-register checks
 # The register policy keeps every flop under its RTL name and polarity, so
@@ -95,7 +96,7 @@ set_dont_touch $clock_cells
 synthesize -effort medium -tradeoff 3 -stages $out_dir/stages
 
 # Write the results
-write_netlist $out_dir/cse_top.v
+write_netlist $out_dir/$top.v
 write_register_record $out_dir/registers.tsv
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
@@ -122,7 +123,7 @@ foreach cell [get_cells *] {
 }
 set standard [expr {[dict get $counts all] - [dict get $counts macro]}]
 set report [open $out_dir/summary.txt w]
-puts $report "lanes [format %d $lanes]"
+puts $report "top $top"
 puts $report "cells [dict get $counts all]"
 puts $report "logic_cells [dict get $counts logic]"
 puts $report "buffers [dict get $counts buffer]"

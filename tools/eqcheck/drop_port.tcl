@@ -1,25 +1,26 @@
 # Drop an output port from a netlist
 
-lassign $argv source_file port target_file
+lassign $argv source_file port target_file top
+if {$top eq ""} { set top cse_top }
 set channel [open $source_file]
 set text [read $channel]
 close $channel
 
 # Take the port out of the module header
-set header_start [string first "module cse_top" $text]
+set header_start [string first "module $top" $text]
 set header_end [string first ";" $text $header_start]
 if {$header_start < 0 || $header_end < 0} {
-  puts stderr "drop_port: no cse_top header in $source_file"
+  puts stderr "drop_port: no $top header in $source_file"
   exit 1
 }
 set header [string range $text $header_start $header_end]
 set names [regexp -all -inline {[A-Za-z_\\][^\s,();]*} [string range $header [string first "(" $header] end]]
 if {$port ni $names} {
-  puts stderr "drop_port: $port is not a port of cse_top"
+  puts stderr "drop_port: $port is not a port of $top"
   exit 1
 }
 set kept [lsearch -all -inline -not -exact $names $port]
-set new_header "module cse_top ([join $kept {, }]);"
+set new_header "module $top ([join $kept {, }]);"
 
 # Turn its declaration into a wire
 set body [string range $text [expr {$header_end + 1}] end]
