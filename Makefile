@@ -13,6 +13,7 @@ ifeq ($(wildcard blocks/$(BLOCK).mk),)
 $(error no block file blocks/$(BLOCK).mk)
 endif
 include blocks/$(BLOCK).mk
+SIGNOFF_JOBS := $(if $(BLOCK_SIGNOFF_CORES),-j $(BLOCK_SIGNOFF_CORES))
 
 RTL_FILES := $(shell sed -n 's/^\(rtl\/[^ ]*\.sv\)$$/\1/p' $(BLOCK_RTL_LIST) 2>/dev/null)
 
@@ -76,8 +77,8 @@ checks-final: $(LAYOUT_DIR)/final.gds
 # Whole sign-off: both power modes, then the project's own checks
 .PHONY: signoff
 signoff: $(LAYOUT_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BLOCK)
-	signoff run $(SIGNOFF_CONFIG) -D mode=shift -D run=test=shift_power -D from=shift_start_ns -D to=shift_end_ns --only power,ir --out $(SIGNOFF_OUT)/$(BLOCK)-shift
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BLOCK)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) -D mode=shift -D run=test=shift_power -D from=shift_start_ns -D to=shift_end_ns --only power,ir --out $(SIGNOFF_OUT)/$(BLOCK)-shift
 	@mkdir -p $(BUILD)/checks
 	python3 scripts/drop_map.py $(SIGNOFF_OUT)/$(BLOCK)/ir $(BUILD)/checks/drop_func.png --supply 0.7
 	python3 scripts/drop_map.py $(SIGNOFF_OUT)/$(BLOCK)-shift/ir $(BUILD)/checks/drop_shift.png --supply 0.7

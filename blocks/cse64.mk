@@ -6,3 +6,8 @@ BLOCK_DESIGN := designs/cse64.json
 BLOCK_CONFIG := signoff/cse64.toml
 BLOCK_BUMPS := signoff/cse64.bumps.toml
 BLOCK_LIMITS := signoff/cse64.limits.toml
+
+# Sign-off cores
+# A whole run at about 115,000 placed cells needs most of the memory, so it
+# takes four cores.
+BLOCK_SIGNOFF_CORES := 4

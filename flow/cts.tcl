@@ -29,7 +29,7 @@ for {set round 0} {$round < [llength $gate_sizes]} {incr round} {
   set resized 0
   foreach cell [get_cells -hierarchical * -filter "ref_name =~ ICGx*"] {
     if {![regexp {^ICGx(\d)_(ASAP7_75t_\w+)$} [get_property $cell ref_name] -> size flavour]
-        || [string match {u_clock_ctrl.*} [get_full_name $cell]]} {
+        || [string match {u_clock_ctrl.*} [core_name [get_full_name $cell]]]} {
       continue
     }
     set output [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]

@@ -42,8 +42,12 @@ set row_step 2.16
 set column_step 0.432
 set asked_height [expr {ceil(sqrt($core_area / $aspect) / $row_step) * $row_step}]
 set asked_width [expr {round($asked_height * $aspect / $column_step) * $column_step}]
-set core_width 330.480
-set core_height 220.320
+if {[llength $core_frozen]} {
+  lassign $core_frozen core_width core_height
+} else {
+  set core_width $asked_width
+  set core_height $asked_height
+}
 set margin 2.16
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -86,7 +90,7 @@ puts $report [format "cell area        %10.1f um2" $cell_area]
 puts $report [format "scan growth      %10.1f um2 (%d flops)" $flop_growth $swapped]
 puts $report [format "macro area       %10.1f um2" $macro_area]
 puts $report [format "growth allowed   %10.2f" $growth]
-puts $report [format "core             %10.3f x %.3f um (frozen)" $core_width $core_height]
+puts $report [format "core             %10.3f x %.3f um (%s)" $core_width $core_height [expr {[llength $core_frozen] ? "frozen" : "from utilization"}]]
 puts $report [format "core asked for   %10.3f x %.3f um" $asked_width $asked_height]
 puts $report [format "utilization now  %10.1f %%" [expr {100 * ($cell_area + $flop_growth + $macro_area) / ($core_width * $core_height)}]]
 close $report

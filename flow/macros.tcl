@@ -17,7 +17,7 @@ foreach inst [[block] getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
     continue
   }
-  set name [string map {\\ {}} [$inst getName]]
+  set name [core_name [string map {\\ {}} [$inst getName]]]
   if {[regexp {^u_store\.[^\[]*\[(\d+)\]} $name -> bank]} {
     dict set store $bank $inst
   } elseif {[regexp {^u_table\.[^\[]*\[(\d+)\]} $name -> bank]} {
@@ -40,6 +40,9 @@ if {[dict size $store] != 16 || [dict size $table] != 4} {
 set strip_density 0.55
 set west_area 0.0
 foreach inst [instances_of {^(u_ingest|u_broadcast|u_lanes)\.}] {
+  if {[capture_side [core_name [owner_name $inst]]] ne "strip"} {
+    continue
+  }
   set master [$inst getMaster]
   set west_area [expr {$west_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }

@@ -20,7 +20,7 @@ foreach blockage [[block] getBlockages] {
 # tree by 8 ps.
 set moved_gates {}
 foreach inst [[block] getInsts] {
-  if {![regexp {^ICGx} [[$inst getMaster] getName]] || [string match {u_clock_ctrl.*} [$inst getName]]} {
+  if {![regexp {^ICGx} [[$inst getMaster] getName]] || [string match {u_clock_ctrl.*} [core_name [$inst getName]]]} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]

@@ -127,8 +127,31 @@ make_region bus_middle [list [expr {$middle_x - 10.0}] $channel_y0 \
 make_region bus_east [list [expr {$core_x1 - $bus_strip}] $core_y0 $core_x1 $core_y1] $stage3
 
 # Capture logic in the west strip
-set capture [instances_of {^(u_ingest|u_broadcast|u_lanes)\.}]
+set capture {}
+set channel_lanes {}
+foreach inst [instances_of {^(u_ingest|u_broadcast|u_lanes)\.}] {
+  if {[capture_side [core_name [owner_name $inst]]] eq "strip"} {
+    lappend capture $inst
+  } else {
+    lappend channel_lanes $inst
+  }
+}
 make_region capture [list [expr {$core_x0 + $bus_strip}] $core_y0 [expr {$field_x0 - $halo}] $core_y1] $capture
+
+# Lane groups in the west end of the middle channel
+# They take the channel's height at the strips' 55% density once placement
+# has added its growth, and the ring logic moves east beyond them.
+set ring_x0 $field_x0
+if {[llength $channel_lanes]} {
+  set lane_area 0.0
+  foreach inst $channel_lanes {
+    set master [$inst getMaster]
+    set lane_area [expr {$lane_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set lane_length [expr {$lane_area * $growth / 0.55 / ($channel_y1 - $channel_y0)}]
+  set ring_x0 [expr {$field_x0 + $lane_length}]
+  make_region lanes [list $field_x0 $channel_y0 $ring_x0 $channel_y1] $channel_lanes
+}
 
 # Slow logic in the middle channel
 # The ring node, bridge and registers run on the 8 ns ring clock or hold
@@ -136,7 +159,8 @@ make_region capture [list [expr {$core_x0 + $bus_strip}] $core_y0 [expr {$field_
 # so they leave the strips to the logic that has to be fast.
 set third [expr {($field_x1 - $field_x0) / 3.0}]
 set ring [instances_of {^(u_ring_node|u_regs|u_ring_reset_sync)\.}]
-make_region ring [list $field_x0 $channel_y0 [expr {$field_x0 + $third}] $channel_y1] $ring
+set ring_x1 [expr {min($ring_x0 + $third, $middle_x - 10.0)}]
+make_region ring [list $ring_x0 $channel_y0 $ring_x1 $channel_y1] $ring
 set slow [instances_of {^u_extractor\.(u_path_table|.*u_divider)}]
 make_region slow [list [expr {$field_x1 - $third}] $channel_y0 $field_x1 $channel_y1] $slow
 

@@ -3,6 +3,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set layout_dir $::env(LAYOUT_DIR)
 set_thread_count $::env(THREADS)
+source [file join [file dirname [info script]] .. blocks $::env(LAYOUT_BLOCK).tcl]
 
 # Kit views
 set vt_flavours {R L SL}
@@ -183,6 +184,41 @@ proc owner_name {inst} {
   return ""
 }
 
+# Drop the wrapper's instance from a name
+proc core_name {name} {
+  set length [string length $::core_prefix]
+  if {$length && [string equal -length $length $::core_prefix $name]} {
+    return [string range $name $length end]
+  }
+  return $name
+}
+
+# Tell which part of the capture region a cell belongs to
+# Each lane group and its broadcast replica go together. The replica's
+# registers are numbered across the groups: 13 bits a sample word, 9 chips.
+proc capture_side {name} {
+  if {![llength $::channel_lane_groups]} {
+    return strip
+  }
+  set name [string map {\\ {}} $name]
+  set group ""
+  if {[regexp {^u_lanes\.g_lane\[(\d+)\]} $name -> lane]} {
+    set group [expr {$lane / 16}]
+  } elseif {[regexp {^u_lanes\.} $name]} {
+    return channel
+  } elseif {[regexp {^u_broadcast\.bc_(sum|diff)_[iq]\[(\d+)\]} $name -> kind bit]} {
+    set group [expr {$bit / 13}]
+  } elseif {[regexp {^u_broadcast\.bc_chips\[(\d+)\]} $name -> bit]} {
+    set group [expr {$bit / 9}]
+  } elseif {[regexp {^u_broadcast\.bc_(first|last)\[(\d+)\]} $name -> kind bit]} {
+    set group $bit
+  }
+  if {$group ne "" && $group in $::channel_lane_groups} {
+    return channel
+  }
+  return strip
+}
+
 proc instances_of {pattern} {
   set members {}
   foreach inst [[block] getInsts] {
@@ -190,7 +226,7 @@ proc instances_of {pattern} {
     if {[$master isBlock] || [$master getType] ne "CORE"} {
       continue
     }
-    if {[regexp $pattern [owner_name $inst]]} {
+    if {[regexp $pattern [core_name [owner_name $inst]]]} {
       lappend members $inst
     }
   }

@@ -1,0 +1,13 @@
+# Layout settings of cse64
+
+# Engine inside the wrapper
+set core_prefix "u_core."
+
+# Core outline, taken from utilization until the first full pass fixes it
+set core_frozen {}
+
+# Lane groups in the middle channel
+# Groups 3 and 2 stand in the west strip and groups 1 and 0 continue east
+# into the channel, in dump-chain order, so the dump bus leaves group 0
+# already in the channel.
+set channel_lane_groups {1 0}
