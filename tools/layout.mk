@@ -7,7 +7,7 @@ LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 LAYOUT_TOP ?= $(BLOCK_TOP)
 LAYOUT_STAGES := floorplan macros pins regions grid scan place cts route eco finish
 
-LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) LAYOUT_BLOCK=$(BLOCK) \
 	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) LAYOUT_TOP=$(LAYOUT_TOP) \
 	LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) \
 	LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) LAYOUT_SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC))
@@ -34,7 +34,7 @@ layout_inputs_route := $(LAYOUT_SHIFT_SDC)
 layout_inputs_finish := flow/merge_gds.py
 
 define layout_stage
-$(LAYOUT_DIR)/$(1)/inputs.sha: flow/setup.tcl flow/$(1).tcl $(layout_inputs_$(1)) \
+$(LAYOUT_DIR)/$(1)/inputs.sha: flow/setup.tcl blocks/$(BLOCK).tcl flow/$(1).tcl $(layout_inputs_$(1)) \
 		$(if $(layout_previous_$(1)),$(LAYOUT_DIR)/$(layout_previous_$(1))/$(layout_previous_$(1)).odb) FORCE
 	$$(content_stamp)
 
@@ -74,7 +74,7 @@ layout-pictures: $(LAYOUT_DIR)/place/picture.png $(LAYOUT_DIR)/finish/picture.pn
 UNIT_PICTURE_DB ?= $(LAYOUT_DIR)/finish/finish.odb
 UNIT_PICTURE_DIR := $(LAYOUT_DIR)/finish
 
-$(UNIT_PICTURE_DIR)/units.sha: $(UNIT_PICTURE_DB) flow/unit_map.tcl flow/setup.tcl FORCE
+$(UNIT_PICTURE_DIR)/units.sha: $(UNIT_PICTURE_DB) flow/unit_map.tcl flow/setup.tcl blocks/$(BLOCK).tcl FORCE
 	$(content_stamp)
 
 $(UNIT_PICTURE_DIR)/units.csv: $(UNIT_PICTURE_DIR)/units.sha
