@@ -79,8 +79,8 @@ signoff: $(LAYOUT_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BLOCK)
 	signoff run $(SIGNOFF_CONFIG) -D mode=shift -D run=test=shift_power -D from=shift_start_ns -D to=shift_end_ns --only power,ir --out $(SIGNOFF_OUT)/$(BLOCK)-shift
 	@mkdir -p $(BUILD)/checks
-	python3 scripts/drop_map.py $(SIGNOFF_OUT)/$(BLOCK)/ir $(BUILD)/checks/drop_func.png --supply 0.7
-	python3 scripts/drop_map.py $(SIGNOFF_OUT)/$(BLOCK)-shift/ir $(BUILD)/checks/drop_shift.png --supply 0.7
+	python3 scripts/drop_map.py $(SIGNOFF_OUT)/$(BLOCK)/ir $(BUILD)/checks/drop_func.png --supply 0.7 --mode func
+	python3 scripts/drop_map.py $(SIGNOFF_OUT)/$(BLOCK)-shift/ir $(BUILD)/checks/drop_shift.png --supply 0.7 --mode shift
 	$(MAKE) checks-final
 	$(MAKE) sim-chains
 	$(MAKE) sim-chains-negative

@@ -7,6 +7,37 @@ import struct
 import sys
 import zlib
 
+# Bitmap glyphs, five columns by seven rows, one hex byte a row
+GLYPHS = {
+    " ": "00000000000000", ".": "00000000000C0C", ",": "000000000C0408", "-": "0000001F000000",
+    "(": "02040808080402", ")": "08040202020408", ":": "000C0C000C0C00", "%": "18190204081303",
+    "/": "00010204081000", "_": "0000000000001F", "=": "00001F001F0000", "+": "0004041F040400",
+    "0": "0E11131519110E", "1": "040C040404040E", "2": "0E11010204081F", "3": "1F02040201110E",
+    "4": "02060A121F0202", "5": "1F101E0101110E", "6": "0608101E11110E", "7": "1F010204080808",
+    "8": "0E11110E11110E", "9": "0E11110F01020C",
+    "A": "0E11111F111111", "B": "1E11111E11111E", "C": "0E11101010110E", "D": "1C12111111121C",
+    "E": "1F10101E10101F", "F": "1F10101E101010", "G": "0E11101711110F", "H": "1111111F111111",
+    "I": "0E04040404040E", "J": "0702020202120C", "K": "11121418141211", "L": "1010101010101F",
+    "M": "111B1515111111", "N": "11111915131111", "O": "0E11111111110E", "P": "1E11111E101010",
+    "Q": "0E11111115120D", "R": "1E11111E141211", "S": "0F10100E01011E", "T": "1F040404040404",
+    "U": "1111111111110E", "V": "1111110A0A0404", "W": "1111111515150A", "X": "11110A040A1111",
+    "Y": "1111110A040404", "Z": "1F01020408101F",
+    "a": "00000E010F110F", "b": "1010161911111E", "c": "00000E1010110E", "d": "01010D1311110F",
+    "e": "00000E111F100E", "f": "0609081C080808", "g": "000F11110F010E", "h": "10101619111111",
+    "i": "04000C0404040E", "j": "0200060202120C", "k": "10101214181412", "l": "0C04040404040E",
+    "m": "00001A15151111", "n": "00001619111111", "o": "00000E1111110E", "p": "00001E111E1010",
+    "q": "00000D130F0101", "r": "00001619101010", "s": "00000E100E011E", "t": "08081C08080906",
+    "u": "0000111111130D", "v": "000011110A0A04", "w": "0000111115150A", "x": "0000110A040A11",
+    "y": "000011110F010E", "z": "00001F0204081F",
+}
+TEXT_SCALE = 2
+TEXT_HEIGHT = 7 * TEXT_SCALE
+TEXT_ADVANCE = 6 * TEXT_SCALE
+INK = (40, 40, 40)
+MARGIN = 8
+BAR_HEIGHT = 12
+TICKS = 5
+
 
 def read_voltages(path):
     points = []
@@ -53,11 +84,38 @@ def drop_grid(points, supply, ground, bin_um, x_span, y_span):
     return grid
 
 
+def text_width(text):
+    return len(text) * TEXT_ADVANCE - TEXT_SCALE
+
+
+class Canvas:
+    def __init__(self, width, height):
+        self.width = width
+        self.height = height
+        self.pixels = bytearray([255] * (width * height * 3))
+
+    def fill(self, left, top, width, height, rgb):
+        for y in range(max(top, 0), min(top + height, self.height)):
+            for x in range(max(left, 0), min(left + width, self.width)):
+                offset = (y * self.width + x) * 3
+                self.pixels[offset:offset + 3] = bytes(rgb)
+
+    def text(self, left, top, text):
+        for index, character in enumerate(text):
+            glyph = bytes.fromhex(GLYPHS[character])
+            origin = left + index * TEXT_ADVANCE
+            for row, bits in enumerate(glyph):
+                for column in range(5):
+                    if bits & (0x10 >> column):
+                        self.fill(origin + column * TEXT_SCALE, top + row * TEXT_SCALE, TEXT_SCALE, TEXT_SCALE, INK)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draw the worst drop of each rail in bins over the die")
     parser.add_argument("ir_dir", help="the IR folder of a sign-off run, with VDD.voltage.csv and VSS.voltage.csv")
     parser.add_argument("png")
     parser.add_argument("--supply", type=float, required=True, help="nominal supply of the power corner, in V")
+    parser.add_argument("--mode", help="power mode of the run, named in each rail's title")
     parser.add_argument("--bin", type=float, default=2.0, help="bin size in um")
     parser.add_argument("--scale", type=int, default=3, help="pixels per bin")
     args = parser.parse_args()
@@ -72,32 +130,62 @@ def main():
     x_span = max(x for points in rails.values() for x, _, _ in points)
     y_span = max(y for points in rails.values() for _, y, _ in points)
     grids = {}
+    titles = {}
     worst = 0.0
     for rail, points in rails.items():
         grids[rail] = drop_grid(points, args.supply, rail == "VSS", args.bin, x_span, y_span)
         rail_worst = max(max(row) for row in grids[rail])
         worst = max(worst, rail_worst)
+        titles[rail] = f"{rail}, {args.mode} mode, worst {1000 * rail_worst:.2f} mV" if args.mode \
+            else f"{rail}, worst {1000 * rail_worst:.2f} mV"
         print(f"drop map: {rail} worst {1000 * rail_worst:.2f} mV ({100 * rail_worst / args.supply:.2f}% of {args.supply} V)")
+    worst_mv = 1000 * worst
+    caption = "drop in mV, both rails on one scale"
+    labels = [f"{worst_mv * step / (TICKS - 1):.2f}" for step in range(TICKS)]
+    unknown = sorted({character for text in [caption, *titles.values(), *labels] for character in text} - set(GLYPHS))
+    if unknown:
+        print(f"drop map: FAIL no glyph for {''.join(unknown)!r} in the titles")
+        return 1
 
-    # Draw the two rails side by side, north up, on one scale
+    # Lay out a title above each rail and the colour scale below both
     rows = len(grids["VDD"])
     columns = len(grids["VDD"][0])
-    gap = 4
-    width = (2 * columns * args.scale) + gap
-    height = rows * args.scale
-    pixels = bytearray([255] * (width * height * 3))
+    map_width = columns * args.scale
+    map_height = rows * args.scale
+    slot = max(map_width, *(text_width(title) for title in titles.values()))
+    gap = 4 if slot == map_width else 2 * TEXT_ADVANCE
+    width = max(2 * slot + gap, text_width(caption), TICKS * text_width(labels[-1] + " ")) + 2 * MARGIN
+    map_top = MARGIN + TEXT_HEIGHT + 6
+    bar_top = map_top + map_height + 10
+    label_top = bar_top + BAR_HEIGHT + 6
+    caption_top = label_top + TEXT_HEIGHT + 6
+    height = caption_top + TEXT_HEIGHT + MARGIN
+    canvas = Canvas(width, height)
+
+    # Draw the two rails side by side, north up, on one scale
     for index, rail in enumerate(("VDD", "VSS")):
-        left = index * (columns * args.scale + gap)
+        left = MARGIN + index * (slot + gap)
+        canvas.text(left, MARGIN, titles[rail])
         for row in range(rows):
             for column in range(columns):
                 rgb = colour(grids[rail][row][column] / worst if worst > 0 else 0.0)
-                for dy in range(args.scale):
-                    y = height - 1 - (row * args.scale + dy)
-                    for dx in range(args.scale):
-                        offset = (y * width + left + column * args.scale + dx) * 3
-                        pixels[offset:offset + 3] = bytes(rgb)
-    write_png(args.png, pixels, width, height)
-    print(f"drop map: wrote {args.png}, VDD left and VSS right, red at {1000 * worst:.2f} mV")
+                canvas.fill(left + column * args.scale, map_top + map_height - (row + 1) * args.scale,
+                            args.scale, args.scale, rgb)
+
+    # Draw the colour scale with its ticks in mV
+    bar_width = width - 2 * MARGIN
+    for x in range(bar_width):
+        canvas.fill(MARGIN + x, bar_top, 1, BAR_HEIGHT, colour(x / (bar_width - 1)))
+    for step, label in enumerate(labels):
+        x = MARGIN + round(step * (bar_width - 1) / (TICKS - 1))
+        canvas.fill(x, bar_top + BAR_HEIGHT, 1, 4, INK)
+        left = min(max(x - text_width(label) // 2, MARGIN), width - MARGIN - text_width(label))
+        canvas.text(left, label_top, label)
+    canvas.text(MARGIN, caption_top, caption)
+
+    write_png(args.png, canvas.pixels, width, height)
+    mode = f" in {args.mode}" if args.mode else ""
+    print(f"drop map: wrote {args.png}, VDD left and VSS right{mode}, scale 0 to {worst_mv:.2f} mV, red at the worst")
     return 0
 
 

@@ -23,6 +23,24 @@ expect_fail() {
     fi
 }
 
+# Expect a check to pass on its good input and to say so
+expect_pass() {
+    local label=$1 says=$2
+    shift 2
+    echo "cases: $label"
+    local output status
+    output=$("$@" 2>&1)
+    status=$?
+    if [ "$status" -eq 0 ] && grep -q -- "$says" <<<"$output"; then
+        echo "cases: $label passes as it should"
+        passed=$((passed + 1))
+    else
+        echo "$output" | tail -n 5
+        echo "cases: $label did not pass with '$says' (exit $status)"
+        failed=$((failed + 1))
+    fi
+}
+
 expect_fail "SLVT share" "SLVT share 50.0% is over 28%" \
     python3 scripts/check_vt.py tests/cases/vt_slvt_heavy.def
 expect_fail "scan groups" "holds f1, clocked by group 1" \
@@ -59,6 +77,11 @@ expect_fail "gate copies" "has another enable than u_regs.u_config_gate.u_icg" \
 
 expect_fail "flow slack" "hold -3.2 ps in func_fast, not in the pending list" \
     python3 scripts/check_flow.py tests/cases/flow_negative_hold/summary.rpt tests/cases/flow_negative_hold/drc.rpt signoff/pending
+
+expect_pass "drop map" "VDD left and VSS right in func, scale 0 to 10.25 mV" \
+    python3 scripts/drop_map.py tests/cases/drop_map_hotspots /tmp/cse_drop_map_case.png --supply 0.7 --mode func
+expect_fail "drop map without voltages" "VDD.voltage.csv holds no voltages" \
+    python3 scripts/drop_map.py tests/cases/drop_map_empty /tmp/cse_drop_map_empty.png --supply 0.7 --mode func
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
