@@ -101,9 +101,16 @@ HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(BLOCK_TOP).gds $(HANDOFF_DIR)
 	$(HANDOFF_REPORTS)/timing/shift/SS/spread.rpt $(HANDOFF_REPORTS)/timing/shift/FF/spread.rpt \
 	$(HANDOFF_REPORTS)/ir/summary.txt
 
+# The check counts one chain for each scan_in port of the hand-off netlist.
+HANDOFF_SCAN_MSB := sed -n 's/^[[:space:]]*input[[:space:]]*\[\([0-9]*\):0\][[:space:]]*scan_in[[:space:]]*;.*/\1/p'
+
 handoff: $(HANDOFF_FILES)
-	python3 scripts/check_handoff.py all $(HANDOFF_DIR) --work $(HANDOFF_WORK) --def $(LAYOUT_DIR)/final.def \
-		--bumps $(BLOCK_BUMPS) --limits $(BLOCK_LIMITS) > $(HANDOFF_WORK)/check.log 2>&1; \
+	@msb=$$($(HANDOFF_SCAN_MSB) $(HANDOFF_DIR)/$(BLOCK_TOP).v | head -n 1); \
+		[ -n "$$msb" ] || { echo "handoff: FAIL no scan_in bus in $(HANDOFF_DIR)/$(BLOCK_TOP).v"; exit 1; }; \
+		echo "handoff: checking $(BLOCK_TOP) with $$((msb + 1)) scan chains"; \
+		python3 scripts/check_handoff.py all $(HANDOFF_DIR) --top $(BLOCK_TOP) --chains $$((msb + 1)) \
+		--work $(HANDOFF_WORK) --def $(LAYOUT_DIR)/final.def --bumps $(BLOCK_BUMPS) --limits $(BLOCK_LIMITS) \
+		> $(HANDOFF_WORK)/check.log 2>&1; \
 		status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status
 
 # Copy a file that another step made, and fail if it is missing

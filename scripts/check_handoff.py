@@ -13,6 +13,8 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 CORNER_CONDITIONS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+SCAN_GROUPS = 4
+LONGEST_CHAIN = 450
 
 # Model arcs against the block's own paths
 # Both sides come from one session, and input arcs match to the rounding of
@@ -110,11 +112,11 @@ def read_def_pin(words):
 
 # Verilog ports
 
-def read_ports(path):
+def read_ports(path, top):
     text = read_text(expect_file(path))
-    match = re.search(r"module\s+cse_top\b.*?;(.*?)endmodule", text, re.S)
+    match = re.search(rf"module\s+{re.escape(top)}\b.*?;(.*?)endmodule", text, re.S)
     if not match:
-        raise CheckError(f"{path} holds no module cse_top")
+        raise CheckError(f"{path} holds no module {top}")
     body = match.group(1)
     ports = set()
     for direction, msb, lsb, names in re.findall(
@@ -181,15 +183,15 @@ def close(a, b, tolerance=0.0015):
     return abs(a - b) <= tolerance
 
 
-def check_lef(lef_path, def_path, netlist_path, bumps_path):
+def check_lef(lef_path, def_path, netlist_path, bumps_path, top):
     problems = []
     macro, size, pins, obstructions = read_lef(lef_path)
     die, def_pins, layers = read_def(def_path)
-    ports, _, _ = read_ports(netlist_path)
+    ports, _, _ = read_ports(netlist_path, top)
     width, height = die[2] - die[0], die[3] - die[1]
     say(f"LEF {macro} {size[0]:.3f} x {size[1]:.3f} um, die {width:.3f} x {height:.3f} um")
-    if macro != "cse_top":
-        problems.append(f"LEF macro is {macro}, not cse_top")
+    if macro != top:
+        problems.append(f"LEF macro is {macro}, not {top}")
     if not (close(size[0], width) and close(size[1], height)):
         problems.append(f"LEF size {size[0]:.3f} x {size[1]:.3f} um is not the die {width:.3f} x {height:.3f} um")
 
@@ -431,12 +433,12 @@ def read_environment(sdc_path):
     return sources, loads
 
 
-def check_model(lib_path, report_path, sdc_path, mode, corner, ports=None):
+def check_model(lib_path, report_path, sdc_path, mode, corner, top, ports=None):
     problems = []
     model = Model(lib_path)
     name = model.library.args[0] if model.library.args else ""
-    if name != f"cse_top_{mode}_{corner}" or model.cell.args[0] != "cse_top":
-        problems.append(f"{lib_path} is library {name} cell {model.cell.args[0]}, not cse_top_{mode}_{corner} cse_top")
+    if name != f"{top}_{mode}_{corner}" or model.cell.args[0] != top:
+        problems.append(f"{lib_path} is library {name} cell {model.cell.args[0]}, not {top}_{mode}_{corner} {top}")
     if corner in CORNER_CONDITIONS:
         voltage, temperature = CORNER_CONDITIONS[corner]
         got = (float(model.library.attrs.get("nom_voltage", "nan")), float(model.library.attrs.get("nom_temperature", "nan")))
@@ -606,55 +608,74 @@ def check_reports(handoff):
     return problems
 
 
+def check_chains(path, count):
+    """Chain count, group of each chain and longest chain of the tester's list."""
+    if count <= 0 or count % SCAN_GROUPS:
+        raise CheckError(f"{count} scan chains cannot split into {SCAN_GROUPS} groups")
+    per_group = count // SCAN_GROUPS
+    chains = re.findall(r"^chain (\d+) group (\d) length (\d+) first \S+(?: at \S+ \S+)? last \S+(?: at \S+ \S+)?$",
+                        read_text(expect_file(path)), re.M)
+    if not chains:
+        return [f"{path} lists no chain"]
+    numbers = sorted(int(chain) for chain, _, _ in chains)
+    lengths = [int(length) for _, _, length in chains]
+    problems = []
+    if numbers != list(range(count)):
+        problems.append(f"the chain list gives {len(numbers)} chains numbered {numbers[0]} to {numbers[-1]}, "
+                        f"not {count} numbered 0 to {count - 1}")
+    strays = [chain for chain, group, _ in chains if int(group) != int(chain) // per_group]
+    if strays:
+        problems.append(f"{len(strays)} chains stand in another group than {per_group} a group gives, "
+                        f"such as chain {strays[0]}")
+    if max(lengths) > LONGEST_CHAIN:
+        problems.append(f"the longest chain has {max(lengths)} flops, over {LONGEST_CHAIN}")
+    if not problems:
+        say(f"scan chains: {count}, {per_group} a group, {min(lengths)} to {max(lengths)} flops")
+    return problems
+
+
 def check_all(args):
     handoff = args.handoff
+    top = args.top
     problems = []
-    netlist = os.path.join(handoff, "cse_top.v")
-    ports, instances, physical = read_ports(netlist)
+    netlist = os.path.join(handoff, f"{top}.v")
+    ports, instances, physical = read_ports(netlist, top)
     say(f"netlist {instances} instances, {physical} fill, decap and tap cells, {len(ports)} ports")
     if physical:
         problems.append(f"{netlist} holds {physical} fill, decap or tap cells")
-    physical_ports, physical_instances, physical = read_ports(os.path.join(handoff, "cse_top_physical.v"))
+    physical_ports, physical_instances, physical = read_ports(os.path.join(handoff, f"{top}_physical.v"), top)
     say(f"physical netlist {physical_instances} instances, {physical} fill, decap and tap cells")
     if not physical or physical_ports - {"VDD", "VSS"} != ports:
         problems.append("the physical netlist lacks fill cells or has other ports")
 
-    problems += check_lef(os.path.join(handoff, "cse_top.lef"), args.def_file, netlist, args.bumps)
+    problems += check_lef(os.path.join(handoff, f"{top}.lef"), args.def_file, netlist, args.bumps, top)
 
-    with open(expect_file(os.path.join(handoff, "cse_top.gds")), "rb") as handle:
+    with open(expect_file(os.path.join(handoff, f"{top}.gds")), "rb") as handle:
         stream = handle.read()
-    if stream[2:4] != b"\x00\x02" or b"\x06\x06cse_top" not in stream or b"SDFHx1_ASAP7_75t_R" not in stream:
-        problems.append("the GDS does not hold cse_top with its cell layouts")
-    say(f"GDS {len(stream) / 1e6:.1f} MB with cse_top and the cell layouts")
+    if stream[2:4] != b"\x00\x02" or b"\x06\x06" + top.encode() not in stream or b"SDFHx1_ASAP7_75t_R" not in stream:
+        problems.append(f"the GDS does not hold {top} with its cell layouts")
+    say(f"GDS {len(stream) / 1e6:.1f} MB with {top} and the cell layouts")
 
     for corner in CORNERS:
-        spef = expect_file(os.path.join(handoff, f"cse_top_{corner}.spef"))
+        spef = expect_file(os.path.join(handoff, f"{top}_{corner}.spef"))
         with open(spef) as handle:
             head = handle.read(2000)
-        if '*DESIGN "cse_top"' not in head:
-            problems.append(f"{spef} is not the parasitics of cse_top")
+        if f'*DESIGN "{top}"' not in head:
+            problems.append(f"{spef} is not the parasitics of {top}")
         for mode in MODES:
-            problems += check_model(os.path.join(handoff, f"cse_top_{mode}_{corner}.lib"),
+            problems += check_model(os.path.join(handoff, f"{top}_{mode}_{corner}.lib"),
                                     os.path.join(args.work, "model", f"{mode}_{corner}.rpt"),
                                     os.path.join(args.work, "timing", f"{mode}_{corner}", "effective.sdc"),
-                                    mode, corner, ports)
+                                    mode, corner, top, ports)
     for mode in MODES:
-        problems += check_sdc(os.path.join(handoff, f"cse_top_{mode}.sdc"),
+        problems += check_sdc(os.path.join(handoff, f"{top}_{mode}.sdc"),
                               os.path.join(args.work, "timing", f"{mode}_SS", "effective.sdc"),
                               os.path.join(args.work, "sdc", f"{mode}_SS.sdc"),
                               os.path.join(args.work, "timing", f"{mode}_SS", "clock_pins.txt"))
     problems += check_reports(handoff)
 
-    # Chain list for the tester
-    chains = re.findall(r"^chain (\d+) group (\d) length (\d+) first \S+(?: at \S+ \S+)? last \S+(?: at \S+ \S+)?$",
-                        read_text(expect_file(os.path.join(handoff, "scan_chains.txt"))), re.M)
-    lengths = [int(length) for _, _, length in chains]
-    if sorted(int(chain) for chain, _, _ in chains) != list(range(48)) \
-            or any(int(group) != int(chain) // 12 for chain, group, _ in chains) or max(lengths) > 450:
-        problems.append("the chain list does not give 48 chains, 12 a group, of at most 450 flops")
-    else:
-        say(f"scan chains: 48, {min(lengths)} to {max(lengths)} flops")
-    limits = os.path.join(handoff, "cse.limits.toml")
+    problems += check_chains(os.path.join(handoff, "scan_chains.txt"), args.chains)
+    limits = os.path.join(handoff, os.path.basename(args.limits))
     if not filecmp.cmp(expect_file(limits), args.limits, shallow=False):
         problems.append(f"{limits} is not a copy of {args.limits}")
     return problems
@@ -665,6 +686,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     everything = commands.add_parser("all")
     everything.add_argument("handoff")
+    everything.add_argument("--top", required=True, help="the block's top module, which names its views")
+    everything.add_argument("--chains", type=int, required=True, help="scan chains of the block, four groups of them")
     everything.add_argument("--work", required=True)
     everything.add_argument("--def", dest="def_file", required=True)
     everything.add_argument("--bumps", required=True)
@@ -674,21 +697,28 @@ def main():
     lef.add_argument("def_file")
     lef.add_argument("netlist")
     lef.add_argument("bumps")
+    lef.add_argument("--top", required=True)
     model = commands.add_parser("model")
     model.add_argument("lib")
     model.add_argument("report")
     model.add_argument("sdc")
     model.add_argument("mode")
     model.add_argument("corner")
+    model.add_argument("--top", required=True)
+    chains = commands.add_parser("chains")
+    chains.add_argument("chain_list")
+    chains.add_argument("--chains", type=int, required=True)
     args = parser.parse_args()
 
     try:
         if args.command == "all":
             problems = check_all(args)
         elif args.command == "lef":
-            problems = check_lef(args.lef, args.def_file, args.netlist, args.bumps)
+            problems = check_lef(args.lef, args.def_file, args.netlist, args.bumps, args.top)
+        elif args.command == "chains":
+            problems = check_chains(args.chain_list, args.chains)
         else:
-            problems = check_model(args.lib, args.report, args.sdc, args.mode, args.corner)
+            problems = check_model(args.lib, args.report, args.sdc, args.mode, args.corner, args.top)
     except (CheckError, KeyError, ValueError) as error:
         say(f"FAIL {error}")
         sys.exit(1)

@@ -61,13 +61,15 @@ expect_fail "stage paths" "paths: FAIL missing tests/cases/no_such.spef" \
     make --no-print-directory report-paths PATHS_DEF=tests/cases/spread_late_flop.def PATHS_CORNER=FF PATHS_SPEF=tests/cases/no_such.spef
 expect_fail "hand-off abstract" "LEF size 12.000 x 7.500 um is not the die 12.000 x 8.000 um" \
     python3 scripts/check_handoff.py lef tests/cases/handoff_lef_size/cse_top.lef tests/cases/handoff_lef_size/die.def \
-    tests/cases/handoff_lef_size/cse_top.v tests/cases/handoff_lef_size/bumps.toml
+    tests/cases/handoff_lef_size/cse_top.v tests/cases/handoff_lef_size/bumps.toml --top cse_top
 expect_fail "hand-off model" "smp_valid max: model -140.00 ps, block -160.00 ps" \
     python3 scripts/check_handoff.py model tests/cases/handoff_model_off/cse_top_func_SS.lib \
-    tests/cases/handoff_model_off/paths.rpt tests/cases/handoff_model_off/effective.sdc func SS
+    tests/cases/handoff_model_off/paths.rpt tests/cases/handoff_model_off/effective.sdc func SS --top cse_top
 expect_fail "hand-off output" "+6.00 ps is over 3.35 ps" \
     python3 scripts/check_handoff.py model tests/cases/handoff_output_off/cse_top_func_SS.lib \
-    tests/cases/handoff_output_off/paths.rpt tests/cases/handoff_output_off/effective.sdc func SS
+    tests/cases/handoff_output_off/paths.rpt tests/cases/handoff_output_off/effective.sdc func SS --top cse_top
+expect_fail "hand-off chain count" "gives 71 chains numbered 0 to 70, not 72 numbered 0 to 71" \
+    python3 scripts/check_handoff.py chains tests/cases/handoff_chain_count/scan_chains.txt --chains 72
 
 expect_fail "unit power" "line 3 has 4 fields" \
     python3 scripts/power_units.py tests/cases/power_units_short_line/instances.tsv tests/cases/power_units_short_line/cse_top.v
