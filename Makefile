@@ -87,6 +87,16 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(MAKE) sim-xcheck
 	$(MAKE) sim-units
 
+# Synthesis of cse against a release's own
+# The release is checked out into a worktree under the build folder and
+# synthesized with its own make; the netlists must be byte-identical.
+RELEASE ?= 0b6ed6f
+RELEASE_THREADS ?= 4
+
+.PHONY: compare-release
+compare-release:
+	bash scripts/compare_release.sh $(RELEASE) $(RELEASE_THREADS) $(BUILD_ROOT)
+
 # Hand-off to chip integration
 # The views come from the final database and the sign-off run's parasitics
 # and reports, so run make gds and make signoff first. Nothing here rebuilds
