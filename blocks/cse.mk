@@ -6,3 +6,6 @@ BLOCK_DESIGN := design.json
 BLOCK_CONFIG := signoff/cse.toml
 BLOCK_BUMPS := signoff/cse.bumps.toml
 BLOCK_LIMITS := signoff/cse.limits.toml
+
+# Units stand at the top, with no wrapper instance
+BLOCK_PREFIX :=

@@ -6,3 +6,6 @@ BLOCK_DESIGN := designs/cse64.json
 BLOCK_CONFIG := signoff/cse64.toml
 BLOCK_BUMPS := signoff/cse64.bumps.toml
 BLOCK_LIMITS := signoff/cse64.limits.toml
+
+# Every unit stands below the wrapper instance u_core
+BLOCK_PREFIX := u_core.

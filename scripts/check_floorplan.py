@@ -7,7 +7,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from layout_db import CheckError, Layout, kit_masters
+from layout_db import CheckError, Layout, inner_name, kit_masters
 from utilization import TARGET_PCT, TOLERANCE_PCT, utilization
 
 ASPECT = 1.5
@@ -48,7 +48,7 @@ def check_utilization(layout, masters, final, failures):
         failures.append(f"utilization {share:.1f}%")
 
 
-def check_macros(layout, masters, failures):
+def check_macros(layout, masters, prefix, failures):
     x0, y0, x1, y1 = layout.core()
     memories = [(name, entry) for name, entry in layout.components.items() if entry[0] == "fakeram_256x128"]
     print(f"floorplan: {len(memories)} SRAMs")
@@ -90,7 +90,7 @@ def check_macros(layout, masters, failures):
         if narrowest is not None:
             print(f"floorplan: {edge} row, narrowest pin channel {narrowest:.2f} um")
         tables = [name for _, _, _, name in row[-2:]]
-        if any(not name.startswith("u_table.") for name in tables):
+        if any(not inner_name(name, prefix).startswith("u_table.") for name in tables):
             failures.append(f"the east end of the {edge} row holds {', '.join(tables)}, not the table pair")
 
     # Keep standard cells out of the macros and their halos
@@ -163,6 +163,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--final", action="store_true", help="a final layout, held to the utilization from below too")
+    parser.add_argument("--prefix", default="", help="wrapper instance path in front of the unit names, such as u_core.")
     args = parser.parse_args()
     failures = []
     try:
@@ -171,7 +172,7 @@ def main():
         print(f"floorplan: reading {args.def_file}")
         check_outline(layout, failures)
         check_utilization(layout, masters, args.final, failures)
-        check_macros(layout, masters, failures)
+        check_macros(layout, masters, args.prefix, failures)
         check_pins(layout, failures)
         check_layers(layout, failures)
     except CheckError as error:

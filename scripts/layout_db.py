@@ -17,6 +17,11 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def inner_name(name, prefix):
+    """The name below a wrapper instance, such as u_core. in cse64."""
+    return name[len(prefix):] if prefix and name.startswith(prefix) else name
+
+
 class Master:
     def __init__(self, name):
         self.name = name

@@ -27,8 +27,12 @@ def plain(name):
     return name.lstrip("\\").strip()
 
 
-def unit_of(instance):
-    parts = re.split(r"\.", plain(instance))
+def inner_name(name, prefix):
+    return name[len(prefix):] if prefix and name.startswith(prefix) else name
+
+
+def unit_of(instance, prefix=""):
+    parts = re.split(r"\.", inner_name(plain(instance), prefix))
     if not parts[0].startswith("u_"):
         return None
     if parts[0] in SPLIT and len(parts) > 2 and parts[1].startswith(("u_", "g_")) and not parts[1].endswith("_gate"):
@@ -73,11 +77,11 @@ def gate_behind(cells, driver, net):
     return None
 
 
-def source_of(cells, driver, instance):
+def source_of(cells, driver, instance, prefix):
     """Return the first named cell in front of a repair buffer."""
     name = instance
     for _ in range(64):
-        if unit_of(name) is not None or name not in cells:
+        if unit_of(name, prefix) is not None or name not in cells:
             return name
         master, pins = cells[name]
         if not PASSING.match(master) or "A" not in pins or pins["A"] not in driver:
@@ -92,6 +96,7 @@ def main():
     parser.add_argument("netlist", help="final netlist of the same layout")
     parser.add_argument("--report", help="report.json of the same run, to check the sum")
     parser.add_argument("--json", help="write the table as JSON")
+    parser.add_argument("--prefix", default="", help="wrapper instance path in front of the unit names, such as u_core.")
     args = parser.parse_args()
 
     cells, driver = read_netlist(args.netlist)
@@ -121,11 +126,11 @@ def main():
             continue
         if EMPTY.match(master) and watts == 0.0:
             continue
-        unit = unit_of(instance)
-        if unit is None and instance.startswith(("clkbuf", "clkload", "cts")):
+        unit = unit_of(instance, args.prefix)
+        if unit is None and inner_name(instance, args.prefix).startswith(("clkbuf", "clkload", "cts")):
             unit = "clock tree"
         elif unit is None:
-            unit = unit_of(source_of(cells, driver, instance)) or "other buffers"
+            unit = unit_of(source_of(cells, driver, instance, args.prefix), args.prefix) or "other buffers"
         row = rows.setdefault(unit, {"power_mw": 0.0, "flops": 0, "gated": 0, "gates": 0})
         row["power_mw"] += watts * 1000.0
         total += watts
@@ -134,11 +139,11 @@ def main():
         if FLOP.match(master):
             row["flops"] += 1
             gate = gate_behind(cells, driver, cells[instance][1].get("CLK", ""))
-            if gate is not None and not gate.startswith("u_clock_ctrl."):
+            if gate is not None and not inner_name(gate, args.prefix).startswith("u_clock_ctrl."):
                 row["gated"] += 1
             if gate is not None and gate not in counted:
                 counted.add(gate)
-                gate_unit = unit_of(gate) or unit
+                gate_unit = unit_of(gate, args.prefix) or unit
                 rows.setdefault(gate_unit, {"power_mw": 0.0, "flops": 0, "gated": 0, "gates": 0})["gates"] += 1
 
     # Check the sum against the run's own figures

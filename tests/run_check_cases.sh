@@ -85,5 +85,20 @@ expect_pass "drop map" "VDD left and VSS right in func, scale 0 to 10.25 mV" \
 expect_fail "drop map without voltages" "VDD.voltage.csv holds no voltages" \
     python3 scripts/drop_map.py tests/cases/drop_map_empty /tmp/cse_drop_map_empty.png --supply 0.7 --mode func
 
+# Unit names below the wrapper instance of cse64
+expect_fail "scan groups in a wrapper" "holds u_core.f1, clocked by group 1" \
+    python3 scripts/check_scan.py tests/cases/scan_group_crossing_wrapped.def
+expect_pass "floorplan in a wrapper" "floorplan: PASS" \
+    python3 scripts/check_floorplan.py tests/cases/floorplan_wrapped.def --prefix u_core.
+expect_fail "floorplan in a wrapper without its prefix" "holds u_core.u_table.g_bank\[0\].u_sram.u_memory, u_core.u_table.g_bank\[1\].u_sram.u_memory, not the table pair" \
+    python3 scripts/check_floorplan.py tests/cases/floorplan_wrapped.def
+expect_fail "shift spread in a wrapper" "FAIL group 0 spreads 109.2[0-9]* ps, between u_core.early_0/CLK and u_core.late_0/CLK" \
+    make --no-print-directory check-spread SPREAD_DEF=tests/cases/spread_late_flop_wrapped.def SPREAD_CORNER=FF SPREAD_SPEF= \
+    SPREAD_CHAINS=tests/cases/spread_chains.txt
+expect_pass "unit power table" "^u_store.g_bank  *13.00  *2  *2  *100.0%  *1$" \
+    python3 scripts/power_units.py tests/cases/power_units_plain/instances.tsv tests/cases/power_units_plain/cse_top.v
+expect_pass "unit power table in a wrapper" "^u_store.g_bank  *13.00  *2  *2  *100.0%  *1$" \
+    python3 scripts/power_units.py tests/cases/power_units_wrapper/instances.tsv tests/cases/power_units_wrapper/cse64_top.v --prefix u_core.
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

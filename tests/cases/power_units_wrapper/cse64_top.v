@@ -1,0 +1,23 @@
+module cse64_top (clk, d, phase_enable, word_enable, test_mode, q);
+  input clk;
+  input d;
+  input phase_enable;
+  input word_enable;
+  input test_mode;
+  output q;
+  wire phase_clk;
+  wire word_clk;
+  wire word_clk_buffered;
+  wire word_0;
+  wire word_1;
+  wire peak_0;
+  wire peak_0_buffered;
+  ICGx1_ASAP7_75t_R \u_core.u_clock_ctrl.u_phase_gate[0].u_icg  (.CLK(clk), .ENA(phase_enable), .SE(test_mode), .GCLK(phase_clk));
+  ICGx1_ASAP7_75t_R \u_core.u_store.g_bank[0].u_bank.u_word_gate.u_icg  (.CLK(clk), .ENA(word_enable), .SE(test_mode), .GCLK(word_clk));
+  BUFx2_ASAP7_75t_R clkbuf_0_word_clk (.A(word_clk), .Y(word_clk_buffered));
+  SDFHx1_ASAP7_75t_R \u_core.u_store.g_bank[0].u_bank.word_q[0]$_DFFE_PP_  (.CLK(word_clk_buffered), .D(d), .QN(word_0), .SE(1'b0), .SI(1'b0));
+  SDFHx1_ASAP7_75t_R \u_core.u_store.g_bank[0].u_bank.word_q[1]$_DFFE_PP_  (.CLK(word_clk_buffered), .D(word_0), .QN(word_1), .SE(1'b0), .SI(1'b0));
+  SDFHx1_ASAP7_75t_R \u_core.u_extractor.u_search.peak_q[0]$_DFF_P_  (.CLK(clk), .D(word_1), .QN(peak_0), .SE(1'b0), .SI(1'b0));
+  BUFx2_ASAP7_75t_R rebuffer_12 (.A(peak_0), .Y(peak_0_buffered));
+  SDFHx1_ASAP7_75t_R \u_core.u_bus_stage1.q[0]$_DFF_P_  (.CLK(phase_clk), .D(peak_0_buffered), .QN(q), .SE(1'b0), .SI(1'b0));
+endmodule
