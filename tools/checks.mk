@@ -35,7 +35,7 @@ spread-final:
 .PHONY: report-paths paths-final
 report-paths:
 	FLOW_HOME=$(FLOW_HOME) PATHS_DEF=$(PATHS_DEF) PATHS_CORNER=$(PATHS_CORNER) \
-		PATHS_SPEF=$(PATHS_SPEF) laypnr -exit scripts/report_paths.tcl
+		PATHS_SPEF=$(PATHS_SPEF) PATHS_PREFIX=$(BLOCK_PREFIX) laypnr -exit scripts/report_paths.tcl
 
 paths-final:
 	@mkdir -p $(SPREAD_OUT)
