@@ -98,6 +98,18 @@ RELEASE_THREADS ?= 4
 compare-release:
 	bash scripts/compare_release.sh $(RELEASE) $(RELEASE_THREADS) $(BUILD_ROOT)
 
+# Library of both blocks' hand-off GDS
+# Shared cells must be identical in the two blocks, and the library must
+# hold exactly the two tops.
+PYTHON_EXE ?= python3
+LIBRARY_GDS ?= $(BUILD_ROOT)/cse/handoff/cse_top.gds $(BUILD_ROOT)/cse64/handoff/cse64_top.gds
+LIBRARY_OUT ?= $(BUILD_ROOT)/library/cse_library.gds
+
+.PHONY: library
+library:
+	@mkdir -p $(dir $(LIBRARY_OUT))
+	$(PYTHON_EXE) scripts/merge_library.py $(LIBRARY_GDS) -o $(LIBRARY_OUT) --top cse_top --top cse64_top
+
 # Hand-off to chip integration
 # The views come from the final database and the sign-off run's parasitics
 # and reports, so run make gds and make signoff first. Nothing here rebuilds

@@ -100,5 +100,18 @@ expect_pass "unit power table" "^u_store.g_bank  *13.00  *2  *2  *100.0%  *1$" \
 expect_pass "unit power table in a wrapper" "^u_store.g_bank  *13.00  *2  *2  *100.0%  *1$" \
     python3 scripts/power_units.py tests/cases/power_units_wrapper/instances.tsv tests/cases/power_units_wrapper/cse64_top.v --prefix u_core.
 
+# Library of both blocks
+library_python=${PYTHON_EXE:-python3}
+library_cases=tests/cases/library_merge
+expect_pass "library" "PASS wrote /tmp/cse_library_case.gds with cse64_top and cse_top" \
+    "$library_python" scripts/merge_library.py $library_cases/cse_top.gds $library_cases/cse64_top.gds \
+    -o /tmp/cse_library_case.gds --top cse_top --top cse64_top
+expect_fail "library with a changed shared cell" "cells of the same name differ between the blocks: INVx1_ASAP7_75t_R" \
+    "$library_python" scripts/merge_library.py $library_cases/cse_top.gds $library_cases/cse64_top_inverter_moved.gds \
+    -o /tmp/cse_library_case.gds --top cse_top --top cse64_top
+expect_fail "library of one block twice" "top cells are cse_top, not exactly cse64_top and cse_top" \
+    "$library_python" scripts/merge_library.py $library_cases/cse_top.gds $library_cases/cse_top.gds \
+    -o /tmp/cse_library_case.gds --top cse_top --top cse64_top
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
