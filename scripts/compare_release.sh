@@ -20,6 +20,7 @@ cells() {
     grep -cE '^  [A-Za-z_][A-Za-z0-9_]* +(\\[^ ]+|[A-Za-z_][A-Za-z0-9_$]*) +\($' "$1"
 }
 
+# List each cell type with its count
 masters() {
     grep -E '^  [A-Za-z_][A-Za-z0-9_]* +(\\[^ ]+|[A-Za-z_][A-Za-z0-9_$]*) +\($' "$1" | awk '{print $1}' | sort | uniq -c
 }
