@@ -16,6 +16,7 @@ include blocks/$(BLOCK).mk
 SIGNOFF_JOBS := $(if $(BLOCK_SIGNOFF_CORES),-j $(BLOCK_SIGNOFF_CORES))
 
 RTL_FILES := $(shell sed -n 's/^\(rtl\/[^ ]*\.sv\)$$/\1/p' $(BLOCK_RTL_LIST) 2>/dev/null)
+PREFIX_OPTION := $(if $(BLOCK_PREFIX),--prefix $(BLOCK_PREFIX))
 
 .PHONY: all ci signoff handoff clean FORCE
 all: gds
@@ -55,7 +56,7 @@ ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
 
 ci-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) $(PREFIX_OPTION)
 	python3 scripts/check_scan.py $(PLACED_DEF)
 
 ci-cases:
@@ -69,7 +70,7 @@ checks-final: $(LAYOUT_DIR)/final.gds
 	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.def
 	python3 scripts/check_scan.py $(LAYOUT_DIR)/final.def
 	python3 scripts/utilization.py $(LAYOUT_DIR)/final.def
-	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/final.def
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/final.def $(PREFIX_OPTION)
 	python3 scripts/check_flow.py $(LAYOUT_DIR)/finish/summary.rpt $(LAYOUT_DIR)/route/drc.rpt signoff/pending
 	$(MAKE) spread-final
 	$(MAKE) paths-final
@@ -80,13 +81,35 @@ signoff: $(LAYOUT_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BLOCK)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) -D mode=shift -D run=test=shift_power -D from=shift_start_ns -D to=shift_end_ns --only power,ir --out $(SIGNOFF_OUT)/$(BLOCK)-shift
 	@mkdir -p $(BUILD)/checks
-	python3 scripts/drop_map.py $(SIGNOFF_OUT)/$(BLOCK)/ir $(BUILD)/checks/drop_func.png --supply 0.7
-	python3 scripts/drop_map.py $(SIGNOFF_OUT)/$(BLOCK)-shift/ir $(BUILD)/checks/drop_shift.png --supply 0.7
+	python3 scripts/drop_map.py $(SIGNOFF_OUT)/$(BLOCK)/ir $(BUILD)/checks/drop_func.png --supply 0.7 --mode func
+	python3 scripts/drop_map.py $(SIGNOFF_OUT)/$(BLOCK)-shift/ir $(BUILD)/checks/drop_shift.png --supply 0.7 --mode shift
 	$(MAKE) checks-final
 	$(MAKE) sim-chains
 	$(MAKE) sim-chains-negative
 	$(MAKE) sim-xcheck
 	$(MAKE) sim-units
+
+# Synthesis of cse against a release's own
+# The release is checked out into a worktree under the build folder and
+# synthesized with its own make; the netlists must be byte-identical.
+RELEASE ?= 0b6ed6f
+RELEASE_THREADS ?= 4
+
+.PHONY: compare-release
+compare-release:
+	bash scripts/compare_release.sh $(RELEASE) $(RELEASE_THREADS) $(BUILD_ROOT)
+
+# Library of both blocks' hand-off GDS
+# Shared cells must be identical in the two blocks, and the library must
+# hold exactly the two tops.
+PYTHON_EXE ?= python3
+LIBRARY_GDS ?= $(BUILD_ROOT)/cse/handoff/cse_top.gds $(BUILD_ROOT)/cse64/handoff/cse64_top.gds
+LIBRARY_OUT ?= $(BUILD_ROOT)/library/cse_library.gds
+
+.PHONY: library
+library:
+	@mkdir -p $(dir $(LIBRARY_OUT))
+	$(PYTHON_EXE) scripts/merge_library.py $(LIBRARY_GDS) -o $(LIBRARY_OUT) --top cse_top --top cse64_top
 
 # Hand-off to chip integration
 # The views come from the final database and the sign-off run's parasitics
@@ -102,9 +125,16 @@ HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(BLOCK_TOP).gds $(HANDOFF_DIR)
 	$(HANDOFF_REPORTS)/timing/shift/SS/spread.rpt $(HANDOFF_REPORTS)/timing/shift/FF/spread.rpt \
 	$(HANDOFF_REPORTS)/ir/summary.txt
 
+# The check counts one chain for each scan_in port of the hand-off netlist.
+HANDOFF_SCAN_MSB := sed -n 's/^[[:space:]]*input[[:space:]]*\[\([0-9]*\):0\][[:space:]]*scan_in[[:space:]]*;.*/\1/p'
+
 handoff: $(HANDOFF_FILES)
-	python3 scripts/check_handoff.py all $(HANDOFF_DIR) --work $(HANDOFF_WORK) --def $(LAYOUT_DIR)/final.def \
-		--bumps $(BLOCK_BUMPS) --limits $(BLOCK_LIMITS) > $(HANDOFF_WORK)/check.log 2>&1; \
+	@msb=$$($(HANDOFF_SCAN_MSB) $(HANDOFF_DIR)/$(BLOCK_TOP).v | head -n 1); \
+		[ -n "$$msb" ] || { echo "handoff: FAIL no scan_in bus in $(HANDOFF_DIR)/$(BLOCK_TOP).v"; exit 1; }; \
+		echo "handoff: checking $(BLOCK_TOP) with $$((msb + 1)) scan chains"; \
+		python3 scripts/check_handoff.py all $(HANDOFF_DIR) --top $(BLOCK_TOP) --chains $$((msb + 1)) \
+		--work $(HANDOFF_WORK) --def $(LAYOUT_DIR)/final.def --bumps $(BLOCK_BUMPS) --limits $(BLOCK_LIMITS) \
+		> $(HANDOFF_WORK)/check.log 2>&1; \
 		status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status
 
 # Copy a file that another step made, and fail if it is missing

@@ -11,3 +11,6 @@ BLOCK_LIMITS := signoff/cse64.limits.toml
 # A whole run at about 115,000 placed cells needs most of the memory, so it
 # takes four cores.
 BLOCK_SIGNOFF_CORES := 4
+
+# Every unit stands below the wrapper instance u_core
+BLOCK_PREFIX := u_core.

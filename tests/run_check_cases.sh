@@ -23,6 +23,24 @@ expect_fail() {
     fi
 }
 
+# Expect a check to pass on its good input and to say so
+expect_pass() {
+    local label=$1 says=$2
+    shift 2
+    echo "cases: $label"
+    local output status
+    output=$("$@" 2>&1)
+    status=$?
+    if [ "$status" -eq 0 ] && grep -q -- "$says" <<<"$output"; then
+        echo "cases: $label passes as it should"
+        passed=$((passed + 1))
+    else
+        echo "$output" | tail -n 5
+        echo "cases: $label did not pass with '$says' (exit $status)"
+        failed=$((failed + 1))
+    fi
+}
+
 expect_fail "SLVT share" "SLVT share 50.0% is over 28%" \
     python3 scripts/check_vt.py tests/cases/vt_slvt_heavy.def
 expect_fail "scan groups" "holds f1, clocked by group 1" \
@@ -43,13 +61,15 @@ expect_fail "stage paths" "paths: FAIL missing tests/cases/no_such.spef" \
     make --no-print-directory report-paths PATHS_DEF=tests/cases/spread_late_flop.def PATHS_CORNER=FF PATHS_SPEF=tests/cases/no_such.spef
 expect_fail "hand-off abstract" "LEF size 12.000 x 7.500 um is not the die 12.000 x 8.000 um" \
     python3 scripts/check_handoff.py lef tests/cases/handoff_lef_size/cse_top.lef tests/cases/handoff_lef_size/die.def \
-    tests/cases/handoff_lef_size/cse_top.v tests/cases/handoff_lef_size/bumps.toml
+    tests/cases/handoff_lef_size/cse_top.v tests/cases/handoff_lef_size/bumps.toml --top cse_top
 expect_fail "hand-off model" "smp_valid max: model -140.00 ps, block -160.00 ps" \
     python3 scripts/check_handoff.py model tests/cases/handoff_model_off/cse_top_func_SS.lib \
-    tests/cases/handoff_model_off/paths.rpt tests/cases/handoff_model_off/effective.sdc func SS
+    tests/cases/handoff_model_off/paths.rpt tests/cases/handoff_model_off/effective.sdc func SS --top cse_top
 expect_fail "hand-off output" "+6.00 ps is over 3.35 ps" \
     python3 scripts/check_handoff.py model tests/cases/handoff_output_off/cse_top_func_SS.lib \
-    tests/cases/handoff_output_off/paths.rpt tests/cases/handoff_output_off/effective.sdc func SS
+    tests/cases/handoff_output_off/paths.rpt tests/cases/handoff_output_off/effective.sdc func SS --top cse_top
+expect_fail "hand-off chain count" "gives 71 chains numbered 0 to 70, not 72 numbered 0 to 71" \
+    python3 scripts/check_handoff.py chains tests/cases/handoff_chain_count/scan_chains.txt --chains 72
 
 expect_fail "unit power" "line 3 has 4 fields" \
     python3 scripts/power_units.py tests/cases/power_units_short_line/instances.tsv tests/cases/power_units_short_line/cse_top.v
@@ -59,6 +79,39 @@ expect_fail "gate copies" "has another enable than u_regs.u_config_gate.u_icg" \
 
 expect_fail "flow slack" "hold -3.2 ps in func_fast, not in the pending list" \
     python3 scripts/check_flow.py tests/cases/flow_negative_hold/summary.rpt tests/cases/flow_negative_hold/drc.rpt signoff/pending
+
+expect_pass "drop map" "VDD left and VSS right in func, scale 0 to 10.25 mV" \
+    python3 scripts/drop_map.py tests/cases/drop_map_hotspots /tmp/cse_drop_map_case.png --supply 0.7 --mode func
+expect_fail "drop map without voltages" "VDD.voltage.csv holds no voltages" \
+    python3 scripts/drop_map.py tests/cases/drop_map_empty /tmp/cse_drop_map_empty.png --supply 0.7 --mode func
+
+# Unit names below the wrapper instance of cse64
+expect_fail "scan groups in a wrapper" "holds u_core.f1, clocked by group 1" \
+    python3 scripts/check_scan.py tests/cases/scan_group_crossing_wrapped.def
+expect_pass "floorplan in a wrapper" "floorplan: PASS" \
+    python3 scripts/check_floorplan.py tests/cases/floorplan_wrapped.def --prefix u_core.
+expect_fail "floorplan in a wrapper without its prefix" "holds u_core.u_table.g_bank\[0\].u_sram.u_memory, u_core.u_table.g_bank\[1\].u_sram.u_memory, not the table pair" \
+    python3 scripts/check_floorplan.py tests/cases/floorplan_wrapped.def
+expect_fail "shift spread in a wrapper" "FAIL group 0 spreads 109.2[0-9]* ps, between u_core.early_0/CLK and u_core.late_0/CLK" \
+    make --no-print-directory check-spread SPREAD_DEF=tests/cases/spread_late_flop_wrapped.def SPREAD_CORNER=FF SPREAD_SPEF= \
+    SPREAD_CHAINS=tests/cases/spread_chains.txt
+expect_pass "unit power table" "^u_store.g_bank  *13.00  *2  *2  *100.0%  *1$" \
+    python3 scripts/power_units.py tests/cases/power_units_plain/instances.tsv tests/cases/power_units_plain/cse_top.v
+expect_pass "unit power table in a wrapper" "^u_store.g_bank  *13.00  *2  *2  *100.0%  *1$" \
+    python3 scripts/power_units.py tests/cases/power_units_wrapper/instances.tsv tests/cases/power_units_wrapper/cse64_top.v --prefix u_core.
+
+# Library of both blocks
+library_python=${PYTHON_EXE:-python3}
+library_cases=tests/cases/library_merge
+expect_pass "library" "PASS wrote /tmp/cse_library_case.gds with cse64_top and cse_top" \
+    "$library_python" scripts/merge_library.py $library_cases/cse_top.gds $library_cases/cse64_top.gds \
+    -o /tmp/cse_library_case.gds --top cse_top --top cse64_top
+expect_fail "library with a changed shared cell" "cells of the same name differ between the blocks: INVx1_ASAP7_75t_R" \
+    "$library_python" scripts/merge_library.py $library_cases/cse_top.gds $library_cases/cse64_top_inverter_moved.gds \
+    -o /tmp/cse_library_case.gds --top cse_top --top cse64_top
+expect_fail "library of one block twice" "top cells are cse_top, not exactly cse64_top and cse_top" \
+    "$library_python" scripts/merge_library.py $library_cases/cse_top.gds $library_cases/cse_top.gds \
+    -o /tmp/cse_library_case.gds --top cse_top --top cse64_top
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
