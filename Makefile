@@ -56,7 +56,7 @@ ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
 
 ci-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF) $(PREFIX_OPTION)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) $(PREFIX_OPTION) --units $(BLOCK_FLOORPLAN_OPTIONS)
 	python3 scripts/check_scan.py $(PLACED_DEF)
 
 ci-cases:
@@ -70,7 +70,7 @@ checks-final: $(LAYOUT_DIR)/final.gds
 	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.def
 	python3 scripts/check_scan.py $(LAYOUT_DIR)/final.def
 	python3 scripts/utilization.py $(LAYOUT_DIR)/final.def
-	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/final.def $(PREFIX_OPTION)
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/final.def $(PREFIX_OPTION) --units $(BLOCK_FLOORPLAN_OPTIONS)
 	python3 scripts/check_flow.py $(LAYOUT_DIR)/finish/summary.rpt $(LAYOUT_DIR)/route/drc.rpt signoff/pending
 	$(MAKE) spread-final
 	$(MAKE) paths-final

@@ -14,3 +14,6 @@ BLOCK_SIGNOFF_CORES := 4
 
 # Every unit stands below the wrapper instance u_core
 BLOCK_PREFIX := u_core.
+
+# Ingest held at mid-height beside the sample pins
+BLOCK_FLOORPLAN_OPTIONS := --ingest-middle

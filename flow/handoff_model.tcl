@@ -22,16 +22,22 @@ write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $::env(H
 # Report the sample ports that the model check compares
 # Each port is paired with the clock that it is sampled against, because
 # the model leaves out the ring's bounded crossings into clk.
+set last [expr {[llength [get_ports scan_in*]] - 1}]
+set per_group [expr {($last + 1) / 4}]
 if {$mode eq "func"} {
   set inputs {smp_valid clk smp_data[47] clk bus_in[0] clk bus_in[519] clk path_ready clk
     beam_ready clk ring_in_valid ring_clk ring_in_data[31] ring_clk scan_in[0] clk}
-  set outputs {path_valid clk path_data[0] clk bus_out[0] clk bus_out[519] clk beam_valid clk
-    beam_index[4] clk ring_out_valid ring_clk ring_out_data[0] ring_clk scan_out[47] clk}
+  set outputs [list path_valid clk path_data\[0\] clk bus_out\[0\] clk bus_out\[519\] clk beam_valid clk \
+    beam_index\[4\] clk ring_out_valid ring_clk ring_out_data\[0\] ring_clk scan_out\[$last\] clk]
 } else {
-  set inputs {scan_in[0] shift_clk0 scan_in[12] shift_clk1 scan_in[24] shift_clk2 scan_in[36] shift_clk3
-    scan_in[47] shift_clk3}
-  set outputs {scan_out[0] shift_clk0 scan_out[12] shift_clk1 scan_out[24] shift_clk2 scan_out[36] shift_clk3
-    scan_out[47] shift_clk3}
+  set inputs {}
+  set outputs {}
+  foreach group {0 1 2 3} {
+    lappend inputs "scan_in\[[expr {$group * $per_group}]\]" shift_clk$group
+    lappend outputs "scan_out\[[expr {$group * $per_group}]\]" shift_clk$group
+  }
+  lappend inputs "scan_in\[$last\]" shift_clk3
+  lappend outputs "scan_out\[$last\]" shift_clk3
 }
 set report $::env(HANDOFF_REPORT)
 file delete $report

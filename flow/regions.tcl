@@ -136,12 +136,38 @@ foreach inst [instances_of {^(u_ingest|u_broadcast|u_lanes)\.}] {
     lappend channel_lanes $inst
   }
 }
-make_region capture [list [expr {$core_x0 + $bus_strip}] $core_y0 [expr {$field_x0 - $halo}] $core_y1] $capture
+set strip_x0 [expr {$core_x0 + $bus_strip}]
+set strip_x1 [expr {$field_x0 - $halo}]
+if {![llength $channel_lanes]} {
+  make_region capture [list $strip_x0 $core_y0 $strip_x1 $core_y1] $capture
+} else {
+  # Hold the ingest at mid-height beside the sample pins
+  # Its band takes the strips' 55% density, and the strip's lane groups
+  # stand above and below it.
+  set ingest {}
+  set others {}
+  set ingest_area 0.0
+  foreach inst $capture {
+    if {[regexp {^u_ingest\.} [core_name [owner_name $inst]]]} {
+      lappend ingest $inst
+      set master [$inst getMaster]
+      set ingest_area [expr {$ingest_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    } else {
+      lappend others $inst
+    }
+  }
+  set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
+  set band [expr {$ingest_area * $growth / 0.55 / ($strip_x1 - $strip_x0) / 2.0}]
+  make_region ingest [list $strip_x0 [expr {$middle_y - $band}] $strip_x1 [expr {$middle_y + $band}]] $ingest
+  make_region capture [list $strip_x0 $core_y0 $strip_x1 [expr {$middle_y - $band}]] $others
+  odb::dbBox_create [[block] findRegion capture] [dbu $strip_x0] [dbu [expr {$middle_y + $band}]] \
+    [dbu $strip_x1] [dbu $core_y1]
+}
 
 # Lane groups in the west end of the middle channel
 # They take the channel's height at the strips' 55% density once placement
-# has added its growth, and the ring logic moves east beyond them.
-set ring_x0 $field_x0
+# has added its growth. The ring logic then moves east of the middle bus
+# stage, out of the way of the broadcast and the dumps.
 if {[llength $channel_lanes]} {
   set lane_area 0.0
   foreach inst $channel_lanes {
@@ -149,8 +175,7 @@ if {[llength $channel_lanes]} {
     set lane_area [expr {$lane_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set lane_length [expr {$lane_area * $growth / 0.55 / ($channel_y1 - $channel_y0)}]
-  set ring_x0 [expr {$field_x0 + $lane_length}]
-  make_region lanes [list $field_x0 $channel_y0 $ring_x0 $channel_y1] $channel_lanes
+  make_region lanes [list $field_x0 $channel_y0 [expr {$field_x0 + $lane_length}] $channel_y1] $channel_lanes
 }
 
 # Slow logic in the middle channel
@@ -159,7 +184,12 @@ if {[llength $channel_lanes]} {
 # so they leave the strips to the logic that has to be fast.
 set third [expr {($field_x1 - $field_x0) / 3.0}]
 set ring [instances_of {^(u_ring_node|u_regs|u_ring_reset_sync)\.}]
-set ring_x1 [expr {min($ring_x0 + $third, $middle_x - 10.0)}]
+set ring_x0 $field_x0
+set ring_x1 [expr {$field_x0 + $third}]
+if {[llength $channel_lanes]} {
+  set ring_x0 [expr {$middle_x + 10.0}]
+  set ring_x1 [expr {$field_x1 - $third}]
+}
 make_region ring [list $ring_x0 $channel_y0 $ring_x1 $channel_y1] $ring
 set slow [instances_of {^u_extractor\.(u_path_table|.*u_divider)}]
 make_region slow [list [expr {$field_x1 - $third}] $channel_y0 $field_x1 $channel_y1] $slow

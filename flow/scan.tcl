@@ -249,7 +249,22 @@ puts "gates split into $copies more copies"
 # Re-home the remaining scan-enable loads by their stripe
 # Group 0's own mux keeps scan_en[0]. An inverter or buffer between the port
 # and its loads, as synthesis leaves in front of the memories' access
-# enables, gets one copy a stripe so that each load hears its own group.
+# enables, gets one copy a stripe so that each load hears its own group. A
+# load that drives a memory takes the memory's group, which may lie across a
+# stripe boundary from the load itself, or its enable would be timed from
+# one phase into another.
+proc load_group {inst} {
+  set net [output_net $inst]
+  if {$net ne "NULL"} {
+    foreach sink [loads $net] {
+      if {[[[$sink getInst] getMaster] isBlock]} {
+        return [stripe [centre_x [$sink getInst]]]
+      }
+    }
+  }
+  return [stripe [centre_x $inst]]
+}
+
 set moved 0
 set copied 0
 foreach iterm [loads [dict get $scan_enable 0]] {
@@ -258,14 +273,14 @@ foreach iterm [loads [dict get $scan_enable 0]] {
     continue
   }
   if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
-    move_pin $iterm [dict get $scan_enable [stripe [centre_x $inst]]]
+    move_pin $iterm [dict get $scan_enable [load_group $inst]]
     incr moved
     continue
   }
   set by_group [dict create]
   set output [output_net $inst]
   foreach load [loads $output] {
-    dict lappend by_group [stripe [centre_x [$load getInst]]] $load
+    dict lappend by_group [load_group [$load getInst]] $load
   }
   dict for {group pins} $by_group {
     set name "[$inst getName]_group$group"

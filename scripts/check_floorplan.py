@@ -16,6 +16,8 @@ CHANNEL_UM = 14.0
 HALO_UM = 1.0
 EDGE_UM = 0.5
 TOP_SIGNAL_LAYER = 7
+INGEST_BAND = 0.1
+LANE = re.compile(r"u_lanes\.g_lane\[(\d+)\]\.")
 
 # Edge and pin layers of each interface
 SIDES = [
@@ -151,6 +153,67 @@ def check_pins(layout, failures):
                 failures.append(f"scan ports of group {group} reach east of those of group {group + 1}")
 
 
+def check_units(layout, prefix, ingest_middle, failures):
+    x0, y0, x1, y1 = layout.core()
+    memories = [place for master, place, _ in layout.components.values() if master == "fakeram_256x128" and place]
+    if not memories:
+        failures.append("no SRAM placed, so the units cannot be judged against the field")
+        return
+    field_x0 = min(x for x, _ in memories)
+    south_top = max((y for _, y in memories if y < (y0 + y1) / 2), default=y0) + 84.0
+    north_bottom = min((y for _, y in memories if y > (y0 + y1) / 2), default=y1)
+
+    # Gather the named cells of each unit
+    groups = {}
+    ingest = []
+    ring = []
+    for name, (_, place, _) in layout.components.items():
+        if place is None:
+            continue
+        inner = inner_name(name.replace("\\", ""), prefix)
+        lane = LANE.match(inner)
+        if lane:
+            groups.setdefault(int(lane.group(1)) // 16, []).append(place)
+        elif inner.startswith("u_ingest."):
+            ingest.append(place)
+        elif inner.startswith(("u_ring_node.", "u_regs.")):
+            ring.append(place)
+    if not groups or not ingest or not ring:
+        failures.append(f"unit cells missing: {sum(map(len, groups.values()))} lane, {len(ingest)} ingest, {len(ring)} ring")
+        return
+
+    # Lane groups west of mid-width, in dump-chain order
+    means = {group: sum(x for x, _ in cells) / len(cells) for group, cells in groups.items()}
+    for group in sorted(groups):
+        cells = groups[group]
+        stray = [(x, y) for x, y in cells if x >= (x0 + x1) / 2 or (x >= field_x0 and not south_top <= y <= north_bottom)]
+        print(f"floorplan: lane group {group}, {len(cells)} cells, mean x {means[group]:.1f} um, {len(stray)} outside the strip and channel")
+        if stray:
+            failures.append(f"{len(stray)} cells of lane group {group} outside the west strip and the west half of the channel")
+    # Groups in the strip share its width, so only the channel's groups are
+    # ordered, and every group in the strip comes before them in the chain
+    strip = sorted(group for group in groups if means[group] < field_x0)
+    channel = sorted((group for group in groups if means[group] >= field_x0), key=lambda group: means[group])
+    if channel != sorted(channel, reverse=True) or (strip and channel and min(strip) < max(channel)):
+        failures.append(f"lane groups {strip} in the strip and {channel} west to east in the channel, "
+                        f"not in dump-chain order {sorted(groups, reverse=True)}")
+
+    # Ingest in the west strip, at mid-height beside the sample pins if asked
+    ingest_x = sum(x for x, _ in ingest) / len(ingest)
+    ingest_y = sum(y for _, y in ingest) / len(ingest)
+    print(f"floorplan: ingest mean at {ingest_x:.1f} {ingest_y:.1f} um")
+    if ingest_x >= field_x0:
+        failures.append(f"ingest centred at x {ingest_x:.1f} um, not in the west strip")
+    if ingest_middle and abs(ingest_y - (y0 + y1) / 2) > INGEST_BAND * (y1 - y0):
+        failures.append(f"ingest centred at {ingest_x:.1f} {ingest_y:.1f} um, not at mid-height in the west strip")
+
+    # Ring node and registers east of the lanes
+    ring_x = sum(x for x, _ in ring) / len(ring)
+    print(f"floorplan: ring node and registers mean x {ring_x:.1f} um")
+    if ring_x <= max(means.values()):
+        failures.append(f"ring node and registers centred at x {ring_x:.1f} um, not east of the lanes")
+
+
 def check_layers(layout, failures):
     high = sorted(layer for layer in layout.wire_layers
                   if layer.startswith("M") and int(layer[1:]) > TOP_SIGNAL_LAYER)
@@ -163,6 +226,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--final", action="store_true", help="a final layout, held to the utilization from below too")
+    parser.add_argument("--ingest-middle", action="store_true", help="with --units, hold the ingest at mid-height")
+    parser.add_argument("--units", action="store_true", help="also judge where the lanes, ingest and ring logic stand")
     parser.add_argument("--prefix", default="", help="wrapper instance path in front of the unit names, such as u_core.")
     args = parser.parse_args()
     failures = []
@@ -175,6 +240,10 @@ def main():
         check_macros(layout, masters, args.prefix, failures)
         check_pins(layout, failures)
         check_layers(layout, failures)
+        if args.units:
+            check_units(layout, args.prefix, args.ingest_middle, failures)
+        else:
+            print("floorplan: unit placement not judged (no --units)")
     except CheckError as error:
         failures.append(str(error))
 

@@ -113,5 +113,11 @@ expect_fail "library of one block twice" "top cells are cse_top, not exactly cse
     "$library_python" scripts/merge_library.py $library_cases/cse_top.gds $library_cases/cse_top.gds \
     -o /tmp/cse_library_case.gds --top cse_top --top cse64_top
 
+# Lane groups of the derivative
+expect_pass "lane groups in dump-chain order" "floorplan: PASS" \
+    python3 scripts/check_floorplan.py tests/cases/floorplan_lane_groups.def --prefix u_core. --units --ingest-middle
+expect_fail "lane groups out of order" "lane groups \[2, 3\] in the strip and \[0, 1\] west to east in the channel" \
+    python3 scripts/check_floorplan.py tests/cases/floorplan_lane_order.def --prefix u_core. --units --ingest-middle
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
