@@ -69,7 +69,9 @@
       "tb/cse_model_pkg.sv",
       "tb/cse_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb/blocks/cse"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

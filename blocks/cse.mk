@@ -6,3 +6,8 @@ BLOCK_DESIGN := design.json
 BLOCK_CONFIG := signoff/cse.toml
 BLOCK_BUMPS := signoff/cse.bumps.toml
 BLOCK_LIMITS := signoff/cse.limits.toml
+
+# Bench include folder, scan chains and the engine's place in the netlist
+BLOCK_BENCH_INC := tb/blocks/cse
+BLOCK_SCAN_CHAINS := 48
+BLOCK_ENGINE :=

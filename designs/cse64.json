@@ -70,7 +70,9 @@
       "tb/cse_model_pkg.sv",
       "tb/cse_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb/blocks/cse64"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

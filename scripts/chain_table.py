@@ -5,9 +5,7 @@ import argparse
 import re
 import sys
 
-CHAINS = 48
-CHAINS_PER_GROUP = 12
-GROUPS = CHAINS // CHAINS_PER_GROUP
+GROUPS = 4
 LINE = re.compile(r"^chain\s+(\d+)\s+group\s+(\d+)\s+length\s+(\d+)\s+first\s+(\S+)(?:\s+at\s+\S+\s+\S+)?"
                   r"\s+last\s+(\S+)(?:\s+at\s+\S+\s+\S+)?\s*$")
 CELL = re.compile(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
@@ -20,8 +18,7 @@ SCAN_ENABLE = re.compile(r"^scan_en\[(\d+)\]$")
 # the table memory's read data in the capture cycle whenever the shifted-in
 # state has the ring read return flag set (rtl/cse_table.sv), so it depends
 # on the seed.
-MEMORY_REGISTERS = re.compile(
-    r"^\\?(u_store\.g_bank\[\d+\]\.u_bank\.word|u_table\.table_data|u_table\.table_access_rdata)\[\d+\]")
+MEMORY_REGISTERS = r"(u_store\.g_bank\[\d+\]\.u_bank\.word|u_table\.table_data|u_table\.table_access_rdata)\[\d+\]"
 
 
 def fail(message):
@@ -53,7 +50,7 @@ def buffer_drivers(cells):
     return driver, inverted
 
 
-def trace_chains(cells):
+def trace_chains(cells, count):
     driver, _ = buffer_drivers(cells)
 
     # Map scan outputs to flops
@@ -72,7 +69,7 @@ def trace_chains(cells):
         follower[flop_of_output.get(net, net)] = name
 
     chains = []
-    for chain in range(CHAINS):
+    for chain in range(count):
         order = []
         current = f"scan_in[{chain}]"
         while current in follower and len(order) <= len(scan_input):
@@ -82,7 +79,7 @@ def trace_chains(cells):
     return chains
 
 
-def trace_gates(cells, chains):
+def trace_gates(cells, chains, per_group):
     """Find the clock gate in front of every chain flop.
 
     Returns the gates in name order, each as (instance, group, scan enable
@@ -120,7 +117,7 @@ def trace_gates(cells, chains):
 
     gates = []
     for gate in sorted(positions, key=natural):
-        groups = sorted({chain // CHAINS_PER_GROUP for chain, _ in positions[gate]})
+        groups = sorted({chain // per_group for chain, _ in positions[gate]})
         if len(groups) != 1:
             fail(f"{gate} clocks flops of groups {groups}")
         upstream, _ = root(gate_pins[gate].get("CLK", ""))
@@ -184,11 +181,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("chains", help="chains.txt of the layout")
     parser.add_argument("-o", "--output", required=True, help="length table, one hex length a line")
+    parser.add_argument("--count", type=int, required=True, help="scan chains of the block, a multiple of 4")
+    parser.add_argument("--engine", default="", help="instance path of the engine in the netlist, with its dot")
     parser.add_argument("--netlist", help="routed netlist to trace the chains and clock gates in")
     parser.add_argument("--memory-output", help="chain and position of every memory read register")
     parser.add_argument("--gate-table", help="clock gate of every chain position, and each gate's group")
     parser.add_argument("--gate-probes", help="bench include that samples every gate enable and gated flop input")
     args = parser.parse_args()
+    if args.count < GROUPS or args.count % GROUPS:
+        fail(f"--count {args.count} is not a positive multiple of {GROUPS}")
+    count = args.count
+    per_group = count // GROUPS
+    memory_registers = re.compile(r"^\\?" + re.escape(args.engine) + MEMORY_REGISTERS)
 
     # Read the chain list
     try:
@@ -197,30 +201,32 @@ def main():
     except OSError as error:
         fail(f"cannot read {args.chains}: {error.strerror}")
 
-    lengths = {}
+    entries = []
     for number, text in enumerate(lines, 1):
         if not text.strip():
             continue
         match = LINE.match(text)
         if not match:
             fail(f"{args.chains}:{number}: cannot parse '{text}'")
-        chain, group, length = (int(match.group(i)) for i in (1, 2, 3))
-        if chain >= CHAINS or chain in lengths:
+        entries.append((number, *(int(match.group(i)) for i in (1, 2, 3))))
+
+    # Refuse a list of another block before judging its groups
+    if len(entries) != count:
+        fail(f"{args.chains} lists {len(entries)} chains, the block has {count}")
+
+    lengths = {}
+    for number, chain, group, length in entries:
+        if chain >= count or chain in lengths:
             fail(f"{args.chains}:{number}: chain {chain} out of range or repeated")
-        if group != chain // CHAINS_PER_GROUP:
-            fail(f"{args.chains}:{number}: chain {chain} is in group {group}, expected {chain // CHAINS_PER_GROUP}")
+        if group != chain // per_group:
+            fail(f"{args.chains}:{number}: chain {chain} is in group {group}, expected {chain // per_group}")
         if length < 1:
             fail(f"{args.chains}:{number}: chain {chain} has length {length}")
         lengths[chain] = length
 
-    # Check that every chain is listed
-    missing = [chain for chain in range(CHAINS) if chain not in lengths]
-    if missing:
-        fail(f"{args.chains}: chains {missing} missing")
-
     # Write one hex length a line, chain 0 first
     with open(args.output, "w") as handle:
-        for chain in range(CHAINS):
+        for chain in range(count):
             handle.write(f"{lengths[chain]:x}\n")
 
     if not args.netlist:
@@ -228,7 +234,7 @@ def main():
             fail("the memory registers and the gate table need --netlist")
     else:
         cells = read_cells(args.netlist)
-        chains = trace_chains(cells)
+        chains = trace_chains(cells, count)
         traced = sum(len(order) for order in chains)
         print(f"chain_table: {traced} flops traced in {args.netlist}")
 
@@ -238,7 +244,7 @@ def main():
         with open(args.memory_output, "w") as handle:
             for chain, order in enumerate(chains):
                 for position, name in enumerate(order):
-                    if MEMORY_REGISTERS.match(name):
+                    if memory_registers.match(name):
                         handle.write(f"{chain} {position}\n")
                         count += 1
         if count == 0:
@@ -252,7 +258,7 @@ def main():
         for chain, order in enumerate(chains):
             if len(order) != lengths[chain]:
                 fail(f"chain {chain} traces to {len(order)} flops in {args.netlist}, the list gives {lengths[chain]}")
-        gates, icg_count = trace_gates(cells, chains)
+        gates, icg_count = trace_gates(cells, chains, per_group)
         write_gates(gates, chains, args.gate_table, args.gate_probes, args.netlist)
         gated = [0] * GROUPS
         gate_count = [0] * GROUPS
@@ -266,7 +272,7 @@ def main():
 
     shortest = min(lengths.values())
     longest = max(lengths.values())
-    print(f"chain_table: {CHAINS} chains, lengths {shortest} to {longest}, {sum(lengths.values())} flops, written to {args.output}")
+    print(f"chain_table: {count} chains, lengths {shortest} to {longest}, {sum(lengths.values())} flops, written to {args.output}")
 
 
 if __name__ == "__main__":

@@ -4,7 +4,10 @@
 
 module cse_chain_tb;
 
-  localparam int CHAINS = 48;
+  // Top and chain count of the block under test
+  `include "cse_block.svh"
+
+  localparam int CHAINS = SCAN_CHAINS;
   localparam int GROUPS = 4;
   localparam int CHAINS_PER_GROUP = CHAINS / GROUPS;
   localparam int MARGIN = 24;
@@ -33,10 +36,10 @@ module cse_chain_tb;
   logic [31:0]  ring_out_data;
   logic         test_mode = 0;
   logic [3:0]   scan_en = '0;
-  logic [47:0]  scan_in = '0;
-  logic [47:0]  scan_out;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
 
-  cse_top dut (
+  `CSE_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .smp_valid      (smp_valid),

@@ -5,6 +5,9 @@
 module cse_tb;
   import cse_model_pkg::*;
 
+  // Top, lanes and chain count of the block under test
+  `include "cse_block.svh"
+
   // Ports
   logic         clk;
   logic         rst_n;
@@ -27,10 +30,10 @@ module cse_tb;
   logic         test_clk;
   logic         test_mode;
   logic [3:0]   scan_en;
-  logic [47:0]  scan_in;
-  logic [47:0]  scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
-  cse_top dut (
+  `CSE_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .smp_valid      (smp_valid),
@@ -104,6 +107,14 @@ module cse_tb;
 
   function automatic int random_below(int limit);
     return int'(next_random() % limit);
+  endfunction
+
+  // Draw one bit for every scan chain
+  function automatic logic [SCAN_CHAINS-1:0] random_chains();
+    logic [32 * ((SCAN_CHAINS + 31) / 32) - 1:0] words;
+    for (int w = 0; w < (SCAN_CHAINS + 31) / 32; w++)
+      words[32 * w +: 32] = next_random();
+    return words[SCAN_CHAINS-1:0];
   endfunction
 
   // ------------------------------------------------------------------
@@ -1709,9 +1720,10 @@ module cse_tb;
     $display("FIGURE shift_start_ns %0.1f", shift_start);
     while ($realtime - shift_start < 4000.0) begin
       @(posedge test_clk);
-      scan_in <= {next_random(), next_random()} ^ scan_in ^ {next_random(), next_random()};
-      if (scan_out === 48'hx)
-        fail("scan_out unknown in shift");
+      scan_in <= random_chains() ^ scan_in ^ random_chains();
+      for (int c = 0; c < SCAN_CHAINS; c++)
+        if ($isunknown(scan_out[c]))
+          fail($sformatf("scan_out of chain %0d (group %0d) unknown in shift", c, c / (SCAN_CHAINS / 4)));
     end
     $display("FIGURE shift_end_ns %0.1f", $realtime);
     test_clk_running = 0;
@@ -2349,7 +2361,7 @@ module cse_tb;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 0.7407;
     if (!$value$plusargs("expect_lanes=%d", expect_lanes))
-      expect_lanes = 0;
+      expect_lanes = BLOCK_LANES;
     if (!$value$plusargs("verbose=%d", verbose))
       verbose = 0;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);

@@ -6,6 +6,7 @@ module cse_tb_lanes80;
 
   cse_tb bench ();
 
-  defparam cse_tb_lanes80.bench.dut.LANES = 80;
+  // The block file of the bench names the engine inside the block's top
+  defparam cse_tb_lanes80.bench.`CSE_ENGINE.LANES = 80;
 
 endmodule

@@ -4,6 +4,9 @@
 
 module cse_xcheck_tb;
 
+  // Top and chain count of the block under test
+  `include "cse_block.svh"
+
   logic         clk = 0;
   logic         ring_clk = 0;
   logic         test_clk = 0;
@@ -25,10 +28,10 @@ module cse_xcheck_tb;
   logic [31:0]  ring_out_data;
   logic         test_mode;
   logic [3:0]   scan_en;
-  logic [47:0]  scan_in;
-  logic [47:0]  scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
-  cse_top dut (
+  `CSE_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .smp_valid      (smp_valid),
@@ -82,6 +85,9 @@ module cse_xcheck_tb;
         report_unknown("beam_index");
       if (path_valid === 1'b1 && $isunknown(path_data))
         report_unknown("path_data");
+      for (int c = 0; c < SCAN_CHAINS; c++)
+        if ($isunknown(scan_out[c]))
+          report_unknown($sformatf("scan_out of chain %0d", c));
       if (beam_valid === 1'b1 && beam_ready === 1'b1)
         beam_requests++;
       beam_ready <= ~beam_ready;
@@ -147,8 +153,8 @@ module cse_xcheck_tb;
     send_frame(1, 8'h01, 1);
     repeat (1500) @(posedge ring_clk);
 
-    $display("[%0t] %0d clk checks, %0d ring checks, %0d beam handshakes, %0d ring answers", $time, clk_checks,
-             ring_checks, beam_requests, answers);
+    $display("[%0t] %0d clk checks of %0d scan outputs and the valids, %0d ring checks, %0d beam handshakes, %0d ring answers",
+             $time, clk_checks, SCAN_CHAINS, ring_checks, beam_requests, answers);
     if (answers < 2) begin
       $display("BENCH FAIL the node answered %0d of 2 frames", answers);
       $error("ring frames not answered");

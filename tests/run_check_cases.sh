@@ -60,5 +60,17 @@ expect_fail "gate copies" "has another enable than u_regs.u_config_gate.u_icg" \
 expect_fail "flow slack" "hold -3.2 ps in func_fast, not in the pending list" \
     python3 scripts/check_flow.py tests/cases/flow_negative_hold/summary.rpt tests/cases/flow_negative_hold/drc.rpt signoff/pending
 
+# Run the X check on a copy of cse64's top with one scan output unknown
+xcheck_scan_out() {
+    make --no-print-directory sim-xcheck BLOCK=cse64 BLOCK_RTL_LIST=tests/cases/xcheck_scan_out_x/files.f \
+        SIM_DIR=build/cse64/xcheck-case && return 0
+    grep -m 1 "unknown after reset" build/cse64/xcheck-case/xcheck/xcheck.log
+    return 1
+}
+expect_fail "X check of the scan outputs" "scan_out of chain 71 is unknown after reset" xcheck_scan_out
+
+expect_fail "chain list count" "lists 48 chains, the block has 72" \
+    python3 scripts/chain_table.py tests/cases/chains_length_off.txt --count 72 -o /tmp/cse_chain_count_case.hex
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
