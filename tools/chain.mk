@@ -10,6 +10,10 @@ CHAIN_BAD_LIST ?= $(CHAIN_DIR)/negative/chains_length_off.txt
 CHAIN_BAD_CHAIN ?= 17
 CHAIN_GATE_GROUP ?= 1
 
+# Chains of scan group 0, and the phase-0 clock gate inside the engine
+CHAIN_GROUP0 := $(shell seq -s ' ' 0 $$(( $(BLOCK_SCAN_CHAINS) / 4 - 1 )))
+CHAIN_PHASE0_GATE := $(BLOCK_ENGINE)u_clock_ctrl.u_phase_gate[0].u_icg
+
 # A netlist with gated register banks sets this to 1, so that a gate table
 # without gated flops fails the runs instead of skipping the gate check
 CHAIN_REQUIRE_GATES ?= 1
@@ -25,7 +29,8 @@ CHAIN_MODELS := $(CHAIN_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 # netlist run on generated wrappers over the RVT models
 CHAIN_POPPY = poppy sim -nospecify --threads $(CHAIN_THREADS) --cache $(CHAIN_DIR)/poppy-cache \
 	$(CHAIN_MODELS) $(CHAIN_DIR)/wrappers.v tb/models/fakeram_256x128.sv $(CHAIN_NETLIST) \
-	+incdir+$(CHAIN_DIR) tb/cse_chain_tb.sv --top cse_chain_tb +memory_registers=$(CHAIN_DIR)/memory_registers.txt \
+	+incdir+$(CHAIN_DIR) +incdir+$(BLOCK_BENCH_INC) tb/cse_chain_tb.sv --top cse_chain_tb \
+	+memory_registers=$(CHAIN_DIR)/memory_registers.txt \
 	+gate_table=$(CHAIN_DIR)/gates.txt $(if $(filter 1,$(CHAIN_REQUIRE_GATES)),+require_gates)
 
 .PHONY: sim-chains sim-chains-negative chain-inputs
@@ -35,7 +40,7 @@ CHAIN_POPPY = poppy sim -nospecify --threads $(CHAIN_THREADS) --cache $(CHAIN_DI
 chain-inputs:
 	@mkdir -p $(CHAIN_DIR)
 	python3 scripts/chain_table.py $(CHAIN_LIST) -o $(CHAIN_DIR)/lengths.hex \
-		--netlist $(CHAIN_NETLIST) --memory-output $(CHAIN_DIR)/memory_registers.txt \
+		--count $(BLOCK_SCAN_CHAINS) --engine '$(BLOCK_ENGINE)' --netlist $(CHAIN_NETLIST) --memory-output $(CHAIN_DIR)/memory_registers.txt \
 		--gate-table $(CHAIN_DIR)/gates.txt --gate-probes $(CHAIN_DIR)/gate_probes.svh
 	python3 scripts/cell_wrappers.py $(CHAIN_NETLIST) $(CHAIN_MODELS) -o $(CHAIN_DIR)/wrappers.v
 
@@ -61,7 +66,7 @@ sim-chains: chain-inputs
 # chain CHAIN_BAD_CHAIN in a copy of CHAIN_LIST, so that it follows the
 # layout. The third is the fault of the two mutants that the engine bench
 # cannot see (a phase-0 compare or gate enable stuck at 0): the load must
-# fail on exactly the chains of group 0 (0 to 11), which never shift. The
+# fail on exactly the chains of group 0 (CHAIN_GROUP0), which never shift. The
 # fourth takes the gate with the most flops in group CHAIN_GATE_GROUP (the
 # lowest number on a tie) from the gate table, and the load must fail on
 # exactly the chains that hold its flops, which then shift only while the
@@ -71,7 +76,7 @@ sim-chains-negative: chain-inputs
 	@mkdir -p $(CHAIN_DIR)/negative
 	awk -v chain=$(CHAIN_BAD_CHAIN) '$$1 == "chain" && $$2 == chain {$$6 = $$6 + 1} {print}' \
 		$(CHAIN_LIST) > $(CHAIN_DIR)/negative/chains_length_off.txt
-	python3 scripts/chain_table.py $(CHAIN_BAD_LIST) -o $(CHAIN_DIR)/negative/lengths.hex
+	python3 scripts/chain_table.py $(CHAIN_BAD_LIST) -o $(CHAIN_DIR)/negative/lengths.hex --count $(BLOCK_SCAN_CHAINS)
 	@pass=0; fail=0; \
 	log=$(CHAIN_DIR)/negative/length_off.log; \
 	$(CHAIN_POPPY) +chain_table=$(CHAIN_DIR)/negative/lengths.hex +seed=1 > $$log 2>&1; \
@@ -83,13 +88,13 @@ sim-chains-negative: chain-inputs
 	echo "enables raised with test_clk high: $$(tail -n 1 $$log), $$(grep -c '^MISMATCH hold' $$log) hold mismatches reported"; \
 	if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && grep -q '^MISMATCH hold' $$log; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	log=$(CHAIN_DIR)/negative/phase0_off.log; \
-	if python3 scripts/tie_pin.py $(CHAIN_NETLIST) 'u_clock_ctrl.u_phase_gate[0].u_icg' ENA 0 \
+	if python3 scripts/tie_pin.py $(CHAIN_NETLIST) '$(CHAIN_PHASE0_GATE)' ENA 0 \
 	    -o $(CHAIN_DIR)/negative/phase0_off.v > $$log 2>&1 \
 	  && $(subst $(CHAIN_NETLIST),$(CHAIN_DIR)/negative/phase0_off.v,$(CHAIN_POPPY)) \
 	    +chain_table=$(CHAIN_DIR)/lengths.hex +seed=1 +report_limit=100000 >> $$log 2>&1; then :; fi; \
 	bad=$$(grep '^MISMATCH load' $$log | awk '{print $$4}' | sort -un | tr '\n' ' '); \
 	echo "phase-0 gate enable tied to 0: $$(tail -n 1 $$log), load mismatches on chains $$bad"; \
-	if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && [ "$$bad" = "0 1 2 3 4 5 6 7 8 9 10 11 " ]; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && [ "$$bad" = "$(CHAIN_GROUP0) " ]; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	log=$(CHAIN_DIR)/negative/gate_test_enable_off.log; \
 	gate=$$(awk '$$1 == "gate" && $$4 == $(CHAIN_GATE_GROUP) {print $$6, $$2, $$9}' $(CHAIN_DIR)/gates.txt | sort -k1,1nr -k2,2n | head -n 1); \
 	if [ -z "$$gate" ]; then \

@@ -10,11 +10,14 @@ SIM_CELLS := $(SIM_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	$(SIM_KIT)/asap7sc7p5t_AO_RVT_TT_201020.v
 SIM_TB_FILES := $(shell cat tb/cse_tb.f 2>/dev/null)
 SIM_XCHECK_FILES := $(shell cat tb/cse_xcheck_tb.f 2>/dev/null)
-SIM_SOURCES := $(RTL_FILES) $(SIM_TB_FILES) tb/cse_tb_lanes80.sv tools/sim.mk
+SIM_BLOCK_FILE := $(BLOCK_BENCH_INC)/cse_block.svh
+SIM_SOURCES := $(BLOCK_RTL_LIST) $(RTL_FILES) $(SIM_TB_FILES) $(SIM_BLOCK_FILE) tb/cse_tb_lanes80.sv tools/sim.mk blocks/$(BLOCK).mk
 
-POPPY := poppy sim -f rtl/files.f $(SIM_CELLS) --cache $(SIM_DIR)/poppy-cache --threads $(SIM_THREADS)
+# The block's include folder gives the benches its top, lanes and chain count
+POPPY := poppy sim -f $(BLOCK_RTL_LIST) $(SIM_CELLS) +incdir+$(BLOCK_BENCH_INC) --cache $(SIM_DIR)/poppy-cache \
+	--threads $(SIM_THREADS)
 VERILATOR := verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	--x-assign unique --x-initial unique -f rtl/files.f $(SIM_CELLS)
+	--x-assign unique --x-initial unique -f $(BLOCK_RTL_LIST) $(SIM_CELLS) +incdir+$(BLOCK_BENCH_INC)
 
 .PHONY: sim sim-verilator sim-lanes80 sim-random sim-xcheck
 
@@ -50,7 +53,7 @@ $(SIM_DIR)/verilator/cse_tb: $(SIM_SOURCES)
 	$(VERILATOR) -f tb/cse_tb.f --top-module cse_tb --Mdir $(SIM_DIR)/verilator -o cse_tb > $(SIM_DIR)/verilator.build.log 2>&1 || (tail -n 30 $(SIM_DIR)/verilator.build.log; exit 1)
 
 sim:
-	@echo "Running $(words $(SIM_TESTS)) runs in Poppy"
+	@echo "Running $(words $(SIM_TESTS)) runs of $(BLOCK) in Poppy"
 	@for test in $(SIM_TESTS); do \
 	  cmd="$(POPPY) -f tb/cse_tb.f --top cse_tb +test=$$test"; log=$(SIM_DIR)/poppy/$$test.log; \
 	  $(sim_run); \
@@ -58,7 +61,7 @@ sim:
 	$(call sim_summary,$(foreach test,$(SIM_TESTS),$(SIM_DIR)/poppy/$(test).log))
 
 sim-verilator: $(SIM_DIR)/verilator/cse_tb
-	@echo "Running $(words $(SIM_TESTS)) runs in Verilator"
+	@echo "Running $(words $(SIM_TESTS)) runs of $(BLOCK) in Verilator"
 	@for test in $(SIM_TESTS); do \
 	  cmd="$(SIM_DIR)/verilator/cse_tb +test=$$test"; log=$(SIM_DIR)/verilator-runs/$$test.log; \
 	  $(sim_run); \
@@ -67,9 +70,10 @@ sim-verilator: $(SIM_DIR)/verilator/cse_tb
 	$(call sim_summary,$(foreach test,$(SIM_TESTS),$(SIM_DIR)/verilator-runs/$(test).log))
 
 # Poppy takes the wrapper's defparam by its full path, which Verilator
-# refuses, so this target runs in Poppy alone
+# refuses, so this target runs in Poppy alone. The defparam reaches the
+# engine through the block's top, whose chain count stays as it is.
 sim-lanes80:
-	@echo "Running $(words $(SIM_TESTS)) runs at LANES 80 in Poppy"
+	@echo "Running $(words $(SIM_TESTS)) runs of $(BLOCK) at LANES 80 in Poppy"
 	@for test in $(SIM_TESTS); do \
 	  cmd="$(POPPY) -f tb/cse_tb.f tb/cse_tb_lanes80.sv --top cse_tb_lanes80 +test=$$test +expect_lanes=80"; \
 	  log=$(SIM_DIR)/lanes80/$$test.log; \
@@ -77,8 +81,8 @@ sim-lanes80:
 	done
 	$(call sim_summary,$(foreach test,$(SIM_TESTS),$(SIM_DIR)/lanes80/$(test).log))
 
-# Random start states: the engine in two states in Poppy, and every
-# unknown drawn at random in Verilator
+# Random start states: the engine (cse_top, inside every block's top) in
+# two states in Poppy, and every unknown drawn at random in Verilator
 sim-random: $(SIM_DIR)/verilator/cse_tb
 	@echo "Running $(words $(SIM_TESTS)) runs from random start states, seeds $(SIM_RANDOM_SEEDS)"
 	@for seed in $(SIM_RANDOM_SEEDS); do for test in $(SIM_TESTS); do \
@@ -92,7 +96,7 @@ sim-random: $(SIM_DIR)/verilator/cse_tb
 	$(call sim_summary,$(foreach seed,$(SIM_RANDOM_SEEDS),$(foreach test,$(SIM_TESTS),$(SIM_DIR)/random/poppy-$(seed)-$(test).log $(SIM_DIR)/random/verilator-$(seed)-$(test).log)))
 
 sim-xcheck:
-	@echo "Running the four-state check of the control outputs in Poppy"
+	@echo "Running the four-state check of the control and scan outputs of $(BLOCK) in Poppy"
 	@cmd="$(POPPY) -f tb/cse_xcheck_tb.f --top cse_xcheck_tb"; log=$(SIM_DIR)/xcheck/xcheck.log; \
 	$(sim_run)
 	$(call sim_summary,$(SIM_DIR)/xcheck/xcheck.log)
