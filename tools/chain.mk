@@ -113,3 +113,25 @@ sim-chains-negative: chain-inputs
 	fi; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
+
+# Run the bench on the block's RTL with the length table CHAIN_TABLE_CASE
+# and an empty gate table. The RTL has no chains, so only the bench's
+# checks of its inputs can be judged without a layout: a table of another
+# block's chain count must stop the run before the first shift, and any
+# table ends in BENCH FAIL, which the target passes on as its exit code.
+CHAIN_TABLE_CASE ?= tests/cases/chain_table_48.hex
+CHAIN_TABLE_CASE_DIR := $(CHAIN_DIR)/table-case
+
+.PHONY: sim-chains-table
+sim-chains-table:
+	@mkdir -p $(CHAIN_TABLE_CASE_DIR)
+	@printf 'localparam int GATES = 0;\n\ntask automatic sample_gates();\nendtask\n' > $(CHAIN_TABLE_CASE_DIR)/gate_probes.svh
+	@: > $(CHAIN_TABLE_CASE_DIR)/gates.txt
+	@echo "Running the chain bench of $(BLOCK) on its RTL with $(CHAIN_TABLE_CASE)"
+	@log=$(CHAIN_TABLE_CASE_DIR)/run.log; \
+	poppy sim -nospecify --threads $(CHAIN_THREADS) --cache $(CHAIN_DIR)/poppy-cache -f $(BLOCK_RTL_LIST) \
+		$(CHAIN_MODELS) tb/models/fakeram_256x128.sv +incdir+$(CHAIN_TABLE_CASE_DIR) +incdir+$(BLOCK_BENCH_INC) \
+		tb/cse_chain_tb.sv --top cse_chain_tb +chain_table=$(CHAIN_TABLE_CASE) \
+		+gate_table=$(CHAIN_TABLE_CASE_DIR)/gates.txt +seed=1 > $$log 2>&1; \
+	grep -v '^- ' $$log | grep -m 3 '^chain\|lists\|cannot\|BENCH' ; \
+	[ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]
