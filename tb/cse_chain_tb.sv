@@ -327,9 +327,33 @@ module cse_chain_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    for (int c = 0; c < CHAINS; c++)
-      chain_length[c] = 0;
-    $readmemh(table_file, chain_length);
+    begin
+      int file;
+      int unsigned length;
+      int count;
+
+      file = $fopen(table_file, "r");
+      if (file == 0) begin
+        $display("cannot open %s", table_file);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      count = 0;
+      while ($fscanf(file, "%h", length) == 1) begin
+        if (count < CHAINS)
+          chain_length[count] = length;
+        count++;
+      end
+      $fclose(file);
+
+      // Refuse a table of another block
+      if (count != CHAINS) begin
+        $display("%s lists %0d chains, the block has %0d", table_file, count, CHAINS);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      $display("chains: %0d chain lengths from %s", count, table_file);
+    end
     longest = 0;
     for (int c = 0; c < CHAINS; c++) begin
       if (chain_length[c] == 0 || chain_length[c] + MARGIN > MAX_SHIFTS) begin

@@ -71,6 +71,8 @@ expect_fail "X check of the scan outputs" "scan_out of chain 71 is unknown after
 
 expect_fail "chain list count" "lists 48 chains, the block has 72" \
     python3 scripts/chain_table.py tests/cases/chains_length_off.txt --count 72 -o /tmp/cse_chain_count_case.hex
+expect_fail "chain bench count" "lists 48 chains, the block has 72" \
+    make --no-print-directory sim-chains-table BLOCK=cse64 CHAIN_TABLE_CASE=tests/cases/chain_table_48.hex
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
