@@ -323,6 +323,10 @@ module cse_tb;
   real last_capture_end;
   longint clk_edges;
 
+  // Each sweep's start and the end of its last window, by sweep number
+  real sweep_start_time [int];
+  real sweep_end_time [int];
+
   function automatic void reset_registers();
     for (int a = 0; a < 256; a++) begin
       reg_value[a] = 0;
@@ -538,6 +542,7 @@ module cse_tb;
     slot_captured[slot] = 1;
     slot_capture_end[slot] = t;
     last_capture_end = t;
+    sweep_end_time[sweeps_started - 1] = t;
     capturing = 0;
     pairs.delete();
     history_push(capture_history, t, t + 300.0, 0);
@@ -586,6 +591,7 @@ module cse_tb;
     sweeps_started++;
     if (first_capture_start < 0.0)
       first_capture_start = t;
+    sweep_start_time[sweeps_started - 1] = t;
     history_push(busy_history, t - 100.0, t, 1);
     history_push(capture_history, t - 100.0, t, 1);
     history_push(full_history, t - 100.0, t, 1);
@@ -1696,8 +1702,11 @@ module cse_tb;
     if (iteration_max > 800)
       fail($sformatf("ITER_MAX %0d is over the 800-cycle iteration budget", iteration_max));
     check_idle();
+    if (!sweep_start_time.exists(1) || !sweep_end_time.exists(1))
+      fail("the workload's second sweep never ended its capture");
     $display("FIGURE capture_start_ns %0.1f", first_capture_start);
     $display("FIGURE capture_end_ns %0.1f", last_capture_end);
+    $display("FIGURE sweep_capture_ns %0.1f", sweep_end_time[1] - sweep_start_time[1]);
     $display("FIGURE iteration_cycles %0d", iteration_max);
     $display("FIGURE cycles %0d", clk_edges);
   endtask
