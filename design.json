@@ -76,6 +76,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=func_peak",
       "+test=shift_power",
       "+test=wrap",
       "+test=edges",

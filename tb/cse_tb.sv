@@ -323,9 +323,13 @@ module cse_tb;
   real last_capture_end;
   longint clk_edges;
 
-  // Each sweep's start and the end of its last window, by sweep number
+  // Each sweep's start, first window and end of its last window, by sweep
+  // number, with the edge and pair number of the first window
   real sweep_start_time [int];
+  real sweep_window_time [int];
   real sweep_end_time [int];
+  longint sweep_window_edge [int];
+  longint sweep_window_pair [int];
 
   function automatic void reset_registers();
     for (int a = 0; a < 256; a++) begin
@@ -618,6 +622,11 @@ module cse_tb;
       last_pair = n + longint'(windows) * pairs_per_window - 1;
       beam_first_pair[capture_beam] = n;
       capture_state = 3;
+      if (capture_beam == 0) begin
+        sweep_window_time[sweeps_started - 1] = $realtime;
+        sweep_window_edge[sweeps_started - 1] = sample_edge;
+        sweep_window_pair[sweeps_started - 1] = n;
+      end
     end
     if (capture_state == 3 && n == last_pair) begin
       correlate_beam(capture_beam, first_pair, current_config);
@@ -1711,6 +1720,67 @@ module cse_tb;
     $display("FIGURE cycles %0d", clk_edges);
   endtask
 
+  // Every lane integrating in every window of every beam, with a pair on
+  // every cycle and the bus toggling
+  task automatic run_func_peak();
+    int sweep;
+    int slot;
+    int gap;
+    longint edges;
+    longint pairs_taken;
+    $display("[%0t] func_peak: degree 9, every lane in every window, samples every cycle, bus toggling", $time);
+    load_table_ok(0);
+
+    // Take S = 512, a multiple of every LANES that divides 512, so that no
+    // lane of any window has a lag at or above the span. Beams are ready
+    // ahead of their requests and SETTLE is 0, which leaves one PN period
+    // between the beams, the least the window rule allows.
+    configure(9, maximal_taps(9), 1, 5, 9000, 8, 1);
+    write_ok(ADDR_SETTLE, 0);
+    set_geometry(register_config());
+    if (span % lanes != 0)
+      fail($sformatf("span %0d is not a multiple of LANES %0d, so some lanes would sit out a window", span, lanes));
+    for (int b = 0; b < BEAMS; b++)
+      beam_delay[b] = -1;
+
+    // Full-scale samples: four paths at lobe centres under wide noise
+    noise_amplitude = 1000;
+    channel.delete();
+    add_path(60.3, 36, 420.0, 160.0);
+    add_path(171.6, 100, -300.0, 380.0);
+    add_path(305.2, 164, 350.0, -320.0);
+    add_path(440.8, 228, -260.0, -410.0);
+    valid_percent = 100;
+    ready_mode = 0;
+    bus_active = 1;
+    sweep = sweeps_started;
+    run_sweep(800000);
+    slot = slot_of_last_sweep();
+
+    // Check that the windows of consecutive beams stand one period apart
+    for (int b = 1; b < BEAMS; b++) begin
+      gap = int'(beam_first_pair[b] - beam_first_pair[b - 1]) - windows * pairs_per_window;
+      if (gap != period)
+        fail($sformatf("beam %0d starts %0d pairs after the windows of beam %0d, not one period of %0d", b, gap,
+                       b - 1, period));
+    end
+
+    // Check that a pair was sampled on every cycle of the bracket
+    edges = last_pair_edge - sweep_window_edge[sweep] + 1;
+    pairs_taken = beam_first_pair[BEAMS - 1] + longint'(windows) * pairs_per_window - sweep_window_pair[sweep];
+    if (pairs_taken != edges)
+      fail($sformatf("%0d pairs in the %0d cycles of the bracket", pairs_taken, edges));
+    $display("[%0t] %0d beams of %0d windows, LANES %0d, %0d pairs in %0d cycles", $time, BEAMS, windows, lanes,
+             pairs_taken, edges);
+
+    if (slot_count[slot] == 0)
+      fail("the peak sweep gave no path");
+    check_reported_once(slot, 6);
+    check_idle();
+    $display("FIGURE peak_start_ns %0.1f", sweep_window_time[sweep]);
+    $display("FIGURE peak_end_ns %0.1f", sweep_end_time[sweep]);
+  endtask
+
   // Scan shift with every group enabled, then back to functional use
   task automatic run_shift_power();
     logic [31:0] value;
@@ -2392,6 +2462,7 @@ module cse_tb;
 
     case (test_name)
       "workload": run_workload();
+      "func_peak": run_func_peak();
       "shift_power": run_shift_power();
       "wrap": run_wrap();
       "edges": run_edges();
