@@ -2,7 +2,7 @@
 
 SIM_DIR := $(BUILD)/sim
 SIM_THREADS ?= $(THREADS)
-SIM_TESTS ?= workload shift_power wrap edges table beam_delays full_scale requests resets reset_offsets refinement
+SIM_TESTS ?= workload func_peak shift_power wrap edges table beam_delays full_scale requests resets reset_offsets refinement
 SIM_RANDOM_SEEDS ?= 1 2
 SIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELLS := $(SIM_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -71,15 +71,18 @@ sim-verilator: $(SIM_DIR)/verilator/cse_tb
 
 # Poppy takes the wrapper's defparam by its full path, which Verilator
 # refuses, so this target runs in Poppy alone. The defparam reaches the
-# engine through the block's top, whose chain count stays as it is.
+# engine through the block's top, whose chain count stays as it is. The
+# peak run needs a LANES that divides 512, which 80 does not, so it is left
+# out here.
+SIM_LANES80_TESTS := $(filter-out func_peak,$(SIM_TESTS))
 sim-lanes80:
-	@echo "Running $(words $(SIM_TESTS)) runs of $(BLOCK) at LANES 80 in Poppy"
-	@for test in $(SIM_TESTS); do \
+	@echo "Running $(words $(SIM_LANES80_TESTS)) runs of $(BLOCK) at LANES 80 in Poppy"
+	@for test in $(SIM_LANES80_TESTS); do \
 	  cmd="$(POPPY) -f tb/cse_tb.f tb/cse_tb_lanes80.sv --top cse_tb_lanes80 +test=$$test +expect_lanes=80"; \
 	  log=$(SIM_DIR)/lanes80/$$test.log; \
 	  $(sim_run); \
 	done
-	$(call sim_summary,$(foreach test,$(SIM_TESTS),$(SIM_DIR)/lanes80/$(test).log))
+	$(call sim_summary,$(foreach test,$(SIM_LANES80_TESTS),$(SIM_DIR)/lanes80/$(test).log))
 
 # Random start states: the engine (cse_top, inside every block's top) in
 # two states in Poppy, and every unknown drawn at random in Verilator
