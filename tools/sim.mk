@@ -207,3 +207,47 @@ sim-units:
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
+
+# Lane activity of the peak run
+
+# The run's dump holds only the bench clock and the lanes' term registers,
+# which tools/verilator/lane_trace.vlt picks, since a whole dump of the
+# engine over the peak sweep would not fit a build folder. The negative run
+# takes a window that starts PEAK_QUIET_NS after the bracket, while the
+# extraction runs and no pair arrives, and passes only if every lane fails.
+ACTIVITY_DIR := $(SIM_DIR)/activity
+ACTIVITY_TRACE := $(ACTIVITY_DIR)/func_peak.vcd
+ACTIVITY_LIMIT ?= 0.45
+ACTIVITY_FLAGS ?=
+PEAK_QUIET_NS ?= 500
+
+$(ACTIVITY_DIR)/verilator/cse_tb_trace: $(SIM_SOURCES) tb/cse_tb_trace.sv tools/verilator/lane_trace.vlt
+	@mkdir -p $(dir $@)
+	$(VERILATOR) --trace tools/verilator/lane_trace.vlt -f tb/cse_tb.f tb/cse_tb_trace.sv --top-module cse_tb_trace \
+		--Mdir $(ACTIVITY_DIR)/verilator -o cse_tb_trace > $(ACTIVITY_DIR)/verilator.build.log 2>&1 \
+		|| (tail -n 30 $(ACTIVITY_DIR)/verilator.build.log; exit 1)
+
+$(ACTIVITY_TRACE): $(ACTIVITY_DIR)/verilator/cse_tb_trace
+	@echo "Running func_peak of $(BLOCK) in Verilator with a dump of the lanes"
+	@cmd="$< +test=func_peak +trace_file=$@"; log=$(ACTIVITY_DIR)/func_peak.log; \
+	$(sim_run); \
+	[ "$$(cat $$log.rc)" = 0 ] || { rm -f $@; exit 1; }
+
+.PHONY: sim-peak-activity sim-peak-activity-negative
+sim-peak-activity: $(ACTIVITY_TRACE)
+	python3 scripts/lane_activity.py $(ACTIVITY_TRACE) $(ACTIVITY_DIR)/func_peak.log --limit $(ACTIVITY_LIMIT) $(ACTIVITY_FLAGS)
+
+sim-peak-activity-negative: $(ACTIVITY_TRACE)
+	@end=$$(sed -n 's/^FIGURE peak_end_ns //p' $(ACTIVITY_DIR)/func_peak.log); \
+	[ -n "$$end" ] || { echo "no peak_end_ns in $(ACTIVITY_DIR)/func_peak.log"; exit 1; }; \
+	low=$$(echo "$$end + $(PEAK_QUIET_NS)" | bc); high=$$(echo "$$end + $(PEAK_QUIET_NS) + 2000" | bc); \
+	echo "Expecting every lane under $(ACTIVITY_LIMIT) from $$low to $$high ns, after the bracket"; \
+	python3 scripts/lane_activity.py $(ACTIVITY_TRACE) $(ACTIVITY_DIR)/func_peak.log --limit $(ACTIVITY_LIMIT) \
+		--from-ns $$low --to-ns $$high > $(ACTIVITY_DIR)/negative.log 2>&1; status=$$?; \
+	tail -n 3 $(ACTIVITY_DIR)/negative.log; \
+	lanes=$$(sed -n 's/^\[[0-9]*\] LANES //p' $(ACTIVITY_DIR)/func_peak.log); \
+	if [ $$status -ne 0 ] && grep -q "FAIL $$lanes of $$lanes lanes under" $(ACTIVITY_DIR)/negative.log; then \
+	  echo "1 passed, 0 failed"; \
+	else \
+	  echo "the window after the bracket did not fail on every lane"; echo "0 passed, 1 failed"; exit 1; \
+	fi
