@@ -1720,8 +1720,8 @@ module cse_tb;
     $display("FIGURE cycles %0d", clk_edges);
   endtask
 
-  // Every lane integrating in every window of every beam, with a pair on
-  // every cycle and the bus toggling
+  // Functional peak: every lane integrating in every window of every beam,
+  // with a pair on every cycle and the bus toggling
   task automatic run_func_peak();
     int sweep;
     int slot;
@@ -1743,7 +1743,8 @@ module cse_tb;
     for (int b = 0; b < BEAMS; b++)
       beam_delay[b] = -1;
 
-    // Full-scale samples: four paths at lobe centres under wide noise
+    // Spread the samples over most of their range: four paths at lobe
+    // centres under wide noise
     noise_amplitude = 1000;
     channel.delete();
     add_path(60.3, 36, 420.0, 160.0);
