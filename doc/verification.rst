@@ -9,6 +9,44 @@ difference ends the run with ``BENCH FAIL`` and an error, and a run that
 finishes cleanly prints ``BENCH PASS`` as its last line. A watchdog ends a
 run that hangs.
 
+Blocks
+------
+
+The same benches serve every block. Each block has a small include file,
+``cse_block.svh``, in a folder of its own under ``tb/blocks``, which names the
+block's top, the path of the engine inside it, LANES and the scan chain
+count, and with it the width of ``scan_in`` and ``scan_out``. The block's
+design description (``bench.inc``) and its make file (``BLOCK_BENCH_INC``)
+both name the folder, so the sign-off bench and every make target compile
+the benches against the block you pick with ``BLOCK``. The engine bench
+fails unless LANES reads the block's value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 26 10 10 20
+
+   * - block
+     - top
+     - include folder
+     - LANES
+     - chains
+     - engine in the top
+   * - ``cse``
+     - ``cse_top``
+     - ``tb/blocks/cse``
+     - 16
+     - 48
+     - ``dut``
+   * - ``cse64``
+     - ``cse64_top``
+     - ``tb/blocks/cse64``
+     - 64
+     - 72
+     - ``dut.u_core``
+
+Group *g* holds chains *g* C/4 to (*g* + 1) C/4 - 1 of a block with C
+chains: 12 a group at ``cse`` and 18 at ``cse64``.
+
 Reference model
 ---------------
 
@@ -80,8 +118,9 @@ cleanly, so the runs that count reported paths place their paths there.
 Runs
 ----
 
-Each run is one ``+test`` value. All eleven together take about 24 s of run
-time at the default LANES.
+Each run is one ``+test`` value. Sign-off runs all twelve in the simulator
+that it uses, and they take longer together than its 40-second aim (see
+"Run times" below).
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +135,23 @@ time at the default LANES.
        path word is exact. ITER_MAX is read during and after the sweeps, must
        repeat the previous extraction's figure and must lie from 1 to 800.
        Prints ``FIGURE iteration_cycles``,
-       ``capture_start_ns``, ``capture_end_ns`` and ``cycles``.
-     - iteration budget, power window
+       ``capture_start_ns``, ``capture_end_ns``, ``cycles`` and
+       ``sweep_capture_ns``, the time from the start of the second sweep to
+       the end of its last window.
+     - iteration budget, power window, sweep time
+   * - ``func_peak``
+     - One degree-9 sweep (S = 512) with every beam ready ahead of its
+       request, SETTLE 0, a pair on every cycle and the bus toggling. 512
+       is a multiple of LANES at 16 and 64, so every lane integrates a lag
+       below the span in every window, and the run fails at a LANES that
+       does not divide it. Four paths at lobe centres lie under noise of
+       plus or minus 1,000 LSB, so the samples use most of their 12 bits.
+       Every path word is exact, every channel path is reported once, the
+       first window of each beam starts exactly one PN period after the
+       last window of the beam before, and a pair is sampled on every
+       cycle from the first window of beam 0 to the last of beam 31, which
+       the run prints as ``FIGURE peak_start_ns`` and ``peak_end_ns``.
+     - functional peak, power window
    * - ``shift_power``
      - ``clk`` stopped low, ``test_mode`` and every ``scan_en`` high,
        ``test_clk`` running and ``scan_in`` random for 4 us. Then
@@ -197,9 +251,24 @@ Other checks
        for seeds 1 and 2
    * - ``make sim-xcheck``
      - ``cse_xcheck_tb``, a short four-state run that fails if
-       ``beam_valid``, ``path_valid`` or ``ring_out_valid`` (or the data
-       beside a high valid) is unknown after the resets end, and if the node
-       or the beam port does not answer
+       ``beam_valid``, ``path_valid``, ``ring_out_valid`` (or the data
+       beside a high valid) or the ``scan_out`` bit of any chain is unknown
+       after the resets end, and if the node or the beam port does not
+       answer
+   * - ``make sim-peak-activity``
+     - ``func_peak`` with a value change dump of the bench clock and every
+       lane's ``term_i`` and ``term_q``; ``scripts/lane_activity.py`` gives
+       each lane's toggles a bit and cycle inside the run's bracket and fails
+       when a lane is under 0.45 (``ACTIVITY_LIMIT``), when the dump holds
+       another number of lanes than LANES, or when the run did not pass
+   * - ``make sim-peak-activity-negative``
+     - the same script on the same dump over 2 us that start 500 ns after
+       the bracket, while the extraction runs; passes only if every lane
+       fails
+   * - ``make sim-chains-table``
+     - the chain bench on the block's RTL with a length table of
+       ``tests/cases``, which shows the bench's checks of its inputs without
+       a layout
    * - ``make sim-units``
      - every unit testbench in ``tests/unit`` with its seeds, parameters
        and handshake rates, in the project's simulator, four states
@@ -208,6 +277,96 @@ Each target prints a line ``N passed, M failed`` and fails if any run fails.
 The SRAM model in ``tb/models/fakeram_256x128.sv`` replaces the whole word
 on a write and returns unknown data after an edge without ``ce_in``. The
 kit's standard-cell models are read from the kit at run time.
+
+All of these take ``BLOCK`` and keep their logs in ``build/BLOCK/sim``.
+``make sim-lanes80`` leaves ``func_peak`` out. ``tests/run_check_cases.sh``
+runs ``make sim-xcheck`` on a copy of ``cse64_top`` whose chain 71 drives
+an unknown ``scan_out`` (``tests/cases/xcheck_scan_out_x``), which must fail.
+
+Figures of both blocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench runs of the two blocks in the simulator that sign-off uses, on
+this machine beside other work, gave the figures below. The workload's
+stimulus is the same at both blocks; only LANES and the chain count differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - ``cse``
+     - ``cse64``
+     - limit
+   * - ``iteration_cycles``
+     - 448
+     - 448
+     - 800
+   * - ``capture_start_ns`` to ``capture_end_ns``
+     - 68,619.1 to 231,349.5
+     - 68,619.1 to 123,102.3
+     -
+   * - ``sweep_capture_ns``
+     - 51,501.0
+     - 15,412.7
+     - 18,000 at ``cse64``
+   * - ``peak_start_ns`` to ``peak_end_ns``
+     - 69,471.6 to 468,408.5
+     - 69,471.6 to 177,997.0
+     -
+   * - lane term toggles a bit and cycle in the bracket
+     - 0.499 to 0.500
+     - 0.499 to 0.501
+     - 0.45 or more
+   * - cycles of the bracket, each with a pair
+     - 539,105
+     - 146,657
+     -
+   * - run time of ``func_peak``
+     - 14.0 s
+     - 10.0 s
+     -
+   * - run time of all twelve runs
+     - 105.7 s
+     - 98.9 s
+     - 40 s aimed at
+
+``make sim`` gave the same figures in the project's simulator, where the
+twelve runs took 68 s at ``cse`` and 61 s at ``cse64``, compiles included
+(``func_peak`` 9.4 s and 5.2 s).
+
+Run times
+~~~~~~~~~
+
+Sign-off only notes a bench whose runs take over 40 s together, because
+gate-level runs and mutants repeat them. In ``signoff run signoff/cse.toml
+--only design,bench`` the eleven runs took 73 s before the peak run was
+added and the twelve 70 s after, on a machine shared with other work, so
+the two times do not compare closely. ``func_peak`` is a full degree-9
+sweep, 14 s at ``cse``. No shorter span lets every lane integrate in every
+window at both 16 and 64 lanes, because 2 *N* is never a multiple of 16.
+``signoff/cse64.toml`` names ``signoff/cse64.bumps.toml``, which does not
+exist yet, so sign-off refuses that configuration and ``cse64``'s bench
+was run with ``make sim-verilator BLOCK=cse64``.
+
+The run's own checks were each seen to fail: at LANES 80 the span check
+(``make sim-lanes80`` therefore leaves the run out), with SETTLE 600 the
+period check (beam 1 started 1,022 pairs after beam 0's windows), and with
+samples on 99% of the cycles the pair check (146,657 pairs in 148,156
+cycles), the last two in scratch copies of the bench at ``cse64``.
+
+Limits of the lane activity check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's term register is the sample sum or difference of its pair,
+inverted when its chip is -1. Outside a window the sum is 0 but the chips
+still step with every pair, so the term register toggles at about 0.5 in
+the one PN period between two beams as well: 0.507 to 0.512 from 81,600 to
+81,950 ns at ``cse``, between beams 0 and 1. The check therefore shows that
+every lane is fed a changing term through the bracket, and the run's own
+checks (exact path words, one period between beams and a pair on every
+cycle) show that the windows integrate. The check fails where no pair
+arrives, as after the capture.
 
 ``make sim-units`` compiles each unit testbench with the RTL, the kit's cell
 models and ``tb/models/fakeram_256x128.v``. The lane testbench runs with
@@ -271,8 +430,20 @@ that the layout writes (``CHAIN_LIST``, by default
 states, once for each seed in ``CHAIN_SEEDS`` (1 and 2), and a run takes
 from a few seconds to half a minute. ``scripts/chain_table.py`` turns the
 chain list into the length table that the bench reads, and fails on a
-missing file, a line it cannot parse, a chain in the wrong group or a chain
-that is not listed.
+missing file, a line it cannot parse, a list of another chain count than
+the block's (``--count``, from ``BLOCK_SCAN_CHAINS``), a chain in the wrong
+group or a chain that is not listed. For ``cse64`` it takes the engine's
+instance path ``u_core.`` in front of the memory read registers and the
+phase-0 gate; no ``cse64`` netlist exists yet to confirm that synthesis
+names them so.
+
+``tests/run_check_cases.sh`` shows both count checks failing. The script
+refuses cse's 48-chain list with ``--count 72``, and ``make
+sim-chains-table BLOCK=cse64`` runs the chain bench on ``cse64``'s RTL with
+cse's 48 lengths (``tests/cases/chain_table_48.hex``), which stops with
+``lists 48 chains, the block has 72`` before the first shift. The same
+table on ``cse``'s RTL passes that check and goes on to the load, which
+fails there because the RTL has no chains.
 
 The script also follows the clock pin of every chain flop back through the
 buffers and inverters of the clock tree. A flop whose clock comes from the
@@ -287,8 +458,11 @@ gate, an odd number of inverters after a gate, a scan enable taken from
 another group's port, and a chain whose traced length differs from the
 list.
 
-The bench holds ``test_mode`` high and both resets released, and shifts all
-48 chains at once on the four staggered phases of ``test_clk``. Every scan
+The bench reads the length table first and fails before the first shift
+when it lists another number of chains than the block has. It holds
+``test_mode`` high and both resets released, and shifts all chains of the
+block at once (48 at ``cse``, 72 at ``cse64``) on the four staggered phases
+of ``test_clk``. Every scan
 enable changes only while ``clk`` and ``test_clk`` are stopped low. Each
 pattern is the longest chain plus 24 shifts long.
 
@@ -362,7 +536,8 @@ each run only on ``BENCH FAIL`` with the mismatches given below.
    * - phase-0 gate enable tied to 0
      - ``ENA`` of ``u_clock_ctrl.u_phase_gate[0].u_icg`` tied to 0 in a copy
        of the netlist
-     - load mismatches on exactly chains 0 to 11
+     - load mismatches on exactly the chains of group 0, 0 to 11 at
+       ``cse`` and 0 to 17 at ``cse64``
    * - gate test enable tied to 0
      - ``SE`` tied to 0 in a copy of the netlist, on the gate with the most
        flops in group ``CHAIN_GATE_GROUP`` (1), the lowest number on a tie
