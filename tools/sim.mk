@@ -211,10 +211,11 @@ sim-units:
 # Lane activity of the peak run
 
 # The run's dump holds only the bench clock and the lanes' term registers,
-# which tools/verilator/lane_trace.vlt picks, since a whole dump of the
-# engine over the peak sweep would not fit a build folder. The negative run
-# takes a window that starts PEAK_QUIET_NS after the bracket, while the
-# extraction runs and no pair arrives, and passes only if every lane fails.
+# which tools/verilator/lane_trace.vlt picks: even these come to about
+# 300 MB over the peak sweep, against the whole engine's thousands of
+# registers. The negative run takes a window that starts PEAK_QUIET_NS
+# after the bracket, while the extraction runs and no pair arrives, and
+# passes only if every lane fails.
 ACTIVITY_DIR := $(SIM_DIR)/activity
 ACTIVITY_TRACE := $(ACTIVITY_DIR)/func_peak.vcd
 ACTIVITY_LIMIT ?= 0.45
