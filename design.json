@@ -69,11 +69,14 @@
       "tb/cse_model_pkg.sv",
       "tb/cse_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb/blocks/cse"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=func_peak",
       "+test=shift_power",
       "+test=wrap",
       "+test=edges",

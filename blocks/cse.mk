@@ -9,3 +9,8 @@ BLOCK_LIMITS := signoff/cse.limits.toml
 
 # Units stand at the top, with no wrapper instance
 BLOCK_PREFIX :=
+
+# Bench include folder, scan chains and the engine's place in the netlist
+BLOCK_BENCH_INC := tb/blocks/cse
+BLOCK_SCAN_CHAINS := 48
+BLOCK_ENGINE := $(BLOCK_PREFIX)

@@ -17,3 +17,8 @@ BLOCK_PREFIX := u_core.
 
 # Ingest held at mid-height beside the sample pins
 BLOCK_FLOORPLAN_OPTIONS := --ingest-middle
+
+# Bench include folder, scan chains and the engine's place in the netlist
+BLOCK_BENCH_INC := tb/blocks/cse64
+BLOCK_SCAN_CHAINS := 72
+BLOCK_ENGINE := $(BLOCK_PREFIX)

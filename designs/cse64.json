@@ -70,11 +70,14 @@
       "tb/cse_model_pkg.sv",
       "tb/cse_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb/blocks/cse64"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=func_peak",
       "+test=shift_power",
       "+test=wrap",
       "+test=edges",

@@ -4,7 +4,10 @@
 
 module cse_chain_tb;
 
-  localparam int CHAINS = 48;
+  // Top and chain count of the block under test
+  `include "cse_block.svh"
+
+  localparam int CHAINS = SCAN_CHAINS;
   localparam int GROUPS = 4;
   localparam int CHAINS_PER_GROUP = CHAINS / GROUPS;
   localparam int MARGIN = 24;
@@ -33,10 +36,10 @@ module cse_chain_tb;
   logic [31:0]  ring_out_data;
   logic         test_mode = 0;
   logic [3:0]   scan_en = '0;
-  logic [47:0]  scan_in = '0;
-  logic [47:0]  scan_out;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
 
-  cse_top dut (
+  `CSE_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .smp_valid      (smp_valid),
@@ -324,9 +327,33 @@ module cse_chain_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    for (int c = 0; c < CHAINS; c++)
-      chain_length[c] = 0;
-    $readmemh(table_file, chain_length);
+    begin
+      int file;
+      int unsigned length;
+      int count;
+
+      file = $fopen(table_file, "r");
+      if (file == 0) begin
+        $display("cannot open %s", table_file);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      count = 0;
+      while ($fscanf(file, "%h", length) == 1) begin
+        if (count < CHAINS)
+          chain_length[count] = length;
+        count++;
+      end
+      $fclose(file);
+
+      // Refuse a table of another block
+      if (count != CHAINS) begin
+        $display("%s lists %0d chains, the block has %0d", table_file, count, CHAINS);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      $display("chains: %0d chain lengths from %s", count, table_file);
+    end
     longest = 0;
     for (int c = 0; c < CHAINS; c++) begin
       if (chain_length[c] == 0 || chain_length[c] + MARGIN > MAX_SHIFTS) begin

@@ -5,6 +5,9 @@
 module cse_tb;
   import cse_model_pkg::*;
 
+  // Top, lanes and chain count of the block under test
+  `include "cse_block.svh"
+
   // Ports
   logic         clk;
   logic         rst_n;
@@ -27,10 +30,10 @@ module cse_tb;
   logic         test_clk;
   logic         test_mode;
   logic [3:0]   scan_en;
-  logic [47:0]  scan_in;
-  logic [47:0]  scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
-  cse_top dut (
+  `CSE_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .smp_valid      (smp_valid),
@@ -104,6 +107,14 @@ module cse_tb;
 
   function automatic int random_below(int limit);
     return int'(next_random() % limit);
+  endfunction
+
+  // Draw one bit for every scan chain
+  function automatic logic [SCAN_CHAINS-1:0] random_chains();
+    logic [32 * ((SCAN_CHAINS + 31) / 32) - 1:0] words;
+    for (int w = 0; w < (SCAN_CHAINS + 31) / 32; w++)
+      words[32 * w +: 32] = next_random();
+    return words[SCAN_CHAINS-1:0];
   endfunction
 
   // ------------------------------------------------------------------
@@ -311,6 +322,14 @@ module cse_tb;
   real first_capture_start;
   real last_capture_end;
   longint clk_edges;
+
+  // Each sweep's start, first window and end of its last window, by sweep
+  // number, with the edge and pair number of the first window
+  real sweep_start_time [int];
+  real sweep_window_time [int];
+  real sweep_end_time [int];
+  longint sweep_window_edge [int];
+  longint sweep_window_pair [int];
 
   function automatic void reset_registers();
     for (int a = 0; a < 256; a++) begin
@@ -527,6 +546,7 @@ module cse_tb;
     slot_captured[slot] = 1;
     slot_capture_end[slot] = t;
     last_capture_end = t;
+    sweep_end_time[sweeps_started - 1] = t;
     capturing = 0;
     pairs.delete();
     history_push(capture_history, t, t + 300.0, 0);
@@ -575,6 +595,7 @@ module cse_tb;
     sweeps_started++;
     if (first_capture_start < 0.0)
       first_capture_start = t;
+    sweep_start_time[sweeps_started - 1] = t;
     history_push(busy_history, t - 100.0, t, 1);
     history_push(capture_history, t - 100.0, t, 1);
     history_push(full_history, t - 100.0, t, 1);
@@ -601,6 +622,11 @@ module cse_tb;
       last_pair = n + longint'(windows) * pairs_per_window - 1;
       beam_first_pair[capture_beam] = n;
       capture_state = 3;
+      if (capture_beam == 0) begin
+        sweep_window_time[sweeps_started - 1] = $realtime;
+        sweep_window_edge[sweeps_started - 1] = sample_edge;
+        sweep_window_pair[sweeps_started - 1] = n;
+      end
     end
     if (capture_state == 3 && n == last_pair) begin
       correlate_beam(capture_beam, first_pair, current_config);
@@ -1685,10 +1711,75 @@ module cse_tb;
     if (iteration_max > 800)
       fail($sformatf("ITER_MAX %0d is over the 800-cycle iteration budget", iteration_max));
     check_idle();
+    if (!sweep_start_time.exists(1) || !sweep_end_time.exists(1))
+      fail("the workload's second sweep never ended its capture");
     $display("FIGURE capture_start_ns %0.1f", first_capture_start);
     $display("FIGURE capture_end_ns %0.1f", last_capture_end);
+    $display("FIGURE sweep_capture_ns %0.1f", sweep_end_time[1] - sweep_start_time[1]);
     $display("FIGURE iteration_cycles %0d", iteration_max);
     $display("FIGURE cycles %0d", clk_edges);
+  endtask
+
+  // Functional peak: every lane integrating in every window of every beam,
+  // with a pair on every cycle and the bus toggling
+  task automatic run_func_peak();
+    int sweep;
+    int slot;
+    int gap;
+    longint edges;
+    longint pairs_taken;
+    $display("[%0t] func_peak: degree 9, every lane in every window, samples every cycle, bus toggling", $time);
+    load_table_ok(0);
+
+    // Take S = 512, a multiple of every LANES that divides 512, so that no
+    // lane of any window has a lag at or above the span. Beams are ready
+    // ahead of their requests and SETTLE is 0, which leaves one PN period
+    // between the beams, the least the window rule allows.
+    configure(9, maximal_taps(9), 1, 5, 9000, 8, 1);
+    write_ok(ADDR_SETTLE, 0);
+    set_geometry(register_config());
+    if (span % lanes != 0)
+      fail($sformatf("span %0d is not a multiple of LANES %0d, so some lanes would sit out a window", span, lanes));
+    for (int b = 0; b < BEAMS; b++)
+      beam_delay[b] = -1;
+
+    // Spread the samples over most of their range: four paths at lobe
+    // centres under wide noise
+    noise_amplitude = 1000;
+    channel.delete();
+    add_path(60.3, 36, 420.0, 160.0);
+    add_path(171.6, 100, -300.0, 380.0);
+    add_path(305.2, 164, 350.0, -320.0);
+    add_path(440.8, 228, -260.0, -410.0);
+    valid_percent = 100;
+    ready_mode = 0;
+    bus_active = 1;
+    sweep = sweeps_started;
+    run_sweep(800000);
+    slot = slot_of_last_sweep();
+
+    // Check that the windows of consecutive beams stand one period apart
+    for (int b = 1; b < BEAMS; b++) begin
+      gap = int'(beam_first_pair[b] - beam_first_pair[b - 1]) - windows * pairs_per_window;
+      if (gap != period)
+        fail($sformatf("beam %0d starts %0d pairs after the windows of beam %0d, not one period of %0d", b, gap,
+                       b - 1, period));
+    end
+
+    // Check that a pair was sampled on every cycle of the bracket
+    edges = last_pair_edge - sweep_window_edge[sweep] + 1;
+    pairs_taken = beam_first_pair[BEAMS - 1] + longint'(windows) * pairs_per_window - sweep_window_pair[sweep];
+    if (pairs_taken != edges)
+      fail($sformatf("%0d pairs in the %0d cycles of the bracket", pairs_taken, edges));
+    $display("[%0t] %0d beams of %0d windows, LANES %0d, %0d pairs in %0d cycles", $time, BEAMS, windows, lanes,
+             pairs_taken, edges);
+
+    if (slot_count[slot] == 0)
+      fail("the peak sweep gave no path");
+    check_reported_once(slot, 6);
+    check_idle();
+    $display("FIGURE peak_start_ns %0.1f", sweep_window_time[sweep]);
+    $display("FIGURE peak_end_ns %0.1f", sweep_end_time[sweep]);
   endtask
 
   // Scan shift with every group enabled, then back to functional use
@@ -1709,9 +1800,10 @@ module cse_tb;
     $display("FIGURE shift_start_ns %0.1f", shift_start);
     while ($realtime - shift_start < 4000.0) begin
       @(posedge test_clk);
-      scan_in <= {next_random(), next_random()} ^ scan_in ^ {next_random(), next_random()};
-      if (scan_out === 48'hx)
-        fail("scan_out unknown in shift");
+      scan_in <= random_chains() ^ scan_in ^ random_chains();
+      for (int c = 0; c < SCAN_CHAINS; c++)
+        if ($isunknown(scan_out[c]))
+          fail($sformatf("scan_out of chain %0d (group %0d) unknown in shift", c, c / (SCAN_CHAINS / 4)));
     end
     $display("FIGURE shift_end_ns %0.1f", $realtime);
     test_clk_running = 0;
@@ -2349,7 +2441,7 @@ module cse_tb;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 0.7407;
     if (!$value$plusargs("expect_lanes=%d", expect_lanes))
-      expect_lanes = 0;
+      expect_lanes = BLOCK_LANES;
     if (!$value$plusargs("verbose=%d", verbose))
       verbose = 0;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
@@ -2371,6 +2463,7 @@ module cse_tb;
 
     case (test_name)
       "workload": run_workload();
+      "func_peak": run_func_peak();
       "shift_power": run_shift_power();
       "wrap": run_wrap();
       "edges": run_edges();

@@ -119,5 +119,19 @@ expect_pass "lane groups in dump-chain order" "floorplan: PASS" \
 expect_fail "lane groups out of order" "lane groups \[2, 3\] in the strip and \[0, 1\] west to east in the channel" \
     python3 scripts/check_floorplan.py tests/cases/floorplan_lane_order.def --prefix u_core. --units --ingest-middle
 
+# Run the X check on a copy of cse64's top with one scan output unknown
+xcheck_scan_out() {
+    make --no-print-directory sim-xcheck BLOCK=cse64 BLOCK_RTL_LIST=tests/cases/xcheck_scan_out_x/files.f \
+        SIM_DIR=build/cse64/xcheck-case && return 0
+    grep -m 1 "unknown after reset" build/cse64/xcheck-case/xcheck/xcheck.log
+    return 1
+}
+expect_fail "X check of the scan outputs" "scan_out of chain 71 is unknown after reset" xcheck_scan_out
+
+expect_fail "chain list count" "lists 48 chains, the block has 72" \
+    python3 scripts/chain_table.py tests/cases/chains_length_off.txt --count 72 -o /tmp/cse_chain_count_case.hex
+expect_fail "chain bench count" "lists 48 chains, the block has 72" \
+    make --no-print-directory sim-chains-table BLOCK=cse64 CHAIN_TABLE_CASE=tests/cases/chain_table_48.hex
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

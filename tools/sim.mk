@@ -2,7 +2,7 @@
 
 SIM_DIR := $(BUILD)/sim
 SIM_THREADS ?= $(THREADS)
-SIM_TESTS ?= workload shift_power wrap edges table beam_delays full_scale requests resets reset_offsets refinement
+SIM_TESTS ?= workload func_peak shift_power wrap edges table beam_delays full_scale requests resets reset_offsets refinement
 SIM_RANDOM_SEEDS ?= 1 2
 SIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELLS := $(SIM_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -10,11 +10,14 @@ SIM_CELLS := $(SIM_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	$(SIM_KIT)/asap7sc7p5t_AO_RVT_TT_201020.v
 SIM_TB_FILES := $(shell cat tb/cse_tb.f 2>/dev/null)
 SIM_XCHECK_FILES := $(shell cat tb/cse_xcheck_tb.f 2>/dev/null)
-SIM_SOURCES := $(RTL_FILES) $(SIM_TB_FILES) tb/cse_tb_lanes80.sv tools/sim.mk
+SIM_BLOCK_FILE := $(BLOCK_BENCH_INC)/cse_block.svh
+SIM_SOURCES := $(BLOCK_RTL_LIST) $(RTL_FILES) $(SIM_TB_FILES) $(SIM_BLOCK_FILE) tb/cse_tb_lanes80.sv tools/sim.mk blocks/$(BLOCK).mk
 
-POPPY := poppy sim -f rtl/files.f $(SIM_CELLS) --cache $(SIM_DIR)/poppy-cache --threads $(SIM_THREADS)
+# The block's include folder gives the benches its top, lanes and chain count
+POPPY := poppy sim -f $(BLOCK_RTL_LIST) $(SIM_CELLS) +incdir+$(BLOCK_BENCH_INC) --cache $(SIM_DIR)/poppy-cache \
+	--threads $(SIM_THREADS)
 VERILATOR := verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	--x-assign unique --x-initial unique -f rtl/files.f $(SIM_CELLS)
+	--x-assign unique --x-initial unique -f $(BLOCK_RTL_LIST) $(SIM_CELLS) +incdir+$(BLOCK_BENCH_INC)
 
 .PHONY: sim sim-verilator sim-lanes80 sim-random sim-xcheck
 
@@ -50,7 +53,7 @@ $(SIM_DIR)/verilator/cse_tb: $(SIM_SOURCES)
 	$(VERILATOR) -f tb/cse_tb.f --top-module cse_tb --Mdir $(SIM_DIR)/verilator -o cse_tb > $(SIM_DIR)/verilator.build.log 2>&1 || (tail -n 30 $(SIM_DIR)/verilator.build.log; exit 1)
 
 sim:
-	@echo "Running $(words $(SIM_TESTS)) runs in Poppy"
+	@echo "Running $(words $(SIM_TESTS)) runs of $(BLOCK) in Poppy"
 	@for test in $(SIM_TESTS); do \
 	  cmd="$(POPPY) -f tb/cse_tb.f --top cse_tb +test=$$test"; log=$(SIM_DIR)/poppy/$$test.log; \
 	  $(sim_run); \
@@ -58,7 +61,7 @@ sim:
 	$(call sim_summary,$(foreach test,$(SIM_TESTS),$(SIM_DIR)/poppy/$(test).log))
 
 sim-verilator: $(SIM_DIR)/verilator/cse_tb
-	@echo "Running $(words $(SIM_TESTS)) runs in Verilator"
+	@echo "Running $(words $(SIM_TESTS)) runs of $(BLOCK) in Verilator"
 	@for test in $(SIM_TESTS); do \
 	  cmd="$(SIM_DIR)/verilator/cse_tb +test=$$test"; log=$(SIM_DIR)/verilator-runs/$$test.log; \
 	  $(sim_run); \
@@ -67,18 +70,22 @@ sim-verilator: $(SIM_DIR)/verilator/cse_tb
 	$(call sim_summary,$(foreach test,$(SIM_TESTS),$(SIM_DIR)/verilator-runs/$(test).log))
 
 # Poppy takes the wrapper's defparam by its full path, which Verilator
-# refuses, so this target runs in Poppy alone
+# refuses, so this target runs in Poppy alone. The defparam reaches the
+# engine through the block's top, whose chain count stays as it is. The
+# peak run needs a LANES that divides 512, which 80 does not, so it is left
+# out here.
+SIM_LANES80_TESTS := $(filter-out func_peak,$(SIM_TESTS))
 sim-lanes80:
-	@echo "Running $(words $(SIM_TESTS)) runs at LANES 80 in Poppy"
-	@for test in $(SIM_TESTS); do \
+	@echo "Running $(words $(SIM_LANES80_TESTS)) runs of $(BLOCK) at LANES 80 in Poppy"
+	@for test in $(SIM_LANES80_TESTS); do \
 	  cmd="$(POPPY) -f tb/cse_tb.f tb/cse_tb_lanes80.sv --top cse_tb_lanes80 +test=$$test +expect_lanes=80"; \
 	  log=$(SIM_DIR)/lanes80/$$test.log; \
 	  $(sim_run); \
 	done
-	$(call sim_summary,$(foreach test,$(SIM_TESTS),$(SIM_DIR)/lanes80/$(test).log))
+	$(call sim_summary,$(foreach test,$(SIM_LANES80_TESTS),$(SIM_DIR)/lanes80/$(test).log))
 
-# Random start states: the engine in two states in Poppy, and every
-# unknown drawn at random in Verilator
+# Random start states: the engine (cse_top, inside every block's top) in
+# two states in Poppy, and every unknown drawn at random in Verilator
 sim-random: $(SIM_DIR)/verilator/cse_tb
 	@echo "Running $(words $(SIM_TESTS)) runs from random start states, seeds $(SIM_RANDOM_SEEDS)"
 	@for seed in $(SIM_RANDOM_SEEDS); do for test in $(SIM_TESTS); do \
@@ -92,7 +99,7 @@ sim-random: $(SIM_DIR)/verilator/cse_tb
 	$(call sim_summary,$(foreach seed,$(SIM_RANDOM_SEEDS),$(foreach test,$(SIM_TESTS),$(SIM_DIR)/random/poppy-$(seed)-$(test).log $(SIM_DIR)/random/verilator-$(seed)-$(test).log)))
 
 sim-xcheck:
-	@echo "Running the four-state check of the control outputs in Poppy"
+	@echo "Running the four-state check of the control and scan outputs of $(BLOCK) in Poppy"
 	@cmd="$(POPPY) -f tb/cse_xcheck_tb.f --top cse_xcheck_tb"; log=$(SIM_DIR)/xcheck/xcheck.log; \
 	$(sim_run)
 	$(call sim_summary,$(SIM_DIR)/xcheck/xcheck.log)
@@ -200,3 +207,48 @@ sim-units:
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
+
+# Lane activity of the peak run
+
+# The run's dump holds only the bench clock and the lanes' term registers,
+# which tools/verilator/lane_trace.vlt picks: even these come to about
+# 300 MB over the peak sweep, against the whole engine's thousands of
+# registers. The negative run takes a window that starts PEAK_QUIET_NS
+# after the bracket, while the extraction runs and no pair arrives, and
+# passes only if every lane fails.
+ACTIVITY_DIR := $(SIM_DIR)/activity
+ACTIVITY_TRACE := $(ACTIVITY_DIR)/func_peak.vcd
+ACTIVITY_LIMIT ?= 0.45
+ACTIVITY_FLAGS ?=
+PEAK_QUIET_NS ?= 500
+
+$(ACTIVITY_DIR)/verilator/cse_tb_trace: $(SIM_SOURCES) tb/cse_tb_trace.sv tools/verilator/lane_trace.vlt
+	@mkdir -p $(dir $@)
+	$(VERILATOR) --trace tools/verilator/lane_trace.vlt -f tb/cse_tb.f tb/cse_tb_trace.sv --top-module cse_tb_trace \
+		--Mdir $(ACTIVITY_DIR)/verilator -o cse_tb_trace > $(ACTIVITY_DIR)/verilator.build.log 2>&1 \
+		|| (tail -n 30 $(ACTIVITY_DIR)/verilator.build.log; exit 1)
+
+$(ACTIVITY_TRACE): $(ACTIVITY_DIR)/verilator/cse_tb_trace
+	@echo "Running func_peak of $(BLOCK) in Verilator with a dump of the lanes"
+	@cmd="$< +test=func_peak +trace_file=$@"; log=$(ACTIVITY_DIR)/func_peak.log; \
+	$(sim_run); \
+	[ "$$(cat $$log.rc)" = 0 ] || { rm -f $@; exit 1; }
+
+.PHONY: sim-peak-activity sim-peak-activity-negative
+sim-peak-activity: $(ACTIVITY_TRACE)
+	python3 scripts/lane_activity.py $(ACTIVITY_TRACE) $(ACTIVITY_DIR)/func_peak.log --limit $(ACTIVITY_LIMIT) $(ACTIVITY_FLAGS)
+
+sim-peak-activity-negative: $(ACTIVITY_TRACE)
+	@end=$$(sed -n 's/^FIGURE peak_end_ns //p' $(ACTIVITY_DIR)/func_peak.log); \
+	[ -n "$$end" ] || { echo "no peak_end_ns in $(ACTIVITY_DIR)/func_peak.log"; exit 1; }; \
+	low=$$(echo "$$end + $(PEAK_QUIET_NS)" | bc); high=$$(echo "$$end + $(PEAK_QUIET_NS) + 2000" | bc); \
+	echo "Expecting every lane under $(ACTIVITY_LIMIT) from $$low to $$high ns, after the bracket"; \
+	python3 scripts/lane_activity.py $(ACTIVITY_TRACE) $(ACTIVITY_DIR)/func_peak.log --limit $(ACTIVITY_LIMIT) \
+		--from-ns $$low --to-ns $$high > $(ACTIVITY_DIR)/negative.log 2>&1; status=$$?; \
+	tail -n 3 $(ACTIVITY_DIR)/negative.log; \
+	lanes=$$(sed -n 's/^\[[0-9]*\] LANES //p' $(ACTIVITY_DIR)/func_peak.log); \
+	if [ $$status -ne 0 ] && grep -q "FAIL $$lanes of $$lanes lanes under" $(ACTIVITY_DIR)/negative.log; then \
+	  echo "1 passed, 0 failed"; \
+	else \
+	  echo "the window after the bracket did not fail on every lane"; echo "0 passed, 1 failed"; exit 1; \
+	fi
