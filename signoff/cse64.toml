@@ -4,13 +4,14 @@ design = "designs/cse64.json"
 # Power mode, run and window: the functional peak by default, the shift
 # peak with -D mode=shift -D run=test=shift_power -D from=shift_start_ns
 # -D to=shift_end_ns. Each window is the stretch of its run that the bench
-# brackets with two figures: full-rate correlation in the workload, and the
-# shifting in the shift run.
+# brackets with two figures: every beam's windows integrating back to back
+# with a sample pair on every cycle in the peak run, and the shifting in the
+# shift run.
 [vars]
 mode = "func"
-run = "test=workload"
-from = "capture_start_ns"
-to = "capture_end_ns"
+run = "test=func_peak"
+from = "peak_start_ns"
+to = "peak_end_ns"
 
 [files]
 synth = "build/cse64/synth/cse64_top.v"
