@@ -11,3 +11,7 @@ set core_frozen {}
 # into the channel, in dump-chain order, so the dump bus leaves group 0
 # already in the channel.
 set channel_lane_groups {1 0}
+
+# Clock tree sink clusters: flops a cluster, diameter in um
+set cts_cluster_size 20
+set cts_cluster_diameter 40

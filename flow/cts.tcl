@@ -11,7 +11,7 @@ load_stage place
 # group keeps exactly one mux at its root.
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 30 -no_gate_clones
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -max_skew 30 -no_gate_clones
 
 # Time the trees as built
 set ::clock_tree_built 1

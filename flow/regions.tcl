@@ -143,12 +143,15 @@ if {![llength $channel_lanes]} {
 } else {
   # Hold the ingest at mid-height beside the sample pins
   # Its band takes the strips' 55% density, and the strip's lane groups
-  # stand above and below it.
+  # stand above and below it. The sweep controller stays free in the strip,
+  # because it answers the beam port on the south edge within the port
+  # budget.
   set ingest {}
   set others {}
   set ingest_area 0.0
   foreach inst $capture {
-    if {[regexp {^u_ingest\.} [core_name [owner_name $inst]]]} {
+    set name [core_name [owner_name $inst]]
+    if {[regexp {^u_ingest\.} $name] && ![regexp {^u_ingest\.u_sweep_ctrl\.} $name]} {
       lappend ingest $inst
       set master [$inst getMaster]
       set ingest_area [expr {$ingest_area + [um [$master getWidth]] * [um [$master getHeight]]}]

@@ -174,7 +174,7 @@ def check_units(layout, prefix, ingest_middle, failures):
         lane = LANE.match(inner)
         if lane:
             groups.setdefault(int(lane.group(1)) // 16, []).append(place)
-        elif inner.startswith("u_ingest."):
+        elif inner.startswith("u_ingest.") and not inner.startswith("u_ingest.u_sweep_ctrl."):
             ingest.append(place)
         elif inner.startswith(("u_ring_node.", "u_regs.")):
             ring.append(place)
