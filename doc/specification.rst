@@ -565,3 +565,92 @@ The RTL is frozen at LANES 16. The outline that 62% utilization gave on the
 first full pass is fixed: die 334.80 x 224.64 um, core 330.48 x 220.32 um
 (72,811 um2), 1.5:1 with west and east the short edges. Later RTL changes
 need a reason from a report, a review or a failing test.
+
+Derivative at 64 lanes
+----------------------
+
+The derivative ``cse64`` is the same engine at LANES 64, the planned lane
+count, hardened as a second block beside ``cse``. Its top ``cse64_top``
+instantiates ``cse_top`` as ``u_core`` with LANES 64 and 72 scan chains, so
+every instance name of the derivative begins with ``u_core.`` and every view
+is named after ``cse64_top``. Clocks, modes, port names, budgets and edges are
+those of ``cse``. Only the scan ports widen, to 72 ``scan_in`` and
+``scan_out``.
+
+A beam at the full 512-bin span takes 8 PN periods, against 32 in ``cse``.
+In the workload (PN degree 7, S = 254, one period lost at each beam change)
+a beam takes ceil(S / LANES) + 1 periods of 127 cycles, 5 at LANES 64 and
+17 at LANES 16, so one sweep is captured in about 15.4 us against 51.6 us.
+The testbench prints this time as ``sweep_capture_ns``.
+
+The block's own files give everything that differs: the wrapper sets the
+parameters inside the RTL, ``blocks/cse64.mk`` names the top, file list,
+configuration and testbench include folder, and ``blocks/cse64.tcl`` gives
+the layout's wrapper prefix and the lane groups that stand in the middle
+channel. No make variable carries LANES or the chain count.
+
+Scan
+~~~~
+
+There are 72 chains, 18 a group, chains 18g to 18g + 17 on group g's phase.
+At 27,195 scan flops a group holds 6,799 flops and a chain at most 378, under
+the limit of 450 and the aim of 400. The stripes are cut as in ``cse``. Group
+0's stripe is the narrowest (about 49 um), because the lanes pack the west of
+the core.
+
+Floorplan
+~~~~~~~~~
+
+The topology of ``cse`` is kept: the memory rows against the north and south
+edges, the tables and extractor in the east, through-bus stages 1 and 3 in
+6 um strips along the west and east edges and stage 2 at mid-width in the
+middle channel. The sizes follow from the first synthesis (102,680 cells,
+16,220 um2 of standard cells, 27,195 flops) with the rules of ``cse``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Scan growth
+     - SDFH against DFFHQN area for every flop
+     - 1,983 um2
+   * - Core area asked for
+     - ((16,220 + 1,983) x 1.14 + 28,090) / 0.62
+     - 78,775 um2
+   * - Core
+     - 1.5:1, height rounded up to whole 2.16 um rows
+     - 346.896 x 231.120 um (80,175 um2)
+   * - Die
+     - core plus a 2.16 um margin on each side
+     - 351.216 x 235.440 um
+   * - Middle channel
+     - core height less two 84 um memory rows
+     - 63.12 um
+   * - West strip
+     - ingest, broadcast and lane groups 3 and 2 (3,426 um2) x 1.14 / 0.55 / core height
+     - 30.73 um
+   * - East strip
+     - extractor (4,216 um2) x 1.14 / 0.55 / core height
+     - 38.00 um
+   * - Pin channel
+     - what is left of the width, over five pairs
+     - 22.19 um
+   * - Lane region in the channel
+     - lane groups 1 and 0, their replicas and the dump logic (3,432 um2) x 1.14 / 0.55 / 61.0 um of channel inside the halos
+     - 116.6 um long
+   * - Ingest band
+     - ingest (279 um2) x 1.14 / 0.55 / 23.6 um of strip
+     - 24.5 um tall at mid-height
+
+The lanes form four groups of 16, each with its own broadcast replica (13
+bits a sample word and 9 chips of each replica register belong to one
+group). Groups 3 and 2 stand in the west strip above and below the ingest
+band, and groups 1 and 0 continue east into the west end of the middle
+channel, in dump-chain order. Every hop of the dump chain is then local, and
+the dump bus leaves group 0 already in the channel. The ingest stays at
+mid-height beside the sample pins. The ring node, bridge and registers move
+east of the middle bus stage, where neither the broadcast nor the dumps
+cross them, and the path table and dividers keep the east third of the
+channel. The bumps lie on the same 50 um grid, laid over the new outline.
