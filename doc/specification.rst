@@ -641,8 +641,8 @@ middle channel. The sizes follow from the first synthesis (102,680 cells,
      - lane groups 1 and 0, their replicas and the dump logic (3,432 um2) x 1.14 / 0.55 / 61.0 um of channel inside the halos
      - 116.6 um long
    * - Ingest band
-     - ingest (279 um2) x 1.14 / 0.55 / 23.6 um of strip
-     - 24.5 um tall at mid-height
+     - ingest without its sweep controller (227 um2) x 1.14 / 0.55 / 23.6 um of strip
+     - 19.9 um tall at mid-height
 
 The lanes form four groups of 16, each with its own broadcast replica (13
 bits a sample word and 9 chips of each replica register belong to one
@@ -650,7 +650,8 @@ group). Groups 3 and 2 stand in the west strip above and below the ingest
 band, and groups 1 and 0 continue east into the west end of the middle
 channel, in dump-chain order. Every hop of the dump chain is then local, and
 the dump bus leaves group 0 already in the channel. The ingest stays at
-mid-height beside the sample pins. The ring node, bridge and registers move
+mid-height beside the sample pins, while its sweep controller is left free
+in the strip, near the beam port on the south edge. The ring node, bridge and registers move
 east of the middle bus stage, where neither the broadcast nor the dumps
 cross them, and the path table and dividers keep the east third of the
 channel. The bumps lie on the same 50 um grid, laid over the new outline.
