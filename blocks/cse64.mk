@@ -22,3 +22,7 @@ BLOCK_FLOORPLAN_OPTIONS := --ingest-middle
 BLOCK_BENCH_INC := tb/blocks/cse64
 BLOCK_SCAN_CHAINS := 72
 BLOCK_ENGINE := $(BLOCK_PREFIX)
+
+# Planted chain faults in scan group 3
+CHAIN_BAD_CHAIN := 70
+CHAIN_GATE_GROUP := 3
