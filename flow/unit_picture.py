@@ -87,9 +87,14 @@ def main():
     parser.add_argument("units_csv")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1400)
+    parser.add_argument("--prefix", default="", help="wrapper instance in front of the unit names, such as u_core.")
     arguments = parser.parse_args()
 
     rows = read_rows(arguments.units_csv)
+    for row in rows:
+        for field in ("owner", "instance"):
+            if arguments.prefix and row[field].startswith(arguments.prefix):
+                row[field] = row[field][len(arguments.prefix):]
     outlines = {row["type"]: row["box"] for row in rows if row["type"] in ("DIE", "CORE_AREA")}
     if "DIE" not in outlines:
         sys.exit(f"unit picture: {arguments.units_csv} gives no die outline")

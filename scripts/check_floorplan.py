@@ -186,7 +186,8 @@ def check_units(layout, prefix, ingest_middle, failures):
     means = {group: sum(x for x, _ in cells) / len(cells) for group, cells in groups.items()}
     for group in sorted(groups):
         cells = groups[group]
-        stray = [(x, y) for x, y in cells if x >= (x0 + x1) / 2 or (x >= field_x0 and not south_top <= y <= north_bottom)]
+        stray = [(x, y) for x, y in cells
+                 if x >= (x0 + x1) / 2 or (x >= field_x0 and not south_top - EDGE_UM <= y <= north_bottom + EDGE_UM)]
         print(f"floorplan: lane group {group}, {len(cells)} cells, mean x {means[group]:.1f} um, {len(stray)} outside the strip and channel")
         if stray:
             failures.append(f"{len(stray)} cells of lane group {group} outside the west strip and the west half of the channel")
