@@ -84,7 +84,7 @@ $(UNIT_PICTURE_DIR)/units.csv: $(UNIT_PICTURE_DIR)/units.sha
 	@grep "^unit map:" $(UNIT_PICTURE_DIR)/units.log
 
 $(UNIT_PICTURE_DIR)/units.png: $(UNIT_PICTURE_DIR)/units.csv flow/unit_picture.py
-	$(PYTHON_EXE) flow/unit_picture.py $< $@
+	$(PYTHON_EXE) flow/unit_picture.py $< $@ $(if $(BLOCK_PREFIX),--prefix $(BLOCK_PREFIX))
 
 layout-unit-picture: $(UNIT_PICTURE_DIR)/units.png
 
