@@ -50,7 +50,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
 
 ci-flow: $(LAYOUT_DIR)/final.gds
-	python3 scripts/check_flow.py $(LAYOUT_DIR)/finish/summary.rpt $(LAYOUT_DIR)/route/drc.rpt signoff/pending
+	python3 scripts/check_flow.py $(LAYOUT_DIR)/finish/summary.rpt $(LAYOUT_DIR)/route/drc.rpt signoff/pending --name $(BLOCK)
 
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
@@ -71,7 +71,7 @@ checks-final: $(LAYOUT_DIR)/final.gds
 	python3 scripts/check_scan.py $(LAYOUT_DIR)/final.def
 	python3 scripts/utilization.py $(LAYOUT_DIR)/final.def
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/final.def $(PREFIX_OPTION) --units $(BLOCK_FLOORPLAN_OPTIONS)
-	python3 scripts/check_flow.py $(LAYOUT_DIR)/finish/summary.rpt $(LAYOUT_DIR)/route/drc.rpt signoff/pending
+	python3 scripts/check_flow.py $(LAYOUT_DIR)/finish/summary.rpt $(LAYOUT_DIR)/route/drc.rpt signoff/pending --name $(BLOCK)
 	$(MAKE) spread-final
 	$(MAKE) paths-final
 

@@ -31,6 +31,7 @@ def main():
     parser.add_argument("summary", help="timing summary of the last stage")
     parser.add_argument("drc", help="router marker report")
     parser.add_argument("pending")
+    parser.add_argument("--name", default="cse", help="the block's name in the pending list")
     args = parser.parse_args()
 
     misses = []
@@ -48,15 +49,15 @@ def main():
             setup = float(match.group(3))
             hold = float(match.group(5))
             print(f"flow: {scene} setup {setup:.1f} ps hold {hold:.1f} ps")
-            if setup < 0 and not listed(keys, f"cse:slack:setup/{match.group(1)}/{match.group(2)}"):
+            if setup < 0 and not listed(keys, f"{args.name}:slack:setup/{match.group(1)}/{match.group(2)}"):
                 misses.append(f"setup {setup:.1f} ps in {scene}")
-            if hold < 0 and not listed(keys, f"cse:slack:hold/{match.group(1)}/{match.group(2)}"):
+            if hold < 0 and not listed(keys, f"{args.name}:slack:hold/{match.group(1)}/{match.group(2)}"):
                 misses.append(f"hold {hold:.1f} ps in {scene}")
         if seen != SCENES:
             raise ValueError(f"scenes missing from {args.summary}: {sorted(SCENES - seen)}")
         markers = len(re.findall(r"violation type", Path(args.drc).read_text(), re.IGNORECASE))
         print(f"flow: {markers} router markers")
-        if markers and not listed(keys, "cse:routing:rules"):
+        if markers and not listed(keys, f"{args.name}:routing:rules"):
             misses.append(f"{markers} router markers")
     except (OSError, ValueError) as error:
         print(f"flow: FAIL {error}")
