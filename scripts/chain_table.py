@@ -240,16 +240,16 @@ def main():
 
     # List the memory read registers by chain and position from scan_in
     if args.memory_output:
-        count = 0
+        memory_count = 0
         with open(args.memory_output, "w") as handle:
             for chain, order in enumerate(chains):
                 for position, name in enumerate(order):
                     if memory_registers.match(name):
                         handle.write(f"{chain} {position}\n")
-                        count += 1
-        if count == 0:
+                        memory_count += 1
+        if memory_count == 0:
             fail(f"no memory read registers found on the chains of {args.netlist}")
-        print(f"chain_table: {count} memory read registers written to {args.memory_output}")
+        print(f"chain_table: {memory_count} memory read registers written to {args.memory_output}")
 
     # Map every chain position to its clock gate
     if args.gate_table or args.gate_probes:
