@@ -3,8 +3,8 @@
 # Engine inside the wrapper
 set core_prefix "u_core."
 
-# Core outline, taken from utilization until the first full pass fixes it
-set core_frozen {}
+# Core outline, frozen after the first full pass
+set core_frozen {346.896 231.120}
 
 # Lane groups in the middle channel
 # Groups 3 and 2 stand in the west strip and groups 1 and 0 continue east

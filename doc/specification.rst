@@ -601,6 +601,11 @@ the core.
 Floorplan
 ~~~~~~~~~
 
+The outline that 62% utilization gave on the first full pass is fixed: die
+351.216 x 235.440 um (82,690 um2), core 346.896 x 231.120 um (80,175 um2),
+1.5:1 with west and east the short edges. The routed first pass filled it to
+62.0%.
+
 The topology of ``cse`` is kept: the memory rows against the north and south
 edges, the tables and extractor in the east, through-bus stages 1 and 3 in
 6 um strips along the west and east edges and stage 2 at mid-width in the
