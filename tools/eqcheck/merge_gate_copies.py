@@ -38,9 +38,9 @@ def main():
             if name is None:
                 return net, inverted
             _, master, pins = cells[name]
-            if not re.match(r"(BUF|INV|HB)", master) or "A" not in pins:
+            if not re.match(r"(BUF|INV|HB|CKINV)", master) or "A" not in pins:
                 return name, inverted
-            inverted ^= master.startswith("INV")
+            inverted ^= master.startswith(("INV", "CKINV"))
             net = pins["A"]
         fail(f"no source found for {net}")
 
