@@ -273,6 +273,7 @@ module cse_tb;
 
   // Sweeps
   localparam int SLOTS = 4;
+  localparam int REQUEST_CYCLES = 32;
   int  sweeps_started;
   int  sweep_head;
   int  sweeps_completed;
@@ -793,6 +794,9 @@ module cse_tb;
           fail("next beam requested at the edge of the last pair");
         capture_state = 0;
       end
+      if (beam_valid === 1'b0 && capturing && capture_state == 1 && clk_edges > last_pair_edge + REQUEST_CYCLES)
+        fail($sformatf("beam %0d not requested within %0d cycles of the last pair of beam %0d", capture_beam,
+                       REQUEST_CYCLES, capture_beam - 1));
       if (beam_valid && capturing && beam_index != capture_beam)
         fail($sformatf("beam %0d requested, expected beam %0d", beam_index, capture_beam));
       if (beam_valid && beam_ready && capturing && capture_state == 0) begin
@@ -2117,14 +2121,17 @@ module cse_tb;
     int first;
     $display("[%0t] resets: each reset alone in traffic, both at the minimum length", $time);
     load_table_ok(0);
-    configure(6, maximal_taps(6), 1, 3, 1000, 4, 1);
+
+    // Take the largest AVERAGE, 16 periods a window, in the capture that
+    // the reset cuts; every other run averages over one period
+    configure(6, maximal_taps(6), 16, 3, 1000, 4, 1);
     channel.delete();
     add_path(30.5, 90, 450.0, 250.0);
     add_path(97.2, 170, -380.0, 300.0);
 
     // rst_n alone during a capture with ring traffic
     write_ok(ADDR_CONTROL, 1);
-    wait (capturing && capture_beam >= 4);
+    wait (capturing && capture_beam >= 2);
     for (int i = 0; i < 40; i++)
       void'(new_frame(0, 0, 0, (i % 2) ? ADDR_STATUS : ADDR_CENTRE + i % 32, 0));
     repeat (6) @(posedge ring_clk);
