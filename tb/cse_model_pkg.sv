@@ -55,6 +55,7 @@ package cse_model_pkg;
   int path_count;
   int odd_offsets;
   int outside_larger;
+  int outside_above;
 
   function automatic int abs_value(int value);
     return (value < 0) ? -value : value;
@@ -328,6 +329,7 @@ package cse_model_pkg;
     int candidate;
     int candidates [$];
     bit outside;
+    bit above;
     path_t path;
     path_count = 0;
 
@@ -379,16 +381,22 @@ package cse_model_pkg;
             end
           end
 
-        // Count searches that a bin 5 to 8 bins away would have won
+        // Count searches that a bin 5 to 8 bins away would have won, and
+        // those of them where that bin lies above the window
         outside = 0;
+        above = 0;
         for (int b = low_beam; b <= high_beam; b++)
           for (int t = -8; t <= 8; t++) begin
             candidate = bin_step(paths[p].bin, t);
-            if ((t < -4 || t > 4) && candidate >= 0 && magnitude(store_i[b][candidate], store_q[b][candidate]) > best)
+            if ((t < -4 || t > 4) && candidate >= 0 && magnitude(store_i[b][candidate], store_q[b][candidate]) > best) begin
               outside = 1;
+              above |= t > 4;
+            end
           end
         if (outside)
           outside_larger++;
+        if (above)
+          outside_above++;
 
         path = estimate(best_beam, best_bin, cfg);
         path.refined = 1;

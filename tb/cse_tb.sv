@@ -2413,8 +2413,37 @@ module cse_tb;
     expect_peak(10, 66, "path 0 refined at bin 66 beside a larger value below its window");
     if (outside_larger == hits)
       fail("no refinement search had a larger bin just outside its window");
+
+    // The mirror image: path 1 at bin 74 leaves its value just above the
+    // window, in the same search read of bins 64 to 95 as the window's top
+    channel.delete();
+    add_path(66.0, 84, 300.0, 100.0);
+    add_path(74.0, 124, 120.0, -60.0);
+    hits = outside_above;
+    run_sweep(200000);
+    expect_peak(10, 66, "path 0 refined at bin 66 beside a larger value above its window");
+    if (outside_above == hits)
+      fail("no refinement search had a larger bin just above its window");
+
+    // Two peaks at bin 50 that saturate alike, in beams 0 and 31. The first
+    // pass takes the lower beam and stops at MAX_PATHS 1, so beam 31 keeps
+    // an equal peak through the refinement, whose search has no beam below 0.
+    configure(6, maximal_taps(6), 1, 2, 2500, 1, 1);
+    channel.delete();
+    add_path(50.0, 4, 800.0, 800.0);
+    add_path(50.0, 252, 1000.0, 0.0);
+    run_sweep(200000);
+    slot = slot_of_last_sweep();
+    if (!saturated_bin(slot, 0, 50) || !saturated_bin(slot, 31, 50))
+      fail("bin 50 does not saturate in both beam 0 and beam 31");
+    expect_peak(0, 50, "path 0 refined in beam 0 beside an equal peak in beam 31");
     check_idle();
   endtask
+
+  // Both parts of a stored bin at the clamp
+  function automatic bit saturated_bin(int slot, int beam, int bin);
+    return abs_value(raw_i[slot][beam][bin]) == 16383 && abs_value(raw_q[slot][beam][bin]) == 16383;
+  endfunction
 
   initial begin
     rst_n = 0;
