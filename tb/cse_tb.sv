@@ -1901,7 +1901,10 @@ module cse_tb;
     int definite;
     $display("[%0t] table: a full load during an extraction, then idle loads and read-back", $time);
     load_table_ok(0);
-    configure(8, maximal_taps(8), 1, 5, 200, 24, 3);
+
+    // A low threshold, so that the first pass ends at MAX_PATHS and every
+    // entry of the path table is written
+    configure(8, maximal_taps(8), 1, 5, 60, 24, 3);
     channel.delete();
     add_path(40.3, 50, 500.0, 100.0);
     add_path(130.6, 90, -300.0, 350.0);
@@ -1924,6 +1927,8 @@ module cse_tb;
     first = frames_sent;
     load_table_frames(1, 0);
     wait_sweeps(400000);
+    if (slot_count[slot_of_last_sweep()] != 24)
+      fail($sformatf("the extraction gave %0d paths, not the 24 of MAX_PATHS", slot_count[slot_of_last_sweep()]));
     wait_frames();
     count_outcomes(first, frames_sent, accepted, refused, definite);
     $display("[%0t] load during the extraction: %0d refused (%0d certain), %0d accepted after it ended", $time,
