@@ -459,6 +459,7 @@ module cse_tb;
   bit  monitor_off;
   bit  hold_tx;
   bit  ring_paused;
+  bit  ring_probe;
   bit  send_in_reset;
 
   // Sample pair for pair number n, from the channel and the pointed beam
@@ -1378,7 +1379,7 @@ module cse_tb;
         frames[id].state = 1;
       end
     end else begin
-      ring_in_valid <= 0;
+      ring_in_valid <= ring_probe;
       ring_in_data <= next_random();
     end
   end
@@ -1814,8 +1815,12 @@ module cse_tb;
     #(10.0);
     scan_en = 4'h0;
     #(10.0);
+    check_ring_held();
+    @(negedge ring_clk);
+    #(1.0);
     test_mode = 0;
     #(10.0);
+    check_shift_phases();
     clk_running = 1;
 
     // Reset and check that the engine answers
@@ -1830,6 +1835,86 @@ module cse_tb;
     write_ok(ADDR_CENTRE + 9, 8'h5B);
     read_ok(ADDR_CENTRE + 9, value);
     $display("[%0t] the engine answers after shift", $time);
+  endtask
+
+  // In test mode with the scan enables low the ring flops hang on clk, so
+  // with clk stopped, words on ring_in at every ring_clk edge move nothing
+  task automatic check_ring_held();
+    logic [32:0] held;
+    held = {ring_out_valid, ring_out_data};
+    ring_probe = 1;
+    for (int edge_count = 0; edge_count < 12; edge_count++) begin
+      @(posedge ring_clk);
+      #(1.0);
+      if ({ring_out_valid, ring_out_data} !== held)
+        fail($sformatf("ring_out moved at ring_clk edge %0d in test mode with clk stopped", edge_count + 1));
+    end
+    ring_probe = 0;
+    @(posedge ring_clk);
+    $display("[%0t] ring_out held over 12 ring_clk edges in test mode", $time);
+  endtask
+
+  // Every output that the bench can see
+  localparam int OUTPUT_BITS = 520 + 1 + 64 + 1 + 5 + 1 + 32 + SCAN_CHAINS;
+
+  function automatic logic [OUTPUT_BITS-1:0] port_outputs();
+    return {bus_out, path_valid, path_data, beam_valid, beam_index, ring_out_valid, ring_out_data, scan_out};
+  endfunction
+
+  // Shift group 0 alone, with the divider cleared by test_clk edges while
+  // test_mode is low. Phase 0 then pulses at test_clk edges 1, 5, 9 and so
+  // on, and clk is stopped, so no output may change after any other edge.
+  // The bus keeps changing, so its stages have something to carry.
+  task automatic check_shift_phases();
+    logic [OUTPUT_BITS-1:0] previous;
+    logic [OUTPUT_BITS-1:0] current;
+    int changes;
+
+    // Clear the divider
+    test_clk_running = 1;
+    repeat (2) @(negedge test_clk);
+    test_clk_running = 0;
+    #(10.0);
+
+    // Enter test mode and enable group 0
+    @(negedge ring_clk);
+    #(1.0);
+    test_mode = 1;
+    #(10.0);
+    scan_en = 4'h1;
+    #(10.0);
+
+    // Count the edges and judge the outputs before each next one
+    changes = 0;
+    previous = port_outputs();
+    test_clk_running = 1;
+    for (int edge_number = 1; edge_number <= 24; edge_number++) begin
+      @(negedge test_clk);
+      if (edge_number == 24)
+        test_clk_running = 0;
+      current = port_outputs();
+      if (current !== previous) begin
+        changes++;
+        if (edge_number % 4 != 1)
+          fail($sformatf("an output changed after test_clk edge %0d, which is phase %0d, with group 0 alone shifting",
+                         edge_number, (edge_number - 1) % 4));
+      end
+      previous = current;
+      for (int i = 0; i < 16; i++)
+        bus_in[32 * i +: 32] = next_random();
+      bus_in[519:512] = next_random();
+    end
+    $display("[%0t] group 0 shifted alone: outputs changed after %0d of 24 test_clk edges, each a phase-0 edge", $time,
+             changes);
+
+    // Leave test mode
+    #(10.0);
+    scan_en = 4'h0;
+    #(10.0);
+    @(negedge ring_clk);
+    #(1.0);
+    test_mode = 0;
+    #(10.0);
   endtask
 
   // Short circular spans with a path near the wrap
