@@ -154,10 +154,17 @@ that it uses, and they take longer together than its 40-second aim (see
      - functional peak, power window
    * - ``shift_power``
      - ``clk`` stopped low, ``test_mode`` and every ``scan_en`` high,
-       ``test_clk`` running and ``scan_in`` random for 4 us. Then
-       functional mode, both resets, and reads of ID, LANES and the reset
-       values, and a CENTRE write read back.
-     - shift peak, R1 order of enables and clocks
+       ``test_clk`` running and ``scan_in`` random for 4 us. With the
+       scan enables low and ``clk`` still stopped, words arrive on
+       ``ring_in`` at 12 ``ring_clk`` edges, and ``ring_out`` must not
+       move, because the ring flops run on ``clk`` in test mode. Then two
+       ``test_clk`` edges with ``test_mode`` low clear the divider, and
+       group 0 shifts alone for 24 ``test_clk`` edges while ``bus_in``
+       changes: an output may change only after edges 1, 5, 9 and so on,
+       the pulses of phase 0. Then functional mode, both resets, and reads
+       of ID, LANES and the reset values, and a CENTRE write read back.
+     - shift peak, R1 order of enables and clocks, divider start, ring
+       clock in test mode
    * - ``wrap``
      - Degrees 6, 7 and 8 (S = 126, 254, 510), each with a path within two
        bins of the wrap and one at bin 1. Exact against the model, and every
@@ -173,8 +180,10 @@ that it uses, and they take longer together than its 40-second aim (see
        MAX_PATHS of 24.
      - R4
    * - ``table``
-     - An idle table load, then a sweep (degree 8, 24 paths, REFINE 3)
-       during whose extraction a full load is sent back to back. Frames
+     - An idle table load, then a sweep (degree 8, REFINE 3) whose first
+       pass must end at MAX_PATHS 24 under a threshold of 60, so that
+       every path table entry is written, and during whose extraction a
+       full load is sent back to back. Frames
        surely inside the extraction must come back not accepted (at least
        100 must), the rest follow the model. The whole table is read back,
        loaded again while idle and read back again. STATUS is read in the
@@ -202,13 +211,15 @@ that it uses, and they take longer together than its 40-second aim (see
    * - ``resets``
      - ``rst_n`` alone during a capture with frames streaming (frames come
        back served and not accepted, valid outputs low, registers at their
-       reset values, the table kept), ``ring_rst_n`` alone during a capture
-       with frames streaming (frames inside never leave, the sweep goes on
-       exact), and each reset alone and both together at 8 ring cycles. An
-       access follows each reset in the first cycle after it ends. Last, in
-       test mode with the scan enables low, ``rst_n`` low across a single clk
-       edge must reset the clk domain: a CENTRE value, THRESHOLD and ITER_MAX
-       read back at their reset values in functional mode.
+       reset values, the table kept), in beam 2 of a capture that averages
+       over 16 periods, the only one in any run with AVERAGE above 1;
+       ``ring_rst_n`` alone during a capture with frames streaming
+       (frames inside never leave, the sweep goes on exact), and each
+       reset alone and both together at 8 ring cycles. An access follows
+       each reset in the first cycle after it ends. Last, in test mode with
+       the scan enables low, ``rst_n`` low across a single clk edge must
+       reset the clk domain: a CENTRE value, THRESHOLD and ITER_MAX read
+       back at their reset values in functional mode.
      - Resets, M4, test mode
    * - ``reset_offsets``
      - ``rst_n`` asserted at each of 96 clk cycles after the last frame of
@@ -226,7 +237,13 @@ that it uses, and they take longer together than its 40-second aim (see
        leaves a value around bin 58 in beams 9 to 11 that is larger than
        path 0 at bin 66, just below path 0's refinement window. Path 0 must
        stay at bin 66, and the model must count a search that a bin 5 to 8
-       bins away would have won.
+       bins away would have won. A fourth sweep is the mirror image, with
+       path 1 at bin 74 and its leftover above the window, in the same
+       32-bin read as the window's top, and the model must count a search
+       that a bin above the window would have won. In a fifth, two peaks at
+       bin 50 in beams 0 and 31 saturate alike. The first pass takes beam 0
+       and stops at MAX_PATHS 1, and the refined path must stay in beam 0,
+       whose window has no beam below it.
      - ITER_MAX, refinement window
 
 Other checks
@@ -400,6 +417,10 @@ open.
   frames may be accepted or refused.
 * A write to a read-only register may be accepted or refused, and must not
   change the register.
+* The request for the next beam is taken to come within 32 clk cycles of
+  the last pair of a beam, where the interface says only that it follows
+  that pair. A request that never comes then fails the run at once rather
+  than at the sweep's time limit.
 * STATUS bit 3 is checked only while no table word is partly collected, and
   bits 23:16 only when every started sweep has delivered its words.
 * ITER_MAX is taken to change only when an extraction ends, within the 100
@@ -632,6 +653,80 @@ Mutant 107 (``!search_hit`` stuck at 1 in a store bank's bin read) adds a
 read only in the cycle of a search read of the same word, and changes no
 output of the bank, so no test can show it. Sign-off counts none of the
 unit testbenches, so all five stay survivors in its score.
+
+The first draw on ``cse64`` (the CI function lane) caught 25 of 30
+mutants over all modules, 83.3% against the bar of 85%, and left seven
+survivors. Six of them needed a stimulus that no run gave, and the runs
+above now catch them. Each was applied by hand to a scratch copy of the
+RTL and failed its run at both blocks, and the same runs pass on the
+unchanged RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - mutant
+     - change
+     - caught by
+   * - 11
+     - bit 3 of the sweep controller's period count stuck at 0
+     - ``resets``: beam 1 is not requested within 32 cycles of the last
+       pair of beam 0. Every run averaged over one period, so the count
+       never left 0.
+   * - 13
+     - bit 8 of path table entry 16 (bit 6 of the Q amplitude) stuck at 1
+     - ``table``: path 3 is the first wrong word, since a refinement
+       re-adds path 16, at bin 128 beside path 3's bin 131, from the
+       faulty entry. No run had found more than 15 paths.
+   * - 14
+     - bit 8 of the store's upper bin bound of a refinement search stuck
+       at 1
+     - ``refinement``, fourth sweep: path 0's word is wrong. No run had a
+       larger bin above a refinement window.
+   * - 21
+     - the divider held at 2 instead of 0 while ``test_mode`` is low
+     - ``shift_power``: an output changes after ``test_clk`` edge 3. No run
+       gave ``test_clk`` an edge with ``test_mode`` low, so the divider
+       never started from its held value.
+   * - 27
+     - the select of the ring clock mux stuck at 0 at its inverter
+     - ``shift_power``: ``ring_out`` moves at the first ``ring_clk`` edge.
+       The ring was idle whenever test mode was on.
+   * - 95
+     - ``centre_beam == 0`` stuck at 0 in the refinement search's first
+       beam, so beam 0's search starts at beam 31
+     - ``refinement``, fifth sweep: path 0's word is wrong. Beam 31 had
+       never held a peak as large as the one refined in beam 0.
+
+The two checks of the shift run judge only whether and when outputs move,
+so they hold at the RTL and at a netlist with chains alike. The group 0
+check still cannot show that phase 0 pulses at all, as the paragraph on
+mutants 23 and 24 above explains: a phase 0 that never pulses moves
+nothing.
+
+Mutant 99 (the write term of path table entry 11's gate enable stuck at
+1) loads the entry with the current estimate in every cycle in which the
+write index points at it, not only in the record step. In the first pass
+that is while path 11 is estimated, before its own record. In a
+refinement it starts on the edge at which the re-add of path 11 takes the
+entry, so the re-add still reads the old value, and it ends with the
+record of the new estimate. After a record the estimate registers hold
+the value just written, and with fewer paths the entry is never read. No
+read falls between, so no port can show it, and the table run, whose 24
+paths are refined three times, passes with it applied.
+
+With the changes, sign-off's mutant check on ``cse64`` caught 30 of 30
+over all modules (100%, one proved equivalent and one set aside) and 19
+of 20 in control logic (95%), with mutant 99 the only survivor.
+
+The additions lengthen the runs by about 15 us of simulated time at
+``cse64`` (12 us for the two refinement sweeps, 2.5 us for the averaged
+capture) and 40 us at ``cse``, where a degree-6 sweep takes longer. The
+table run's extraction ends long before its table load does, so its 24
+paths leave its simulated time unchanged. With ``make sim-verilator`` on
+this machine beside other work, the twelve runs took 103.5 s at ``cse64``
+(99.1 s before the changes, in the same conditions) and 116.3 s at
+``cse``, and sign-off's bench check counted 87 s at ``cse64``.
 
 The simulation runs without timing, so it does not show hold races on the
 scan paths or the spread of the shift clocks. These are covered by the
