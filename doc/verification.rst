@@ -726,7 +726,15 @@ table run's extraction ends long before its table load does, so its 24
 paths leave its simulated time unchanged. With ``make sim-verilator`` on
 this machine beside other work, the twelve runs took 103.5 s at ``cse64``
 (99.1 s before the changes, in the same conditions) and 116.3 s at
-``cse``, and sign-off's bench check counted 87 s at ``cse64``.
+``cse``, and sign-off's bench check counted 87 s at both blocks.
+
+On ``cse``, whose draw is its own, the mutant check then caught 28 of 30
+over all modules (93.3%) and 18 of 20 in control logic (90.0%, against
+85.0% at release 1.1). Mutant 114 of that draw, the period counter's
+``state == WINDOW`` inverted, now fails the resets run's averaged capture.
+Mutants 13, 25, 95 and 107 still survive for the reasons given above. The
+table run now writes entry 11, but path 11 comes out with an offset of 5
+at ``cse``, so bit 47 is 0 there and the fault changes nothing.
 
 The simulation runs without timing, so it does not show hold races on the
 scan paths or the spread of the shift clocks. These are covered by the
