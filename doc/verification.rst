@@ -699,7 +699,9 @@ unchanged RTL:
        never held a peak as large as the one refined in beam 0.
 
 The two checks of the shift run judge only whether and when outputs move,
-so they hold at the RTL and at a netlist with chains alike. The group 0
+so they should hold at the RTL and at a netlist with chains alike. They
+have been run on the RTL only, since no netlist of either block was at
+hand in this work. The group 0
 check still cannot show that phase 0 pulses at all, as the paragraph on
 mutants 23 and 24 above explains: a phase 0 that never pulses moves
 nothing.
