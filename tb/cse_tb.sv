@@ -273,6 +273,7 @@ module cse_tb;
 
   // Sweeps
   localparam int SLOTS = 4;
+  localparam int REQUEST_CYCLES = 32;
   int  sweeps_started;
   int  sweep_head;
   int  sweeps_completed;
@@ -458,6 +459,7 @@ module cse_tb;
   bit  monitor_off;
   bit  hold_tx;
   bit  ring_paused;
+  bit  ring_probe;
   bit  send_in_reset;
 
   // Sample pair for pair number n, from the channel and the pointed beam
@@ -793,6 +795,9 @@ module cse_tb;
           fail("next beam requested at the edge of the last pair");
         capture_state = 0;
       end
+      if (beam_valid === 1'b0 && capturing && capture_state == 1 && clk_edges > last_pair_edge + REQUEST_CYCLES)
+        fail($sformatf("beam %0d not requested within %0d cycles of the last pair of beam %0d", capture_beam,
+                       REQUEST_CYCLES, capture_beam - 1));
       if (beam_valid && capturing && beam_index != capture_beam)
         fail($sformatf("beam %0d requested, expected beam %0d", beam_index, capture_beam));
       if (beam_valid && beam_ready && capturing && capture_state == 0) begin
@@ -1374,7 +1379,7 @@ module cse_tb;
         frames[id].state = 1;
       end
     end else begin
-      ring_in_valid <= 0;
+      ring_in_valid <= ring_probe;
       ring_in_data <= next_random();
     end
   end
@@ -1810,8 +1815,12 @@ module cse_tb;
     #(10.0);
     scan_en = 4'h0;
     #(10.0);
+    check_ring_held();
+    @(negedge ring_clk);
+    #(1.0);
     test_mode = 0;
     #(10.0);
+    check_shift_phases();
     clk_running = 1;
 
     // Reset and check that the engine answers
@@ -1826,6 +1835,86 @@ module cse_tb;
     write_ok(ADDR_CENTRE + 9, 8'h5B);
     read_ok(ADDR_CENTRE + 9, value);
     $display("[%0t] the engine answers after shift", $time);
+  endtask
+
+  // In test mode with the scan enables low the ring flops hang on clk, so
+  // with clk stopped, words on ring_in at every ring_clk edge move nothing
+  task automatic check_ring_held();
+    logic [32:0] held;
+    held = {ring_out_valid, ring_out_data};
+    ring_probe = 1;
+    for (int edge_count = 0; edge_count < 12; edge_count++) begin
+      @(posedge ring_clk);
+      #(1.0);
+      if ({ring_out_valid, ring_out_data} !== held)
+        fail($sformatf("ring_out moved at ring_clk edge %0d in test mode with clk stopped", edge_count + 1));
+    end
+    ring_probe = 0;
+    @(posedge ring_clk);
+    $display("[%0t] ring_out held over 12 ring_clk edges in test mode", $time);
+  endtask
+
+  // Every output that the bench can see
+  localparam int OUTPUT_BITS = 520 + 1 + 64 + 1 + 5 + 1 + 32 + SCAN_CHAINS;
+
+  function automatic logic [OUTPUT_BITS-1:0] port_outputs();
+    return {bus_out, path_valid, path_data, beam_valid, beam_index, ring_out_valid, ring_out_data, scan_out};
+  endfunction
+
+  // Shift group 0 alone, with the divider cleared by test_clk edges while
+  // test_mode is low. Phase 0 then pulses at test_clk edges 1, 5, 9 and so
+  // on, and clk is stopped, so no output may change after any other edge.
+  // The bus keeps changing, so its stages have something to carry.
+  task automatic check_shift_phases();
+    logic [OUTPUT_BITS-1:0] previous;
+    logic [OUTPUT_BITS-1:0] current;
+    int changes;
+
+    // Clear the divider
+    test_clk_running = 1;
+    repeat (2) @(negedge test_clk);
+    test_clk_running = 0;
+    #(10.0);
+
+    // Enter test mode and enable group 0
+    @(negedge ring_clk);
+    #(1.0);
+    test_mode = 1;
+    #(10.0);
+    scan_en = 4'h1;
+    #(10.0);
+
+    // Count the edges and judge the outputs before each next one
+    changes = 0;
+    previous = port_outputs();
+    test_clk_running = 1;
+    for (int edge_number = 1; edge_number <= 24; edge_number++) begin
+      @(negedge test_clk);
+      if (edge_number == 24)
+        test_clk_running = 0;
+      current = port_outputs();
+      if (current !== previous) begin
+        changes++;
+        if (edge_number % 4 != 1)
+          fail($sformatf("an output changed after test_clk edge %0d, which is phase %0d, with group 0 alone shifting",
+                         edge_number, (edge_number - 1) % 4));
+      end
+      previous = current;
+      for (int i = 0; i < 16; i++)
+        bus_in[32 * i +: 32] = next_random();
+      bus_in[519:512] = next_random();
+    end
+    $display("[%0t] group 0 shifted alone: outputs changed after %0d of 24 test_clk edges, each a phase-0 edge", $time,
+             changes);
+
+    // Leave test mode
+    #(10.0);
+    scan_en = 4'h0;
+    #(10.0);
+    @(negedge ring_clk);
+    #(1.0);
+    test_mode = 0;
+    #(10.0);
   endtask
 
   // Short circular spans with a path near the wrap
@@ -1897,7 +1986,10 @@ module cse_tb;
     int definite;
     $display("[%0t] table: a full load during an extraction, then idle loads and read-back", $time);
     load_table_ok(0);
-    configure(8, maximal_taps(8), 1, 5, 200, 24, 3);
+
+    // A low threshold, so that the first pass ends at MAX_PATHS and every
+    // entry of the path table is written
+    configure(8, maximal_taps(8), 1, 5, 60, 24, 3);
     channel.delete();
     add_path(40.3, 50, 500.0, 100.0);
     add_path(130.6, 90, -300.0, 350.0);
@@ -1920,6 +2012,8 @@ module cse_tb;
     first = frames_sent;
     load_table_frames(1, 0);
     wait_sweeps(400000);
+    if (slot_count[slot_of_last_sweep()] != 24)
+      fail($sformatf("the extraction gave %0d paths, not the 24 of MAX_PATHS", slot_count[slot_of_last_sweep()]));
     wait_frames();
     count_outcomes(first, frames_sent, accepted, refused, definite);
     $display("[%0t] load during the extraction: %0d refused (%0d certain), %0d accepted after it ended", $time,
@@ -2117,14 +2211,17 @@ module cse_tb;
     int first;
     $display("[%0t] resets: each reset alone in traffic, both at the minimum length", $time);
     load_table_ok(0);
-    configure(6, maximal_taps(6), 1, 3, 1000, 4, 1);
+
+    // Take the largest AVERAGE, 16 periods a window, in the capture that
+    // the reset cuts; every other run averages over one period
+    configure(6, maximal_taps(6), 16, 3, 1000, 4, 1);
     channel.delete();
     add_path(30.5, 90, 450.0, 250.0);
     add_path(97.2, 170, -380.0, 300.0);
 
     // rst_n alone during a capture with ring traffic
     write_ok(ADDR_CONTROL, 1);
-    wait (capturing && capture_beam >= 4);
+    wait (capturing && capture_beam >= 2);
     for (int i = 0; i < 40; i++)
       void'(new_frame(0, 0, 0, (i % 2) ? ADDR_STATUS : ADDR_CENTRE + i % 32, 0));
     repeat (6) @(posedge ring_clk);
@@ -2406,8 +2503,37 @@ module cse_tb;
     expect_peak(10, 66, "path 0 refined at bin 66 beside a larger value below its window");
     if (outside_larger == hits)
       fail("no refinement search had a larger bin just outside its window");
+
+    // The mirror image: path 1 at bin 74 leaves its value just above the
+    // window, in the same search read of bins 64 to 95 as the window's top
+    channel.delete();
+    add_path(66.0, 84, 300.0, 100.0);
+    add_path(74.0, 124, 120.0, -60.0);
+    hits = outside_above;
+    run_sweep(200000);
+    expect_peak(10, 66, "path 0 refined at bin 66 beside a larger value above its window");
+    if (outside_above == hits)
+      fail("no refinement search had a larger bin just above its window");
+
+    // Two peaks at bin 50 that saturate alike, in beams 0 and 31. The first
+    // pass takes the lower beam and stops at MAX_PATHS 1, so beam 31 keeps
+    // an equal peak through the refinement, whose search has no beam below 0.
+    configure(6, maximal_taps(6), 1, 2, 2500, 1, 1);
+    channel.delete();
+    add_path(50.0, 4, 800.0, 800.0);
+    add_path(50.0, 252, 1000.0, 0.0);
+    run_sweep(200000);
+    slot = slot_of_last_sweep();
+    if (!saturated_bin(slot, 0, 50) || !saturated_bin(slot, 31, 50))
+      fail("bin 50 does not saturate in both beam 0 and beam 31");
+    expect_peak(0, 50, "path 0 refined in beam 0 beside an equal peak in beam 31");
     check_idle();
   endtask
+
+  // Both parts of a stored bin at the clamp
+  function automatic bit saturated_bin(int slot, int beam, int bin);
+    return abs_value(raw_i[slot][beam][bin]) == 16383 && abs_value(raw_q[slot][beam][bin]) == 16383;
+  endfunction
 
   initial begin
     rst_n = 0;
