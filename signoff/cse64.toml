@@ -1,6 +1,12 @@
 include = ["signoff/cse64.limits.toml", "signoff/cse64.bumps.toml"]
 design = "designs/cse64.json"
 
+# Gate-level runs of the bench's table and refinement tests, and the audit
+# of the constraints, ran out of sign-off's default time on a shared machine
+# at the default patience of 3 (sign-off run 5 of cse), so every time-out
+# is doubled again.
+patience = 6
+
 # Power mode, run and window: the functional peak by default, the shift
 # peak with -D mode=shift -D run=test=shift_power -D from=shift_start_ns
 # -D to=shift_end_ns. Each window is the stretch of its run that the bench
