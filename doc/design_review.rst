@@ -7,7 +7,9 @@ that the specification now carries, and the test or run that covers it. A
 second reading of the plan added the cases S1 to S4. The clock gating of
 release 1.1 changed the clock architecture and was reviewed the same way,
 from the requirements, the plan and the gating section of the
-specification, which added the cases G1 to G7. The last column names
+specification, which added the cases G1 to G7. The derivative ``cse64`` at
+64 lanes was reviewed from its plan and the released flow, which added the
+cases D1 to D8. The last column names
 the testbench run (``+test=...``) or the flow step. The layout figures
 come from the release layout, in sign-off run 3 (``runs/signoff_3.rst``).
 
@@ -254,3 +256,93 @@ come from the release layout, in sign-off run 3 (``runs/signoff_3.rst``).
        7 ps in every group), ``make spread-final`` and sign-off's clocks
        check (sign-off run 4: spread at most 53.0 ps at SS, port skew
        22.3 ps at SS, limit 37.0)
+   * - D1
+     - With each block's defaults of ``cse_top`` set by a configuration
+       file, every hand-off view of both blocks is named ``cse_top``, though
+       outlines and scan ports differ, so a library holding both cannot tell
+       them apart, and the change edits the released ``cse_top``.
+     - serious
+     - The wrapper ``cse64_top`` sets LANES 64 and 72 chains inside the RTL,
+       and every view of the derivative is named after it. The released RTL
+       files are unchanged.
+     - ``make compare-release`` (cse's netlist byte-identical to commit
+       0b6ed6f's, sha256 ``4b1edd63...``); cse's final DEF and netlist
+       identical to release 1.1's and its GDS equal by layout comparison
+       (``runs/cse64_layout_1.rst``); ``make library`` on generated cases
+       only, because the derivative has no hand-off views yet (open)
+   * - D2
+     - The benches declare 48 scan ports, so at 72 chains the shift-power
+       run shifts constants into chains 48 to 71, the X check covers 48
+       bits and the chain bench misses chains.
+     - serious
+     - The benches take the DUT, chain count and port widths from one file
+       for each block (``tb/blocks/BLOCK/cse_block.svh``). The chain bench
+       fails when the chain table's count differs from its own.
+     - ``make ci-cases`` (a 48-chain table fails on cse64, an unknown
+       ``scan_out`` of chain 71 fails the X check); the chain simulation on
+       the derivative's routed netlist (seeds 1 and 2 pass on 72 chains, and
+       the planted length and gate faults in group 3 fail on exactly their
+       chains); in the shift peak run every one of the 27,195 scan flops
+       toggles at least 0.45 times a shift edge, chains 48 to 71 included
+       (``runs/cse64_signoff_1.rst``)
+   * - D3
+     - The workload's capture window spans extractions and lost periods,
+       so at LANES 64 the lanes integrate in only about two thirds of it and
+       their power and IR are understated; the first-to-last capture time is
+       no sweep time either.
+     - serious
+     - The functional peak is the run ``+test=func_peak``, every beam's
+       windows integrating back to back with a pair every cycle and the bus
+       at 50% toggle, bracketed by ``peak_start_ns`` and ``peak_end_ns``,
+       for both blocks. The workload prints ``sweep_capture_ns``.
+     - ``make sim-peak-activity`` (every lane's term registers toggle 0.499
+       to 0.501 a bit a cycle in the bracket at both blocks; a window outside
+       the bracket fails); the goal ``bench_sweep_capture_ns`` (15,412.7 ns
+       at cse64, 51,501.0 ns at cse); power and IR of both blocks on the peak
+       run (``runs/signoff_5.rst``: 38.0 mW outside the memories at ``cse``;
+       ``runs/cse64_signoff_1.rst``: lanes, broadcast and ingest 20.2 mW at
+       ``cse64`` against 6.4 mW)
+   * - D4
+     - CI on ``cse`` alone takes about an hour here, and a second level with
+       its own flow, bench, mutants and equivalence about doubles it.
+     - minor
+     - The two blocks' checks run in two lanes side by side with the threads
+       split, after the shared checks.
+     - the timed CI run from a clean clone (``tools/README.rst``)
+   * - D5
+     - The lanes move partly into the middle channel, where the worst drop
+       of ``cse`` already is.
+     - minor
+     - Power and IR run on the first full pass, before the outline is
+       frozen.
+     - sign-off run 1 of ``cse64`` on the first full pass: the functional
+       drop is 2.84% (VDD) and 3.11% (VSS) against 2.4%, at the lane
+       region's corner next to the memory rows, a miss listed for closure
+       in the grid
+   * - D6
+     - Synthesis and the equivalence reference took LANES from a make
+       variable that defaulted to 16, so a derivative build without it gave
+       a 16-lane netlist that still passed the project's own equivalence.
+     - minor
+     - No make variable carries LANES or the chain count. Synthesis and the
+       reference read the block's top, whose RTL sets both.
+     - the derivative's synthesis (102,680 cells, 27,197 registers, against
+       77,231 and 19,854 for cse, ``runs/cse64_sizing_1.rst``) and the
+       layout's 72 chains of 27,195 scan flops; sign-off's rtl check against
+       ``cse64_top`` (passes in ``runs/cse64_signoff_1.rst``)
+   * - D7
+     - The lock's ceiling of 220,000 cells is twice the estimate, while
+       sign-off fits about 110,000 synthesized cells in one level here.
+     - minor
+     - The ceiling stays. The first synthesis is reported against the
+       estimate, and a run that does not fit is a listed miss.
+     - the first synthesis (102,680 cells against about 110,000); the first
+       whole sign-off run fitted at ``-j 4`` (``runs/cse64_signoff_1.rst``)
+   * - D8
+     - The plan's die growth (15 um) and the capture logic's power (5 mW)
+       were off.
+     - minor
+     - Corrected in the plan. The derivative's outline is derived in the
+       specification from its own synthesis.
+     - ``doc/specification.rst``, "Derivative at 64 lanes" (die 351.216 x
+       235.440 um, 16.4 um wider and 10.8 um taller than ``cse``)
