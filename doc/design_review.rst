@@ -268,8 +268,10 @@ come from the release layout, in sign-off run 3 (``runs/signoff_3.rst``).
      - ``make compare-release`` (cse's netlist byte-identical to commit
        0b6ed6f's, sha256 ``4b1edd63...``); cse's final DEF and netlist
        identical to release 1.1's and its GDS equal by layout comparison
-       (``runs/cse64_layout_1.rst``); ``make library`` on generated cases
-       only, because the derivative has no hand-off views yet (open)
+       (``runs/cse64_layout_1.rst``); ``make handoff`` for both blocks and
+       ``make library`` on their two GDS files: one library with exactly
+       ``cse_top`` and ``cse64_top``, 293 shared cell names all identical
+       (``runs/cse64_signoff_1.rst``)
    * - D2
      - The benches declare 48 scan ports, so at 72 chains the shift-power
        run shifts constants into chains 48 to 71, the X check covers 48

@@ -118,6 +118,47 @@ violations, and area is the cell and memory area without fill.
      - 0
      - 44,413
 
+The derivative ``cse64`` has rows of its own below. Its area counts the
+same way, on its own outline (core 80,175 um2 against 72,811).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `signoff_5 <signoff_5.rst>`_ (``cse``)
+     - sign-off, recorded; power and IR at the peak run
+     - +7.3
+     - 0.0
+     - +8.2
+     - 0.093
+     - 0
+     - 44,413
+   * - `cse64_layout_1 <cse64_layout_1.rst>`_
+     - GDS (pass d)
+     - -19.3
+     - -0.09
+     - +9.3
+     - 0.093
+     - 0
+     - 49,710
+   * - `cse64_signoff_1 <cse64_signoff_1.rst>`_
+     - sign-off, recorded
+     - -23.7
+     - -0.35
+     - met
+     - 0.093
+     - 0 (router)
+     - 49,710
+
+``cse64_sizing_1.rst`` records the derivative's first synthesis.
+
 ``power_peak_1.rst`` records power and IR of the release 1.0 layout taken
 at each mode's peak, the window that the bench's figures bracket. It is no
 layout run, so it has no row above.
