@@ -149,12 +149,12 @@ same way, on its own outline (core 80,175 um2 against 72,811).
      - 0
      - 49,710
    * - `cse64_signoff_1 <cse64_signoff_1.rst>`_
-     - sign-off, recorded
+     - sign-off, recorded (FAIL, misses listed)
      - -23.7
      - -0.35
-     - met
+     - +7.1
      - 0.093
-     - 0 (router)
+     - 0
      - 49,710
 
 ``cse64_sizing_1.rst`` records the derivative's first synthesis.

@@ -10,13 +10,16 @@ The functional mode took power and IR from the peak run (``+test=func_peak``,
 the same layout (``--only power,ir`` at the shift window, 2,220.4 to
 6,221.2 ns).
 
-At this writing the run had judged 25 of its checks: 21 passed and four
-failed (slack, clocks, electrical and ir), each listed in ``signoff/pending``
-with its figure. Gate-level simulation passed on both netlists (24 of 24).
-DRC (173 windows), mutants, goals and the record were still running. The
-mutant check of this run compiles the bench of commit 32b6bad, before the
-bench gained the checks that catch cse64's survivors; CI's function check on
-the final bench passed it at 100% and 95%.
+The run took 3 h 32 min and ended ``SIGNOFF FAIL cse64 (not signed off):
+23 passed; failed: mutants, ir, slack, clocks, electrical``. It recorded 22
+figures in ``runs/signoff.csv`` (power 126.27 mW, setup -23.7 ps, hold
++7.1 ps, cell area 21,288 um2, die 82,690 um2). Slack, clocks, electrical
+and ir are first-pass misses, listed in ``signoff/pending`` with their
+figures. The mutant check failed at 83.3% (all, 25 of 30) and passed its
+control draw: it compiled the bench of commit 32b6bad, before the bench
+gained the checks that catch the derivative's survivors 11, 13, 14, 21, 27
+and 95. On the final bench, CI's function check passes it at 100% (all)
+and 95% (control, survivor 99), so it has no pending row.
 
 .. list-table::
    :header-rows: 1
@@ -45,12 +48,18 @@ the final bench passed it at 100% and 95%.
    * - equiv, rtl, structure, crossings, lvs, grid, placement, macros, size, coverage, bench, sdc, constrained, exceptions, corners, parasitics, design, lock
      - pass
      -
+   * - mutants
+     - fail on the bench of 32b6bad
+     - all 83.3% (at least 85), control passed; survivors 11, 13, 14, 21, 27 (all) and 95, 99 (control)
    * - gatesim
      - pass
      - 24 of 24, synthesized and final netlists
-   * - routing
+   * - drc
      - pass
-     -
+     - 173 windows
+   * - routing, goals
+     - pass
+     - sweep capture 15,413 ns (goal 18,000), iteration 448 cycles (goal 800)
 
 The setup miss, the port skew and most of the clock figures have one cause,
 the clock trees of groups of 6,800 flops (``runs/cse64_layout_1.rst``): the
