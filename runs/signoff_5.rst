@@ -54,9 +54,14 @@ rtl, DRC, LVS, mutants (93.3% and 85.0% on the bench of that commit) and IR.
 The failed checks were run again alone on the same layout, with the
 configuration's patience raised from the default 3 to 6 and ``-j 3``
 (``signoff run signoff/cse.toml --only sdc,exceptions,constrained,clocks,gatesim
---record``). At this writing that run was still going.
+--record``). The constraint audit took 112 minutes of its 120 and sdc,
+exceptions, constrained and clocks passed (clocks 22 of 22). Gate-level
+simulation had not finished 2 h 10 min into the run, at the end of the
+session, and the run was stopped before it wrote its record, so gatesim of
+this layout stands on sign-off run 4, on the identical layout and the bench
+of that time.
 
 The shift mode (``-D mode=shift``, ``--only power,ir``) and the project's
-own checks did not run after the failure in ``make signoff``; the shift power run follows the rerun in the same
-script, and the project's checks of this layout stand from sign-off run 4,
-on the identical layout.
+own checks did not run after the failure in ``make signoff``; the shift power run was to follow the rerun and did not
+run, so the shift figures of ``cse`` stand from sign-off run 4, as do the
+project's checks of this layout, on the identical layout.
