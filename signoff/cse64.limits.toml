@@ -11,6 +11,11 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Outline frozen at the first full pass: die 351.216 x 235.440 um, from 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 82691
+
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 800
