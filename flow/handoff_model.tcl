@@ -67,3 +67,61 @@ foreach {port clock} $outputs {
     close $lines
   }
 }
+
+# Measure each output's arrival from each clock edge, counted from that edge
+proc output_arrivals {} {
+  set arrivals {}
+  set pattern {\((\S+) ([\^v])\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)}
+  foreach port [all_outputs] {
+    with_output_to_variable text {report_arrival -digits 3 $port}
+    foreach {- clock edge rise_early rise_late fall_early fall_late} [regexp -all -inline $pattern $text] {
+      set origin [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] [expr {$edge eq "v"}]]]
+      foreach side {min max} rise [list $rise_early $rise_late] fall [list $fall_early $fall_late] {
+        dict set arrivals [list [get_full_name $port] $clock $edge $side] \
+          [list [expr {$rise - $origin}] [expr {$fall - $origin}]]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Clock-to-output arcs with the derates
+# write_timing_model leaves the timing derates out of the arcs from a clock
+# to an output, while its input checks keep them. Each output's arrival is
+# measured with the derates and again without, and the make rule scales the
+# model's arcs by their ratio.
+set derated [output_arrivals]
+unset_timing_derate
+set plain [output_arrivals]
+
+# Name the port that each clock enters by
+set clock_ports {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    dict set clock_ports [get_full_name [get_property $clock sources]] 1
+  }
+}
+foreach clock [all_clocks] {
+  set source [get_property $clock sources]
+  if {[get_property $clock is_generated]} {
+    set source [lmap pin [get_fanin -to $source -flat -startpoints_only] {
+      if {![dict exists $clock_ports [get_full_name $pin]]} continue
+      set pin
+    }]
+  }
+  if {[llength $source] != 1} {
+    puts "handoff: clock [get_full_name $clock] enters by [llength $source] clock ports"
+    exit 1
+  }
+  set related([get_full_name $clock]) [get_full_name $source]
+}
+
+# Write both arrivals of every arc
+set lines [open $::env(HANDOFF_DERATES) w]
+dict for {key times} $derated {
+  lassign $key port clock edge side
+  foreach transition {rise fall} time $times plain_time [dict get $plain $key] {
+    puts $lines [format "%s %s %s %s %s %.3f %.3f" $port $related($clock) $edge $side $transition $time $plain_time]
+  }
+}
+close $lines
