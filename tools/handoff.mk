@@ -25,15 +25,22 @@ $(HANDOFF_DIR)/$(BLOCK_TOP).lef $(HANDOFF_DIR)/$(BLOCK_TOP).v $(HANDOFF_DIR)/$(B
 		HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_SUPPLY_PINS=$(abspath $(HANDOFF_WORK)/supply_pins.txt))
 
 # Timing model and its sample paths, one session a mode and corner
+# laypnr's write_timing_model leaves the derates out of the clock-to-output
+# arcs. The session lists each output's arrival with and without them, and
+# derate_model.py scales the arcs of the written model by their ratio.
 define handoff_model
 $(HANDOFF_DIR)/$(BLOCK_TOP)_$(1)_$(2).lib $(HANDOFF_WORK)/model/$(1)_$(2).rpt &: $(HANDOFF_ODB) \
-		$(HANDOFF_PARASITICS)/$(2).spef $(HANDOFF_WORK)/model/$(1).sdc flow/handoff_model.tcl flow/setup.tcl
+		$(HANDOFF_PARASITICS)/$(2).spef $(HANDOFF_WORK)/model/$(1).sdc flow/handoff_model.tcl flow/setup.tcl \
+		scripts/derate_model.py
 	@mkdir -p $(HANDOFF_DIR)
 	$$(call handoff_session,flow/handoff_model.tcl,$(HANDOFF_WORK)/model/$(1)_$(2).log,\
 		HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(abspath $(HANDOFF_PARASITICS)/$(2).spef) \
 		HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/model/$(1).sdc) \
-		HANDOFF_LIB=$(abspath $(HANDOFF_DIR)/$(BLOCK_TOP)_$(1)_$(2).lib) \
+		HANDOFF_LIB=$(abspath $(HANDOFF_WORK)/model/$(1)_$(2).lib) \
+		HANDOFF_DERATES=$(abspath $(HANDOFF_WORK)/model/$(1)_$(2).arrivals) \
 		HANDOFF_REPORT=$(abspath $(HANDOFF_WORK)/model/$(1)_$(2).rpt))
+	python3 scripts/derate_model.py $(HANDOFF_WORK)/model/$(1)_$(2).lib $(HANDOFF_WORK)/model/$(1)_$(2).arrivals \
+		$(HANDOFF_DIR)/$(BLOCK_TOP)_$(1)_$(2).lib
 endef
 
 # Block timing and clock arrival from the committed constraints
