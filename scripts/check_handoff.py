@@ -18,13 +18,12 @@ LONGEST_CHAIN = 450
 
 # Model arcs against the block's own paths
 # Both sides come from one session, and input arcs match to the rounding of
-# the report. The model times an output's last stage again at each load of
-# its table, and its early and late output times lie closer together than
-# the block's derated paths, most where the last stages are slow: on the
-# release layout the ring outputs (3.2 ns budget) differ by up to 10.3 ps at
-# SS and every clk output by at most 2.3 ps. An output therefore agrees when
-# it is within 1% of its own budget, the part of the budget that the model
-# may be wrong by at the top (3.35 ps for bus_out, 32 ps for the ring).
+# the report. An output arc is held against the block's derated path with
+# its launch clock at its own latency, as flat timing sees it. The model
+# times an output's last stage again at each load of its table, so an
+# output agrees when it is within 1% of its own budget, the part of the
+# budget that the model may be wrong by at the top (3.35 ps for bus_out,
+# 32 ps for the ring).
 INPUT_TOLERANCE_PS = 0.5
 OUTPUT_TOLERANCE_SHARE = 0.01
 
@@ -488,10 +487,7 @@ def check_model(lib_path, report_path, sdc_path, mode, corner, top, ports=None):
             early, late = launches[(port, side)]
             if not close(latency, late if side == "max" else early, 0.01):
                 problems.append(f"{port} {side}: launch latency {latency} is not the register's own")
-            # The model takes the launch clock midway between its early and
-            # late arrival, so the block's path is moved there too.
-            middle = (early + late) / 2
-            block = path["launch"][-1][1] - edge - latency + middle
+            block = path["launch"][-1][1] - edge
             load = loads.get(port, 0.0) + float(model.pins[port].attrs.get("capacitance", "0"))
             arcs = model.arcs(port, sources[clock], "rising_edge", early=(side == "min"))
             tables = [table for arc in arcs for table in arc.groups if table.kind in ("cell_rise", "cell_fall")]

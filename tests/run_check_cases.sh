@@ -65,7 +65,7 @@ expect_fail "hand-off abstract" "LEF size 12.000 x 7.500 um is not the die 12.00
 expect_fail "hand-off model" "smp_valid max: model -140.00 ps, block -160.00 ps" \
     python3 scripts/check_handoff.py model tests/cases/handoff_model_off/cse_top_func_SS.lib \
     tests/cases/handoff_model_off/paths.rpt tests/cases/handoff_model_off/effective.sdc func SS --top cse_top
-expect_fail "hand-off output" "+6.00 ps is over 3.35 ps" \
+expect_fail "hand-off output" "-4.00 ps is over 3.35 ps" \
     python3 scripts/check_handoff.py model tests/cases/handoff_output_off/cse_top_func_SS.lib \
     tests/cases/handoff_output_off/paths.rpt tests/cases/handoff_output_off/effective.sdc func SS --top cse_top
 expect_fail "hand-off chain count" "gives 71 chains numbered 0 to 70, not 72 numbered 0 to 71" \
