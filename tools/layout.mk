@@ -29,7 +29,8 @@ layout_previous_cts := place
 layout_previous_route := cts
 layout_previous_eco := route
 layout_previous_finish := eco
-layout_inputs_cts := $(LAYOUT_SHIFT_SDC)
+layout_inputs_place := flow/enable_tree.tcl flow/join_regions.tcl
+layout_inputs_cts := $(LAYOUT_SHIFT_SDC) flow/clock_balance.tcl flow/join_regions.tcl
 layout_inputs_route := $(LAYOUT_SHIFT_SDC)
 layout_inputs_finish := flow/merge_gds.py
 
