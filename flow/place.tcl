@@ -64,6 +64,27 @@ if {[llength $moved_gates]} {
   puts "clock gates: none in front of registers"
 }
 
+# Build the scan-enable trees
+# A block that sets enable_tree_leaf gets each group's enable as a buffered
+# tree over its own stripe (enable_tree.tcl), built here because the clock
+# gates, whose SE pins it reaches too, have only now found their places.
+if {[info exists enable_tree_leaf]} {
+  source [file join [file dirname [info script]] join_regions.tcl]
+  source [file join [file dirname [info script]] enable_tree.tcl]
+  foreach port [get_ports {scan_en[*]}] {
+    set name [get_full_name $port]
+    set group [string trim [string range $name 7 end] {[]}]
+    lassign [enable_tree_build [[[block] findBTerm $name] getNet] scan_enable_tree$group $enable_tree_leaf \
+      $enable_tree_span $enable_tree_branch BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R] count sizes
+    puts "scan-enable tree of group $group: $count buffers"
+    foreach size $sizes {
+      puts "  $size"
+    }
+  }
+  global_connect
+  detailed_placement
+}
+
 # Buffer every data and control port
 # Each port then meets one buffer at its pin. The scan enables are held by
 # case analysis in this mode, which the port buffering skips, so each gets
@@ -89,6 +110,21 @@ detailed_placement
 unset_case_analysis [get_ports {scan_en[*]}]
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20
+estimate_parasitics -placement
+set worst 0.0
+set worst_pin ""
+set over 0
+foreach pin [get_pins -hierarchical */SE] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$slew > 250.0} {
+    incr over
+  }
+}
+puts [format "scan-enable slew: worst %.1f ps at SS (%s), %d SE pins over 250 ps" $worst $worst_pin $over]
 set_case_analysis 0 [get_ports {scan_en[*]}]
 
 # Keep the scan-enable trees as built
