@@ -11,7 +11,30 @@ load_stage place
 # group keeps exactly one mux at its root.
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -max_skew 30 -no_gate_clones
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew [expr {[info exists cts_max_skew] ? $cts_max_skew : 30}] -no_gate_clones
+
+# Put the leaf buffers into the regions of their registers
+# The tree builder makes them outside every placement region, so the
+# legalizer would push a lane's leaf buffers out to the region's edge.
+# Buffers higher in the tree stay where the tree builder put them.
+if {[info exists join_regions] && $join_regions} {
+  source [file join [file dirname [info script]] join_regions.tcl]
+  set tree_buffers {}
+  foreach inst [[block] getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match clkinv* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF|fakeram)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend tree_buffers $inst
+        break
+      }
+    }
+  }
+  puts "clock tree: [join_load_regions $tree_buffers] of [llength $tree_buffers] leaf buffers joined their registers' regions"
+  detailed_placement
+}
 
 # Time the trees as built
 set ::clock_tree_built 1
@@ -50,6 +73,28 @@ for {set round 0} {$round < [llength $gate_sizes]} {incr round} {
   estimate_parasitics -placement
 }
 
+# Even out each group's tree
+# A block that sets clock_balance_unit sizes up the leaves with slow edges
+# at their registers and then evens out the branches of each group's tree
+# and the four group roots by delay (clock_balance.tcl). The ring mux and
+# the gates are branches of their group's tree.
+if {[info exists clock_balance_unit]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  clock_leaf_slew $clock_leaf_slew {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f} 3
+  set roots {}
+  foreach group {0 1 2 3} {
+    set root [[block] findInst "${core_prefix}u_clock_ctrl.u_group_mux\\\[$group\\\].u_mux"]
+    if {$root eq "NULL"} {
+      error "no clock mux of group $group"
+    }
+    lappend roots $root
+  }
+  set pads [clock_balance $roots {0 1 2 3} clk func func_slow shift shift_slow shift_fast shift_clk* \
+    $clock_balance_tolerance $clock_balance_unit 0.6 BUFx2_ASAP7_75t_L $clock_balance_rounds 10.0]
+  puts "clock balance: $pads buffers in all"
+  set_mode func
+}
+
 # Repair slew and load on the tree's timing
 repair_design -slew_margin 20 -cap_margin 10
 
@@ -60,6 +105,14 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin 5
+# A block that sets clock_buffer_padding keeps that many sites free on each
+# side of the large clock buffers, which the legalizer otherwise stacks
+# against a memory's edge where the tree wants them (five leaf buffers within
+# 1 um at a pin channel's mouth made the worst drop of the first pass).
+if {[info exists clock_buffer_padding]} {
+  set_placement_padding -masters [get_lib_cells {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}] \
+    -left $clock_buffer_padding -right $clock_buffer_padding
+}
 detailed_placement
 check_placement -verbose -report_file_name [report_file cts check.rpt]
 
