@@ -64,43 +64,49 @@ if {$before > 0} {
   read_spef [report_file eco routed.spef]
 
   # Free the scan enable trees for one repair
-  # The placement stage built these trees with the enables freed and then
-  # marked them to be kept, since the enables are constant in both modes and
-  # later repairs would restring them. On the routed wires some still miss
-  # the slew limit (368 ps at SS on a lane's enables), so for this repair the
-  # marks and the case analysis on the enables are lifted, and the case
-  # analysis is set again after it.
-  set scan_enables [get_ports {scan_en[*]}]
-  set enable_names {}
-  foreach inst [[block] getInsts] {
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
-      lappend enable_names "[$inst getName]/SE"
+  # A block whose enable trees the placement stage built by geometry keeps
+  # them as they are.
+  if {![info exists enable_tree_leaf]} {
+    # The placement stage built these trees with the enables freed and then
+    # marked them to be kept, since the enables are constant in both modes and
+    # later repairs would restring them. On the routed wires some still miss
+    # the slew limit (368 ps at SS on a lane's enables), so for this repair the
+    # marks and the case analysis on the enables are lifted, and the case
+    # analysis is set again after it.
+    set scan_enables [get_ports {scan_en[*]}]
+    set enable_names {}
+    foreach inst [[block] getInsts] {
+      if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+        lappend enable_names "[$inst getName]/SE"
+      }
     }
-  }
-  set enable_pins [get_pins $enable_names]
-  foreach mode $modes {
-    set_mode $mode
-    unset_case_analysis $scan_enables
-    unset_case_analysis $enable_pins
-  }
-  set freed 0
-  foreach net [[block] getNets] {
-    if {[$net isDoNotTouch]} {
-      $net setDoNotTouch 0
+    set enable_pins [get_pins $enable_names]
+    foreach mode $modes {
+      set_mode $mode
+      unset_case_analysis $scan_enables
+      unset_case_analysis $enable_pins
     }
-  }
-  foreach inst [[block] getInsts] {
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      incr freed
+    set freed 0
+    foreach net [[block] getNets] {
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+      }
     }
+    foreach inst [[block] getInsts] {
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        incr freed
+      }
+    }
+    puts "eco: [sta::max_slew_violation_count] slew misses with the scan enable trees freed ($freed buffers)"
+    repair_design -slew_margin 10 -cap_margin 10
+    set_mode func
+    set_case_analysis 0 $scan_enables
+    set_mode shift
+    set_case_analysis 1 $enable_pins
+  } else {
+    repair_design -slew_margin 10 -cap_margin 10
   }
-  puts "eco: [sta::max_slew_violation_count] slew misses with the scan enable trees freed ($freed buffers)"
-  repair_design -slew_margin 10 -cap_margin 10
-  set_mode func
-  set_case_analysis 0 $scan_enables
-  set_mode shift
-  set_case_analysis 1 $enable_pins
 
   # Repair with a hold margin that covers the detours of routed hold buffers
   # (a 5 ps margin ended 1.3 ps short at FF after routing)
@@ -111,9 +117,10 @@ if {$before > 0} {
   # One SI pin behind a sized-up launch register met the margin here and
   # still ended 2 ps short at FF in sign-off after routing, twice. Each
   # endpoint within 20 ps at the fast corner gets one buffer in front of its
-  # pin, where setup has 60 ps of room for it.
+  # pin, where setup has 60 ps of room for it. A block that sets
+  # hold_eco_target closes hold by rounds on the routed wires instead (below).
   set mended 0
-  foreach scene {func_fast shift_fast} {
+  foreach scene [expr {[info exists hold_eco_target] ? {} : {func_fast shift_fast}}] {
     foreach path_end [find_timing_paths -scene $scene -path_delay min -group_path_count 200 \
         -endpoint_path_count 1 -slack_max 20.0] {
       set pin [get_property $path_end endpoint]
@@ -134,6 +141,62 @@ if {$before > 0} {
   global_connect
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   report_scenes [report_file eco after.rpt]
+}
+
+# Hold rounds on the routed wires
+# A block that sets hold_eco_target repairs hold on the extracted wires of
+# its routed layout, routes the new buffers, extracts again and repeats,
+# until every scene holds the target or hold_eco_rounds rounds have run.
+# Each round repairs to twice the target, since routing a new buffer's
+# wires eats part of what it adds. The rounds take the place of the buffer
+# before every endpoint within 20 ps.
+proc worst_hold {} {
+  set worst 1e9
+  foreach mode $::modes {
+    foreach corner $::corners {
+      set worst [expr {min($worst, [worst_slack -min -scene ${mode}_$corner])}]
+    }
+  }
+  return $worst
+}
+
+proc hold_buffer_count {} {
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+if {[info exists hold_eco_target]} {
+  set round 0
+  set rounds [open [report_file eco hold_rounds.rpt] w]
+  puts $rounds [format "round %d: worst hold %.1f ps, %d hold buffers" $round [worst_hold] [hold_buffer_count]]
+  while {[worst_hold] < $hold_eco_target && $round < $hold_eco_rounds} {
+    incr round
+    write_spef [report_file eco routed.spef]
+    foreach inst [[block] getInsts] {
+      if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    global_route -start_incremental
+    read_spef [report_file eco routed.spef]
+    repair_timing -hold -hold_margin [expr {2.0 * $hold_eco_target}]
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+      -output_drc [report_file eco drc.rpt]
+    filler_placement $fillers
+    global_connect
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    report_scenes [report_file eco round_$round.rpt]
+    puts $rounds [format "round %d: worst hold %.1f ps, %d hold buffers" $round [worst_hold] [hold_buffer_count]]
+  }
+  close $rounds
+  puts [exec cat [report_file eco hold_rounds.rpt]]
 }
 
 # List what the repair changed
