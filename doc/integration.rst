@@ -62,7 +62,9 @@ Each model is the cell ``cse_top`` in a library named after its mode and
 corner (``cse_top_func_SS``), so load one model a session. The models were
 written with the block's own derates (5% on cells and nets, 10% on the
 SRAMs), so leave the two instances out of the derates that you set at the
-top. Each corner's model was written in a session that held that corner
+top. The model writer leaves the derates out of the clock-to-output arcs,
+so each of those arcs is scaled by the ratio of the output's derated to its
+plain arrival (1.05 late, 0.95 early). Each corner's model was written in a session that held that corner
 alone.
 
 Two engines on one ASIC
@@ -602,10 +604,8 @@ Outside the block you must meet the following.
   with the models. Both budgets are 3.2 ns, so each engine may take up to
   4.8 ns on its side of the pin, more than one ring cycle in all. The ring
   outputs are registered and leave about 0.39 to 0.52 ns after ``ring_clk``
-  at the pin, at SS. Their model arcs are up to 11.5 ps optimistic at SS
-  against the block's own derated timing (the early and late times lie
-  closer together than the block's); keep that much of the ring budget in
-  hand.
+  at the pin, at SS. Their model arcs agree with the block's own derated
+  timing within 1% of the budget, as for every output.
 * The functional model also has arcs of the ring ports against ``clk``,
   which are capture paths through the ring-node clock muxes. The model
   leaves out the block's bound on them, so give them the same 8 ns bound
