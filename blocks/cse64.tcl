@@ -16,30 +16,30 @@ set channel_lane_groups {1 0}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 
-# Scan-enable trees built in the placement stage: SE pins a leaf buffer and its
-# largest span in um, buffers
-# a branch buffer
+# Scan-enable trees
+# Built by geometry in the placement stage: at most 24 SE pins within 30 um
+# on a leaf buffer, and 8 buffers on a branch buffer.
 set enable_tree_leaf 24
 set enable_tree_span 30.0
 set enable_tree_branch 8
 
-# Hold closed by rounds on the routed wires: worst hold to reach in every
-# scene, in ps, and the most rounds
-set hold_eco_target 4.0
-set hold_eco_rounds 3
-
 # Clock trees
-# The tree builder keeps back about 55 ps of its skew limit for routing;
-# with the limit at 30 ps it had nothing left to balance with and left
-# groups 90 ps wide. At 70 ps it balances the trees itself, and the pass of
-# clock_balance.tcl then evens out the branches: one BUFx2 of about 22 ps a
-# round on every branch that ends a unit or more early at both corners.
+# The group muxes stand beside the clk pin. The tree builder keeps back
+# about 55 ps of its skew limit for routing, so at 30 ps it had nothing left
+# to balance with and left groups 90 ps wide; at 70 ps it balances the trees
+# itself. Leaf buffers then join their registers' regions, leaves with
+# edges over 75 ps at SS move up a size, and clock_balance.tcl evens out the
+# branches with one BUFx2 (about 22 ps) a round on every branch that ends a
+# unit or more early at both corners.
+set clock_roots_port clk
 set cts_max_skew 70
+set join_regions 1
 set clock_leaf_slew 75
 set clock_balance_unit 22
 set clock_balance_tolerance 5
 set clock_balance_rounds 8
-# Sites kept free beside each large clock buffer
-set clock_buffer_padding 2
-# New buffers join the placement regions of their loads
-set join_regions 1
+
+# Hold closed by rounds on the routed wires
+# Worst hold to reach in every scene (ps) and the most rounds.
+set hold_eco_target 4.0
+set hold_eco_rounds 3

@@ -5,6 +5,31 @@ set corners {slow fast}
 set modes {func shift}
 load_stage place
 
+# Move the group roots beside the clock port
+# The group muxes sit where the placer put them, beside the phase gates
+# under the north edge, so clk first crossed the whole core on repeaters
+# (170 to 200 ps) from its pin on the south edge. A block that names a port
+# in clock_roots_port has the muxes and their select inverters stand just
+# inside that port, side by side; only the shift clocks, timed on the
+# 100 MHz phases, then cross the core.
+if {[info exists clock_roots_port]} {
+  set pin_box [[lindex [[[block] findBTerm $clock_roots_port] getBPins] 0] getBBox]
+  set core [[block] getCoreArea]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+  set moved 0
+  foreach inst [[block] getInsts] {
+    if {![regexp {u_group_mux\\\[(\d)\\\]\.(u_mux|u_select_inv)$} [$inst getName] -> group cell]} {
+      continue
+    }
+    set offset [expr {($group - 1.5) * 4.0 + ($cell eq "u_mux" ? 0.0 : 1.5)}]
+    $inst setLocation [expr {$x + [dbu $offset]}] $y
+    incr moved
+  }
+  puts "clock roots: $moved cells moved beside $clock_roots_port"
+  detailed_placement
+}
+
 # Build the trees
 # Each group mux drives its own tree, and the gates and the ring mux below
 # it are balanced as branches of that tree. Gates are not copied, so every
@@ -105,15 +130,20 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin 5
-# A block that sets clock_buffer_padding keeps that many sites free on each
-# side of the large clock buffers, which the legalizer otherwise stacks
-# against a memory's edge where the tree wants them (five leaf buffers within
-# 1 um at a pin channel's mouth made the worst drop of the first pass).
-if {[info exists clock_buffer_padding]} {
-  set_placement_padding -masters [get_lib_cells {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}] \
-    -left $clock_buffer_padding -right $clock_buffer_padding
-}
 detailed_placement
+
+# Even out the trees again after the repairs
+# Legalizing thousands of repair buffers among the lanes moved their leaf
+# buffers and pads, and group 0 came out 79 ps wide against 30 before the
+# repairs. The branches are evened out once more and hold repaired again.
+if {[info exists clock_balance_unit]} {
+  set pads [clock_balance $roots {0 1 2 3} clk func func_slow shift shift_slow shift_fast shift_clk* \
+    $clock_balance_tolerance $clock_balance_unit 0.6 BUFx2_ASAP7_75t_L $clock_balance_rounds 10.0]
+  puts "clock balance after the repairs: $pads buffers"
+  set_mode func
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+}
 check_placement -verbose -report_file_name [report_file cts check.rpt]
 
 # Report each scene
