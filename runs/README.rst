@@ -140,6 +140,14 @@ same way, on its own outline (core 80,175 um2 against 72,811).
      - 0.093
      - 0
      - 44,413
+   * - `signoff_6 <signoff_6.rst>`_ (``cse``)
+     - sign-off, recorded; SIGNOFF PASS on the bench and configuration of 1.2
+     - +7.3
+     - 0.0
+     - +8.2
+     - 0.093
+     - 0
+     - 44,413
    * - `cse64_layout_1 <cse64_layout_1.rst>`_
      - GDS (pass d)
      - -19.3
