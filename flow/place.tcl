@@ -110,21 +110,27 @@ detailed_placement
 unset_case_analysis [get_ports {scan_en[*]}]
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20
-estimate_parasitics -placement
-set worst 0.0
-set worst_pin ""
-set over 0
-foreach pin [get_pins -hierarchical */SE] {
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > $worst} {
-    set worst $slew
-    set worst_pin [get_full_name $pin]
+
+# Report the slowest SE pin of the enable trees
+# Estimating the wires again here would change what the setup repair below
+# sees, so a block without its own trees skips the report.
+if {[info exists enable_tree_leaf]} {
+  estimate_parasitics -placement
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin [get_pins -hierarchical */SE] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > 250.0} {
+      incr over
+    }
   }
-  if {$slew > 250.0} {
-    incr over
-  }
+  puts [format "scan-enable slew: worst %.1f ps at SS (%s), %d SE pins over 250 ps" $worst $worst_pin $over]
 }
-puts [format "scan-enable slew: worst %.1f ps at SS (%s), %d SE pins over 250 ps" $worst $worst_pin $over]
 set_case_analysis 0 [get_ports {scan_en[*]}]
 
 # Keep the scan-enable trees as built
