@@ -348,3 +348,62 @@ come from the release layout, in sign-off run 3 (``runs/signoff_3.rst``).
        specification from its own synthesis.
      - ``doc/specification.rst``, "Derivative at 64 lanes" (die 351.216 x
        235.440 um, 16.4 um wider and 10.8 um taller than ``cse``)
+   * - C1
+     - One clock tree a group of 6,800 registers gave 570 ps of insertion,
+       groups up to 89 ps wide and port registers up to 40.5 ps from their
+       mean.
+     - serious
+     - The group muxes stand beside the clk pin, the tree builder's skew
+       limit leaves it room to balance, leaf buffers join their registers'
+       regions, and ``flow/clock_balance.tcl`` evens out each group's
+       branches and the four roots by delay.
+     - ``runs/cse64_clock_1.rst`` (tries at the clock-tree stage) and
+       ``runs/cse64_layout_2.rst`` (pass 3: groups within 38.2 ps at SS and
+       48.3 ps at FF, port registers within 15.1 ps of their mean, at the
+       clock-tree stage); the routed spread and sign-off's clocks check are
+       in the partial run of that record
+   * - C2
+     - Scan group 0's enable reached 139 SE pins at up to 385 ps against
+       320 ps.
+     - minor
+     - Each group's enable is a tree built by geometry in the placement
+       stage, its buffers in their loads' regions.
+     - sign-off's electrical check on pass 3: every SE pin within the limit;
+       the group muxes' select inputs, moved with C1, still miss (open)
+   * - C3
+     - The functional drop reached 3.11% at the mouths of the pin channels,
+       at a pile of leaf clock buffers.
+     - serious
+     - The pile came from leaf buffers thrown out of the lane regions; they
+       now join their registers' regions (C1).
+     - the partial sign-off run of ``runs/cse64_layout_2.rst``
+   * - C4
+     - Hold was closed by one buffer before every endpoint within 20 ps.
+     - minor
+     - Hold rounds on the extracted wires of the routed layout.
+     - ``runs/cse64_layout_2.rst``: the rounds replace the blanket buffers
+       but stop short of their aim on inputs that also miss setup (open)
+   * - C5
+     - The models' clock-to-output arcs were 3.6 to 5.3 ps off at three
+       pins.
+     - minor
+     - The model writer leaves the derates out of those arcs; each is now
+       scaled by the output's derated to plain arrival, and the check holds
+       it against the block's derated path.
+     - a model session on the first pass's layout (every arc within 0.8 ps
+       at SS and FF in both modes); ``make handoff`` on the final layout has
+       not run yet (open)
+   * - C6
+     - Sign-off run 5 of ``cse`` ended on time-outs, and its gate-level runs
+       and shift power were not taken on the new bench.
+     - minor
+     - A whole run on this tree's bench and configuration.
+     - ``runs/signoff_6.rst``: SIGNOFF PASS, 28 passed, shift power and IR
+       taken; the layout rebuilt by this tree's scripts is byte-identical
+   * - C7
+     - The derivative's mutant check ran the bench from before its new
+       checks.
+     - minor
+     - The next whole run of ``cse64`` compiles the final bench.
+     - CI's function check on the final bench (100%, 95%); not yet in a
+       whole sign-off run of ``cse64`` (open)

@@ -164,6 +164,25 @@ same way, on its own outline (core 80,175 um2 against 72,811).
      - 0.093
      - 0
      - 49,710
+   * - `cse64_layout_2 <cse64_layout_2.rst>`_ (pass 2)
+     - GDS
+     - -55.5
+     - -14.9
+     - +1.4
+     - not read
+     - 0
+     - not read
+   * - `cse64_layout_2 <cse64_layout_2.rst>`_ (pass 3)
+     - GDS, partial sign-off
+     - -52.6
+     - -17.8
+     - -61.8
+     - not read
+     - 0
+     - not read
+
+``cse64_clock_1.rst`` records the tries of the derivative's clock trees at
+the clock-tree stage that chose the distribution of passes 2 and 3.
 
 ``cse64_sizing_1.rst`` records the derivative's first synthesis.
 
