@@ -109,3 +109,50 @@ so about a tenth of the clock latency is lost at SS, and as much again at
 FF where hold must be met. The hold repair meets the FF side with up to
 seven buffers on the input, and those take about 330 ps at SS. In the first
 pass the same paths missed by 23.7 ps in sign-off.
+
+Partial sign-off run on pass 3
+------------------------------
+
+``signoff run signoff/cse64.toml -j 4 --only
+slack,clocks,electrical,power,ir --out build/signoff/cse64-closure`` judged
+pass 3 from commit fc1e73e. Its clocks check had not finished when the
+session's records were written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first pass (``cse64_signoff_1.rst``)
+     - pass 3
+   * - slack
+     - setup -23.7 ps (69 endpoints)
+     - setup -52.6 ps at SS (669 endpoints, TNS -17.8 ns, port paths);
+       shift hold -61.8 ps at SS, -32.9 ps at FF (117 and 173 functional
+       inputs against ``test_clk``)
+   * - electrical
+     - 139 SE pins up to 385 ps
+     - every SE pin within 320 ps; 9 group-mux select pins at 454 ps
+   * - power at the functional peak
+     - 126.3 mW, 63.6 mW outside the memories
+     - passes; 64.4 mW outside the memories (clock tree 11.1, other
+       buffers 11.5, clock control 4.1 mW)
+   * - ir at the functional peak
+     - VDD 2.84%, VSS 3.11%
+     - VDD 1.64%, VSS 2.00% (limit 2.4%), so its pending row is gone
+
+The drop fell without a change to the grid. The worst spots of the first
+pass stood on a pile of lane leaf buffers that the legalizer had pushed to
+the edge of the lane region at the mouths of the first pin channels; with
+the leaves inside their registers' region, the mouths show only the usual
+edge of the memory rows. The map below is drawn on the first pass's scale
+(0 to 21.79 mV, ``scripts/drop_map.py --top``); compare
+``cse64_signoff_1_drop_func.png``.
+
+.. image:: cse64_layout_2_drop_func.png
+   :width: 600
+
+The project's spread check on pass 3's final DEF with the run's
+parasitics passes at both corners: 46.0, 40.9, 45.1 and 42.1 ps at SS and
+31.1, 38.8, 42.3 and 28.0 ps at FF in groups 0 to 3, every group's flop
+count equal to the chain list, shift hold on the chains met within every
+group (worst +8.8 ps at FF) and across every group boundary.

@@ -118,6 +118,7 @@ def main():
     parser.add_argument("--mode", help="power mode of the run, named in each rail's title")
     parser.add_argument("--bin", type=float, default=2.0, help="bin size in um")
     parser.add_argument("--scale", type=int, default=3, help="pixels per bin")
+    parser.add_argument("--top", type=float, help="drop in mV at the red end, to draw maps of two runs on one scale")
     args = parser.parse_args()
 
     try:
@@ -139,6 +140,10 @@ def main():
         titles[rail] = f"{rail}, {args.mode} mode, worst {1000 * rail_worst:.2f} mV" if args.mode \
             else f"{rail}, worst {1000 * rail_worst:.2f} mV"
         print(f"drop map: {rail} worst {1000 * rail_worst:.2f} mV ({100 * rail_worst / args.supply:.2f}% of {args.supply} V)")
+    if args.top is not None:
+        if args.top * 1e-3 < worst:
+            sys.exit(f"drop map: --top {args.top} mV is below the worst drop {1000 * worst:.2f} mV")
+        worst = args.top * 1e-3
     worst_mv = 1000 * worst
     caption = "drop in mV, both rails on one scale"
     labels = [f"{worst_mv * step / (TICKS - 1):.2f}" for step in range(TICKS)]
