@@ -115,8 +115,10 @@ Partial sign-off run on pass 3
 
 ``signoff run signoff/cse64.toml -j 4 --only
 slack,clocks,electrical,power,ir --out build/signoff/cse64-closure`` judged
-pass 3 from commit fc1e73e. Its clocks check had not finished when the
-session's records were written.
+pass 3 from commit fc1e73e and ended ``SIGNOFF FAIL``: slack and
+electrical open on their pending rows, ir and clocks failing only because
+their pending rows no longer had anything to cover (both rows are gone).
+Power at the functional peak was 127.1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +138,10 @@ session's records were written.
      - 126.3 mW, 63.6 mW outside the memories
      - passes; 64.4 mW outside the memories (clock tree 11.1, other
        buffers 11.5, clock control 4.1 mW)
+   * - clocks
+     - clk port skew 40.5 ps, clock slew 67.5 ps at TT
+     - every clock item passes (22 of 22), port skew and clock slew
+       included
    * - ir at the functional peak
      - VDD 2.84%, VSS 3.11%
      - VDD 1.64%, VSS 2.00% (limit 2.4%), so its pending row is gone
