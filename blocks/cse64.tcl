@@ -43,3 +43,10 @@ set clock_balance_rounds 8
 # Worst hold to reach in every scene (ps) and the most rounds.
 set hold_eco_target 4.0
 set hold_eco_rounds 3
+# Shift-mode port reference
+# The test_clk registers, from whose mean arrival the functional ports are
+# timed in the shift mode, are brought to the mean of the group clocks'
+# registers, and each group mux's select net gets a repeater every 45 um
+# from its scan_en port down to the mux beside the clk pin.
+set clock_reference_clock test_clk
+set select_repeater_spacing 45.0

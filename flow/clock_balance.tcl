@@ -318,3 +318,60 @@ proc clock_leaf_slew {limit sizes rounds} {
     array unset done
   }
 }
+
+# Shift-mode reference registers
+# In the shift mode the functional ports are timed from the mean arrival of
+# test_clk at the registers that it clocks directly, the clock control's
+# phase counter. The tree builder hangs them high on the test_clk tree, while
+# the flops that those ports reach hang below the phase gates and the group
+# muxes. In closure pass 3 the counter's clock came 110 ps before the groups'
+# mean at SS, so the ports' inputs missed hold in the shift mode by up to
+# 62 ps, and the hold buffers put on them made the same inputs miss setup in
+# the functional mode. Each register that the clock reaches directly takes
+# one buffer at its clock pin a round until its arrival lies within half a
+# unit of the mean over every register of the group clocks. Returns the
+# number of buffers placed.
+proc clock_reference_delay {clock group_clocks mode scene cell unit rounds} {
+  global balance_pads
+  if {![info exists balance_pads]} {
+    set balance_pads 0
+  }
+  set_mode $mode
+  estimate_parasitics -placement
+  set groups [balance_sinks $scene $group_clocks]
+  if {![dict size $groups]} {
+    error "no register of $group_clocks in $scene"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $groups]] / [dict size $groups]}]
+  set own [balance_sinks $scene $clock]
+  if {![dict size $own]} {
+    error "no register clocked by $clock alone in $scene"
+  }
+  set pads 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set added 0
+    set report {}
+    dict for {name arrival} $own {
+      lappend report [format "%.1f" $arrival]
+      if {$mean - $arrival > $unit / 2.0} {
+        set slash [string last / $name]
+        set inst [[block] findInst [string range $name 0 [expr {$slash - 1}]]]
+        balance_pad [$inst findITerm [string range $name [expr {$slash + 1}] end]] 1 $cell
+        incr added
+      }
+    }
+    puts "clock reference round $round: $clock registers at [join $report {, }] ps against the groups' mean [format %.1f $mean] ps; $added buffers added"
+    if {!$added} {
+      break
+    }
+    incr pads $added
+    detailed_placement
+    estimate_parasitics -placement
+    dict for {name arrival} $own {
+      set slash [string last / $name]
+      set pin [get_pins "[string range $name 0 [expr {$slash - 1}]]/[string range $name [expr {$slash + 1}] end]"]
+      dict set own $name [balance_scene_arrival $scene $pin $clock]
+    }
+  }
+  return $pads
+}

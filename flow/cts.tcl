@@ -27,6 +27,64 @@ if {[info exists clock_roots_port]} {
     incr moved
   }
   puts "clock roots: $moved cells moved beside $clock_roots_port"
+
+  # Repeat each group's select net down to its mux
+  # The selects come from the scan_en ports on the far edge. Timing holds
+  # them constant, so no repair buffers them, and the bare wire reached the
+  # muxes with 454 ps of slew at SS against 320 in the first partial
+  # sign-off run. A buffer every select_repeater_spacing um, on the line
+  # from the net's driver to the mux, drives the mux and its inverter.
+  if {[info exists select_repeater_spacing]} {
+    set repeaters 0
+    foreach group {0 1 2 3} {
+      set prefix "${core_prefix}u_clock_ctrl.u_group_mux\\\[$group\\\]"
+      set mux [[block] findInst "$prefix.u_mux"]
+      set inverter [[block] findInst "$prefix.u_select_inv"]
+      if {$mux eq "NULL" || $inverter eq "NULL"} {
+        error "no group mux or select inverter of group $group"
+      }
+      set select [[$mux findITerm A2] getNet]
+      if {$select ne [[$inverter findITerm A] getNet]} {
+        error "group $group: the mux select and its inverter are on different nets"
+      }
+      set driver [$select getFirstOutput]
+      if {$driver ne "NULL"} {
+        set box [[$driver getInst] getBBox]
+      } else {
+        set box [[lindex [[lindex [$select getBTerms] 0] getBPins] 0] getBBox]
+      }
+      set from [list [um [$box xCenter]] [um [$box yCenter]]]
+      set box [$mux getBBox]
+      set to [list [um [$box xCenter]] [um [$box yCenter]]]
+      set distance [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+      set count [expr {int(ceil($distance / $select_repeater_spacing))}]
+      # From the mux back to the driver: each new buffer drives the last one.
+      # The enable nets are kept from the repairs, and so are the repeaters.
+      set kept [$select isDoNotTouch]
+      set touched [list $select [$select isDoNotTouch] $mux [$mux isDoNotTouch] $inverter [$inverter isDoNotTouch]]
+      foreach {object flag} $touched {
+        $object setDoNotTouch 0
+      }
+      set loads [list [get_pins "[$mux getName]/A2"] [get_pins "[$inverter getName]/A"]]
+      for {set step $count} {$step > 0} {incr step -1} {
+        set fraction [expr {double($step - 1) / $count}]
+        set location [list [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}] \
+          [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]]
+        set name select_repeater${group}_$step
+        insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+          -buffer_name $name -net_name ${name}_net
+        set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+        set buffer [[$net getFirstOutput] getInst]
+        lappend touched $net $kept $buffer $kept
+        set loads [list [get_pins "[$buffer getName]/A"]]
+        incr repeaters
+      }
+      foreach {object flag} $touched {
+        $object setDoNotTouch $flag
+      }
+      puts "select of group $group: $count repeaters over [format %.0f $distance] um"
+    }
+  }
   detailed_placement
 }
 
@@ -117,6 +175,15 @@ if {[info exists clock_balance_unit]} {
   set pads [clock_balance $roots {0 1 2 3} clk func func_slow shift shift_slow shift_fast shift_clk* \
     $clock_balance_tolerance $clock_balance_unit 0.6 BUFx2_ASAP7_75t_L $clock_balance_rounds 10.0]
   puts "clock balance: $pads buffers in all"
+  # A block that names clock_reference_clock brings that clock's own
+  # registers to the mean of the groups' registers (clock_balance.tcl),
+  # before the repairs, which would otherwise put hold buffers on the ports
+  # against the early reference
+  if {[info exists clock_reference_clock]} {
+    set pads [clock_reference_delay $clock_reference_clock shift_clk* shift shift_slow BUFx2_ASAP7_75t_L \
+      $clock_balance_unit 12]
+    puts "clock reference: $pads buffers"
+  }
   set_mode func
 }
 
@@ -140,6 +207,12 @@ if {[info exists clock_balance_unit]} {
   set pads [clock_balance $roots {0 1 2 3} clk func func_slow shift shift_slow shift_fast shift_clk* \
     $clock_balance_tolerance $clock_balance_unit 0.6 BUFx2_ASAP7_75t_L $clock_balance_rounds 10.0]
   puts "clock balance after the repairs: $pads buffers"
+  # and the reference registers follow the groups' mean again
+  if {[info exists clock_reference_clock]} {
+    set pads [clock_reference_delay $clock_reference_clock shift_clk* shift shift_slow BUFx2_ASAP7_75t_L \
+      $clock_balance_unit 12]
+    puts "clock reference: $pads buffers"
+  }
   set_mode func
   repair_timing -hold -hold_margin 5
   detailed_placement
