@@ -538,10 +538,18 @@ def check_sdc(standalone_path, original_path, resolved_path, pins_path):
         problems.append(f"constraint differs: '{before[:90]}' against '{after[:90]}'")
         break
     # The committed SDC's own pick must sit at the mean of the measured arrivals
+    # The mean counts the memories' clock pins, as sign-off's helper does;
+    # only registers are picked.
     arrivals = {}
+    registers = set()
     for line in read_text(expect_file(pins_path)).splitlines():
-        clock, pin, time = line.split()
+        words = line.split()
+        if len(words) != 4 or words[3] not in ("register", "memory"):
+            raise CheckError(f"{pins_path}: cannot read '{line.strip()}'")
+        clock, pin, time, kind = words
         arrivals.setdefault(clock, {})[pin] = float(time)
+        if kind == "register":
+            registers.add(pin)
     picks = set(re.findall(r"-clock \[get_clocks \{(\S+)\}\].*?-reference_pin \[get_pins \{([^}]*)\}\]",
                            "\n".join(original)))
     for clock, pin in sorted(picks):
@@ -552,7 +560,7 @@ def check_sdc(standalone_path, original_path, resolved_path, pins_path):
         # The pick must be the register nearest the mean, within 0.05 ps; a
         # clock of two registers 0.2 ps apart has none nearer than 0.1 ps
         mean = sum(times.values()) / len(times)
-        nearest = min(abs(time - mean) for time in times.values())
+        nearest = min(abs(time - mean) for pin_name, time in times.items() if pin_name in registers)
         if abs(times[pin] - mean) > nearest + 0.05:
             problems.append(f"{clock}: the committed SDC counts from {pin}, {times[pin] - mean:+.3f} ps from the measured mean, "
                             f"where the nearest register is {nearest:.3f} ps from it")
@@ -701,6 +709,11 @@ def main():
     model.add_argument("mode")
     model.add_argument("corner")
     model.add_argument("--top", required=True)
+    sdc = commands.add_parser("sdc")
+    sdc.add_argument("standalone")
+    sdc.add_argument("original")
+    sdc.add_argument("resolved")
+    sdc.add_argument("pins")
     chains = commands.add_parser("chains")
     chains.add_argument("chain_list")
     chains.add_argument("--chains", type=int, required=True)
@@ -711,6 +724,8 @@ def main():
             problems = check_all(args)
         elif args.command == "lef":
             problems = check_lef(args.lef, args.def_file, args.netlist, args.bumps, args.top)
+        elif args.command == "sdc":
+            problems = check_sdc(args.standalone, args.original, args.resolved, args.pins)
         elif args.command == "chains":
             problems = check_chains(args.chain_list, args.chains)
         else:

@@ -3,6 +3,9 @@
 # Run in a session that holds one corner, with the clocks propagated. Each
 # register's arrival is midway between its early and late rising arrival,
 # counted from the clock's own rising edge, as the port budgets count it.
+# The pins file lists the memories' clock pins too, marked as such, since
+# sign-off's mean arrival counts them: in cse64 the twelve memories of
+# shift_clk2, 37 ps early, move that clock's mean by 0.065 ps.
 set report_file $::env(CLOCK_REPORT)
 set pins_file [expr {[info exists ::env(CLOCK_PINS)] ? $::env(CLOCK_PINS) : ""}]
 if {[llength [sta::scenes]] != 1} {
@@ -47,11 +50,13 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set name [get_full_name $pin]
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
       lappend memories [list $midway $name]
+      set kind memory
     } else {
       lappend registers [list $midway $name]
-      if {$pins_file ne ""} {
-        puts $dump [format "%s %s %.6f" $clock $name $midway]
-      }
+      set kind register
+    }
+    if {$pins_file ne ""} {
+      puts $dump [format "%s %s %.6f %s" $clock $name $midway $kind]
     }
   }
   if {[llength $registers]} {

@@ -15,38 +15,44 @@ def fail(message):
 
 
 def read_pins(path):
-    """Midway clock arrival of every register, by clock, at one corner."""
+    """Midway clock arrival of every register and memory clock pin, by clock,
+    at one corner, with the set of pins that are registers."""
     arrivals = {}
+    registers = set()
     try:
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 words = line.split()
-                if len(words) != 3:
+                if len(words) != 4 or words[3] not in ("register", "memory"):
                     fail(f"{path}:{number}: cannot read '{line.strip()}'")
-                clock, pin, time = words
+                clock, pin, time, kind = words
                 arrivals.setdefault(clock, {})[pin] = float(time)
+                if kind == "register":
+                    registers.add(pin)
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    if not arrivals:
+    if not registers:
         fail(f"{path} lists no register")
-    return arrivals
+    return arrivals, registers
 
 
 def nearest_mean(clock, corners):
-    """The register that stays nearest the mean arrival at every corner."""
+    """The register that stays nearest the mean arrival at every corner.
+    The mean counts the memories' clock pins, as sign-off's does; only a
+    register is picked."""
     means = {}
-    for corner, arrivals in corners.items():
+    for corner, (arrivals, registers) in corners.items():
         if clock not in arrivals:
             fail(f"no register of {clock} at {corner}")
         times = arrivals[clock]
         means[corner] = sum(times.values()) / len(times)
-    common = set.intersection(*(set(arrivals[clock]) for arrivals in corners.values()))
-    ranked = sorted((max(abs(corners[corner][clock][pin] - means[corner]) for corner in corners), pin)
+    common = set.intersection(*(set(arrivals[clock]) & registers for arrivals, registers in corners.values()))
+    ranked = sorted((max(abs(corners[corner][0][clock][pin] - means[corner]) for corner in corners), pin)
                     for pin in common)
     if not ranked:
         fail(f"no register of {clock} is reached at every corner")
     off, pin = ranked[0]
-    return pin, {corner: corners[corner][clock][pin] - means[corner] for corner in corners}
+    return pin, {corner: corners[corner][0][clock][pin] - means[corner] for corner in corners}
 
 
 def main():
@@ -72,7 +78,7 @@ def main():
         for clock in ARRIVAL.findall(line):
             if "$" in clock:
                 prefix = clock.split("$")[0]
-                clocks += sorted(name for name in corners[next(iter(corners))] if name.startswith(prefix))
+                clocks += sorted(name for name in corners[next(iter(corners))][0] if name.startswith(prefix))
             else:
                 clocks.append(clock)
     clocks = sorted(set(clocks))
@@ -84,7 +90,8 @@ def main():
         "",
         "# Reference pins of the port budgets",
         "# Each budget counts from the clock pin of the register that stays nearest",
-        "# the clock's mean arrival at SS, TT and FF on the final layout. The",
+        "# the clock's mean arrival at SS, TT and FF on the final layout, the mean",
+        "# taken over its registers and memories as sign-off takes it. The",
         "# comment gives its distance from the mean at each corner.",
     ]
     for clock in clocks:

@@ -70,6 +70,11 @@ expect_fail "hand-off output" "-4.00 ps is over 3.35 ps" \
     tests/cases/handoff_output_off/paths.rpt tests/cases/handoff_output_off/effective.sdc func SS --top cse_top
 expect_fail "hand-off chain count" "gives 71 chains numbered 0 to 70, not 72 numbered 0 to 71" \
     python3 scripts/check_handoff.py chains tests/cases/handoff_chain_count/scan_chains.txt --chains 72
+expect_fail "hand-off SDC reference at the mean of registers and memories" \
+    "the committed SDC counts from r2/CLK, +20.000 ps from the measured mean" \
+    python3 scripts/check_handoff.py sdc tests/cases/handoff_sdc_memory_mean/cse_top_func.sdc \
+    tests/cases/handoff_sdc_memory_mean/effective.sdc tests/cases/handoff_sdc_memory_mean/resolved.sdc \
+    tests/cases/handoff_sdc_memory_mean/clock_pins.txt
 
 expect_fail "unit power" "line 3 has 4 fields" \
     python3 scripts/power_units.py tests/cases/power_units_short_line/instances.tsv tests/cases/power_units_short_line/cse_top.v
