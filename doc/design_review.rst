@@ -9,7 +9,9 @@ release 1.1 changed the clock architecture and was reviewed the same way,
 from the requirements, the plan and the gating section of the
 specification, which added the cases G1 to G7. The derivative ``cse64`` at
 64 lanes was reviewed from its plan and the released flow, which added the
-cases D1 to D8. The last column names
+cases D1 to D8. The review of the derivative's first full pass, read as
+one would read a block before accepting its hand-off, gave the cases C1 to
+C7; reading the paths of closure pass 3 again gave C8. The last column names
 the testbench run (``+test=...``) or the flow step. The layout figures
 come from the release layout, in sign-off run 3 (``runs/signoff_3.rst``).
 
@@ -407,3 +409,14 @@ come from the release layout, in sign-off run 3 (``runs/signoff_3.rst``).
      - The next whole run of ``cse64`` compiles the final bench.
      - CI's function check on the final bench (100%, 95%); not yet in a
        whole sign-off run of ``cse64`` (open)
+   * - C8
+     - In the shift mode the functional ports count from the mean arrival of
+       ``test_clk`` at its own registers, the phase counter, which the tree
+       builder clocked about 110 ps before the group registers. The hold
+       repair then slowed every functional input by up to 330 ps at SS,
+       and those inputs missed setup in the functional mode.
+     - serious
+     - The phase counter's clock is padded to the groups' mean at the
+       clock-tree stage (``clock_reference_delay``), before the repairs.
+     - ``runs/cse64_layout_3.rst`` (pass 4: shift hold +15.3 ps at SS at the
+       clock-tree stage, functional setup +12.6 ps routed)
