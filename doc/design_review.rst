@@ -359,32 +359,39 @@ come from the release layout, in sign-off run 3 (``runs/signoff_3.rst``).
        limit leaves it room to balance, leaf buffers join their registers'
        regions, and ``flow/clock_balance.tcl`` evens out each group's
        branches and the four roots by delay.
-     - ``runs/cse64_clock_1.rst`` (tries at the clock-tree stage) and
-       ``runs/cse64_layout_2.rst`` (pass 3: groups within 38.2 ps at SS and
-       48.3 ps at FF, port registers within 15.1 ps of their mean, at the
-       clock-tree stage); the routed spread and sign-off's clocks check are
-       in the partial run of that record
+     - ``runs/cse64_clock_1.rst`` (tries at the clock-tree stage),
+       ``runs/cse64_layout_2.rst`` and ``runs/cse64_layout_3.rst`` (before
+       and after at the clock-tree stage); sign-off run 2 of the derivative
+       (``runs/cse64_signoff_2.rst``): clocks check passes (clk port skew
+       27.4 ps, clock slew 27.0 ps at TT), setup +10.7 ps, spread at most
+       54.7 ps at SS and 36.1 ps at FF
    * - C2
      - Scan group 0's enable reached 139 SE pins at up to 385 ps against
        320 ps.
      - minor
      - Each group's enable is a tree built by geometry in the placement
        stage, its buffers in their loads' regions.
-     - sign-off's electrical check on pass 3: every SE pin within the limit;
-       the group muxes' select inputs, moved with C1, still miss (open)
+     - sign-off's electrical check in ``runs/cse64_signoff_2.rst``: every
+       pin within 320 ps (worst 269 ps, a hold buffer), the group muxes'
+       selects repeated down to the muxes (37 ps)
    * - C3
      - The functional drop reached 3.11% at the mouths of the pin channels,
        at a pile of leaf clock buffers.
      - serious
      - The pile came from leaf buffers thrown out of the lane regions; they
        now join their registers' regions (C1).
-     - the partial sign-off run of ``runs/cse64_layout_2.rst``
+     - the partial sign-off run of ``runs/cse64_layout_2.rst`` (maps before
+       and after on one scale); ``runs/cse64_signoff_2.rst``: 1.32% and
+       1.68% at the functional peak, 0.72% and 0.77% at the shift peak
    * - C4
      - Hold was closed by one buffer before every endpoint within 20 ps.
      - minor
      - Hold rounds on the extracted wires of the routed layout.
-     - ``runs/cse64_layout_2.rst``: the rounds replace the blanket buffers
-       but stop short of their aim on inputs that also miss setup (open)
+     - ``runs/cse64_layout_2.rst`` (pass 2: 579 buffers, +1.3 ps) and
+       ``runs/cse64_layout_3.rst`` (pass 4: the routed repair left +9.9 ps
+       at FF in both modes, so no round was needed); sign-off hold +8.2 ps at
+       FF in both modes; power outside the memories 64.8 mW
+       (``runs/cse64_signoff_2.rst``)
    * - C5
      - The models' clock-to-output arcs were 3.6 to 5.3 ps off at three
        pins.
@@ -392,9 +399,9 @@ come from the release layout, in sign-off run 3 (``runs/signoff_3.rst``).
      - The model writer leaves the derates out of those arcs; each is now
        scaled by the output's derated to plain arrival, and the check holds
        it against the block's derated path.
-     - a model session on the first pass's layout (every arc within 0.8 ps
-       at SS and FF in both modes); ``make handoff`` on the final layout has
-       not run yet (open)
+     - ``make handoff BLOCK=cse64`` on the final layout
+       (``runs/cse64_signoff_2.rst``): every model arc within 1.36 ps, check
+       PASS; the case ``handoff_output_off``
    * - C6
      - Sign-off run 5 of ``cse`` ended on time-outs, and its gate-level runs
        and shift power were not taken on the new bench.
@@ -407,8 +414,8 @@ come from the release layout, in sign-off run 3 (``runs/signoff_3.rst``).
        checks.
      - minor
      - The next whole run of ``cse64`` compiles the final bench.
-     - CI's function check on the final bench (100%, 95%); not yet in a
-       whole sign-off run of ``cse64`` (open)
+     - sign-off's mutant check in ``runs/cse64_signoff_2.rst``: 100% and
+       95.0% on the final bench
    * - C8
      - In the shift mode the functional ports count from the mean arrival of
        ``test_clk`` at its own registers, the phase counter, which the tree
@@ -419,4 +426,5 @@ come from the release layout, in sign-off run 3 (``runs/signoff_3.rst``).
      - The phase counter's clock is padded to the groups' mean at the
        clock-tree stage (``clock_reference_delay``), before the repairs.
      - ``runs/cse64_layout_3.rst`` (pass 4: shift hold +15.3 ps at SS at the
-       clock-tree stage, functional setup +12.6 ps routed)
+       clock-tree stage, functional setup +12.6 ps routed) and
+       ``runs/cse64_signoff_2.rst`` (setup +10.7 ps, hold +8.2 ps)

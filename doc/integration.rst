@@ -7,7 +7,9 @@ array. Both are instances of the one hardened block ``cse_top`` (die 334.80 x
 has no parameter, strap or port that tells one copy from the other, so the
 two differ only in where you put them on the register ring. This guide tells
 you what the top level must provide for the engines to work and to be
-tested, and what the block was closed against.
+tested, and what the block was closed against. A second hardened block,
+``cse64_top``, is the same engine at 64 lanes; the last section gives where
+it differs.
 
 Every figure below that comes from a layout is from the release 1.1 layout
 (pass 4 of ``runs/layout_gated_1.rst``, judged by sign-off run 4 in
@@ -667,3 +669,189 @@ times the peak. The drop in the package, the bumps and the top's own mesh
 comes on top of it and is the top's. Where both engines shift from one
 ``test_clk``, their groups switch on the same four phases, and their shift
 currents add edge by edge.
+
+The 64-lane derivative ``cse64_top``
+------------------------------------
+
+``cse64_top`` is the same engine at LANES 64 with 72 scan chains, for a
+part that needs the sweep captured 3.3 times faster (15,412.7 ns against
+51,501 ns). It wraps ``cse_top``'s RTL as ``u_core``, so every instance
+path inside it starts with ``u_core.``, and it keeps the ports, register
+map, ring protocol, resets, clocks, port budgets and power modes of
+``cse_top`` described above. This section gives where it differs. Its
+figures come from closure pass 4 (``runs/cse64_layout_3.rst``), judged by
+sign-off run 2 of the derivative (``runs/cse64_signoff_2.rst``), and were
+measured by ``make handoff BLOCK=cse64`` on that layout.
+
+Views
+~~~~~
+
+``make handoff BLOCK=cse64`` writes the same set of views as for
+``cse_top`` into ``build/cse64/handoff``, each named after ``cse64_top``:
+``cse64_top.gds``, ``cse64_top.lef``, ``cse64_top.v`` and
+``cse64_top_physical.v``, ``cse64_top_func_SS.lib`` to
+``cse64_top_shift_FF.lib``, ``cse64_top_SS.spef`` to ``_FF``,
+``cse64_top_func.sdc`` and ``cse64_top_shift.sdc``, ``scan_chains.txt``,
+``cse64.limits.toml`` and the reports. ``make library`` merges both blocks'
+GDS into one library whose only tops are ``cse_top`` and ``cse64_top``;
+the cells they share are identical in both.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 351.216 x 235.440 um (82,690 um2), 16.4 um wider and 10.8 um
+taller than ``cse_top``, with the same keep-out: every layer from M1 to M9
+obstructed, rows 2.16 um inside the edge. It has 1,382 signal pins, 48 more
+than ``cse_top``: 24 more ``scan_in`` and ``scan_out`` pairs. The pins
+follow the rules of "Pins and keep-out", on the derivative's own edge
+lengths; the LEF gives each position. The clock and control pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - pin
+     - place
+     - layer
+   * - ``clk``
+     - south edge, x = 175.6 um
+     - M7
+   * - ``test_clk``
+     - north edge, x = 175.4 um
+     - M7
+   * - ``ring_clk``
+     - north edge, x = 6.4 um
+     - M5
+   * - ``scan_en[0]`` to ``scan_en[3]``
+     - north edge, x = 52.9, 88.8, 204.8 and 314.2 um, each above its group's
+       stripe
+     - M7, M5, M5, M5
+
+Clocks
+~~~~~~
+
+The four group muxes stand just inside the ``clk`` pin, so ``clk`` enters
+the group trees at once, and each group's tree is balanced branch by branch.
+Midway arrivals at the register clock pins, from the clock's edge at the
+input of the driving buffer that the constraints assume:
+
+.. list-table:: Clock arrival (ps)
+   :header-rows: 1
+   :widths: 26 10 12 12 12 12 12 12
+
+   * - sinks
+     - count
+     - SS min
+     - SS max
+     - SS mean
+     - FF min
+     - FF max
+     - FF mean
+   * - ``clk`` registers
+     - 27,195
+     - 433.7
+     - 487.0
+     - 456.6
+     - 254.7
+     - 293.0
+     - 271.5
+   * - ``clk`` SRAMs
+     - 20
+     - 393.3
+     - 437.3
+     - 415.9
+     - 249.5
+     - 269.9
+     - 258.7
+   * - ``ring_clk`` registers
+     - 354
+     - 255.5
+     - 278.9
+     - 268.3
+     - 153.7
+     - 166.1
+     - 160.0
+   * - ``test_clk`` phase counter
+     - 2
+     - 615.7
+     - 616.0
+     - 615.8
+     - 374.8
+     - 375.0
+     - 374.9
+
+In the shift mode the functional ports count from ``test_clk``'s mean
+arrival at the phase counter. That counter's clock is delayed to the mean
+of the group registers at the clock-tree stage, so that a functional input
+needs no hold delay in shift. Shift-phase arrivals at SS are 586.2, 600.2,
+591.8 and 573.0 ps (means of groups 0 to 3), at FF 355.3, 372.2, 362.6 and
+348.9 ps.
+
+Scan
+~~~~
+
+72 chains, 18 a group, of 377 or 378 flops; chain *c* belongs to group
+*c* / 18 and owns ``scan_in[c]`` and ``scan_out[c]``. The groups hold 6,798
+to 6,799 flops each; the SRAMs and the ring node's flops belong to the group
+of their stripe. A test runs as for ``cse_top``, with 378 shift cycles a
+load. Shift hold of the final layout, worst path into each group, and the
+spread of each group's shift clock (``reports/timing/shift``):
+
+.. list-table:: Shift hold and spread by group (ps)
+   :header-rows: 1
+
+   * - figure
+     - group 0
+     - group 1
+     - group 2
+     - group 3
+   * - hold at SS
+     - +21.3
+     - +21.4
+     - +27.6
+     - +27.3
+   * - hold at FF
+     - +8.2
+     - +4.3
+     - +9.1
+     - +10.0
+   * - spread at SS
+     - 54.7
+     - 44.4
+     - 46.1
+     - 47.7
+   * - spread at FF
+     - 21.7
+     - 29.3
+     - 36.1
+     - 29.2
+
+Power
+~~~~~
+
+The bumps keep the 50 um grid of "Power", over the derivative's core:
+``VDD`` feeds 84 points on 30 strap shapes and ``VSS`` 78 points on 30, and
+the LEF gives them as the supply pins.
+
+.. list-table:: Worst static IR drop at TT (0.70 V), estimates
+   :header-rows: 1
+
+   * - power mode
+     - power (mW)
+     - ``VDD`` (mV, %)
+     - ``VSS`` (mV, %)
+   * - functional peak
+     - 127.5
+     - 9.3, 1.32
+     - 11.8, 1.68
+   * - shift peak
+     - 87.2
+     - 5.1, 0.72
+     - 5.4, 0.77
+
+Power outside the memories at the functional peak is 64.8 mW, of which the
+lanes take 16.9 mW, the clock tree 10.6 mW and other buffers (hold, repair
+and the clock delay buffers) 10.6 mW. The memories are counted at 3 mW each
+as for ``cse_top``. The block's IR share at 1.25 times each peak is 3% as
+for ``cse_top``: plan 227 mA (functional) and 156 mA (shift) a
+block at 1.25 times the peak.

@@ -180,9 +180,25 @@ same way, on its own outline (core 80,175 um2 against 72,811).
      - not read
      - 0
      - not read
+   * - `cse64_layout_3 <cse64_layout_3.rst>`_ (pass 4)
+     - GDS
+     - +12.6
+     - 0.0
+     - +9.9
+     - not read
+     - 0
+     - 50,793
+   * - `cse64_signoff_2 <cse64_signoff_2.rst>`_
+     - sign-off
+     - +10.7
+     - 0.0
+     - +8.2
+     - not read
+     - 0
+     - 50,793
 
 ``cse64_clock_1.rst`` records the tries of the derivative's clock trees at
-the clock-tree stage that chose the distribution of passes 2 and 3.
+the clock-tree stage that chose the distribution of passes 2 to 4.
 
 ``cse64_sizing_1.rst`` records the derivative's first synthesis.
 

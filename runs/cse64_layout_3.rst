@@ -106,3 +106,9 @@ the final DEF (SLVT 9.6%, groups of 6,798 to 6,799 flops).
 
 .. image:: cse64_layout_3.png
    :width: 600
+
+The same layout with its standard cells coloured by unit
+(``make layout-unit-picture BLOCK=cse64``):
+
+.. image:: cse64_layout_3_units.png
+   :width: 600
