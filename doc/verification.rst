@@ -362,9 +362,11 @@ added and the twelve 70 s after, on a machine shared with other work, so
 the two times do not compare closely. ``func_peak`` is a full degree-9
 sweep, 14 s at ``cse``. No shorter span lets every lane integrate in every
 window at both 16 and 64 lanes, because 2 *N* is never a multiple of 16.
-``signoff/cse64.toml`` names ``signoff/cse64.bumps.toml``, which does not
-exist yet, so sign-off refuses that configuration and ``cse64``'s bench
-was run with ``make sim-verilator BLOCK=cse64``.
+When these times were taken, ``signoff/cse64.toml`` named a bump file that
+did not exist yet, so ``cse64``'s bench was run with ``make sim-verilator
+BLOCK=cse64``. The file exists now, and sign-off's bench check runs the
+twelve runs at ``cse64`` too (17 of 17 items in ``runs/cse64_signoff_2.rst``,
+62 s).
 
 The run's own checks were each seen to fail: at LANES 80 the span check
 (``make sim-lanes80`` therefore leaves the run out), with SETTLE 600 the
@@ -455,8 +457,9 @@ missing file, a line it cannot parse, a list of another chain count than
 the block's (``--count``, from ``BLOCK_SCAN_CHAINS``), a chain in the wrong
 group or a chain that is not listed. For ``cse64`` it takes the engine's
 instance path ``u_core.`` in front of the memory read registers and the
-phase-0 gate; no ``cse64`` netlist exists yet to confirm that synthesis
-names them so.
+phase-0 gate. On ``cse64``'s routed netlist of closure pass 4 it traced
+27,195 flops on 72 chains, 2,592 memory read registers and 237 clock gates
+under that path (``make sim-chains BLOCK=cse64``, ``runs/cse64_signoff_2.rst``).
 
 ``tests/run_check_cases.sh`` shows both count checks failing. The script
 refuses cse's 48-chain list with ``--count 72``, and ``make
