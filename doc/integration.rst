@@ -826,6 +826,12 @@ spread of each group's shift clock (``reports/timing/shift``):
      - 36.1
      - 29.2
 
+The worst hold at FF into group 1 is the input ``scan_in[26]``, counted
+from a register at the group's mean arrival. Sign-off's own timer gives the
+same path +18.1 ps; the flow's timer, like the table, reads +3 to +4.3 ps
+with the committed constraints or with sign-off's effective ones, so a top
+timed with that timer should expect the smaller figure.
+
 Power
 ~~~~~
 

@@ -121,8 +121,10 @@ registers and memories in the pins file, the hand-off SDC and the check,
 with a new case. ``make handoff`` for ``cse`` passed again with that change
 (model arcs within 0.72 ps). In the hand-off's own shift timing at FF the
 worst hold into group 1 is +4.3 ps (``scan_in[26]``), 3.9 ps below
-sign-off's worst shift hold; both pass, and the difference was not looked
-into.
+sign-off's worst shift hold; both pass. Looked into in a later session
+(``release_3.rst``): sign-off's timer gives this port path +18.1 ps, the
+flow's timer +3 to +4.3 ps with either the committed or sign-off's effective
+constraints.
 
 ``make library`` merged both blocks' hand-off GDS: 291 cell names in both
 blocks, none with other contents, and the library holds exactly
