@@ -13,7 +13,9 @@ it differs.
 
 Every figure below that comes from a layout is from the release 1.1 layout
 (pass 4 of ``runs/layout_gated_1.rst``, judged by sign-off run 4 in
-``runs/signoff_4.rst`` and by the release run in ``runs/release_2.rst``). It was measured by ``make handoff`` on
+``runs/signoff_4.rst`` and by the release run in ``runs/release_2.rst``),
+which release 1.2 (commit 2e0dd4b, ``runs/release_3.rst``) carries
+unchanged beside ``cse64_top``. It was measured by ``make handoff`` on
 that layout unless its table names another run. Power and IR figures rest on
 the memories' typical-only model and are estimates.
 

@@ -196,6 +196,22 @@ same way, on its own outline (core 80,175 um2 against 72,811).
      - not read
      - 0
      - 50,793
+   * - `release_3 <release_3.rst>`_ (``cse``)
+     - release 1.2, clean clone
+     - +7.3
+     - 0.0
+     - +8.2
+     - not read
+     - 0
+     - 44,413
+   * - `release_3 <release_3.rst>`_ (``cse64``)
+     - release 1.2, clean clone
+     - +10.7
+     - 0.0
+     - +8.2
+     - not read
+     - 0
+     - 50,793
 
 ``cse64_clock_1.rst`` records the tries of the derivative's clock trees at
 the clock-tree stage that chose the distribution of passes 2 to 4.
