@@ -33,11 +33,13 @@ read_lef $lef_files
 
 # Bar cells
 # Flops must be QN-only ones with an SDFH twin, because the layout swaps every
-# flop for its scan twin. DFFHQx4 has Q and no twin. Scan flops, latches,
-# falling-edge and set/reset flops have no place in this design, and the
-# fractional drives are barred as in the kit's own flow.
+# flop for its scan twin. DFFHQx4 has Q and no twin. Scan flops, latches
+# and falling-edge flops have no place in this design, and the fractional
+# drives are barred as in the kit's own flow. The set/reset flop serves only
+# the test clock divider, whose clear is asynchronous, and the other
+# set/reset flop is barred.
 set_dont_use {
-  DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_*
+  DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* ASYNC_DFFH*_ASAP7_75t_*
   SDFH*_ASAP7_75t_* SDFL*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
