@@ -24,6 +24,7 @@ module cse_table (
 );
 
   logic [11:0]  table_address;
+  logic         address_written;
   logic [95:0]  word_hold;
   logic         ring_op_valid;
   logic         ring_op_write;
@@ -54,7 +55,7 @@ module cse_table (
   assign address_word = table_address[1:0];
   assign address_angle = table_address[9:2];
   assign address_bank = table_address[11:10];
-  assign data_access = table_access & ~extract_active & table_access_data;
+  assign data_access = table_access & ~extract_active & table_access_data & address_written;
 
   // The extractor always wins the port, so a ring access waits for a free cycle
   assign ring_op_grant = ring_op_valid & ~table_read;
@@ -73,9 +74,12 @@ module cse_table (
   // Address and collect ring accesses
   // The registers below change only on an access that the extraction does
   // not refuse, so their clock runs only in the cycle of such an access.
+  // TABLE_DATA is refused after a reset until TABLE_ADDR has been written,
+  // because a master that has not yet seen the reset would otherwise load
+  // its next words from address 0.
   cse_clock_gate u_access_gate (
     .clk       (clk),
-    .enable    (!rst_n || (table_access && !extract_active)),
+    .enable    (!rst_n || (table_access && !extract_active && (address_written || !table_access_data))),
     .test_en   (scan_enable),
     .gated_clk (access_clk)
   );
@@ -83,6 +87,7 @@ module cse_table (
   always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       table_address <= '0;
+      address_written <= 1'b0;
       word_hold <= '0;
       ring_op_write <= 1'b0;
       ring_op_bank <= '0;
@@ -90,24 +95,27 @@ module cse_table (
       ring_op_word <= '0;
       ring_op_wdata <= '0;
     end else if (table_access_data) begin
-      table_address <= table_address + 12'd1;
-      ring_op_bank <= address_bank;
-      ring_op_angle <= address_angle;
-      ring_op_word <= address_word;
-      ring_op_write <= table_access_write;
-      ring_op_wdata <= {table_access_wdata, word_hold};
-      if (table_access_write && address_word != 2'd3) begin
-        // Write each held word at a constant offset, because a variable
-        // offset on the left reads back wrongly from the mutant reader's
-        // output.
-        for (int w = 0; w < 3; w++) begin
-          if (address_word == 2'(w)) begin
-            word_hold[32 * w +: 32] <= table_access_wdata;
+      if (address_written) begin
+        table_address <= table_address + 12'd1;
+        ring_op_bank <= address_bank;
+        ring_op_angle <= address_angle;
+        ring_op_word <= address_word;
+        ring_op_write <= table_access_write;
+        ring_op_wdata <= {table_access_wdata, word_hold};
+        if (table_access_write && address_word != 2'd3) begin
+          // Write each held word at a constant offset, because a variable
+          // offset on the left reads back wrongly from the mutant reader's
+          // output.
+          for (int w = 0; w < 3; w++) begin
+            if (address_word == 2'(w)) begin
+              word_hold[32 * w +: 32] <= table_access_wdata;
+            end
           end
         end
       end
     end else if (table_access_write) begin
       table_address <= table_access_wdata[11:0];
+      address_written <= 1'b1;
     end
   end
 
@@ -153,7 +161,8 @@ module cse_table (
 
   // Answer ring accesses
   assign ring_read_word_bits = bank_rdata[ring_read_bank];
-  assign immediate_answer = table_access && (extract_active || !table_access_data || (table_access_write && address_word != 2'd3));
+  assign immediate_answer = table_access && (extract_active || !table_access_data || !address_written
+                                             || (table_access_write && address_word != 2'd3));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,7 +181,7 @@ module cse_table (
       table_access_done <= 1'b0;
       if (immediate_answer) begin
         table_access_done <= 1'b1;
-        table_access_accepted <= ~extract_active;
+        table_access_accepted <= ~extract_active & (address_written | ~table_access_data);
       end else if (ring_op_grant && ring_op_write) begin
         table_access_done <= 1'b1;
         table_access_accepted <= 1'b1;

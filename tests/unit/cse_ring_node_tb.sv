@@ -486,6 +486,10 @@ module cse_ring_node_tb;
     repeat (3) @(posedge ring_clk);
     expect_read("SETTLE back to reset value", 8'h08, 32'd16);
     expect_read("TABLE_ADDR back to 0", 8'h0C, 32'd0);
+    expect_refused_read("TABLE_DATA refused until TABLE_ADDR is written", 8'h0D);
+    expect_write("TABLE_DATA write refused until TABLE_ADDR is written", 8'h0D, 32'h0bad_0003, 1'b0);
+    expect_read("TABLE_ADDR kept by the refused accesses", 8'h0C, 32'd0);
+    expect_write("TABLE_ADDR written after the clk reset", 8'h0C, 32'd0, 1'b1);
     expect_read("table contents kept", 8'h0D, table_word(0, 0, 0));
 
     $display("ring reset alone");
