@@ -61,7 +61,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # Test mode
 # test_mode is static, so it is bounded like an asynchronous input where it
-# reaches the test clock divider and its phase gates.
+# reaches the test clock divider, its asynchronous clear and its phase gates.
+# It changes only while test_clk is stopped low, so the clear's recovery
+# keeps the bound of one test_clk period and its removal, like hold, has no
+# edge to meet.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
 

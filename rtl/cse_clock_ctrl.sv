@@ -15,7 +15,9 @@ module cse_clock_ctrl (
   logic [3:0] phase_enable;
 
   // Count test_clk cycles in test mode only
-  always_ff @(posedge test_clk) begin
+  // The clear is asynchronous, because test_clk may never have run when
+  // test_mode rises, and group 0 must take the first pulse.
+  always_ff @(posedge test_clk or negedge test_mode) begin
     if (!test_mode) begin
       phase_count <= 2'd0;
     end else begin

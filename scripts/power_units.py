@@ -8,7 +8,7 @@ import sys
 
 CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
-FLOP = re.compile(r"^(SDFH|DFFHQN|DFFHQ|SDFL|DFFL)")
+FLOP = re.compile(r"^(SDFH|DFFHQN|DFFHQ|DFFASRHQN|SDFL|DFFL)")
 GATE = re.compile(r"^ICGx")
 PASSING = re.compile(r"^(BUF|INV|CKINV|HB)")
 MEMORY = re.compile(r"^fakeram")
