@@ -96,7 +96,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The bridge's real crossings, from ring_clk into clk-domain flops and from
 # clk-domain flops into ring_clk, pass through two-flop synchronizers, and
 # the data beside them is held until the synchronized toggle has arrived.
-# Bound them to one clk period so that the bits of a word arrive together.
+# An answer slot is written only with the answer toggle, also in reset, and
+# one ring register samples its accepted bit. Bound them to one clk period
+# so that the bits of a word arrive together.
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_flops
 set_max_delay 740.7 -ignore_clock_latency -from $core_flops -to [get_clocks ring_clk]
 

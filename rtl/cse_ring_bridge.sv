@@ -90,14 +90,16 @@ module cse_ring_bridge (
 
   // Store the answer in the slot of its tag, then flip the answer toggle.
   // Two slots let the next request be answered while the ring still
-  // samples this one. In reset the answer toggle follows the request
-  // toggle with both slots refused, so every frame is answered refused.
+  // samples this one. In reset a new request is answered refused in its own
+  // slot, and a slot already announced is left alone, because the ring side
+  // may be sampling it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer_toggle <= request_toggle_clk;
-      slot_accepted <= '0;
-      slot_data[0] <= '0;
-      slot_data[1] <= '0;
+      if (request_toggle_clk != answer_toggle) begin
+        slot_accepted[request_toggle_clk] <= 1'b0;
+        slot_data[request_toggle_clk] <= '0;
+      end
     end else if (bus_reply) begin
       answer_toggle <= current_tag;
       slot_accepted[current_tag] <= bus_accepted;
@@ -113,6 +115,7 @@ module cse_ring_bridge (
   );
 
   // Slot contents are stable while the synchronized toggle shows them
+  // The node samples the accepted bit in one register.
   assign ring_answer_accepted = (answer_toggle_ring == ring_answer_tag) & slot_accepted[ring_answer_tag];
   assign ring_answer_data = slot_data[ring_answer_tag];
 

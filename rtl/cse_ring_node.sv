@@ -28,6 +28,9 @@ module cse_ring_node (
   logic        stage_header;
   logic        stage_take [2:ANSWER_STAGE];
   logic        stage_tag [3:ANSWER_STAGE];
+  logic        answer_header;
+  logic        answer_taken;
+  logic        answer_is_read;
   logic        answer_read;
   logic [31:0] answer_data;
 
@@ -129,20 +132,27 @@ module cse_ring_node (
     end
   end
 
-  // Mark a taken header served, and accepted if the clk side took it.
+  // Mark a taken header served, and sample the answer.
   // The answer is sampled four ring edges after the request left, which is
-  // before the next frame's answer can reach this side.
-  assign answered_header = {stage_data[ANSWER_STAGE][31:25], 1'b1, answer_accepted, stage_data[ANSWER_STAGE][22:0]};
+  // before the next frame's answer can reach this side. The accepted bit
+  // crosses from clk, so answer_taken alone samples it, and both the
+  // header's accepted bit and the data select come from that register.
+  assign answered_header = {stage_data[ANSWER_STAGE][31:25], 1'b1, 1'b0, stage_data[ANSWER_STAGE][22:0]};
+  assign answer_read = answer_taken & answer_is_read;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       stage_valid[7] <= 1'b0;
       stage_data[7] <= '0;
-      answer_read <= 1'b0;
+      answer_header <= 1'b0;
+      answer_taken <= 1'b0;
+      answer_is_read <= 1'b0;
       answer_data <= '0;
     end else begin
       stage_valid[7] <= stage_valid[ANSWER_STAGE];
-      answer_read <= stage_take[ANSWER_STAGE] & answer_accepted & ~stage_data[ANSWER_STAGE][25];
+      answer_header <= stage_take[ANSWER_STAGE];
+      answer_taken <= stage_take[ANSWER_STAGE] & answer_accepted;
+      answer_is_read <= stage_take[ANSWER_STAGE] & ~stage_data[ANSWER_STAGE][25];
       answer_data <= answer_slot_data;
       if (stage_take[ANSWER_STAGE]) begin
         stage_data[7] <= answered_header;
@@ -154,14 +164,18 @@ module cse_ring_node (
     end
   end
 
-  // Stage 8 drives the ring
+  // Stage 8 drives the ring and marks the answered header accepted
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       stage_valid[8] <= 1'b0;
       stage_data[8] <= '0;
     end else begin
       stage_valid[8] <= stage_valid[7];
-      stage_data[8] <= stage_data[7];
+      if (answer_header) begin
+        stage_data[8] <= {stage_data[7][31:24], answer_taken, stage_data[7][22:0]};
+      end else begin
+        stage_data[8] <= stage_data[7];
+      end
     end
   end
 

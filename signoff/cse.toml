@@ -114,7 +114,7 @@ reason = "the request fields are held while the synchronized request toggle load
 [[crossing]]
 scheme = "other"
 from = ["*u_bridge.slot_accepted", "*u_bridge.slot_data"]
-reason = "an answer slot is written on the clk edge that flips the answer toggle and is not written again until the ring has taken it, so it is stable two ring_clk edges before the synchronized toggle flags it valid; the ring side reads the slot of its own tag"
+reason = "an answer slot is written only on the clk edge that flips the answer toggle, in reset too, and is not written again until the ring has taken it, so it is stable two ring_clk edges before the synchronized toggle flags it valid; the ring side samples the slot of its own tag once, the accepted bit in one register that sets both the header bit and the data select, and the data word in another"
 
 [power]
 mode = "$mode"
