@@ -86,7 +86,9 @@
       "+test=requests",
       "+test=resets",
       "+test=reset_offsets",
-      "+test=refinement"
+      "+test=refinement",
+      "+test=table_reset",
+      "+test=test_clk_idle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -216,6 +216,7 @@ module cse_tb;
   logic [127:0] table_word [1024];
   bit  table_word_known [1024];
   int  table_pending;
+  bit  table_address_set;
 
   typedef struct {
     real t;
@@ -351,6 +352,7 @@ module cse_tb;
       reg_value[ADDR_CENTRE + b] = 8 * b + 4;
     table_address = 0;
     table_address_unknown = 0;
+    table_address_set = 0;
     for (int w = 0; w < 4; w++)
       collect_known[w] = 0;
     iter_value = 0;
@@ -1015,6 +1017,11 @@ module cse_tb;
       state = history_query(extract_history, a, b);
       result = combine(result, (state == 0) ? 1 : (state == 1) ? 0 : 2);
     end
+
+    // Leave TABLE_DATA open after a reset until TABLE_ADDR is written again.
+    // Whether such an access is taken is judged by what the table holds.
+    if (address == ADDR_TABLE_DATA && !table_address_set)
+      result = combine(result, 2);
     return result;
   endfunction
 
@@ -1184,6 +1191,7 @@ module cse_tb;
       if (write) begin
         table_address = data[11:0];
         table_address_unknown = 0;
+        table_address_set = 1;
       end
       return;
     end
@@ -2530,6 +2538,290 @@ module cse_tb;
     check_idle();
   endtask
 
+  // Pulse rst_n once reset_at_frame frames have been queued
+  int reset_at_frame = -1;
+
+  initial forever begin
+    wait (reset_at_frame >= 0 && frames_sent >= reset_at_frame);
+    repeat (random_below(12)) @(posedge clk);
+    clk_reset(8);
+    reset_at_frame = -1;
+  end
+
+  // Stream TABLE_DATA frames back to back from address 0 and pulse rst_n
+  // after reset_frame of them. The master learns of the reset only from the
+  // first refused header, reaction ring edges after it left the node, and
+  // then sends nothing new. frame_of gives each address its last frame.
+  task automatic stream_through_reset(bit write, int variant, int reset_frame, int reaction, ref int frame_of [4096]);
+    int first;
+    int judged;
+    int next_address;
+    longint stop_edge;
+    longint refused_edge;
+    write_ok(ADDR_TABLE_ADDR, 0);
+    for (int address = 0; address < 4096; address++)
+      frame_of[address] = -1;
+    first = frames_sent;
+    judged = first;
+    next_address = 0;
+    stop_edge = -1;
+    refused_edge = -1;
+    reset_at_frame = first + reset_frame;
+
+    while (stop_edge < 0 || ring_edges < stop_edge) begin
+      @(negedge ring_clk);
+
+      // Learn each outcome as its header leaves the node
+      while (judged < frames_sent && frames[judged].header_seen) begin
+        if (!frames[judged].accepted && stop_edge < 0) begin
+          refused_edge = frames[judged].sent_edge + 8;
+          stop_edge = refused_edge + reaction;
+        end
+        judged++;
+      end
+
+      // Keep one frame queued behind the word on the wire
+      if ((stop_edge < 0 || ring_edges < stop_edge) && next_address < 4096 && tx_frame.size() <= 1) begin
+        frame_of[next_address] = new_frame(0, write, 0, ADDR_TABLE_DATA, write ? pattern_word(next_address, variant) : 0);
+        next_address++;
+      end
+      if (next_address == 4096 && stop_edge < 0)
+        fail("the stream ended before any frame returned refused");
+    end
+    wait (reset_at_frame < 0);
+    wait_frames();
+    $display("[%0t] rst_n after frame %0d; first refused frame left at ring edge %0d, master stopped at edge %0d after %0d frames",
+             $time, reset_frame, refused_edge, stop_edge, next_address);
+  endtask
+
+  // Read the whole table back to back and count the 32-bit words, and the
+  // table words holding them, that differ from the variant the master loaded
+  task automatic count_wrong_words(int variant, output int wrong, output int wrong_entries);
+    int first;
+    int id;
+    bit differs;
+    write_ok(ADDR_TABLE_ADDR, 0);
+    first = frames_sent;
+    for (int address = 0; address < 4096; address++)
+      void'(new_frame(0, 0, 0, ADDR_TABLE_DATA, 0));
+    wait_frames();
+    wrong = 0;
+    wrong_entries = 0;
+    for (int index = 0; index < 1024; index++) begin
+      differs = 0;
+      for (int w = 0; w < 4; w++) begin
+        id = first + 4 * index + w;
+        if (!frames[id].accepted)
+          fail($sformatf("read-back of table address %0d was not accepted", 4 * index + w));
+        if (frames[id].out_data !== pattern_word(4 * index + w, variant)) begin
+          differs = 1;
+          wrong++;
+        end
+      end
+      if (differs) begin
+        wrong_entries++;
+        if (wrong_entries <= 16)
+          $display("[%0t]   table word %0d reads %h %h %h %h, loaded %h %h %h %h", $time, index,
+                   frames[first + 4 * index + 3].out_data, frames[first + 4 * index + 2].out_data,
+                   frames[first + 4 * index + 1].out_data, frames[first + 4 * index].out_data,
+                   pattern_word(4 * index + 3, variant), pattern_word(4 * index + 2, variant),
+                   pattern_word(4 * index + 1, variant), pattern_word(4 * index, variant));
+      end
+    end
+  endtask
+
+  // A table load met by rst_n, then the documented recovery: TABLE_ADDR
+  // again with word field 0, and all four frames of every word whose last
+  // frame was not seen accepted
+  task automatic load_through_reset(int variant, int reset_frame, int reaction, output int wrong);
+    int frame_of [4096];
+    int wrong_entries;
+    int first;
+    int resent;
+    int next_index;
+    stream_through_reset(1, variant, reset_frame, reaction, frame_of);
+
+    // Send again the words not seen done
+    first = frames_sent;
+    resent = 0;
+    next_index = -1;
+    for (int index = 0; index < 1024; index++) begin
+      if (frame_of[4 * index + 3] >= 0 && frames[frame_of[4 * index + 3]].accepted)
+        continue;
+      if (index != next_index)
+        void'(new_frame(0, 1, 0, ADDR_TABLE_ADDR, 4 * index));
+      for (int w = 0; w < 4; w++)
+        void'(new_frame(0, 1, 0, ADDR_TABLE_DATA, pattern_word(4 * index + w, variant)));
+      next_index = index + 1;
+      resent++;
+    end
+    wait_frames();
+    for (int id = first; id < frames_sent; id++)
+      if (!frames[id].accepted)
+        fail($sformatf("recovery frame %0d was not accepted", id - first));
+    $display("[%0t] recovery sent %0d table words again", $time, resent);
+
+    // Every word must hold what the master loaded
+    count_wrong_words(variant, wrong, wrong_entries);
+    $display("[%0t] reaction %0d ring edges: %0d of 4096 words read back wrong, in %0d table words", $time, reaction,
+             wrong, wrong_entries);
+  endtask
+
+  // A pipelined read-back met by rst_n; every read that returns accepted
+  // must carry the word at the address the master meant
+  task automatic read_through_reset(int variant, int reset_frame, int reaction, output int wrong);
+    int frame_of [4096];
+    int first;
+    int id;
+    int resent;
+    int next_address;
+    stream_through_reset(0, variant, reset_frame, reaction, frame_of);
+    wrong = 0;
+    for (int address = 0; address < 4096; address++) begin
+      id = frame_of[address];
+      if (id >= 0 && frames[id].accepted && frames[id].out_data !== pattern_word(address, variant)) begin
+        wrong++;
+        if (wrong <= 16)
+          $display("[%0t]   accepted read of table address %0d returned %h, the table holds %h", $time, address,
+                   frames[id].out_data, pattern_word(address, variant));
+      end
+    end
+
+    // Read again what was not seen accepted
+    first = frames_sent;
+    resent = 0;
+    next_address = -1;
+    for (int address = 0; address < 4096; address++) begin
+      if (frame_of[address] >= 0 && frames[frame_of[address]].accepted)
+        continue;
+      if (address != next_address)
+        void'(new_frame(0, 1, 0, ADDR_TABLE_ADDR, address));
+      frame_of[address] = new_frame(0, 0, 0, ADDR_TABLE_DATA, 0);
+      next_address = address + 1;
+      resent++;
+    end
+    wait_frames();
+    for (int id = first; id < frames_sent; id++)
+      if (!frames[id].accepted)
+        fail($sformatf("repeated read frame %0d was not accepted", id - first));
+    for (int id = first; id < frames_sent; id++) begin
+      if (frames[id].header[7:0] != ADDR_TABLE_DATA)
+        continue;
+      foreach (frame_of[address])
+        if (frame_of[address] == id && frames[id].out_data !== pattern_word(address, variant))
+          fail($sformatf("repeated read of table address %0d returned %h, the table holds %h", address,
+                         frames[id].out_data, pattern_word(address, variant)));
+    end
+    $display("[%0t] read-back with reaction %0d: %0d reads sent after the stop, %0d accepted reads carried a wrong word", $time,
+             reaction, resent, wrong);
+  endtask
+
+  // Table loads and a read-back met by rst_n, each recovered as documented
+  task automatic run_table_reset();
+    int reactions [3] = '{8, 0, 16};
+    int wrong [3];
+    int read_wrong;
+    int reset_frame;
+    int total;
+    $display("[%0t] table_reset: rst_n in a back-to-back table load and read-back, master told only by a refused frame",
+             $time);
+    total = 0;
+    for (int pass = 0; pass < 3; pass++) begin
+      reset_frame = 300 + random_below(2700);
+      $display("[%0t] load %0d: rst_n after %0d frames, master reacts %0d ring edges after the refused frame leaves",
+               $time, pass, reset_frame, reactions[pass]);
+      load_through_reset(10 + pass, reset_frame, reactions[pass], wrong[pass]);
+      total += wrong[pass];
+    end
+
+    // Load the table cleanly, then read it back through a reset
+    load_table_ok(13);
+    reset_frame = 300 + random_below(2700);
+    $display("[%0t] read-back: rst_n after %0d reads, master reacts 8 ring edges after the refused frame leaves", $time,
+             reset_frame);
+    read_through_reset(13, reset_frame, 8, read_wrong);
+    if (total != 0 || read_wrong != 0)
+      fail($sformatf("after the documented recovery %0d, %0d and %0d words read back wrong (reaction 8, 0, 16), and %0d accepted reads carried a wrong word",
+                     wrong[0], wrong[1], wrong[2], read_wrong));
+    check_idle();
+  endtask
+
+  // Shift every group after a power-up in which test_clk never toggled, so
+  // that the divider has seen no edge. Every clk-domain register of the RTL
+  // hangs on group 0, so bus_out may move only after pulses 1, 5, 9 and so on.
+  task automatic run_test_clk_idle();
+    logic [519:0] previous;
+    int wrong;
+    int moves;
+    logic [31:0] value;
+    $display("[%0t] test_clk_idle: scan shift with test_clk idle since power-up", $time);
+    if (test_clk !== 1'b0 || test_clk_running)
+      fail("test_clk is not idle low");
+    monitor_off = 1;
+    bus_active = 0;
+
+    // Enter test mode with every clock low, then reset at one clk edge
+    set_test_mode(1);
+    @(negedge clk);
+    rst_n = 0;
+    @(negedge clk);
+    rst_n = 1;
+    @(negedge clk);
+    clk_running = 0;
+    #(10.0);
+    scan_en = 4'hF;
+    #(10.0);
+
+    // Give 24 pulses with new bus data before each
+    wrong = 0;
+    moves = 0;
+    previous = bus_out;
+    test_clk_running = 1;
+    for (int pulse = 1; pulse <= 24; pulse++) begin
+      @(negedge test_clk);
+      if (pulse == 24)
+        test_clk_running = 0;
+      if ($isunknown(bus_out)) begin
+        wrong++;
+        $display("[%0t]   bus_out unknown after test_clk pulse %0d", $time, pulse);
+      end else if (bus_out !== previous && pulse % 4 != 1) begin
+        wrong++;
+        $display("[%0t]   bus_out moved after test_clk pulse %0d, a pulse of group %0d", $time, pulse, (pulse - 1) % 4);
+      end else if (bus_out === previous && pulse % 4 == 1 && pulse > 12) begin
+        wrong++;
+        $display("[%0t]   bus_out held after test_clk pulse %0d, a pulse of group 0", $time, pulse);
+      end
+      if (bus_out !== previous)
+        moves++;
+      previous = bus_out;
+      for (int i = 0; i < 16; i++)
+        bus_in[32 * i +: 32] = next_random();
+      bus_in[519:512] = next_random();
+    end
+    $display("[%0t] bus_out moved after %0d of 24 test_clk pulses, %0d pulses wrong", $time, moves, wrong);
+    if (wrong != 0)
+      fail($sformatf("group 0 did not shift on pulses 1, 5, 9, ... after an idle test_clk (%0d pulses wrong)", wrong));
+
+    // Leave test mode and check that the engine answers
+    #(10.0);
+    scan_en = 4'h0;
+    #(10.0);
+    @(negedge ring_clk);
+    #(1.0);
+    test_mode = 0;
+    #(10.0);
+    clk_running = 1;
+    both_reset(8);
+    bus_history_count = 0;
+    bus_active = 1;
+    wait_clk(20);
+    monitor_off = 0;
+    read_ok(ADDR_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads %h after shift", value));
+    check_reset_values();
+  endtask
+
   // Both parts of a stored bin at the clamp
   function automatic bit saturated_bin(int slot, int beam, int bin);
     return abs_value(raw_i[slot][beam][bin]) == 16383 && abs_value(raw_q[slot][beam][bin]) == 16383;
@@ -2600,6 +2892,8 @@ module cse_tb;
       "resets": run_resets();
       "reset_offsets": run_reset_offsets();
       "refinement": run_refinement();
+      "table_reset": run_table_reset();
+      "test_clk_idle": run_test_clk_idle();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -8,7 +8,9 @@ module cse_clock_ctrl_tb;
   logic       ring_clk = 1'b0;
   logic       test_clk = 1'b0;
   logic       test_clk_run = 1'b1;
-  logic       test_mode = 1'b0;
+  logic       clk_run = 1'b1;
+  logic       ring_clk_run = 1'b1;
+  logic       test_mode;
   logic [3:0] scan_en = 4'd0;
   logic [3:0] shift_clk;
   logic [3:0] group_clk;
@@ -17,8 +19,8 @@ module cse_clock_ctrl_tb;
   int passed = 0;
   int failed = 0;
 
-  always #370 clk = ~clk;
-  always #4000 ring_clk = ~ring_clk;
+  always #370 clk = clk_run ? ~clk : 1'b0;
+  always #4000 ring_clk = ring_clk_run ? ~ring_clk : 1'b0;
 
   always #1250 begin
     if (test_clk_run) begin
@@ -47,6 +49,10 @@ module cse_clock_ctrl_tb;
       $error("FAIL  %s", name);
     end
   endtask
+
+  int test_clk_rises = 0;
+
+  always @(posedge test_clk) test_clk_rises++;
 
   // Rising edges and high time of each phase
   int       rises [4];
@@ -89,7 +95,67 @@ module cse_clock_ctrl_tb;
     check(name, mismatches == 0);
   endtask
 
+  // Shift with every group enabled after a power-up in which test_clk
+  // never toggled, so the divider holds whatever it powered up with
+  task automatic shift_after_idle_power_up();
+    logic [3:0] shift_seen;
+    logic [3:0] group_seen;
+    logic [3:0] expected;
+    int         wrong;
+    $display("power-up with test_clk idle: clk and ring_clk running in functional mode");
+    #20000;
+    check("test_clk never toggled", test_clk_rises == 0 && test_clk === 1'b0);
+
+    // Stop every clock low, then enter test mode
+    clk_run = 1'b0;
+    ring_clk_run = 1'b0;
+    #5000;
+    test_mode = 1'b1;
+    #5000;
+
+    // Give clk a few pulses as a test-mode reset would, then stop it
+    clk_run = 1'b1;
+    #3000;
+    clk_run = 1'b0;
+    #5000;
+    scan_en = 4'hF;
+    #5000;
+
+    $display("24 test_clk pulses at 400 MHz with every scan enable high");
+    wrong = 0;
+    test_clk_run = 1'b1;
+    for (int pulse = 1; pulse <= 24; pulse++) begin
+      @(posedge test_clk);
+      #600;
+      shift_seen = shift_clk;
+      group_seen = group_clk;
+      @(negedge test_clk);
+      if (pulse == 24) begin
+        test_clk_run = 1'b0;
+      end
+      for (int g = 0; g < 4; g++) begin
+        expected[g] = ((pulse - 1) % 4) == g;
+      end
+      if (shift_seen !== expected || group_seen !== expected) begin
+        wrong++;
+        $display("      pulse %0d: shift_clk %b group_clk %b, expected %b", pulse, shift_seen, group_seen, expected);
+      end
+    end
+    check("group g shifts on pulses g + 1, g + 5, ... after an idle power-up", wrong == 0 && test_clk_rises == 24);
+    #5000;
+    check("all phases low after the pulses", shift_clk === 4'd0 && group_clk === 4'd0);
+  endtask
+
   initial begin
+    // Drive test_mode from unknown to low as the pin settles at power-up
+    test_mode = 1'b0;
+    if ($test$plusargs("test_clk_idle")) begin
+      test_clk_run = 1'b0;
+      shift_after_idle_power_up();
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
+
     $display("functional mode: phases quiet, groups on clk");
     #20000;
     for (int g = 0; g < 4; g++) begin

@@ -172,7 +172,12 @@ module cse_ring_node_tb;
   logic        seen_valid [int];
   logic [31:0] seen_data [int];
 
-  always @(posedge ring_clk) ring_edges++;
+  time         ring_edge_time [int];
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+    ring_edge_time[ring_edges] = $time;
+  end
 
   always @(negedge ring_clk) begin
     seen_valid[ring_edges + 1] = ring_out_valid;
@@ -208,6 +213,36 @@ module cse_ring_node_tb;
         end
       end
     end
+  end
+
+  // Hold each answer slot while the synchronized toggle announces it. The
+  // ring side reads the slot combinationally at any ring edge of the
+  // announcement, so a change at a clk edge inside it is a crossing fault.
+  int slot_changes = 0;
+
+  for (genvar t = 0; t < 2; t++) begin : g_slot_held
+    assert property (@(posedge ring_clk or posedge clk)
+      (u_node.u_bridge.answer_toggle_ring === 1'(t)) ##1 (u_node.u_bridge.answer_toggle_ring === 1'(t)) |->
+        {u_node.u_bridge.slot_accepted[t], u_node.u_bridge.slot_data[t]} ===
+          $past({u_node.u_bridge.slot_accepted[t], u_node.u_bridge.slot_data[t]}))
+    else begin
+      slot_changes++;
+      failed++;
+      $error("FAIL  slot %0d changed from %b %08h to %b %08h while announced", t,
+             $past(u_node.u_bridge.slot_accepted[t]), $past(u_node.u_bridge.slot_data[t]),
+             u_node.u_bridge.slot_accepted[t], u_node.u_bridge.slot_data[t]);
+    end
+  end
+
+  // Times of the last announcement and of the first clk edge in reset
+  time announce_time = 0;
+  time reset_clear_time = 0;
+
+  always @(u_node.u_bridge.answer_toggle_ring) announce_time = $time;
+
+  always @(negedge rst_n) begin
+    @(posedge clk);
+    reset_clear_time = $time;
   end
 
   task automatic check(input string name, input logic condition);
@@ -301,6 +336,9 @@ module cse_ring_node_tb;
   logic [31:0] served_header;
   int          accepted_count;
   int          refused_count;
+  int          announced_resets;
+  logic        announced_reset;
+  time         sample_time;
 
   initial begin
     // Reset both domains for the minimum length
@@ -542,6 +580,63 @@ module cse_ring_node_tb;
     end
     $display("      %0d offsets answered before the reset, %0d refused", accepted_count, refused_count);
     check("both outcomes seen across the offsets", accepted_count > 0 && refused_count > 0);
+
+    $display("clk reset at every clk edge around the ring edge that samples a read answer");
+    accepted_count = 0;
+    refused_count = 0;
+    announced_resets = 0;
+    for (int offset = 0; offset < 72; offset++) begin
+      // Send a read of CENTRE[0] with a filler data word
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = header(6'd0, 1'b0, 8'h20);
+      first = ring_edges + 1;
+      @(negedge ring_clk);
+      ring_in_data = 32'hf111_0000 + offset;
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+
+      // Drop the port reset offset clk edges after ring edge r
+      while (ring_edges < first) begin
+        @(posedge ring_clk);
+      end
+      repeat (offset) @(posedge clk);
+      #1;
+      rst_n_port = 1'b0;
+      wait_edge(first + 9);
+
+      // Judge the frame against where the reset landed
+      sample_time = ring_edge_time[first + 6];
+      announced_reset = reset_clear_time > announce_time && reset_clear_time < sample_time && announce_time > ring_edge_time[first];
+      if (announced_reset) begin
+        announced_resets++;
+      end
+      check("served with the reset at any edge", seen_data[first + 8][24] === 1'b1);
+      if (seen_data[first + 8][23] === 1'b1) begin
+        accepted_count++;
+        check("accepted read carries CENTRE[0]", seen_data[first + 9] === 32'd4);
+      end else begin
+        refused_count++;
+        check("refused read carries its own filler", seen_data[first + 9] === 32'hf111_0000 + offset);
+      end
+      if (announced_reset || seen_data[first + 9] !== 32'd4 && seen_data[first + 8][23] === 1'b1) begin
+        $display("      offset %0d: reset edge %0d ps before ring edge r + 6, answer announced %0d ps before, left %s, data %08h",
+                 offset, sample_time - reset_clear_time, sample_time - announce_time,
+                 seen_data[first + 8][23] === 1'b1 ? "accepted" : "not accepted", seen_data[first + 9]);
+      end
+
+      // Release and check that the node answers again
+      repeat (8) @(posedge ring_clk);
+      rst_n_port = 1'b1;
+      repeat (3) @(posedge ring_clk);
+      expect_read("CENTRE[0] after the reset", 8'h20, 32'd4);
+    end
+    $display("      %0d accepted, %0d refused, %0d resets inside an announced answer", accepted_count, refused_count,
+             announced_resets);
+    check("some resets fell inside an announced answer", announced_resets > 0);
+    check("both outcomes seen around the sampling edge", accepted_count > 0 && refused_count > 0);
+    check("no slot changed while announced", slot_changes == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
