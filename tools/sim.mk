@@ -2,7 +2,7 @@
 
 SIM_DIR := $(BUILD)/sim
 SIM_THREADS ?= $(THREADS)
-SIM_TESTS ?= workload func_peak shift_power wrap edges table beam_delays full_scale requests resets reset_offsets refinement
+SIM_TESTS ?= workload func_peak shift_power wrap edges table beam_delays full_scale requests resets reset_offsets refinement table_reset test_clk_idle
 SIM_RANDOM_SEEDS ?= 1 2
 SIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELLS := $(SIM_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -136,9 +136,10 @@ UNIT_RUN_ring-node := cse_ring_node_tb
 UNIT_RUN_sram := cse_sram_tb
 UNIT_RUN_reset-sync := cse_reset_sync_tb
 UNIT_RUN_clock-ctrl := cse_clock_ctrl_tb
+UNIT_RUN_clock-ctrl-idle := cse_clock_ctrl_tb +test_clk_idle
 UNIT_ALL := lane-seed1 lane-seed2 lane-array-64 lane-array-16 lane-array-64-sparse lane-array-16-sparse \
 	store-bank-11 store-bank-0 sweep-ctrl pn-gen bus-stage cancel amplitude interp extractor \
-	ring-node sram reset-sync clock-ctrl
+	ring-node sram reset-sync clock-ctrl clock-ctrl-idle
 UNIT_TESTS ?= $(UNIT_ALL)
 
 UNIT_BEFORE_extractor := python3 tests/unit/cse_extractor_model.py $(UNIT_CASES) --cases $(UNIT_CASE_COUNT) --seed 1
