@@ -149,7 +149,7 @@ come from the release layout, in sign-off run 3 (``runs/signoff_3.rst``).
        old and new responses.
      - serious
      - Table frames are not accepted during an extraction, and no extraction
-       starts while a table write is pending.
+       starts while a table access is pending.
      - ``+test=table`` (a load sent during an extraction returns refused
        and leaves the table unchanged)
    * - S3

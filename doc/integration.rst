@@ -130,6 +130,7 @@ low, because both act synchronously.
      - 8 ``ring_clk`` cycles (64 ns)
      - resets the engine, the configuration and status registers,
        TABLE_ADDR and a partly collected table word, and keeps the table;
+       TABLE_DATA frames are not accepted until TABLE_ADDR is written;
        ``beam_valid`` and ``path_valid`` are low; the ring keeps forwarding,
        and frames for this engine leave served and not accepted
    * - ``ring_rst_n``
@@ -140,10 +141,15 @@ low, because both act synchronously.
 The ring master must do the following around a reset.
 
 * Send again every frame that it has not seen return served and accepted.
-  Every write can be repeated without harm.
-* After a ``rst_n`` reset during a table load, write TABLE_ADDR with word
-  field 0 again, and send again all four TABLE_DATA frames of every table
-  word whose last frame it has not seen accepted.
+  Every write except TABLE_DATA can be repeated without harm.
+* After a reset of either domain during a table load, write TABLE_ADDR again
+  with word field 0 and send again all four TABLE_DATA frames of every table
+  word whose last frame has not returned accepted. Because TABLE_DATA is
+  refused after a ``rst_n`` reset until TABLE_ADDR is written, this holds
+  however many ring edges the master takes to see the first refused frame.
+* Count as lost a frame that leaves as a header without its data word.
+  ``ring_rst_n`` acts at the third ``ring_clk`` edge that samples it low,
+  and until then the node forwards and takes words as usual.
 * After a ``ring_rst_n`` reset, start no frame that reaches the engine
   sooner than 4 ``ring_clk`` edges after the release. The engine takes the
   first valid word after the release as a header, so a frame split by the

@@ -152,16 +152,18 @@ Sweeps
 
 A sweep captures 32 beams and then extracts paths from them. It starts when
 you write CONTROL with bit 0 set, or, with CONTROL bit 1 set, as soon as the
-sweep store is free again.
+sweep store is free again. With bit 1 set, a sweep starts whenever the store
+is free and no capture runs, at once if that holds when bit 1 is written.
 
 Capture
 ~~~~~~~
 
 The capture asks for beams 0 to 31 in turn on the beam port. The sweep begins
-at the first edge at which ``beam_valid`` is seen high for beam 0. Pair 0 of
-the sweep is the first pair whose ``smp_valid`` is sampled high at that edge
-or later, and every later pair that is sampled with ``smp_valid`` high gets
-the next number. Samples sampled while no capture is running are discarded.
+at the first edge that samples ``beam_valid`` high with ``beam_index`` 0.
+Pair 0 of the sweep is the first pair whose ``smp_valid`` is sampled high at
+that edge or later, and every later pair that is sampled with ``smp_valid``
+high gets the next number. Samples sampled while no capture is running are
+discarded.
 
 For each beam *b*, ``beam_valid`` is held high with ``beam_index`` = *b*
 until the handshake edge *e*\ :sub:`h`, at which ``beam_valid`` and
@@ -184,7 +186,7 @@ Extraction
 ~~~~~~~~~~
 
 The extraction starts when the capture has ended, the previous sweep's path
-words have all been taken, and no table write is pending. It finds up to
+words have all been taken, and no table access is pending. It finds up to
 MAX_PATHS paths, runs REFINE refinement sweeps over them, and then sends them
 in order of their index. The store is free for the next capture as soon as
 the last cancel of the extraction has been written, so the next capture can
@@ -223,7 +225,10 @@ no path sends no word.
      - delay bin of the peak, 0 to 511, half a chip a bin
    * - 38:32
      - offset
-     - delay offset from the bin, two's complement, 1/64 bin a step, -32 to 32
+     - delay offset from the bin, two's complement, 1/64 bin a step, -32 to
+       32; after a refinement, the low seven bits of the estimated offset,
+       which can lie outside that range (the path table's limit of -256 to
+       256 serves only its re-add)
    * - 31:16
      - amplitude I
      - two's complement
@@ -316,7 +321,10 @@ Registers
      - R
      - 0
      - [0] capture running, [1] extraction running, [2] path words waiting,
-       [3] table write pending, [8:4] paths of the last extraction,
+       [3] table access pending (in the cycle of a TABLE_ADDR or TABLE_DATA
+       access, and until a whole table word or a TABLE_DATA read has reached
+       the table memory, but not for a partly collected word),
+       [8:4] paths of the last extraction,
        [23:16] sweeps completed, modulo 256
    * - 0x03
      - PN_DEGREE
@@ -394,6 +402,7 @@ Unused bits read as 0 and are ignored on a write.
 ITER_MAX is written when an extraction ends, before its first path word is
 sent. During an extraction it still reads the figure of the extraction
 before, and after a ``rst_n`` reset it reads 0 until an extraction has ended.
+An extraction that finds no path has no iteration and sets ITER_MAX to 0.
 An iteration is counted from the cycle its search starts to the cycle its
 last cancel word is written, so the re-add ahead of a refinement search is
 not part of it. A refinement iteration searches only near its path and is
@@ -412,7 +421,11 @@ Rules
 * TABLE_ADDR and TABLE_DATA accesses are not accepted while an extraction
   runs, so that the table read by an extraction never changes under it, and
   a refinement re-adds exactly what was cancelled. An extraction does not
-  start while a table write is pending.
+  start while a table access is pending.
+* After a ``rst_n`` reset, TABLE_DATA reads and writes are not accepted until
+  a TABLE_ADDR write has been accepted. A master that has not yet seen the
+  reset therefore cannot load or read words from an address that it never
+  wrote.
 
 Table load
 ~~~~~~~~~~
@@ -427,7 +440,10 @@ access uses the word field of TABLE_ADDR (bits 32 *word* + 31 to 32 *word*
 of the table word) and then adds 1 to TABLE_ADDR, modulo 4096. A write
 collects the data until the word field was 3, and then writes all 128 bits
 into the table. A read returns the 32 bits from the table. So a whole table
-is 4,096 TABLE_DATA writes in order from address 0.
+is 4,096 TABLE_DATA writes in order from address 0. A word begun at a word
+field other than 0, or with a TABLE_DATA read between its writes, takes in
+each field not written since the value last written to that field, or 0
+after a ``rst_n`` reset. A read leaves the collected fields alone.
 
 Resets
 ------
@@ -445,6 +461,7 @@ synchronizers and the far side of the bridge in both domains.
    * - ``rst_n`` alone
      - The engine, the configuration and status registers, TABLE_ADDR and the
        partly collected table word are reset. The table contents are kept.
+       TABLE_DATA accesses are not accepted until TABLE_ADDR is written.
        The ring keeps forwarding, and frames addressed to this node leave
        served and not accepted. ``beam_valid`` and ``path_valid`` are low.
    * - ``ring_rst_n`` alone
@@ -453,18 +470,22 @@ synchronizers and the far side of the bridge in both domains.
    * - both
      - both of the above
 
-A frame that was in the node when ``ring_rst_n`` fell never leaves it. A
-write whose data word had arrived may still take effect. Likewise, a write
-that meets a ``rst_n`` reset can take effect and still return not accepted,
-because the answer is lost with the reset. The ring master must therefore
-send again every frame that it has not seen return served and accepted.
-Every write can be repeated without harm.
+``ring_rst_n`` acts at the third ring_clk edge that samples it low, because
+it passes a two-flop synchronizer. Until then the node forwards and takes
+words as usual, so a frame can leave as a header without its data word,
+which the master must count as lost. A write whose data word had arrived may
+still take effect. Likewise, a write that meets a ``rst_n`` reset can take
+effect and still return not accepted, because the answer is lost with the
+reset. The ring master must therefore send again every frame that it has not
+seen return served and accepted. Every write except TABLE_DATA can be
+repeated without harm.
 
-After a ``rst_n`` reset during a table load, TABLE_ADDR is 0 and the partly
-collected word is lost, while every table word written before is kept. The
-ring master must write TABLE_ADDR again with the word field 0 and send again
-all four TABLE_DATA frames of every table word whose last frame it has not
-seen return accepted.
+After a reset of either domain during a table load, write TABLE_ADDR again
+with word field 0 and send again all four TABLE_DATA frames of every table
+word whose last frame has not returned accepted. A ``rst_n`` reset loses the
+partly collected word and keeps every table word written before, and
+because TABLE_DATA is refused until TABLE_ADDR is written, this holds
+however late the master learns of the reset from a refused frame.
 
 Test mode
 ~~~~~~~~~
@@ -489,6 +510,10 @@ Where requests meet
      - outcome
    * - table access during an extraction
      - not accepted
+   * - TABLE_DATA access after a ``rst_n`` reset, before a TABLE_ADDR write
+     - not accepted
+   * - extraction ready while a table access is pending
+     - the extraction waits
    * - configuration write during a sweep
      - not accepted
    * - start while the store is full or a capture runs

@@ -344,7 +344,7 @@ Table read, from the extractor: ``table_read`` and ``table_angle[7:0]`` in
 cycle *t* give ``table_data[511:0]`` (beam *j* at bits 16 *j* + 15 to
 16 *j*, I upper byte) in cycle *t* + 2 with ``table_data_valid``. The table
 answers every request, one a cycle. ``table_busy`` from the table is high
-while a table write is pending, and ``extract_active`` from the extractor
+while a table access is pending, and ``extract_active`` from the extractor
 refuses table frames.
 
 Status to ``cse_regs``: ``capture_active``, ``extract_active``,
@@ -445,11 +445,12 @@ Clocks, resets and modes
      - shift
      - 250 / 10 ps
 
-The divider is a two-bit counter on ``test_clk``, held at zero while
-``test_mode`` is low. Phase *g* is ``test_clk`` through a clock gate enabled
-in counter state *g*, so each phase is one ``test_clk`` pulse every 10 ns,
-2.5 ns after the previous phase. All four are low while ``test_clk`` is
-stopped low.
+The divider is a two-bit counter on ``test_clk``, cleared asynchronously
+and held at zero while ``test_mode`` is low, so that group 0 takes the first
+``test_clk`` pulse even when ``test_clk`` has never run. Phase *g* is
+``test_clk`` through a clock gate enabled in counter state *g*, so each phase
+is one ``test_clk`` pulse every 10 ns, 2.5 ns after the previous phase. All
+four are low while ``test_clk`` is stopped low.
 
 Each scan group has one clock mux at the root of its tree, passing its shift
 phase while ``scan_en[g]`` is high and ``clk`` otherwise. The ring-domain
@@ -581,7 +582,9 @@ A beam at the full 512-bin span takes 8 PN periods, against 32 in ``cse``.
 In the workload (PN degree 7, S = 254, one period lost at each beam change)
 a beam takes ceil(S / LANES) + 1 periods of 127 cycles, 5 at LANES 64 and
 17 at LANES 16, so one sweep is captured in about 15.4 us against 51.6 us.
-The testbench prints this time as ``sweep_capture_ns``.
+The testbench prints this time as ``sweep_capture_ns``, counted from the
+first edge that samples ``beam_valid`` high for beam 0 to the edge that
+samples the last pair of beam 31.
 
 The block's own files give everything that differs: the wrapper sets the
 parameters inside the RTL, ``blocks/cse64.mk`` names the top, file list,

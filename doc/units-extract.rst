@@ -313,7 +313,8 @@ gives every bin of the cancel a weight of zero. The offset lies from -32 to
 32 in the first pass, because the peak is then the largest bin of the sweep. A
 refinement peak on the edge of its window can have a larger neighbour, and
 the offset can then leave that range. The path word carries the low seven
-bits of the offset in that case.
+bits of the estimated offset, taken before the path table's limit, which
+serves only the re-add (an estimate of -430 gives the field 82).
 
 Clock gates
 -----------

@@ -31,10 +31,11 @@ valid header, so a gap in ``ring_in_valid`` always starts a new frame.
      - the bridge holds address, write bit and data word and flips its
        request toggle
    * - *r* + 6
-     - the header is marked served, and accepted if the answer has come back
-       accepted; the read data is registered
+     - the header is marked served; ``answer_taken`` registers whether the
+       answer has come back accepted, and the read data is registered
    * - *r* + 7
-     - an accepted read replaces the data word
+     - the header is marked accepted from ``answer_taken``, and an accepted
+       read replaces the data word
 
 A header with hop 0 whose data word does not follow on the next edge is
 forwarded unchanged.
@@ -51,7 +52,9 @@ and crosses back through ``cse_sync``. The node reads the slot of its own
 frame at edge *r* + 6, when the synchronized answer toggle shows every answer
 launched before edge *r* + 4. The next frame's request leaves at *r* + 4 at
 the earliest, so its answer can never be taken for this one, and it writes
-the other slot.
+the other slot. The slot's accepted bit crosses from clk into one ring
+register only, ``answer_taken``, which gives both the header's accepted bit
+and the data select, so the two always agree.
 
 The clk side must therefore answer within two ring cycles (16 ns, about 21
 clk cycles) of the request. The longest answer in the unit test, a
@@ -61,15 +64,18 @@ toggle.
 Across resets the bridge behaves as follows.
 
 * While the clk domain is in reset, the clk side copies the request toggle
-  into both its seen toggle and its answer toggle and clears both slots. A
-  request that arrives during the reset is therefore never carried out, and
-  its frame leaves served and not accepted. A request is carried out whole
-  or not at all, because its fields were stable before the toggle could be
-  seen.
-* A clk reset that starts after an access was carried out but before edge
-  *r* + 6 clears the slot, so the frame leaves not accepted although the
-  access took effect. This only happens for frames in flight when the reset
-  starts, and the interface tells the ring master to send such frames again.
+  into both its seen toggle and its answer toggle. A request that arrives
+  during the reset is answered refused in its own slot together with the
+  toggle, so it is never carried out and its frame leaves served and not
+  accepted. A request is carried out whole or not at all, because its fields
+  were stable before the toggle could be seen.
+* The reset leaves alone a slot whose answer has already been announced,
+  because the ring side may be sampling it. A frame whose access was
+  answered before the reset therefore leaves accepted with its data. An
+  access that is carried out but not yet answered when the reset starts is
+  answered refused although it took effect. This only happens for frames
+  in flight when the reset starts, and the interface tells the ring master
+  to send such frames again.
 * A ring reset clears the node's stages and sets the request toggle and
   fields to 0. When the toggle was 1, the clk side sees one more request,
   a read of register 0x00, which has no effect and whose answer is not used.
@@ -137,6 +143,9 @@ is held in a 96-bit register, and the write with word field 3 sends all 128
 bits to bank *j* at the angle of TABLE_ADDR. A TABLE_DATA read reads the
 bank and returns the selected 32 bits. The extractor's ``table_read`` always
 takes the SRAM port, and a ring access waits for a cycle without it.
+``address_written`` is cleared by the reset and set by an accepted
+TABLE_ADDR write, and while it is clear a TABLE_DATA access is answered
+refused and changes nothing.
 
 ``table_busy`` is high in the cycle of any table access from ``cse_regs`` and
 until the SRAM access of a TABLE_DATA write or read has been made. The
@@ -163,8 +172,9 @@ their gate enable.
    * - ``u_access_gate``
      - ``table_address``, ``word_hold``, ``ring_op_*`` except
        ``ring_op_valid``
-     - reset, ``table_access`` and not ``extract_active``
-     - 249
+     - reset, ``table_access`` and not ``extract_active``, and for
+       TABLE_DATA a TABLE_ADDR write since the reset
+     - 250
    * - ``u_data_gate``
      - ``table_data``
      - ``extract_read_return``
@@ -177,8 +187,9 @@ their gate enable.
 Clocks
 ------
 
-The divider counts ``test_clk`` edges while ``test_mode`` is high and holds 0
-otherwise. Each phase gate is enabled by ``test_mode`` together with its
+The divider counts ``test_clk`` edges while ``test_mode`` is high. A low
+``test_mode`` clears it asynchronously, on a set/reset flop, because
+``test_clk`` may not have run since power-up. Each phase gate is enabled by ``test_mode`` together with its
 counter state, so all four phases stay low in functional use.
 
 .. list-table::

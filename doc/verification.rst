@@ -118,7 +118,7 @@ cleanly, so the runs that count reported paths place their paths there.
 Runs
 ----
 
-Each run is one ``+test`` value. Sign-off runs all twelve in the simulator
+Each run is one ``+test`` value. Sign-off runs all fourteen in the simulator
 that it uses, and they take longer together than its 40-second aim (see
 "Run times" below).
 
@@ -245,6 +245,23 @@ that it uses, and they take longer together than its 40-second aim (see
        and stops at MAX_PATHS 1, and the refined path must stay in beam 0,
        whose window has no beam below it.
      - ITER_MAX, refinement window
+   * - ``table_reset``
+     - Three table loads back to back from address 0, each met by ``rst_n``
+       low for 8 ring cycles after a few hundred to a few thousand frames.
+       The master learns of the reset only from the first refused frame and
+       stops 8, 0 or 16 ring edges after it leaves the engine, then applies
+       the recovery of "Resets" and reads all 4,096 words back, which must
+       all be right. A pipelined readback met by the same reset must return
+       no accepted read with a wrong word.
+     - Resets, table load
+   * - ``test_clk_idle``
+     - Power-up with ``test_clk`` never toggled, then ``test_mode`` high
+       with every clock stopped, one ``rst_n`` clk edge and 24 ``test_clk``
+       pulses with ``scan_en`` at 0xF. ``bus_out`` must move only after
+       pulses 1, 5, 9 and so on, with group 0. Only a four-state run starts
+       the divider unknown, so this run shows a divider without its clear
+       only in the project's simulator.
+     - Shift phases
 
 Other checks
 ------------
