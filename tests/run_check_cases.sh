@@ -51,6 +51,10 @@ expect_fail "floorplan" "not MY and R0 facing" \
     python3 scripts/check_floorplan.py tests/cases/floorplan_sram_orientation.def
 expect_fail "bumps" "no M9 strap of VDD" \
     python3 scripts/bumps.py tests/cases/utilization_over.def /tmp/cse_bumps_case.toml
+expect_fail "bumps over no core" "no feed point on VDD" \
+    python3 scripts/bumps.py tests/cases/bumps_small_core.def /tmp/cse_bumps_case.toml
+expect_pass "bumps to the core edge" "5 feed points on VSS" \
+    python3 scripts/bumps.py tests/cases/bumps_uncut_rows.def /tmp/cse_bumps_case.toml
 expect_fail "shift spread" "FAIL group 0 spreads" \
     make --no-print-directory check-spread SPREAD_DEF=tests/cases/spread_late_flop.def SPREAD_CORNER=FF SPREAD_SPEF= \
     SPREAD_CHAINS=tests/cases/spread_chains.txt
