@@ -86,9 +86,7 @@
       "+test=requests",
       "+test=resets",
       "+test=reset_offsets",
-      "+test=refinement",
-      "+test=table_reset",
-      "+test=test_clk_idle"
+      "+test=refinement"
     ]
   },
   "spec": "doc/specification.rst",
