@@ -629,14 +629,16 @@ Power
 The block has no supply pin on its edge. The top's bumps feed the M9 mesh
 directly, on a 50 um grid whose centres lie at (25 + 50 *i*, 25 + 50 *j*) um
 from the core origin (2.16, 2.16) um, ``VDD`` where *i* + *j* is even and
-``VSS`` where it is odd. Each bump lands a 20 um pad on two M9 straps of its
-net, and the LEF gives those strap pieces as the supply pins: 24 shapes for
-each of ``VDD`` and ``VSS``. The IR analysis takes these points as the only
-sources, so the top must place a bump on every one of them.
+``VSS`` where it is odd. Every bump whose centre lies over the core serves
+the block, on every edge alike, even where its 20 um pad reaches past the
+die. Each pad lands on one or two M9 straps of its net, and the LEF gives
+those strap pieces as the supply pins: 28 shapes of ``VDD`` and 26 of
+``VSS``. The IR analysis takes these points as the only sources, so the top
+must place a bump on every one of them.
 
-The 24 bumps over the block are 12 of each net. Each of them feeds six
-points of its straps, 72 a net, which the IR analysis takes as ideal
-sources.
+The 28 bumps over the block, in seven columns and four rows, are 14 of each
+net. Each feeds three points on every strap under its pad, 84 points of
+``VDD`` and 78 of ``VSS``, which the IR analysis takes as ideal sources.
 
 .. list-table:: Worst static IR drop and peak current at TT (0.70 V), estimates
    :header-rows: 1
@@ -843,9 +845,10 @@ timed with that timer should expect the smaller figure.
 Power
 ~~~~~
 
-The bumps keep the 50 um grid of "Power", over the derivative's core:
-``VDD`` feeds 84 points on 30 strap shapes and ``VSS`` 78 points on 30, and
-the LEF gives them as the supply pins.
+The bumps keep the 50 um grid and the rule of "Power", over the
+derivative's core: 35 bumps in seven columns and five rows, of which
+``VDD`` feeds 100 points on 36 strap shapes and ``VSS`` 90 points on 34,
+and the LEF gives the shapes as the supply pins.
 
 .. list-table:: Worst static IR drop at TT (0.70 V), estimates
    :header-rows: 1
