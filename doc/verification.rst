@@ -118,9 +118,15 @@ cleanly, so the runs that count reported paths place their paths there.
 Runs
 ----
 
-Each run is one ``+test`` value. Sign-off runs all twelve in the simulator
-that it uses, and they take longer together than its 40-second aim (see
-"Run times" below).
+Each run is one ``+test`` value. Sign-off runs the first twelve in the
+simulator that it uses, and they take longer together than its 40-second
+aim (see "Run times" below). Sign-off takes at most twelve runs, so
+``table_reset`` and ``test_clk_idle`` run only in ``make sim`` and ``make
+sim-verilator``. Neither fits the gate-level runs either. ``test_clk_idle``
+expects ``bus_out`` on group 0's phase, which holds in the RTL only, since
+the layout moves the through-bus stages into the groups of their stripes,
+and ``table_reset`` took over 20 minutes a start on the routed netlist of
+``cse64``.
 
 .. list-table::
    :header-rows: 1
@@ -209,14 +215,7 @@ that it uses, and they take longer together than its 40-second aim (see
        runs and on 70% of the cycles during one.
      - "Where requests meet"
    * - ``resets``
-     - First, ``test_clk_idle``: after a power-up with ``test_clk`` never
-       toggled, ``test_mode`` goes high with every clock stopped, ``rst_n``
-       is low at one clk edge, and 24 ``test_clk`` pulses follow with
-       ``scan_en`` at 0xF. ``bus_out`` must move only after pulses 1, 5, 9
-       and so on, with group 0. Only a four-state run starts the divider
-       unknown, so a divider without its clear fails here only in the
-       project's simulator. ``+test=test_clk_idle`` runs this part alone.
-       Then ``rst_n`` alone during a capture with frames streaming (frames
+     - ``rst_n`` alone during a capture with frames streaming (frames
        come back served and not accepted, valid outputs low, registers at their
        reset values, the table kept), in beam 2 of a capture that averages
        over 16 periods, the only one in any run with AVERAGE above 1;
@@ -233,16 +232,25 @@ that it uses, and they take longer together than its 40-second aim (see
        a table word, and ``ring_rst_n`` at each of 12 ring cycles after a
        CENTRE write. A write seen accepted must have taken effect, any other
        leaves the old or the new value, and sending the frames again as
-       "Resets" tells must leave the new value. Then ``table_reset``: three
-       table loads back to back from address 0, each met by ``rst_n``
+       "Resets" tells must leave the new value.
+     - Resets, M4
+   * - ``table_reset``
+     - Three table loads back to back from address 0, each met by ``rst_n``
        low for 8 ring cycles after a few hundred to a few thousand frames.
        The master learns of the reset only from the first refused frame and
        stops 8, 0 or 16 ring edges after it leaves the engine, then applies
        the recovery of "Resets" and reads all 4,096 words back, which must
        all be right. A pipelined readback met by the same reset must return
-       no accepted read with a wrong word. ``+test=table_reset`` runs this
-       part alone.
-     - Resets, M4, table load
+       no accepted read with a wrong word.
+     - Resets, table load
+   * - ``test_clk_idle``
+     - Power-up with ``test_clk`` never toggled, then ``test_mode`` high
+       with every clock stopped, one ``rst_n`` clk edge and 24 ``test_clk``
+       pulses with ``scan_en`` at 0xF. ``bus_out`` must move only after
+       pulses 1, 5, 9 and so on, with group 0. Only a four-state run starts
+       the divider unknown, so a divider without its clear fails here only
+       in the project's simulator.
+     - Shift phases
    * - ``refinement``
      - Two degree-6 sweeps of the same noise-free samples, whose first pass
        ends at MAX_PATHS, with REFINE 0 and then 1. ITER_MAX is read over

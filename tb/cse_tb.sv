@@ -2889,14 +2889,8 @@ module cse_tb;
       "beam_delays": run_beam_delays();
       "full_scale": run_full_scale();
       "requests": run_requests();
-      "resets": begin
-        run_test_clk_idle();
-        run_resets();
-      end
-      "reset_offsets": begin
-        run_reset_offsets();
-        run_table_reset();
-      end
+      "resets": run_resets();
+      "reset_offsets": run_reset_offsets();
       "refinement": run_refinement();
       "table_reset": run_table_reset();
       "test_clk_idle": run_test_clk_idle();
