@@ -2,7 +2,7 @@
 
 SIM_DIR := $(BUILD)/sim
 SIM_THREADS ?= $(THREADS)
-SIM_TESTS ?= workload func_peak shift_power wrap edges table beam_delays full_scale requests resets reset_offsets refinement
+SIM_TESTS ?= workload func_peak shift_power wrap edges table beam_delays full_scale requests resets reset_offsets refinement table_reset test_clk_idle
 SIM_RANDOM_SEEDS ?= 1 2
 SIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELLS := $(SIM_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
