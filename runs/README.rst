@@ -212,6 +212,22 @@ same way, on its own outline (core 80,175 um2 against 72,811).
      - not read
      - 0
      - 50,793
+   * - `signoff_7 <signoff_7.rst>`_ (``cse``)
+     - repaired RTL, GDS; sign-off slack alone
+     - +1.1
+     - 0.0
+     - +12.5
+     - 0.093
+     - 0
+     - 44,111
+   * - `cse64_signoff_3 <cse64_signoff_3.rst>`_
+     - repaired RTL, GDS; sign-off slack alone
+     - +10.5
+     - 0.0
+     - +6.7
+     - 0.092
+     - 0
+     - 50,600
 
 ``cse64_clock_1.rst`` records the tries of the derivative's clock trees at
 the clock-tree stage that chose the distribution of passes 2 to 4.
@@ -221,6 +237,10 @@ the clock-tree stage that chose the distribution of passes 2 to 4.
 ``power_peak_1.rst`` records power and IR of the release 1.0 layout taken
 at each mode's peak, the window that the bench's figures bracket. It is no
 layout run, so it has no row above.
+
+``signoff_7_units.png`` and ``cse64_signoff_3_units.png`` show the layouts
+of the repaired RTL with their standard cells coloured by unit, drawn by
+``make layout-unit-picture`` from the final database.
 
 ``layout_units.png`` shows the release 1.1 layout (pass 4 of layout_gated_1,
 the layout of signoff_4) with its standard cells coloured by unit, drawn by
