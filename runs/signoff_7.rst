@@ -82,3 +82,23 @@ beside the derivative's run 3 at 03:46, it was stopped after ten minutes,
 when the machine's used memory reached 44.3 GB of 47 GB with both runs in
 extraction and timing, and started again at 04:25, after the derivative's
 slack had passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - seconds into the run
+   * - lock, size, design, placement, structure, grid, equiv, crossings,
+       lvs
+     - pass
+     - 0 to 1,169
+   * - electrical, parasitics, slack, corners, macros
+     - pass: setup +1.1 ps (func, SS), hold +12.5 ps (func and shift, FF),
+       shift setup +420.0 ps (SS)
+     - 2,735 to 2,868
+
+Beside the runs, ``make ci-equiv BLOCK=cse`` proved the routed netlist
+equal to the RTL (the equivalence checker's exit 0, 88 s), and ``make
+ci-early BLOCK=cse`` passed its five early checks on the placed layout (10
+min); ``make ci-equiv BLOCK=cse64`` passed as well.
