@@ -123,5 +123,24 @@ extraction and timing, and started again once this run's slack had passed
      - pass; the bench's twelve runs
      - 0 to 1,202
    * - electrical, parasitics, slack, corners, rtl
-     - pass
+     - pass: setup +10.5 ps (func, SS), hold +6.7 ps (func, FF) and +8.1
+       ps (shift, FF)
      - 2,163 to 2,250
+   * - power, exceptions, clocks, constrained, sdc
+     - pass; power outside the memories 63.7 mW at the functional peak
+       (``scripts/power_units.py`` on the run's instance powers, est.),
+       against 64.8 mW on closure pass 4
+     - 7,989 to 8,037
+   * - ir
+     - pass: ``VDD`` 1.74%, ``VSS`` 1.92% at the functional peak (limit
+       2.4%, est.)
+     - 10,454
+
+At 06:52, routing, gatesim, drc, mutants and the record had not reported,
+so the run had no verdict when this record was written. The project's
+spread check on this run's parasitics (``make spread-final``) passed:
+spread 37.2 to 49.5 ps at SS and 31.1 to 35.7 ps at FF within the groups,
+every group's flop count that of the chain list, shift hold at least +8.1
+ps at FF (group 2) and at least +5,069 ps across groups. The chain
+simulation on the routed netlist passed with seeds 1 and 2, and its four
+negative runs failed as they must.

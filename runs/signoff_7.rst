@@ -93,10 +93,18 @@ slack had passed.
        lvs
      - pass
      - 0 to 1,169
-   * - electrical, parasitics, slack, corners, macros
+   * - electrical, parasitics, slack, corners, macros, rtl
      - pass: setup +1.1 ps (func, SS), hold +12.5 ps (func and shift, FF),
        shift setup +420.0 ps (SS)
-     - 2,735 to 2,868
+     - 2,735 to 3,550
+   * - exceptions, clocks, constrained, sdc, bench, coverage
+     - pass; the bench's twelve runs
+     - 6,457 to 6,762
+
+At 06:52, power, ir, routing, gatesim, drc, mutants and the record had
+not reported, so the run had no verdict when this record was written, and
+the shift run and the project's checks that ``make signoff`` runs after it
+had not started.
 
 Beside the runs, ``make ci-equiv BLOCK=cse`` proved the routed netlist
 equal to the RTL (the equivalence checker's exit 0, 88 s), and ``make
