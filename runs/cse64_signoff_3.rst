@@ -135,8 +135,11 @@ extraction and timing, and started again once this run's slack had passed
      - pass: ``VDD`` 1.74%, ``VSS`` 1.92% at the functional peak (limit
        2.4%, est.)
      - 10,454
+   * - routing
+     - pass, 0 router violations
+     - 11,470
 
-At 06:52, routing, gatesim, drc, mutants and the record had not reported,
+At 07:11, gatesim, drc, mutants and the record had not reported,
 so the run had no verdict when this record was written. The project's
 spread check on this run's parasitics (``make spread-final``) passed:
 spread 37.2 to 49.5 ps at SS and 31.1 to 35.7 ps at FF within the groups,
