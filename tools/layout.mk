@@ -5,7 +5,10 @@ LAYOUT_NETLIST ?= $(BUILD)/synth/$(BLOCK_TOP).v
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 LAYOUT_TOP ?= $(BLOCK_TOP)
-LAYOUT_STAGES := floorplan macros pins regions grid scan place cts route eco finish
+# A block may list routed mend stages (flow/NAME.tcl) between eco and finish
+# in BLOCK_LAYOUT_MEND; each loads the database of the stage before it.
+LAYOUT_MEND_STAGES := $(BLOCK_LAYOUT_MEND)
+LAYOUT_STAGES := floorplan macros pins regions grid scan place cts route eco $(LAYOUT_MEND_STAGES) finish
 
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) LAYOUT_BLOCK=$(BLOCK) \
 	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) LAYOUT_TOP=$(LAYOUT_TOP) \
@@ -28,7 +31,10 @@ layout_previous_place := scan
 layout_previous_cts := place
 layout_previous_route := cts
 layout_previous_eco := route
-layout_previous_finish := eco
+layout_mend_chain := eco $(LAYOUT_MEND_STAGES)
+$(foreach i,$(shell seq 1 $(words $(LAYOUT_MEND_STAGES))),\
+	$(eval layout_previous_$(word $(i),$(LAYOUT_MEND_STAGES)) := $(word $(i),$(layout_mend_chain))))
+layout_previous_finish := $(lastword eco $(LAYOUT_MEND_STAGES))
 layout_inputs_place := flow/enable_tree.tcl flow/join_regions.tcl
 layout_inputs_cts := $(LAYOUT_SHIFT_SDC) flow/clock_balance.tcl flow/join_regions.tcl
 layout_inputs_route := $(LAYOUT_SHIFT_SDC)
@@ -42,7 +48,7 @@ $(LAYOUT_DIR)/$(1)/inputs.sha: flow/setup.tcl blocks/$(BLOCK).tcl flow/$(1).tcl 
 $(LAYOUT_DIR)/$(1)/$(1).odb: $(LAYOUT_DIR)/$(1)/inputs.sha
 	@mkdir -p $(LAYOUT_DIR)/$(1)
 	@echo "layout: $(1)"
-	$(LAYOUT_ENV) laypnr -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1)/$(1).log 2>&1 || \
+	$(LAYOUT_ENV) LAYOUT_PREVIOUS=$(layout_previous_$(1)) laypnr -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1)/$(1).log 2>&1 || \
 		{ tail -20 $(LAYOUT_DIR)/$(1)/$(1).log; exit 1; }
 	@grep -h "^\(WNS\|TNS\|hold\|overflow\|stage\)" $(LAYOUT_DIR)/$(1)/$(1).log || true
 
