@@ -12,6 +12,12 @@ BLOCK_LIMITS := signoff/cse64.limits.toml
 # takes four cores.
 BLOCK_SIGNOFF_CORES := 4
 
+# Routed mend
+# The scan stage's clock gate copies join no placement region, and 31 of
+# them stood outside their original's region on the routed layout of this
+# block, one of them outside the lane channel (flow/mend.tcl).
+BLOCK_LAYOUT_MEND := mend
+
 # Every unit stands below the wrapper instance u_core
 BLOCK_PREFIX := u_core.
 

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set corners {slow fast}
 set modes {func shift}
 set ::clock_tree_built 1
-load_stage eco
+load_stage $::env(LAYOUT_PREVIOUS)
 
 # Report timing on extracted wires
 # The database and the DEF are written first, because extraction drops the
