@@ -13,9 +13,8 @@ BLOCK_LIMITS := signoff/cse64.limits.toml
 BLOCK_SIGNOFF_CORES := 4
 
 # Routed mend
-# The scan stage's clock gate copies join no placement region, and 31 of
-# them stood outside their original's region on the routed layout of this
-# block, one of them outside the lane channel (flow/mend.tcl).
+# One clock gate copy stood outside the lane channel on the routed layout,
+# so the copies outside their original's region are moved in (flow/mend.tcl).
 BLOCK_LAYOUT_MEND := mend
 
 # Every unit stands below the wrapper instance u_core

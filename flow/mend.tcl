@@ -1,14 +1,4 @@
-# Routed mend of clock gate copies outside their original's region
-#
-# The scan stage gives a clock gate one copy for each scan group whose
-# registers it clocks, and places the copy at the centre of those
-# registers. The placement regions were made before the copies, so a copy
-# belongs to no region, and the legalizer may leave it outside the region
-# that holds its original. This stage runs on the routed database of a
-# block that lists it: each copy outside its original's region joins that
-# region, moves to the nearest place inside it, and is legalized with every
-# other cell locked; its nets are routed again and the fill is restored
-# around it.
+# Routed mend of gate copies
 
 source [file join [file dirname [info script]] setup.tcl]
 set corners {slow fast}
@@ -16,7 +6,7 @@ set modes {func shift}
 set ::clock_tree_built 1
 load_stage $::env(LAYOUT_PREVIOUS)
 
-# Region box that holds a box, or the nearest one and the distance to it
+# Find the region box nearest to a cell's box, with the distance
 proc region_distance {region box} {
   set best ""
   set distance 1e18
@@ -31,7 +21,9 @@ proc region_distance {region box} {
   return [list $best $distance]
 }
 
-# Find the copies to mend
+# Find the copies outside their original's region
+# The scan stage makes a gate's copies after the regions exist, so a copy
+# joins none, and the legalizer may leave it outside its original's region.
 set copies 0
 set moves {}
 foreach inst [[block] getInsts] {
@@ -52,7 +44,7 @@ foreach inst [[block] getInsts] {
   if {$distance == 0} {
     continue
   }
-  # Nearest place inside the region's box, then the legalizer's row and site
+  # Aim at the nearest place inside the box; the legalizer finds the site
   set x [expr {min(max([$box xMin], [$shape xMin]), [$shape xMax] - [$box getDX])}]
   set y [expr {min(max([$box yMin], [$shape yMin]), [$shape yMax] - [$box getDY])}]
   lappend moves [list $inst $group $x $y [$box xMin] [$box yMin]]
@@ -64,9 +56,9 @@ if {![llength $moves]} {
   error "mend: no gate copy stands outside its original's region, so this block needs no mend stage"
 }
 
-# Open the routing and free room around each target
-# The fill cells are taken out and placed again after the move, as in the
-# routed repair; every other cell is locked while the copies are legalized.
+# Legalize the copies inside their regions
+# Every other cell is locked, and the fill is taken out and placed again
+# after the move, as in the routed repair.
 set touched_nets {}
 foreach move $moves {
   lassign $move inst group x y
@@ -107,7 +99,7 @@ dict for {inst placement} $status {
   }
 }
 
-# Report each move and check that it ended inside the region
+# Report each move and check it
 set report [open [report_file mend moves.rpt] w]
 foreach move $moves {
   lassign $move inst group - - old_x old_y
@@ -143,7 +135,7 @@ if {[file size [report_file mend drc.rpt]] > 0} {
 filler_placement $fillers
 global_connect
 
-# Timing on the extracted wires
+# Time the extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set summary [open [report_file mend after.rpt] w]
 foreach mode $modes {
