@@ -137,9 +137,10 @@ UNIT_RUN_sram := cse_sram_tb
 UNIT_RUN_reset-sync := cse_reset_sync_tb
 UNIT_RUN_clock-ctrl := cse_clock_ctrl_tb
 UNIT_RUN_clock-ctrl-idle := cse_clock_ctrl_tb +test_clk_idle
+UNIT_RUN_path-table := cse_path_table_tb
 UNIT_ALL := lane-seed1 lane-seed2 lane-array-64 lane-array-16 lane-array-64-sparse lane-array-16-sparse \
 	store-bank-11 store-bank-0 sweep-ctrl pn-gen bus-stage cancel amplitude interp extractor \
-	ring-node sram reset-sync clock-ctrl clock-ctrl-idle
+	ring-node sram reset-sync clock-ctrl clock-ctrl-idle path-table
 UNIT_TESTS ?= $(UNIT_ALL)
 
 UNIT_BEFORE_extractor := python3 tests/unit/cse_extractor_model.py $(UNIT_CASES) --cases $(UNIT_CASE_COUNT) --seed 1
@@ -163,6 +164,7 @@ UNIT_PASS_cse_ring_node_tb := [1-9][0-9]* passed, 0 failed
 UNIT_PASS_cse_sram_tb := [1-9][0-9]* passed, 0 failed
 UNIT_PASS_cse_reset_sync_tb := [1-9][0-9]* passed, 0 failed
 UNIT_PASS_cse_clock_ctrl_tb := [1-9][0-9]* passed, 0 failed
+UNIT_PASS_cse_path_table_tb := [1-9][0-9]* passed, 0 failed
 
 # Benches in tests/unit that no run names
 UNIT_LISTED := $(sort $(foreach run,$(UNIT_ALL),$(firstword $(UNIT_RUN_$(run)))))
