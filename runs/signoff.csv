@@ -8,19 +8,19 @@ cse,bench_peak_start_ns,69471.6
 cse,bench_shift_end_ns,6221.2
 cse,bench_shift_start_ns,2220.4
 cse,bench_sweep_capture_ns,51501
-cse,cell_area_um2,16010.5
+cse,cell_area_um2,15708.5
 cse,core_area_um2,72811.4
 cse,die_area_um2,75209.5
-cse,excepted_endpoints,3089
+cse,excepted_endpoints,3092
 cse,exceptions,16
-cse,hold_slack_ns,0.008214
+cse,hold_slack_ns,0.012545
 cse,max_delays_ns,11.2407
 cse,period_ns,0.7407
-cse,power_mw,100.635
-cse,setup_slack_ns,0.007301
-cse,synth_cells,77211
-cse,timed_endpoints,86719
-cse,wire_length_um,1.4282e+06
+cse,power_mw,99.5306
+cse,setup_slack_ns,0.001079
+cse,synth_cells,77592
+cse,timed_endpoints,86715
+cse,wire_length_um,1.40147e+06
 cse64,bench_capture_end_ns,123102
 cse64,bench_capture_start_ns,68619.1
 cse64,bench_cycles,175489
