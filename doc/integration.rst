@@ -11,18 +11,15 @@ tested, and what the block was closed against. A second hardened block,
 ``cse64_top``, is the same engine at 64 lanes; the last section gives where
 it differs.
 
-Every figure below that comes from a layout is from the release 1.1 layout
-(pass 4 of ``runs/layout_gated_1.rst``, judged by sign-off run 4 in
-``runs/signoff_4.rst`` and by the release run in ``runs/release_2.rst``),
-which release 1.2 (commit 2e0dd4b, ``runs/release_3.rst``) carries
-unchanged beside ``cse64_top``. It was measured by ``make handoff`` on
-that layout unless its table names another run. Power and IR figures rest on
+Every figure below that comes from a layout is from the layout of sign-off
+run 8 (``runs/signoff_8.rst``) and was measured by ``make handoff`` on that
+layout, unless its table names another run. Power and IR figures rest on
 the memories' typical-only model and are estimates.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the final
+``make handoff`` writes the views into ``build/cse/handoff`` from the final
 database and the sign-off run's parasitics and reports, and then reads them
 back with ``scripts/check_handoff.py``. It does not rebuild the layout, so
 run ``make gds`` and ``make signoff`` first.
@@ -179,7 +176,7 @@ and the north and south pins between M5 and M7.
      - ``bus_in[519:0]``
      - M4, M6
      - y = 5.34 to 93.33 (bits 0 to 259) and 131.34 to 219.28 (bits 260
-       to 519), 0.29 to 0.41 um apart
+       to 519), 0.29 to 0.39 um apart
    * - west
      - ``smp_valid``, ``smp_data[47:0]``
      - M4, M6
@@ -279,44 +276,44 @@ which hang behind their own gates, are given apart.
      - FF max
      - FF mean
    * - ``clk`` registers
-     - 19,852
-     - 455.0
-     - 503.5
-     - 478.9
-     - 280.8
-     - 312.7
-     - 292.9
+     - 19,855
+     - 483.0
+     - 527.5
+     - 506.9
+     - 290.1
+     - 326.8
+     - 303.9
    * - ``clk`` SRAMs
      - 20
-     - 476.2
-     - 515.5
-     - 490.1
-     - 287.6
-     - 309.6
-     - 297.4
+     - 498.1
+     - 519.8
+     - 509.5
+     - 292.1
+     - 308.5
+     - 302.0
    * - ``ring_clk`` registers
-     - 354
-     - 177.6
-     - 188.1
-     - 181.6
+     - 356
+     - 158.2
+     - 171.0
+     - 165.9
+     - 91.9
      - 104.5
-     - 114.3
-     - 107.3
+     - 99.5
    * - ``test_clk`` divider
      - 2
-     - 390.8
-     - 391.0
-     - 390.9
-     - 225.2
-     - 225.4
-     - 225.3
+     - 370.0
+     - 370.0
+     - 370.0
+     - 212.9
+     - 212.9
+     - 212.9
 
-The spread of ``clk`` is 48.5 ps at SS and 31.9 ps at FF. Release 1.0 had a
-mean of 424.1 ps at SS and 263.1 ps at FF, with spreads of 42.6 and 26.5 ps:
-the clock gates of release 1.1 stand in the tree, so the mean rose by 55 ps
-at SS. The models carry the same trees from the pin itself, without the
-outside buffer, as their clock tree paths: 434.8 to 515.0 ps for a rising
-``clk`` at SS with a sharp edge at the pin.
+The spread of ``clk`` is 44.5 ps at SS and 36.7 ps at FF. Release 1.1 had a
+mean of 478.9 ps at SS and 292.9 ps at FF with spreads of 48.5 and 31.9 ps,
+and release 1.0, before the clock gates, 424.1 and 263.1 ps with spreads of
+42.6 and 26.5 ps (``runs/release_2.rst``). The models carry the same trees
+from the pin itself, without the outside buffer, as their clock tree paths:
+458.4 to 522.5 ps for a rising ``clk`` at SS with a sharp edge at the pin.
 
 Your top must clock the registers that talk to an engine so that their
 clock edge lines up with the engine's mean arrival, because every port
@@ -347,37 +344,37 @@ the second, and so on. Every phase is low while ``test_clk`` is stopped low.
      - FF mean
      - spread SS / FF
    * - ``shift_clk0``
-     - 357.3
-     - 405.9
-     - 381.1
-     - 218.9
-     - 249.7
-     - 232.5
-     - 53.0 / 34.6
+     - 343.8
+     - 387.8
+     - 365.7
+     - 209.0
+     - 244.9
+     - 225.2
+     - 47.4 / 39.9
    * - ``shift_clk1``
-     - 366.5
-     - 406.1
-     - 384.8
-     - 223.5
-     - 245.1
-     - 234.0
-     - 42.2 / 22.9
+     - 351.9
+     - 370.7
+     - 359.4
+     - 209.6
+     - 224.7
+     - 217.0
+     - 22.0 / 17.5
    * - ``shift_clk2``
-     - 377.4
-     - 410.8
-     - 394.5
-     - 228.5
-     - 250.6
-     - 237.3
-     - 36.9 / 24.0
+     - 341.5
+     - 376.0
+     - 356.5
+     - 200.4
+     - 224.2
+     - 211.0
+     - 35.5 / 26.0
    * - ``shift_clk3``
-     - 374.8
-     - 413.8
-     - 389.7
-     - 222.8
-     - 245.2
-     - 230.3
-     - 41.6 / 24.9
+     - 366.4
+     - 396.6
+     - 380.2
+     - 221.5
+     - 239.1
+     - 228.5
+     - 32.9 / 20.4
 
 Each arrival counts from the ``test_clk`` edge that makes the phase. The last
 column is the spread check's own figure (``scripts/check_spread.tcl``), which
@@ -389,9 +386,10 @@ Test
 The block has full scan on ``SDFH`` flops, which have only an inverted
 output, so each chain inverts once for every flop. The flops form four groups,
 one for each shift phase, and each group is a vertical stripe of the core.
-The SRAMs and the ring-node flops belong to the group of their stripe. The
-two divider flops are not scanned, because they make the shift clocks. No
-chain crosses a group, so there is no lockup latch.
+The SRAMs belong to the group of their stripe. The ring-node flops belong
+to group 0, although they stand between x = 50 and 91 um, almost all in the
+stripe of group 1. The two divider flops are not scanned, because they make
+the shift clocks. No chain crosses a group, so there is no lockup latch.
 
 .. list-table:: Scan groups
    :header-rows: 1
@@ -404,37 +402,39 @@ chain crosses a group, so there is no lockup latch.
      - flops
      - ports on the north edge (x, um)
    * - 0
-     - core edge to 49.89
+     - core edge to 50.56
      - 0 to 11
      - ``scan_en[0]``
      - 4,963
-     - enable 49.1; scan ports 39.0 to 50.6
+     - enable 49.6; scan ports 39.0 to 50.6
    * - 1
-     - 49.89 to 159.85
+     - 50.56 to 159.68
      - 12 to 23
      - ``scan_en[1]``
-     - 4,963
-     - enable 104.8; scan ports 53.5 to 159.4
+     - 4,964
+     - enable 105.1; scan ports 52.4 to 158.9
    * - 2
-     - 159.85 to 269.75
+     - 159.68 to 271.55
      - 24 to 35
      - ``scan_en[2]``
-     - 4,963
-     - enable 214.8; scan ports 160.7 to 267.9
+     - 4,964
+     - enable 215.6; scan ports 161.7 to 270.8
    * - 3
-     - 269.75 to core edge
+     - 271.55 to core edge
      - 36 to 47
      - ``scan_en[3]``
-     - 4,963
-     - enable 299.3; scan ports 270.4 to 327.8
+     - 4,964
+     - enable 300.2; scan ports 272.0 to 327.8
 
 Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]``. Each group's stripe
 is cut into 12 columns, one a chain: a chain runs down the west half of its
 column and back up the east half, and its two scan ports stand on the north
 edge above its first and last flop, so the ports of a group are spread over
-its stripe. No chain starts or ends on a register of a clock-domain
-crossing. 28 chains hold 414 flops and the other 20 hold 413. ``scan_chains.txt`` gives each chain's length and its first and last
-flop with their places.
+its stripe. The ring pins take the edge west of x = 39 um, so the ports of
+chains 0 to 9 stand 27 to 33 um east of their ends. No chain starts or ends
+on a register of a clock-domain crossing. 31 chains hold 414 flops and the
+other 17 hold 413. ``scan_chains.txt`` gives each chain's length and its
+first and last flop with their places.
 Because the length is odd or even chain by chain, a bit shifted in comes out
 inverted exactly when its chain's length is odd.
 
@@ -462,7 +462,7 @@ A test runs as follows.
 6. Stop ``clk`` low, raise ``scan_en[3:0]`` and shift the result out while
    the next pattern shifts in.
 
-Of the 19,854 flops, 14,076 are clocked through test-enabled clock gates,
+Of the 19,857 flops, 14,077 are clocked through test-enabled clock gates,
 one for each register bank. Each gate's test enable is its group's
 ``scan_en``, so every flop shifts in step 3. In the capture pulse of step 5
 a bank captures only when its gate's functional enable is high, and holds
@@ -474,7 +474,8 @@ Capture is timed by the functional constraints, which leave ``test_mode``
 free so that ``clk`` also reaches the ring-node flops. Shift is timed by the
 shift constraints, in which every path between groups keeps its real phase
 relation. The worst shift hold slack into each group, with the committed
-shift constraints, is as follows.
+shift constraints, is as follows. ``group_hold.rpt`` in
+``reports/timing/shift/CORNER/`` gives each path.
 
 .. list-table:: Shift hold by group (ps)
    :header-rows: 1
@@ -485,25 +486,25 @@ shift constraints, is as follows.
      - group 2
      - group 3
    * - SS
-     - +37.4
-     - +41.6
-     - +43.3
-     - +35.1
+     - +32.1
+     - +31.0
+     - +38.8
+     - +36.6
    * - TT
-     - +20.8
-     - +26.7
-     - +28.2
-     - +24.4
+     - +23.9
+     - +21.5
+     - +24.7
+     - +23.9
    * - FF
-     - +9.2
-     - +17.6
+     - +14.8
+     - +17.2
      - +16.3
-     - +14.4
+     - +12.6
 
-Every path from one group into the next has at least +7,500 ps of hold
-slack at FF, and every path into the group before it at least +2,508 ps,
-because the phases are 2.5 ns apart (``runs/signoff_4.rst`` gives each
-boundary).
+Every path from one group into the next has at least +7,503 ps of hold
+slack at FF, and every path into the group before it at least +2,519 ps,
+because the phases are 2.5 ns apart (``reports/timing/shift/FF/spread.rpt``
+gives each boundary).
 
 The shift model relates every scan port to a rising edge of ``test_clk``,
 the one that makes its group's phase. A top that times the model with the
@@ -524,9 +525,11 @@ Port budgets
 
 The block was closed against the budgets below. Each is counted from the
 mean clock arrival at the block's registers, which the hand-off SDC names as
-a reference pin (register clock pins within 0.1 ps of the mean at SS, TT
-and FF). An input budget is the time that the
-outside may take after that edge before the data reaches the pin, and an
+a reference pin. Each reference pin lies within 0.31 ps of the mean at SS,
+TT and FF, except that of ``ring_clk``, which lies 1.8 to 2.4 ps after it
+because none of that clock's registers stays nearer at all three corners.
+An input budget is the time that the outside may take after that edge
+before the data reaches the pin, and an
 output budget is the time that the outside needs from the pin to the next
 such edge. Every minimum delay is 0, so an input may change no earlier than
 that edge, and an output must need no hold time outside. The block assumed a
@@ -613,7 +616,7 @@ Outside the block you must meet the following.
 * Time the path from one engine's ``ring_out`` to the other's ``ring_in``
   with the models. Both budgets are 3.2 ns, so each engine may take up to
   4.8 ns on its side of the pin, more than one ring cycle in all. The ring
-  outputs are registered and leave about 0.39 to 0.52 ns after ``ring_clk``
+  outputs are registered and leave about 0.35 to 0.49 ns after ``ring_clk``
   at the pin, at SS. Their model arcs agree with the block's own derated
   timing within 1% of the budget, as for every output.
 * The functional model also has arcs of the ring ports against ``clk``,
@@ -649,17 +652,17 @@ net. Each feeds three points on every strap under its pad, 84 points of
      - ``VDD`` (mV, %)
      - ``VSS`` (mV, %)
    * - functional peak
-     - 102.2
-     - 146
-     - 10.1, 1.44
-     - 12.6, 1.80
+     - 99.5
+     - 142
+     - 9.9, 1.42
+     - 14.0, 2.00
    * - shift peak
-     - 82.3
-     - 118
-     - 4.6, 0.66
-     - 4.9, 0.70
+     - 81.9
+     - 117
+     - 4.3, 0.62
+     - 4.8, 0.68
 
-The figures come from sign-off run 4 (``runs/signoff_4.rst``), each over its
+The figures come from sign-off run 8 (``runs/signoff_8.rst``), each over its
 mode's peak window: the functional peak is full-rate correlation with the
 through-bus toggling 50%, between the bench's ``capture_start_ns`` and
 ``capture_end_ns``, and the shift peak is every scan flop shifting on its
@@ -667,14 +670,14 @@ staggered phase, between ``shift_start_ns`` and ``shift_end_ns``. The
 memory power is the specified 3 mW for each of the 20 memories (the four
 table memories are specified at 1 mW, so the figures overstate the table by
 8 mW), and the current is the power over 0.70 V. In functional use the worst
-drop lies at the row ends of the middle channel below the north memory row,
-near (94.9, 138.0) um on ``VDD`` and (166.6, 137.7) um on ``VSS``. In shift
-it lies under the test clock's tree at the north edge, near (203.2,
-220.6) um.
+drop lies in the middle channel just above the south memory row, under clock
+tree buffers near (57.7, 86.7) um on ``VDD`` and (166.3, 86.9) um on
+``VSS``. In shift it lies under the test clock's tree at the north edge,
+near (202.9, 221.7) um.
 
 The block's share of the ASIC's IR budget is 3% of the supply on each rail
 at 1.25 times each mode's peak, from the bump to the cell, which is 2.4% at
-the peak itself: plan 183 mA (functional) and 147 mA (shift) a block at 1.25
+the peak itself: plan 178 mA (functional) and 146 mA (shift) a block at 1.25
 times the peak. The drop in the package, the bumps and the top's own mesh
 comes on top of it and is the top's. Where both engines shift from one
 ``test_clk``, their groups switch on the same four phases, and their shift

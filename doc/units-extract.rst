@@ -587,6 +587,10 @@ specification and prints its progress.
    * - ``cse_store_bank_tb``
      - the word register of one bank in every cycle through dumps, search and
        bin reads and cancels, and that it holds otherwise
+   * - ``cse_path_table_tb``
+     - every bit of every entry written as 0 and 1 and read back, a write
+       that changes only its own entry, entries that hold while ``write`` is
+       low, and back-to-back writes
 
 Run the model script first, for example
 ``python3 tests/unit/cse_extractor_model.py build/cases --cases 40 --seed 1``,

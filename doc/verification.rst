@@ -416,9 +416,10 @@ seeds 1 and 2, and the store bank testbench for banks 11 and 0. The lane
 array testbench runs at LANES 64 and 16, each once with its default
 handshakes and once with samples on 60% and ``beam_ready`` on 50% of the
 cycles. Before the extractor testbench, ``cse_extractor_model.py`` writes
-40 cases with seed 1 (see :doc:`units-extract`). Every other testbench runs
-once, which makes 19 runs. A run passes only when the simulator exits 0 and
-the last line of its log is the testbench's own pass line, so a missing
+40 cases with seed 1 (see :doc:`units-extract`). The clock control
+testbench runs once more with ``test_clk`` idle since power-up. Every other
+testbench runs once, which makes 21 runs. A run passes only when the
+simulator exits 0 and the last line of its log is the testbench's own pass line, so a missing
 testbench or a compile error fails. A testbench in ``tests/unit`` that no
 run names also counts as a failure. The logs are kept in
 ``build/sim/units/``. You can pick runs by name with ``UNIT_TESTS``, and
@@ -663,8 +664,9 @@ shown failing with the mutation applied to a copy of the RTL:
      - caught by
    * - 13
      - bit 47 of path table entry 11 stuck at 0
-     - ``cse_extractor_tb``: 5 wrong path words; the engine bench never
-       gives path 12 a negative offset
+     - ``cse_path_table_tb``, which reads back every bit of every entry:
+       286 wrong reads; ``cse_extractor_tb``: 5 wrong path words. The
+       engine bench never gives path 12 a negative offset
    * - 95
      - ``bin_2`` stuck at 1 in the word gate enable of store bank 11
      - ``cse_store_bank_tb``, which checks the word register in every
@@ -675,10 +677,14 @@ shown failing with the mutation applied to a copy of the RTL:
      - ``cse_sweep_ctrl_tb`` at AVERAGE 3, 2 and 1: 547 errors; every
        engine bench run uses AVERAGE 1
 
-Mutant 107 (``!search_hit`` stuck at 1 in a store bank's bin read) adds a
-read only in the cycle of a search read of the same word, and changes no
-output of the bank, so no test can show it. Sign-off counts none of the
-unit testbenches, so all five stay survivors in its score.
+Mutant 107 (``!search_hit`` stuck at 1 in a store bank's bin read, 106 in
+this tree's draw) adds a read only in the cycle of a search read of the
+same word, and changes no output of the bank, so no test can show it. A
+side-by-side run of the bank and its mutant over 200,000 random cycles (a
+scratch testbench, not kept in the tree), with resets and ``scan_enable``
+toggling, found the bin read flag different in 18,399 cycles and the word
+and the memory inputs different in none. Sign-off counts none of the unit
+testbenches, so all five stay survivors in its score.
 
 The first draw on ``cse64`` (the CI function lane) caught 25 of 30
 mutants over all modules, 83.3% against the bar of 85%, and left seven
@@ -741,7 +747,9 @@ entry, so the re-add still reads the old value, and it ends with the
 record of the new estimate. After a record the estimate registers hold
 the value just written, and with fewer paths the entry is never read. No
 read falls between, so no port can show it, and the table run, whose 24
-paths are refined three times, passes with it applied.
+paths are refined three times, passes with it applied. The path table's
+own testbench, which checks that every entry holds while ``write`` is low
+whatever the write index, fails with it applied (375 wrong reads).
 
 With the changes, sign-off's mutant check on ``cse64`` caught 30 of 30
 over all modules (100%, one proved equivalent and one set aside) and 19
@@ -762,7 +770,9 @@ over all modules (93.3%) and 18 of 20 in control logic (90.0%, against
 ``state == WINDOW`` inverted, now fails the resets run's averaged capture.
 Mutants 13, 25, 95 and 107 still survive for the reasons given above. The
 table run now writes entry 11, but path 11 comes out with an offset of 5
-at ``cse``, so bit 47 is 0 there and the fault changes nothing.
+at ``cse``, so bit 47 is 0 there and the fault changes nothing. Sign-off
+run 8 on this tree's RTL drew the same mutants (107 is now 106) and
+caught 28 of 30 and 18 of 20 again.
 
 The simulation runs without timing, so it does not show hold races on the
 scan paths or the spread of the shift clocks. These are covered by the
