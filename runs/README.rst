@@ -228,6 +228,22 @@ same way, on its own outline (core 80,175 um2 against 72,811).
      - 0.092
      - 0
      - 50,600
+   * - `signoff_8 <signoff_8.rst>`_ (``cse``)
+     - sign-off, recorded; SIGNOFF PASS on the repaired RTL
+     - +1.1
+     - 0.0
+     - +12.5
+     - 0.093
+     - 0
+     - 44,111
+   * - `cse64_signoff_4 <cse64_signoff_4.rst>`_
+     - routed mend, GDS; sign-off
+     - +8.4
+     - 0.0
+     - +6.9
+     - 0.092
+     - 0
+     - 50,600
 
 ``cse64_clock_1.rst`` records the tries of the derivative's clock trees at
 the clock-tree stage that chose the distribution of passes 2 to 4.
@@ -240,7 +256,13 @@ layout run, so it has no row above.
 
 ``signoff_7_units.png`` and ``cse64_signoff_3_units.png`` show the layouts
 of the repaired RTL with their standard cells coloured by unit, drawn by
-``make layout-unit-picture`` from the final database.
+``make layout-unit-picture`` from the final database. The mend stage of
+``cse64_signoff_4`` moved 31 gate copies by 15 um at most and left the rest
+of that picture as it is.
+
+``signoff_8_drop_func.png`` and ``signoff_8_drop_shift.png`` are the static
+IR drop maps of ``cse`` in sign-off run 8, drawn by ``scripts/drop_map.py``
+from the run's voltages, ``VDD`` left and ``VSS`` right.
 
 ``layout_units.png`` shows the release 1.1 layout (pass 4 of layout_gated_1,
 the layout of signoff_4) with its standard cells coloured by unit, drawn by

@@ -1,0 +1,86 @@
+Routed mend and sign-off run 4 of cse64
+=======================================
+
+Sign-off run 3's layout failed the project's floorplan check: the group-1
+copy of lane 26's dump gate stood at (54.216, 85.590) um, 0.07 um below the
+lane channel's band. The scan stage gives a clock gate one copy for each
+further scan group that it clocks, after the placement regions exist, so a
+copy joins no region and the legalizer may leave it outside its original's.
+
+Mend
+----
+
+The new mend stage (``flow/mend.tcl``), which ``blocks/cse64.mk`` lists
+between eco and finish, ran on the routed database of run 3 with
+``THREADS=8``. Of the 53 gate copies, 31 stood outside their original's
+region (7 of the lane channel, 24 of the path table's region). Each joined
+that region and was legalized into it with every other cell locked, 9.0 um
+from where it stood on average and 14.7 um at most. The fill was taken out
+and placed again, and the 95 nets of the moved copies were routed again,
+with no router violation. The stage took about two minutes, and a second
+run of it after a comment change wrote the same database.
+
+::
+
+  u_core.u_lanes.g_lane\[26\].u_lane.u_dump_gate.u_icg_group1 ICGx2_ASAP7_75t_L:
+    (54.216, 85.590) -> (54.216, 87.480) um, region lanes, 0.000 um outside
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's timing, routed and filled
+     - run 3's layout
+     - mended
+   * - setup at SS (func, shift)
+     - +3.6 ps, +368.6 ps
+     - +3.6 ps, +368.6 ps
+   * - hold at FF (func, shift)
+     - +9.6 ps, +9.6 ps
+     - +9.1 ps, +9.1 ps
+   * - slew and load misses
+     - 0
+     - 0
+
+The project's floorplan, Vt (SLVT 8.6%), scan (groups of 6,799 to 6,800
+flops, longest chain 378), utilization (63.1%) and flow checks pass on the
+final DEF.
+
+``cse``'s routed layout has 24 of 45 copies outside their original's region,
+but its floorplan check passes, so it lists no mend stage.
+
+Sign-off run 4
+--------------
+
+``make signoff BLOCK=cse64 THREADS=8 BLOCK_SIGNOFF_CORES=10
+SIGNOFF_FLAGS=--record`` at commit 6d7e1c9 on the mended layout started at
+10:25, beside the last part of ``cse``'s run 8 (its gate-level runs,
+power and IR), which had passed its slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - seconds into the run
+   * - lock, size, design, placement, structure, grid, bench, coverage,
+       equiv, crossings, lvs, macros, rtl
+     - pass
+     - 0 to 3,011
+   * - parasitics, electrical, slack, corners
+     - pass: setup +8.4 ps (func, SS, ``scan_in[28]`` into a lane, with
+       ``path_ready`` into the path output within 0.1 ps), hold +6.9 ps
+       (func, FF) and +8.3 ps (shift, FF)
+     - 3,168 to 3,208
+   * - exceptions, clocks, constrained, sdc, power, routing
+     - pass; 63.7 mW outside the memories at the functional peak
+       (``scripts/power_units.py``, est.), of which the lanes take 16.7 mW,
+       the clock tree 10.8 mW and other buffers 10.3 mW
+     - 9,531 to 10,030
+   * - ir
+     - pass: ``VDD`` 12.2 mV (1.74%), ``VSS`` 13.4 mV (1.92%) at the
+       functional peak (limit 2.4%, est.), as in run 3
+     - 11,273
+
+Against run 3 on the unmended layout, setup fell from +10.5 to +8.4 ps on
+the same port paths, and hold rose from +6.7 to +6.9 ps (func, FF) and
+from +8.1 to +8.3 ps (shift, FF).
