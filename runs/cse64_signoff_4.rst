@@ -54,7 +54,13 @@ Sign-off run 4
 ``make signoff BLOCK=cse64 THREADS=8 BLOCK_SIGNOFF_CORES=10
 SIGNOFF_FLAGS=--record`` at commit 6d7e1c9 on the mended layout started at
 10:25, beside the last part of ``cse``'s run 8 (its gate-level runs,
-power and IR), which had passed its slack.
+power and IR), which had passed its slack. The functional run took 3 h 25
+min (12,272 s) and ended::
+
+  SIGNOFF PASS cse64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: ... power_mw=126.38 ... setup_slack_ns=0.008376 hold_slack_ns=0.006895 ...
+
+Its ``--record`` wrote the 22 figures of ``cse64`` into ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +86,20 @@ power and IR), which had passed its slack.
      - pass: ``VDD`` 12.2 mV (1.74%), ``VSS`` 13.4 mV (1.92%) at the
        functional peak (limit 2.4%, est.), as in run 3
      - 11,273
+   * - drc, mutants, gatesim
+     - pass; the deck ran on 173 of the die's 864 windows; mutants: of 30
+       over all modules 27 caught, 2 hung and 1 survived, of 20 in control
+       logic 19 caught and 1 survived; gatesim 24 of 24 items
+     - 12,142 to 12,272
+
+The two survivors are 24 of the draw over all modules (``phase_count[1]``
+stuck at 1 in the divider's phase compare, so phase 0 never pulses) and
+99 of the control draw (the write term of path table entry 11's gate
+enable stuck at 1), which survived release 1.2's run too. Applied by hand
+to a scratch copy of the RTL, mutant 24 fails both clock control unit runs
+(``clock-ctrl``: 4 of 49 checks, ``clock-ctrl-idle``: 1 of 3), and mutant
+99 fails the new path table unit run (375 wrong reads). Sign-off counts
+only the engine bench, so both stay survivors in its score.
 
 Against run 3 on the unmended layout, setup fell from +10.5 to +8.4 ps on
 the same port paths, and hold rose from +6.7 to +6.9 ps (func, FF) and

@@ -30,16 +30,16 @@ cse64,bench_peak_start_ns,69471.6
 cse64,bench_shift_end_ns,6221.2
 cse64,bench_shift_start_ns,2220.4
 cse64,bench_sweep_capture_ns,15412.7
-cse64,cell_area_um2,22370.8
+cse64,cell_area_um2,22177.9
 cse64,core_area_um2,80174.6
 cse64,die_area_um2,82690.3
-cse64,excepted_endpoints,3167
+cse64,excepted_endpoints,3192
 cse64,exceptions,16
-cse64,hold_slack_ns,0.008209
+cse64,hold_slack_ns,0.006895
 cse64,max_delays_ns,11.2407
 cse64,period_ns,0.7407
-cse64,power_mw,127.501
-cse64,setup_slack_ns,0.010706
-cse64,synth_cells,102660
-cse64,timed_endpoints,116266
-cse64,wire_length_um,1.69271e+06
+cse64,power_mw,126.375
+cse64,setup_slack_ns,0.008376
+cse64,synth_cells,102911
+cse64,timed_endpoints,116304
+cse64,wire_length_um,1.70717e+06
