@@ -93,7 +93,8 @@ Its ``--record`` wrote the 22 figures of ``cse64`` into ``runs/signoff.csv``.
      - 12,142 to 12,272
 
 The two survivors are 24 of the draw over all modules (``phase_count[1]``
-stuck at 1 in the divider's phase compare, so phase 0 never pulses) and
+stuck at 1 in the divider's phase compare, so a phase pulses in the wrong
+counter states or never) and
 99 of the control draw (the write term of path table entry 11's gate
 enable stuck at 1), which survived release 1.2's run too. Applied by hand
 to a scratch copy of the RTL, mutant 24 fails both clock control unit runs
