@@ -753,7 +753,14 @@ whatever the write index, fails with it applied (375 wrong reads).
 
 With the changes, sign-off's mutant check on ``cse64`` caught 30 of 30
 over all modules (100%, one proved equivalent and one set aside) and 19
-of 20 in control logic (95%), with mutant 99 the only survivor.
+of 20 in control logic (95%), with mutant 99 the only survivor. On this
+tree's RTL, sign-off run 4 of ``cse64`` caught 29 of 30 over all modules
+(two of them because the bench hung) and 19 of 20 in control logic.
+Mutant 99 survives as before, and mutant 24 of the new draw
+(``phase_count[1]`` stuck at 1 in the divider's phase compare) survives
+the engine bench for the reason given for mutants 23 and 24 above. Both
+fail a unit run when applied to a copy of the RTL: 99 the path table's
+(375 wrong reads) and 24 both clock control runs.
 
 The additions lengthen the runs by about 15 us of simulated time at
 ``cse64`` (12 us for the two refinement sweeps, 2.5 us for the averaged
