@@ -692,9 +692,9 @@ part that needs the sweep captured 3.3 times faster (15,412.7 ns against
 path inside it starts with ``u_core.``, and it keeps the ports, register
 map, ring protocol, resets, clocks, port budgets and power modes of
 ``cse_top`` described above. This section gives where it differs. Its
-figures come from closure pass 4 (``runs/cse64_layout_3.rst``), judged by
-sign-off run 2 of the derivative (``runs/cse64_signoff_2.rst``), and were
-measured by ``make handoff BLOCK=cse64`` on that layout.
+figures come from the layout of sign-off run 4 of the derivative
+(``runs/cse64_signoff_4.rst``) and were measured by
+``make handoff BLOCK=cse64`` on that layout.
 
 Views
 ~~~~~
@@ -736,9 +736,10 @@ lengths; the LEF gives each position. The clock and control pins:
      - north edge, x = 6.4 um
      - M5
    * - ``scan_en[0]`` to ``scan_en[3]``
-     - north edge, x = 52.9, 88.8, 204.8 and 314.2 um, each above its group's
-       stripe
-     - M7, M5, M5, M5
+     - north edge, x = 52.5, 88.7, 204.8 and 315.3 um, each above its group's
+       stripe except ``scan_en[0]``, which stands 1.9 um east of the end of
+       group 0's stripe at x = 50.60 um
+     - M5, M5, M5, M7
 
 Clocks
 ~~~~~~
@@ -761,51 +762,52 @@ input of the driving buffer that the constraints assume:
      - FF max
      - FF mean
    * - ``clk`` registers
-     - 27,195
-     - 433.7
-     - 487.0
-     - 456.6
-     - 254.7
-     - 293.0
-     - 271.5
+     - 27,198
+     - 435.0
+     - 503.1
+     - 468.9
+     - 254.4
+     - 304.6
+     - 279.5
    * - ``clk`` SRAMs
      - 20
-     - 393.3
-     - 437.3
-     - 415.9
-     - 249.5
-     - 269.9
-     - 258.7
+     - 403.4
+     - 440.1
+     - 424.3
+     - 254.2
+     - 275.6
+     - 264.9
    * - ``ring_clk`` registers
-     - 354
-     - 255.5
-     - 278.9
-     - 268.3
-     - 153.7
-     - 166.1
-     - 160.0
+     - 356
+     - 214.6
+     - 218.1
+     - 216.7
+     - 128.3
+     - 131.7
+     - 130.5
    * - ``test_clk`` phase counter
      - 2
-     - 615.7
-     - 616.0
-     - 615.8
-     - 374.8
-     - 375.0
-     - 374.9
+     - 587.7
+     - 588.1
+     - 587.9
+     - 352.3
+     - 352.5
+     - 352.4
 
 In the shift mode the functional ports count from ``test_clk``'s mean
 arrival at the phase counter. That counter's clock is delayed to the mean
 of the group registers at the clock-tree stage, so that a functional input
-needs no hold delay in shift. Shift-phase arrivals at SS are 586.2, 600.2,
-591.8 and 573.0 ps (means of groups 0 to 3), at FF 355.3, 372.2, 362.6 and
-348.9 ps.
+needs no hold delay in shift. On the final layout it arrives 29 ps after
+that mean at SS and 15 ps after it at FF. Shift-phase arrivals at SS are
+562.9, 556.9, 586.2 and 529.8 ps (means of groups 0 to 3), at FF 341.8,
+336.6, 352.5 and 317.9 ps.
 
 Scan
 ~~~~
 
 72 chains, 18 a group, of 377 or 378 flops; chain *c* belongs to group
-*c* / 18 and owns ``scan_in[c]`` and ``scan_out[c]``. The groups hold 6,798
-to 6,799 flops each; the SRAMs and the ring node's flops belong to the group
+*c* / 18 and owns ``scan_in[c]`` and ``scan_out[c]``. The groups hold 6,799
+to 6,800 flops each; the SRAMs and the ring node's flops belong to the group
 of their stripe. A test runs as for ``cse_top``, with 378 shift cycles a
 load. Shift hold of the final layout, worst path into each group, and the
 spread of each group's shift clock (``reports/timing/shift``):
@@ -819,31 +821,31 @@ spread of each group's shift clock (``reports/timing/shift``):
      - group 2
      - group 3
    * - hold at SS
-     - +21.3
-     - +21.4
-     - +27.6
-     - +27.3
+     - +25.8
+     - +28.2
+     - +32.9
+     - +27.1
    * - hold at FF
-     - +8.2
-     - +4.3
+     - +8.3
      - +9.1
-     - +10.0
+     - +8.6
+     - +9.0
    * - spread at SS
-     - 54.7
-     - 44.4
-     - 46.1
-     - 47.7
+     - 37.7
+     - 37.2
+     - 49.2
+     - 49.6
    * - spread at FF
-     - 21.7
-     - 29.3
-     - 36.1
-     - 29.2
+     - 32.4
+     - 35.7
+     - 32.3
+     - 33.7
 
-The worst hold at FF into group 1 is the input ``scan_in[26]``, counted
-from a register at the group's mean arrival. Sign-off's own timer gives the
-same path +18.1 ps; the flow's timer, like the table, reads +3 to +4.3 ps
-with the committed constraints or with sign-off's effective ones, so a top
-timed with that timer should expect the smaller figure.
+The worst hold at FF is in group 0, on the scan path from ``dump_out[49]``
+to ``acc_high_q[5]`` inside lane 25 (``u_core.u_lanes.g_lane[25].u_lane``).
+Sign-off's own timer gives the same path +8.3 ps, as the flow's timer does
+in the table. The worst path from a scan input is ``scan_in[16]`` into
+group 0, at +21.5 ps in sign-off's timer.
 
 Power
 ~~~~~
@@ -861,17 +863,17 @@ and the LEF gives the shapes as the supply pins.
      - ``VDD`` (mV, %)
      - ``VSS`` (mV, %)
    * - functional peak
-     - 127.5
-     - 9.3, 1.32
-     - 11.8, 1.68
+     - 126.4
+     - 12.2, 1.74
+     - 13.4, 1.92
    * - shift peak
      - 87.2
-     - 5.1, 0.72
-     - 5.4, 0.77
+     - 3.1, 0.44
+     - 3.9, 0.56
 
-Power outside the memories at the functional peak is 64.8 mW, of which the
-lanes take 16.9 mW, the clock tree 10.6 mW and other buffers (hold, repair
-and the clock delay buffers) 10.6 mW. The memories are counted at 3 mW each
+Power outside the memories at the functional peak is 63.7 mW, of which the
+lanes take 16.7 mW, the clock tree 10.8 mW and other buffers (hold, repair
+and the clock delay buffers) 10.3 mW. The memories are counted at 3 mW each
 as for ``cse_top``. The block's IR share at 1.25 times each peak is 3% as
-for ``cse_top``: plan 227 mA (functional) and 156 mA (shift) a
+for ``cse_top``: plan 226 mA (functional) and 156 mA (shift) a
 block at 1.25 times the peak.
