@@ -261,8 +261,10 @@ of the repaired RTL with their standard cells coloured by unit, drawn by
 of that picture as it is.
 
 ``signoff_8_drop_func.png`` and ``signoff_8_drop_shift.png`` are the static
-IR drop maps of ``cse`` in sign-off run 8, drawn by ``scripts/drop_map.py``
-from the run's voltages, ``VDD`` left and ``VSS`` right.
+IR drop maps of ``cse`` in sign-off run 8, and ``cse64_signoff_4_drop_func.png``
+and ``cse64_signoff_4_drop_shift.png`` those of ``cse64`` in its run 4, drawn
+by ``scripts/drop_map.py`` from the runs' voltages, ``VDD`` left and ``VSS``
+right.
 
 ``layout_units.png`` shows the release 1.1 layout (pass 4 of layout_gated_1,
 the layout of signoff_4) with its standard cells coloured by unit, drawn by

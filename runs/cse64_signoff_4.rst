@@ -105,3 +105,37 @@ only the engine bench, so both stay survivors in its score.
 Against run 3 on the unmended layout, setup fell from +10.5 to +8.4 ps on
 the same port paths, and hold rose from +6.7 to +6.9 ps (func, FF) and
 from +8.1 to +8.3 ps (shift, FF).
+
+Shift mode, project checks and hand-off
+---------------------------------------
+
+The shift run (``--only power,ir`` in the shift mode) ended ``SIGNOFF
+PARTIAL`` with both passing: 87.2 mW, ``VDD`` 3.1 mV (0.44%), ``VSS`` 3.9
+mV (0.56%), against 0.72% and 0.77% on release 1.2's layout with the
+shorter bump list. The make target then ran the project's checks, all of
+which passed, and ended at 14:52 with exit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - Vt, scan, utilization, floorplan, flow
+     - SLVT 8.6%; groups of 6,799 to 6,800 flops, longest chain 378;
+       63.1%; pass; pass
+   * - spread (``make spread-final``)
+     - 37.7, 37.2, 49.2 and 49.6 ps at SS, 32.4, 35.7, 32.3 and 33.7 ps at
+       FF; shift hold within groups at least +25.7 ps (SS) and +8.3 ps
+       (FF), across groups at least +2,495.9 ps (FF)
+   * - stage paths (``make paths-final``)
+     - setup at least +14.8 ps (SS), hold at least +13.3 ps (FF, the
+       search's running maximum)
+   * - chain simulation on the routed netlist
+     - seeds 1 and 2 pass; the four negative runs fail as they must
+   * - X check, unit runs
+     - pass; 21 of 21
+
+``make handoff BLOCK=cse64 THREADS=4`` ended ``handoff: PASS`` (models
+within 1.28 ps of the block's own timing on every sampled path, the LEF
+with 36 ``VDD`` and 34 ``VSS`` shapes over the 100 and 90 feed points), and
+``make library`` passed with both blocks' hand-off GDS.

@@ -96,3 +96,17 @@ finish script had changed for the derivative's mend stage (it now loads
 the stage before it, which for ``cse`` is still eco). The new final DEF,
 netlist and finish database are byte-identical to the ones that this run judged,
 and the new GDS equals the old one in a KLayout layout comparison.
+
+Hand-off
+--------
+
+``make handoff BLOCK=cse THREADS=4`` on this run's parasitics and reports
+ended ``handoff: PASS``: the models agree with the block's own timing
+within 0.73 ps on every sampled path, the SDCs read back with the
+committed constraints, and the LEF gives 28 ``VDD`` and 26 ``VSS`` shapes over the 84 and 78
+feed points. A first call had written every view but the IR summary while
+the run was still in its gate-level runs; the second, after the finish
+stage had run again, made every view again from the identical database.
+``make library`` then merged both blocks' hand-off GDS and passed (327
+cells, tops ``cse64_top`` and ``cse_top``, 289 shared cell names with the
+same contents).
