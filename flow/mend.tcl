@@ -53,7 +53,8 @@ foreach inst [[block] getInsts] {
 }
 puts "mend: $copies gate copies, [llength $moves] outside their original's region"
 if {![llength $moves]} {
-  error "mend: no gate copy stands outside its original's region, so this block needs no mend stage"
+  save_stage mend
+  exit
 }
 
 # Legalize the copies inside their regions
