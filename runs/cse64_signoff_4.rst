@@ -17,8 +17,10 @@ region (7 of the lane channel, 24 of the path table's region). Each joined
 that region and was legalized into it with every other cell locked, 9.0 um
 from where it stood on average and 14.7 um at most. The fill was taken out
 and placed again, and the 95 nets of the moved copies were routed again,
-with no router violation. The stage took about two minutes, and a second
-run of it after a comment change wrote the same database.
+with no router violation. The stage took about two minutes. Two later
+runs of it, after a comment change and after a change that lets a block
+with nothing to move keep its database, moved the same copies and wrote
+the same database.
 
 ::
 
